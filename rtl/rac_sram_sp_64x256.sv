@@ -1,0 +1,22 @@
+// Single-port 64x256 violation log on the fakeram7_64x256 macro.
+module rac_sram_sp_64x256 (
+  input  logic         clk,
+  input  logic         en,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wr_data,
+  output logic [255:0] rd_data
+);
+
+  // Read data follows a read (en high, we low) by one cycle. A write
+  // replaces the whole word.
+  fakeram7_64x256 u_macro (
+    .clk    (clk),
+    .ce_in  (en),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wr_data),
+    .rd_out (rd_data)
+  );
+
+endmodule
