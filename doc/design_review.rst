@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by engineers who had no part in it and worked only from the requirements and the plan.
+Each finding below was worked through as a concrete failing case, and the plan now carries the fix.
+Findings 13 to 16 were found later in this project, while the specification and the RTL were written, and were handled the same way.
+Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - 1
+     - Every First, Only or atomic acknowledge read all four banks and every request wrote one, so five accesses a cycle met four single ports. With both taps flat out each tap fell to 0.5 a cycle (0.55 G/s).
+     - serious
+     - A start response reads only the bank of the slot at the completion pointer, and only a possible replay (PSN behind the expected PSN) reads all four.
+     - ``workload`` (``line_gdps``), ``burst`` (``peak_gdps``), pipeline model (no starvation)
+   * - 2
+     - With the tracker loop ahead of record select, a back-to-back Middle decremented a count that was not yet loaded, and the later tracker write-back overwrote the loop's updates, leaking entries until every First reported overflow.
+     - serious
+     - The loop follows record select, entry select is a stage earlier with a bypass, records of reads carry their last PSN, and each tracker field has one write stage.
+     - ``tracker`` (back-to-back First-Middle-Last and First-Last at MTU 256 and 4096, 33-QP overlap then idle), pipeline model, placed timing of the loop
+   * - 3
+     - A context write-back landed 3 to 4 cycles after a younger read of the same QP, so a second request two cycles after the first reallocated slot 0, and a Last three cycles after its First saw the segment state idle.
+     - serious
+     - A write history in each pipeline, as deep as its write-to-read distance, merged at the context-data stage, and the same for the pointers.
+     - ``requests`` and ``responses`` (same-QP pairs at distances 1 to 5 with other QPs between), pipeline model
+   * - 4
+     - A QP setup cleared the two pointers in different stages, so a request one or two cycles later read 3 or 4 outstanding and was flagged, and setting issue to completion instead left 7 outstanding.
+     - serious
+     - Both taps are held from the setup until it has written back in both pipelines, each side clears its own pointer, and the setup frees the tracker entry and invalidates the four records.
+     - ``ring`` (setup with two reads outstanding and traffic around it), pipeline model invariant 0 <= issue - completion <= 4
+   * - 5
+     - A sequence-error NAK ended the outstanding set, so the go-back-N retransmissions found stale records and were called replays or unexpected.
+     - serious
+     - A sequence-error NAK keeps the records and the completion pointer and sets the expected PSN to its PSN. Only a fatal NAK ends the set.
+     - ``responses`` (NAK at each slot position, then go-back-N; wrong length in a retransmission), message model
+   * - 6
+     - A ring QP setup in the first slot after a core reset raced the init sweep for the single write port, and one of the two writes was lost.
+     - serious
+     - The ring node answers NOT_READY until a synchronized ready flag rises after the last sweep cycle.
+     - ``core_reset`` (setup in the first ring slot after release, then a 4-segment read)
+   * - 7
+     - A lost Last left its tracker entry and record open, the partial retry was unexpected, and the QP's later reads overflowed. 32 such losses filled the tracker for good.
+     - serious
+     - A start response on a QP that holds an entry ends it as an incomplete read, and a PSN inside the head record's range resumes that record.
+     - ``tracker`` (lost Last and partial retry, then a clean read; 40 losses on 40 QPs, then a tracked read), message model with loss
+   * - 8
+     - With a window of 2^23 behind next PSN, a read after 0x800001 unseen PSNs was called a retry, and its response was unexpected.
+     - serious
+     - A base PSN in the request context, and a retry is a PSN in [base PSN, next PSN).
+     - ``requests`` (two reads 0x800001 apart, the same across the 2^24 wrap, a genuine retry)
+   * - 9
+     - A 2 ns core reset cleared one side of the ring FIFO while the other kept its pointer, and the core executed 8 spurious register operations.
+     - serious
+     - Ordered release of the two FIFO sides through synchronizers.
+     - ``core_reset`` and ``ring_reset`` (pulses of 1, 3 and 40 ns at several phases, an access in the first slot after)
+   * - 10
+     - A bank row in the middle third of the south edge left 0.85 um channels for about 325 um2 of registers and buffers per pair.
+     - serious
+     - The row width follows from the channel contents, about 8.5 um a channel and 84 um a row, and the response context macros move further west.
+     - floorplan check in CI (channel width), global placement density, ``check_placement``
+   * - 11
+     - One log write a cycle against two violations a cycle: entries were dropped uncounted, and a ring read of the log never got the port.
+     - serious
+     - One violation an entry, a drop counter for each lane, and a log read that has waited one cycle takes the next macro cycle.
+     - ``storm`` (violations on both taps every cycle, logged plus dropped equals counted, log and counter reads answered during the storm)
+   * - 12
+     - A read, an acked-value write and a request write on one bank in one cycle found a single holding register, so a write was lost or waited longer than stated.
+     - serious
+     - One holding entry per bank for each write source, drained in issue order ahead of reads. The worst-case waits are in the plan.
+     - pipeline model of the bank, ``workload``
+   * - 13
+     - With the issue pointer only in the request context macro, the response checker could not tell whether the record at the completion pointer was still outstanding, and a fatal NAK could not complete the outstanding set.
+     - serious
+     - The issue pointer lives in a second pointer table in flops, written by the request checker and read by the response checker.
+     - ``responses`` (fatal NAK, responses with nothing outstanding)
+   * - 14
+     - A 64-bit request context cannot hold the PSNs of the four retained records, so the base PSN cannot follow the oldest retained record exactly.
+     - moderate
+     - Base PSN is set when a request is recorded with nothing outstanding and never trails next PSN by 2^23 or more. The limit is stated in the plan.
+     - ``requests`` (retry window cases)
+   * - 15
+     - The kit's simulation model of the 256x128 macro ORs a write into the old word, so a rewritten record (an acked value, a reused slot) read back corrupted in simulation.
+     - serious
+     - The project keeps its own models of the three macros with their pins.
+     - ``workload`` (slots reused on every QP)
+   * - 16
+     - A response and a request of the same QP on different taps a few cycles apart see each other's effects depending on pipeline depth.
+     - minor
+     - The specification leaves the order free within 16 cycles, far below any real round trip.
+     - ``workload`` keeps dependent traffic 16 cycles or more apart

@@ -1,0 +1,227 @@
+Kenyaite-RAC plan
+=================
+
+Kenyaite-RAC checks the RoCEv2 reads and atomics of one 400G port.
+It watches the request and response descriptor taps of the header parser, follows up to four outstanding reads or atomics on each of 256 monitored queue pairs (QPs), and emits one 64-bit verdict for every descriptor.
+It is one flat block on ASAP7, closed at 1.1 GHz at the slow corner (SS, 0.63 V, 100 C), and the analyzer places eight copies of it, one per port.
+What is seen at the ports and registers is specified in the interface document (Kenyaite-RAC interface), and this plan gives the structure behind it, its sizes and its budgets.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 0.909 ns (1.1 GHz), setup at SS with 5% OCV, hold at SS and FF
+   * - ring clock ``ring_clk``
+     - 5.0 ns, asynchronous to ``clk``
+   * - scan shift (mode ``shift``)
+     - both clocks at 10 ns from the tester, eight chains balanced within 5%
+   * - clock uncertainty
+     - 27 ps setup, 10 ps hold
+   * - tap input delay
+     - 364 ps (40%); ``rq_tready`` and ``rs_tready`` output delay 364 ps
+   * - verdict output delay
+     - 455 ps (50%); ``vd_tready`` input delay 455 ps
+   * - ring input and output delay
+     - 2.25 ns (45%)
+   * - throughput
+     - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under a sustained mixed workload
+   * - latency
+     - at most 9 cycles from acceptance to verdict without contention
+   * - starting utilization
+     - 56%, outline 3:2 wide to tall, fixed at RTL freeze
+   * - SLVT share
+     - at most 25% of instances
+   * - static IR drop
+     - at most 2% on each rail
+   * - routing layers
+     - signals on M1 to M7, M8 and M9 for power only
+
+Clocks and resets
+-----------------
+
+The core runs on ``clk`` and the register ring on ``ring_clk``.
+The two clocks have no phase relation, so every signal that passes between them goes through a two-flop synchronizer or a four-entry asynchronous FIFO with Gray pointers, following the synchronizer stages of Horváth, Modelling and Synthesis of Digital Systems: Practical RTL Design, section 2.1, and its Gray encoder and decoder, section 5.5.
+
+Each domain has its own reset synchronizer, asserted asynchronously and released on the domain's clock.
+Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+The two FIFOs between the ring node and the register block are reset in order.
+Their ring side is held in reset while either reset is asserted, and their core side leaves reset only after it has seen, through its own synchronizer, the ring side enter and leave reset.
+No side therefore samples a pointer that the other side has not cleared, however short the reset pulse.
+
+In mode ``shift`` both clocks come from the tester at 100 MHz and are timed as one group, and ``scan_en`` is 1.
+``scan_en`` also drives the test enable of every clock gate.
+A lockup latch is placed where a chain passes from ``clk`` flops to ``ring_clk`` flops, and no chain ends on the first stage of a synchronizer.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``rac``
+     - top, wiring only
+   * - ``rac_req_checker``
+     - request tap register, request context read and write-back, retry, fence and overflow checks, slot allocation, record write
+   * - ``rac_rec_store``
+     - four record banks, per-bank arbitration with holding entries, tagged read port
+   * - ``rac_rsp_checker``
+     - response tap register, response context, record select, opcode, MTU, length, PSN and replay checks
+   * - ``rac_seg_tracker``
+     - ``TRACKER_ENTRIES`` flop entries for multi-segment reads in flight
+   * - ``rac_cpl_table``
+     - 256 three-bit pointers in flops; one instance holds the completion pointers (written by the response checker) and one the issue pointers (written by the request checker)
+   * - ``rac_verdict``
+     - verdict lanes and FIFOs, credits, violation counters, log queue and the log memory
+   * - ``rac_regs``
+     - register block in the core domain: QP setup, control, counter and log readout
+   * - ``rac_ring_node``
+     - ring node in the ring domain, with the asynchronous FIFOs to and from ``rac_regs``
+   * - wrappers
+     - ``rac_sram_1r1w_128x64``, ``rac_sram_sp_256x128``, ``rac_sram_sp_64x256``, ``rac_clock_gate``, ``rac_sync``, ``rac_reset_sync``, ``rac_async_fifo``
+
+The read port of the record store carries a tag (the descriptor's sequence number and QP) that returns with the data, as in the tagged memory interface of Raska, Parameterisable Memory Controller Subsystem on FPGA, section 1.2.4, and its read DMA, section 3.2.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - kit macro
+     - count
+     - size (um)
+     - address
+   * - request context
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - 8.36 x 33.6
+     - QP[6:0], macro by QP[7]
+   * - response context
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - 8.36 x 33.6
+     - QP[6:0], macro by QP[7]
+   * - record banks
+     - ``fakeram_256x128`` (single port)
+     - 4
+     - 16.72 x 84.0
+     - QP; bank = slot
+   * - violation log
+     - ``fakeram7_64x256`` (single port)
+     - 1
+     - 33.25 x 46.8
+     - log entry
+
+The nine macros cover 8,298 um2.
+The kit ships no usable simulation model for ``fakeregfile_128x64`` (its model has other pins) or ``fakeram7_64x256`` (an empty stub), and the model of ``fakeram_256x128`` ORs a write into the old word, so the project keeps its own models of all three, with the macros' pins, under ``tb/models``.
+The macros have a single Liberty view, which is used at every corner with a 10% derate on their delays.
+
+Words
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - fields (bits)
+   * - request context (64)
+     - monitored (1), MTU code (3), next PSN (24), base PSN (24), retained (1)
+   * - response context (64)
+     - monitored (1), MTU code (3), expected PSN (24), segment state (2)
+   * - record (128)
+     - valid (1), PSN (24), length (32), type (2), fence (1), acked (1), value (64: the cached atomic value, or the last PSN of a read)
+   * - log entry (256)
+     - verdict (64), descriptor bits 191:0 (192)
+   * - tracker entry (flops)
+     - valid, QP (8), slot (2), next PSN (24), last PSN (24), length of the Last (13)
+
+The architecture placed the issue pointer in the request context word.
+The response checker must know whether the head record is outstanding, and a fatal NAK sets the completion pointer to the issue pointer, so the issue pointer moved into a second pointer table in flops that the response checker can read.
+Each table has exactly one writer.
+
+Retry window
+~~~~~~~~~~~~
+
+The request context keeps a base PSN, and a request whose PSN lies in [base PSN, next PSN) is a retry.
+Base PSN is set by the first request recorded after a setup or while nothing is outstanding, and it is moved up so that it never trails next PSN by more than 2^23 - 1.
+A 64-bit context word cannot hold the PSNs of all four retained records, so base PSN is not the PSN of the oldest retained record in every case.
+It stays at or behind that PSN while the retained records span less than 2^23 PSNs, so every retry of a retained record is still seen as a retry, and the window never covers half the PSN space, so a new request far ahead of next PSN is never taken for a retry.
+A retry of a completed record after the QP has drained is taken for a new request.
+
+Pipelines
+---------
+
+.. include:: plan_pipeline.rst
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle whose area is the standard-cell area at synthesis plus the macro area, divided by the starting utilization of 0.56.
+With about 7,500 um2 of cells and 8,298 um2 of macros the die is near 205 x 137 um.
+The outline is fixed in numbers at RTL freeze.
+
+Data flows from west to east.
+Both taps enter on the west edge, requests on the north half and responses on the south half, and only decoded fields travel east from the tap registers.
+The verdict stream leaves on the east edge, the ring enters and leaves near the middle of the north edge, and clocks, resets and scan are on the south edge clear of the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+     - reason
+   * - record banks
+     - a row on the south edge near the middle, flush with the core edge, mirrored in pairs so that each pair's pin edges face a shared channel
+     - the response checker reads all four and sits directly north of them
+   * - bank channels
+     - about 8.5 um between the two banks of a pair
+     - each channel holds the read-data registers, holding entries and hold buffers of its pair, about 325 um2 over the 84 um bank height
+   * - response context macros
+     - south edge, west of the bank row
+     - next to the response tap
+   * - request context macros
+     - north edge, west third
+     - next to the request tap, with the request checker between them and the banks' write side
+   * - log macro
+     - north-east corner, flush with the north edge, pins facing west
+     - beside the verdict unit
+   * - verdict unit
+     - along the east edge
+     - next to the verdict pins
+   * - ring node
+     - middle of the north edge
+     - next to the ring pins
+
+The bank row is 4 x 16.72 um of macros and two channels of 8.5 um, about 84 um wide.
+The channel width follows from its contents: 325 um2 over an 84 um bank height is 3.9 um of cells, which at a local utilization of about 0.5 and with room for the hold buffers of the bank inputs gives 8.5 um.
+
+Power
+-----
+
+The grid has M1 rails under the rows, M5 and M6 straps, rings on the macros' M4 pins, and an M8 and M9 mesh whose M9 stripes are the block's supply pins.
+Static IR drop must stay within 2% on each rail.
+The analysis assumes 2.5 mW for each 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro at full rate, 16.5 mW in all, on top of the cells' own power from the sustained workload.
+The drop of this block adds to that of the level above it, so the 2% is the block's share and leaves the chip's grid its own.
+
+Timing budgets
+--------------
+
+A cycle of 909 ps at SS leaves about 760 ps of logic and wire after the 27 ps of setup uncertainty, the flops' clock-to-output and setup, and 5% OCV.
+Every tap input is registered in the cycle that it arrives, since 364 ps of the cycle is spent outside.
+Tap ready and the verdict outputs come straight from registers placed near their pins, since 364 ps and 455 ps of the cycle are spent outside.
+The macros' clock-to-output of 218 ps (before derate) and setup of 50 ps leave about 550 ps around each macro access, so every macro output is registered before it is used.
+
+Known risks
+-----------
+
+- The tracker loop: entry select, two 24-bit equalities, the update of the entry, in one cycle of 909 ps.
+- The convergence of 512 bits of record data from four banks on the response checker, with the 256-bit taps fanning out from the west edge at 56% utilization.
+- The kit update after sign-off (12% and 8% more wire capacitance, no SLVT flip-flops, latches or clock gates, no sub-x1 XOR, XNOR and majority cells), taken by ECO with the outline, pins and macro placement kept. The frozen design must leave setup margin and free placement room for it.
