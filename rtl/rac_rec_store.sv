@@ -1,0 +1,219 @@
+// Four single-port record banks with per-bank arbitration, holding entries and a tagged read port.
+module rac_rec_store (
+  input  logic              clk,
+  input  logic              core_rst,
+
+  // init sweep
+  output logic              sweep_active,
+  output logic [7:0]        sweep_index,
+  output logic              sweep_done,
+
+  // request writes, presented only when they can be taken
+  input  logic [3:0]        rq_wr_mask,
+  input  logic [7:0]        rq_wr_qp,
+  input  logic [127:0]      rq_wr_data,
+
+  // acked-value writes, presented only when they can be taken
+  input  logic [3:0]        ak_wr_mask,
+  input  logic [7:0]        ak_wr_qp,
+  input  logic [127:0]      ak_wr_data,
+
+  // read, presented only when no masked bank holds a write
+  input  logic              rd_valid,
+  input  logic [3:0]        rd_mask,
+  input  logic [7:0]        rd_qp,
+  input  logic [31:0]       rd_tag,
+  input  logic [3:0]        rd_request_mask,  // pending read whether granted or not
+
+  // read return, two cycles after the read
+  output logic [3:0][127:0] rd_data,
+  output logic [31:0]       rd_data_tag,
+
+  // holding entry state
+  output logic [3:0]        rq_held,          // request entry full now
+  output logic [3:0]        ak_held,          // acked entry full now
+  output logic [3:0]        ak_held_next      // acked entry full next cycle, counting the pending read as granted
+);
+
+  // HOLDING ENTRIES
+  logic [3:0]         rq_hold_valid;
+  logic [3:0][7:0]    rq_hold_qp;
+  logic [3:0][127:0]  rq_hold_data;
+  logic [3:0]         ak_hold_valid;
+  logic [3:0][7:0]    ak_hold_qp;
+  logic [3:0][127:0]  ak_hold_data;
+  logic [3:0]         ak_hold_older;    // acked entry was issued ahead of the request entry
+
+  // BANK ARBITRATION
+  logic [3:0]         drain_ak;
+  logic [3:0]         drain_rq;
+  logic [3:0]         do_read;
+  logic [3:0]         do_new_ak;
+  logic [3:0]         do_new_rq;
+  logic [3:0]         keep_ak;
+  logic [3:0]         keep_rq;
+  logic [3:0]         bank_en;
+  logic [3:0]         bank_we;
+  logic [3:0][7:0]    bank_addr;
+  logic [3:0][127:0]  bank_wdata;
+  logic [3:0][127:0]  bank_rdata;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic held_any;
+      held_any        = ak_hold_valid[bank] || rq_hold_valid[bank];
+      drain_ak[bank]  = ak_hold_valid[bank] && (!rq_hold_valid[bank] || ak_hold_older[bank]);
+      drain_rq[bank]  = rq_hold_valid[bank] && !drain_ak[bank];
+      do_read[bank]   = !held_any && rd_valid && rd_mask[bank];
+      do_new_ak[bank] = !held_any && !do_read[bank] && ak_wr_mask[bank];
+      do_new_rq[bank] = !held_any && !do_read[bank] && !do_new_ak[bank] && rq_wr_mask[bank];
+      keep_ak[bank]   = ak_wr_mask[bank] && !do_new_ak[bank];
+      keep_rq[bank]   = rq_wr_mask[bank] && !do_new_rq[bank];
+
+      if (sweep_active) begin
+        bank_en[bank]    = 1'b1;
+        bank_we[bank]    = 1'b1;
+        bank_addr[bank]  = sweep_index;
+        bank_wdata[bank] = '0;
+      end else if (drain_ak[bank]) begin
+        bank_en[bank]    = 1'b1;
+        bank_we[bank]    = 1'b1;
+        bank_addr[bank]  = ak_hold_qp[bank];
+        bank_wdata[bank] = ak_hold_data[bank];
+      end else if (drain_rq[bank]) begin
+        bank_en[bank]    = 1'b1;
+        bank_we[bank]    = 1'b1;
+        bank_addr[bank]  = rq_hold_qp[bank];
+        bank_wdata[bank] = rq_hold_data[bank];
+      end else if (do_read[bank]) begin
+        bank_en[bank]    = 1'b1;
+        bank_we[bank]    = 1'b0;
+        bank_addr[bank]  = rd_qp;
+        bank_wdata[bank] = ak_wr_data;
+      end else if (do_new_ak[bank]) begin
+        bank_en[bank]    = 1'b1;
+        bank_we[bank]    = 1'b1;
+        bank_addr[bank]  = ak_wr_qp;
+        bank_wdata[bank] = ak_wr_data;
+      end else begin
+        bank_en[bank]    = do_new_rq[bank];
+        bank_we[bank]    = 1'b1;
+        bank_addr[bank]  = rq_wr_qp;
+        bank_wdata[bank] = rq_wr_data;
+      end
+    end
+  end
+
+  // prediction for the response pipeline, kept apart from the grant logic
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      ak_held_next[bank] = (ak_hold_valid[bank] && rq_hold_valid[bank] && !ak_hold_older[bank])
+                        || (ak_wr_mask[bank] && (ak_hold_valid[bank] || rq_hold_valid[bank] || rd_request_mask[bank]));
+    end
+  end
+
+  assign rq_held = rq_hold_valid;
+  assign ak_held = ak_hold_valid;
+
+  // HOLDING ENTRY UPDATE
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      rq_hold_valid <= '0;
+      ak_hold_valid <= '0;
+      ak_hold_older <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic ak_next;
+        logic rq_next;
+        ak_next = (ak_hold_valid[bank] && !drain_ak[bank]) || keep_ak[bank];
+        rq_next = (rq_hold_valid[bank] && !drain_rq[bank]) || keep_rq[bank];
+        ak_hold_valid[bank] <= ak_next;
+        rq_hold_valid[bank] <= rq_next;
+
+        // issue order between the two entries
+        ak_hold_older[bank] <= (ak_hold_valid[bank] && !drain_ak[bank])
+                            || (keep_ak[bank] && !(rq_hold_valid[bank] && !drain_rq[bank]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (keep_ak[bank]) begin
+        ak_hold_qp[bank]   <= ak_wr_qp;
+        ak_hold_data[bank] <= ak_wr_data;
+      end
+      if (keep_rq[bank]) begin
+        rq_hold_qp[bank]   <= rq_wr_qp;
+        rq_hold_data[bank] <= rq_wr_data;
+      end
+    end
+  end
+
+  // BANKS
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    rac_sram_sp_256x128 u_bank (
+      .clk     (clk),
+      .en      (bank_en[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wr_data (bank_wdata[bank]),
+      .rd_data (bank_rdata[bank])
+    );
+  end
+
+  // TAGGED READ RETURN
+  logic        read_d1;
+  logic [3:0]  read_mask_d1;
+  logic [31:0] read_tag_d1;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_d1 <= 1'b0;
+    end else begin
+      read_d1 <= rd_valid && !sweep_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      read_mask_d1 <= rd_mask;
+      read_tag_d1  <= rd_tag;
+    end
+    if (read_d1) begin
+      rd_data_tag <= read_tag_d1;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (read_mask_d1[bank]) begin
+          rd_data[bank] <= bank_rdata[bank];
+        end
+      end
+    end
+  end
+
+  // INIT SWEEP
+  logic [8:0] sweep_count;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      sweep_count <= '0;
+      sweep_done  <= 1'b0;
+    end else if (!sweep_done) begin
+      sweep_count <= sweep_count + 9'd1;
+      sweep_done  <= (sweep_count == 9'd255);
+    end
+  end
+
+  assign sweep_active = !sweep_done;
+  assign sweep_index  = sweep_count[7:0];
+
+  // presented accesses never collide with full entries
+  for (genvar bank = 0; bank < 4; bank++) begin : g_check
+    assert property (@(posedge clk) disable iff (core_rst)
+      !(rd_valid && rd_mask[bank]) || (!ak_hold_valid[bank] && !rq_hold_valid[bank]));
+    assert property (@(posedge clk) disable iff (core_rst)
+      !(ak_wr_mask[bank] && ak_hold_valid[bank]));
+    assert property (@(posedge clk) disable iff (core_rst)
+      !(rq_wr_mask[bank] && rq_hold_valid[bank]));
+  end
+
+endmodule

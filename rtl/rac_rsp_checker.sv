@@ -1,0 +1,1212 @@
+// Response pipeline: tap register, response context, record select, segment tracking and response checks.
+module rac_rsp_checker #(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic                       clk,
+  input  logic                       core_rst,
+
+  // response tap
+  input  logic                       rs_tvalid,
+  output logic                       rs_tready,
+  input  logic [191:0]               rs_tdata,   // descriptor bits 191:0
+
+  // verdict lane
+  input  logic                       rs_room,
+  output logic                       rs_accept,
+  output logic                       rs_vd_valid,
+  output logic [63:0]                rs_vd_data,
+  output logic [191:0]               rs_vd_desc,
+
+  // QP setup
+  input  logic                       setup_valid,
+  input  logic [7:0]                 setup_qp,
+  input  logic [2:0]                 setup_mtu,
+  input  logic                       setup_monitor,
+  input  logic                       setup_release,
+  output logic                       rsp_setup_written,
+
+  // init sweep
+  input  logic                       sweep_active,
+  input  logic [7:0]                 sweep_index,
+
+  // completion pointer table (owned) and issue pointer table (read)
+  output logic                       cpl_wr_en,
+  output logic [7:0]                 cpl_wr_qp,
+  output logic [2:0]                 cpl_wr_data,
+  output logic [7:0]                 cpl_rd_qp,
+  input  logic [2:0]                 cpl_rd_data,
+  output logic [7:0]                 issue_rd_qp,
+  input  logic [2:0]                 issue_rd_data,
+
+  // record store
+  output logic                       rec_rd_valid,
+  output logic [3:0]                 rec_rd_mask,
+  output logic [7:0]                 rec_rd_qp,
+  output logic [31:0]                rec_rd_tag,
+  output logic [3:0]                 rec_rd_request_mask,
+  input  logic [3:0][127:0]          rec_rd_data,
+  input  logic [31:0]                rec_rd_data_tag,
+  output logic [3:0]                 rec_ak_mask,
+  output logic [7:0]                 rec_ak_qp,
+  output logic [127:0]               rec_ak_data,
+  input  logic [3:0]                 rec_rq_held,
+  input  logic [3:0]                 rec_ak_held,
+  input  logic [3:0]                 rec_ak_held_next,
+
+  // segment tracker
+  output logic [7:0]                 trk_look_qp,
+  input  logic                       trk_look_hit,
+  input  logic [TRACKER_ENTRIES-1:0] trk_look_onehot,
+  input  logic [23:0]                trk_look_next,
+  input  logic [23:0]                trk_look_last,
+  input  logic [12:0]                trk_look_lastpay,
+  input  logic                       trk_free_any,
+  input  logic [TRACKER_ENTRIES-1:0] trk_free_onehot,
+  output logic                       trk_upd_valid,
+  output logic [1:0]                 trk_upd_op,
+  output logic [TRACKER_ENTRIES-1:0] trk_upd_onehot,
+  output logic [7:0]                 trk_upd_qp,
+  output logic [23:0]                trk_upd_next,
+  output logic [23:0]                trk_upd_last,
+  output logic [12:0]                trk_upd_lastpay
+);
+
+  // RECORD AND CONTEXT LAYOUT
+  localparam int RecValid  = 0;
+  localparam int RecPsn    = 1;
+  localparam int RecLength = 25;
+  localparam int RecType   = 57;
+  localparam int RecFence  = 59;
+  localparam int RecAcked  = 60;
+  localparam int RecValue  = 61;
+
+  localparam int CtxValid    = 0;
+  localparam int CtxMtu      = 1;
+  localparam int CtxExpected = 4;
+  localparam int CtxSegment  = 28;
+
+  localparam logic [1:0] SegIdle      = 2'd0;
+  localparam logic [1:0] SegTracked   = 2'd1;
+  localparam logic [1:0] SegUntracked = 2'd2;
+  localparam logic [1:0] SegReplayed  = 2'd3;
+
+  localparam logic [1:0] TypeRead = 2'd0;
+
+  localparam logic [1:0] TrackNone     = 2'd0;
+  localparam logic [1:0] TrackAllocate = 2'd1;
+  localparam logic [1:0] TrackAdvance  = 2'd2;
+  localparam logic [1:0] TrackFree     = 2'd3;
+
+  // expected PSN update kinds, kept for the next descriptor's bypass
+  localparam logic [1:0] ExpectPsn     = 2'd0;
+  localparam logic [1:0] ExpectPsnNext = 2'd1;
+  localparam logic [1:0] ExpectLast    = 2'd2;
+
+  localparam logic [3:0] ClassOk          = 4'd0;
+  localparam logic [3:0] ClassReplay      = 4'd1;
+  localparam logic [3:0] ClassNakSequence = 4'd2;
+  localparam logic [3:0] ClassNakFatal    = 4'd3;
+  localparam logic [3:0] ClassTrackerFull = 4'd4;
+  localparam logic [3:0] ClassUntracked   = 4'd5;
+  localparam logic [3:0] ClassIgnored     = 4'd6;
+  localparam logic [3:0] ClassUnmonitored = 4'd7;
+  localparam logic [3:0] ClassOpcode      = 4'd8;
+  localparam logic [3:0] ClassLength      = 4'd9;
+  localparam logic [3:0] ClassPsn         = 4'd10;
+  localparam logic [3:0] ClassReplayValue = 4'd11;
+  localparam logic [3:0] ClassUnexpected  = 4'd12;
+  localparam logic [3:0] ClassIncomplete  = 4'd13;
+
+  function automatic logic behind(input logic [23:0] expected, input logic [23:0] psn);
+    logic [23:0] distance;
+    distance = expected - psn;
+    return (distance != 24'd0) && !distance[23];
+  endfunction
+
+  function automatic logic [12:0] mtu_bytes(input logic [2:0] code);
+    case (code)
+      3'd1:    return 13'd256;
+      3'd2:    return 13'd512;
+      3'd3:    return 13'd1024;
+      3'd4:    return 13'd2048;
+      default: return 13'd4096;
+    endcase
+  endfunction
+
+  // payload that the Last of a read must carry
+  function automatic logic [12:0] last_payload(input logic [31:0] length, input logic [2:0] code);
+    logic [12:0] mtu;
+    logic [12:0] remainder;
+    mtu       = mtu_bytes(code);
+    remainder = length[12:0] & (mtu - 13'd1);
+    if (length == 32'd0) begin
+      return 13'd0;
+    end else if (remainder == 13'd0) begin
+      return mtu;
+    end else begin
+      return remainder;
+    end
+  endfunction
+
+  logic back_stall_q;      // stages 3 to 6 hold this cycle
+  logic back_stall_next;
+  logic front_stall;       // stages 0 to 2 hold this cycle
+  logic read_lose;
+
+  // TAP REGISTER AND SKID
+  logic         tready_q;
+  logic [23:0]  sequence_count;
+  logic         hold_q;
+  logic         setup_pending;
+  logic [7:0]   setup_qp_q;
+  logic [2:0]   setup_mtu_q;
+  logic         setup_monitor_q;
+
+  logic         s0_valid;
+  logic         s0_setup;
+  logic [191:0] s0_desc;
+  logic [23:0]  s0_sequence;
+  logic         skid_valid;
+  logic [191:0] skid_desc;
+  logic [23:0]  skid_sequence;
+
+  logic         accept;
+  logic         s0_free;
+  logic         s0_insert;
+  logic         skid_valid_next;
+  logic         hold_next;
+
+  assign accept    = rs_tvalid && tready_q;
+  assign rs_accept = accept;
+  assign rs_tready = tready_q;
+
+  assign s0_free   = !s0_valid || !front_stall;
+  assign s0_insert = s0_free && !skid_valid && !accept && setup_pending;
+
+  always_comb begin
+    if (s0_free) begin
+      skid_valid_next = skid_valid && accept;
+    end else begin
+      skid_valid_next = skid_valid || accept;
+    end
+  end
+
+  assign hold_next = setup_valid || (hold_q && !setup_release);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s0_valid       <= 1'b0;
+      s0_setup       <= 1'b0;
+      skid_valid     <= 1'b0;
+      tready_q       <= 1'b0;
+      sequence_count <= '0;
+      hold_q         <= 1'b0;
+      setup_pending  <= 1'b0;
+    end else begin
+      if (s0_free) begin
+        s0_valid <= skid_valid || accept || s0_insert;
+        s0_setup <= s0_insert;
+      end
+      skid_valid <= skid_valid_next;
+      tready_q   <= !sweep_active && rs_room && !hold_next && !skid_valid_next;
+      if (accept) begin
+        sequence_count <= sequence_count + 24'd1;
+      end
+      hold_q        <= hold_next;
+      setup_pending <= setup_valid || (setup_pending && !s0_insert);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_valid) begin
+      setup_qp_q      <= setup_qp;
+      setup_mtu_q     <= setup_mtu;
+      setup_monitor_q <= setup_monitor;
+    end
+    if (s0_free) begin
+      if (skid_valid) begin
+        s0_desc     <= skid_desc;
+        s0_sequence <= skid_sequence;
+      end else if (accept) begin
+        s0_desc     <= rs_tdata;
+        s0_sequence <= sequence_count;
+      end else if (s0_insert) begin
+        s0_desc     <= {176'd0, setup_qp_q, 8'd0};
+        s0_sequence <= '0;
+      end
+    end
+    if (accept && !(s0_free && !skid_valid)) begin
+      skid_desc     <= rs_tdata;
+      skid_sequence <= sequence_count;
+    end
+  end
+
+  // STAGE 0: DECODE, CONTEXT AND POINTER READS
+  logic [7:0]  s0_opcode;
+  logic [7:0]  s0_qp;
+  logic [7:0]  s0_syndrome;
+  logic        s0_nak;
+  logic [63:0] context_rd_data [2];
+
+  assign s0_opcode   = s0_desc[7:0];
+  assign s0_qp       = s0_desc[15:8];
+  assign s0_syndrome = s0_desc[47:40];
+  assign s0_nak      = (s0_opcode == 8'h11) && (s0_syndrome[7:5] == 3'b011);
+
+  assign cpl_rd_qp   = s0_qp;
+  assign issue_rd_qp = s0_qp;
+
+  // decoded operation, one-hot
+  typedef struct packed {
+    logic first;
+    logic middle;
+    logic last;
+    logic only;
+    logic atomic_ack;
+    logic nak_sequence;
+    logic nak_fatal;
+    logic ignored;    // unknown opcode, positive ACK, RNR NAK, other NAK codes
+  } operation_t;
+
+  operation_t s0_operation;
+
+  always_comb begin
+    s0_operation              = '0;
+    s0_operation.first        = (s0_opcode == 8'h0D);
+    s0_operation.middle       = (s0_opcode == 8'h0E);
+    s0_operation.last         = (s0_opcode == 8'h0F);
+    s0_operation.only         = (s0_opcode == 8'h10);
+    s0_operation.atomic_ack   = (s0_opcode == 8'h12);
+    s0_operation.nak_sequence = s0_nak && (s0_syndrome[4:0] == 5'd0);
+    s0_operation.nak_fatal    = s0_nak && (s0_syndrome[4:0] >= 5'd1) && (s0_syndrome[4:0] <= 5'd3);
+    s0_operation.ignored      = !(s0_operation.first || s0_operation.middle || s0_operation.last
+                                  || s0_operation.only || s0_operation.atomic_ack
+                                  || s0_operation.nak_sequence || s0_operation.nak_fatal);
+  end
+
+  // STAGE REGISTERS
+  // stage 1 to 6 share one layout for the descriptor and its merged state
+  logic         s1_valid,  s2_valid,  s3_valid,  s4_valid,  s5_valid,  s6_valid;
+  logic         s1_setup,  s2_setup,  s3_setup,  s4_setup,  s5_setup,  s6_setup;
+  logic [191:0] s1_desc,   s2_desc,   s3_desc,   s4_desc,   s5_desc,   s6_desc;
+  logic [23:0]  s1_sequence, s2_sequence, s3_sequence, s4_sequence, s5_sequence, s6_sequence;
+  operation_t   s1_operation, s2_operation, s3_operation, s4_operation, s5_operation;
+  logic [2:0]   s1_issue,  s2_issue,  s3_issue,  s4_issue,  s5_issue;
+  logic [2:0]   s1_completion;
+  logic                      s2_monitored, s3_monitored, s4_monitored, s5_monitored;
+  logic [2:0]                s2_mtu,       s3_mtu,       s4_mtu,       s5_mtu;
+  logic [23:0]               s2_expected,  s3_expected,  s4_expected,  s5_expected;
+  logic [1:0]                s2_segment,   s3_segment,   s4_segment,   s5_segment;
+  logic [2:0]                s2_cpl,       s3_cpl,       s4_cpl,       s5_cpl;
+  logic                      s2_read,      s3_read,      s4_read;
+  logic [3:0]                s2_mask,      s3_mask,      s4_mask;
+
+  // stage 6 results: verdict, write-back, bypass and merge source
+  logic         s6_verdict;
+  logic [3:0]   s6_class;
+  logic [1:0]   s6_slot;
+  logic         s6_context_write;
+  logic         s6_monitored;
+  logic [2:0]   s6_mtu;
+  logic [23:0]  s6_expected;
+  logic [1:0]   s6_segment;
+  logic         s6_cpl_write;
+  logic [2:0]   s6_cpl;
+  logic         s6_expect_write;
+  logic [1:0]   s6_expect_kind;
+  logic         s6_segment_write;
+  logic [1:0]   s6_track_op;
+  logic [TRACKER_ENTRIES-1:0] s6_track_onehot;
+  logic         s6_view_b;
+  logic         s6_cpl_increment;
+  logic         s6_ack_write;
+  logic [1:0]   s6_ack_slot;
+  logic [127:0] s6_ack_data;
+  logic [7:0]   s6_qp;
+  logic [29:0]  s6_context;
+
+  assign s6_qp      = s6_desc[15:8];
+  assign s6_context = {s6_segment, s6_expected, s6_mtu, s6_monitored};
+
+  // context write history: the write performed last cycle
+  logic         history_valid;
+  logic [7:0]   history_qp;
+  logic [29:0]  history_context;
+  logic         history_cpl_valid;
+  logic [2:0]   history_cpl;
+
+  // acked-value write history, shifted with the back stages
+  logic [1:0]   ack_history_valid;
+  logic [1:0][7:0]  ack_history_qp;
+  logic [1:0][1:0]  ack_history_slot;
+  logic [1:0][63:0] ack_history_value;
+
+  // forward the stage 6 result into a younger descriptor of the same QP
+  logic         s6_writes_context;
+  logic         s6_writes_cpl;
+
+  assign s6_writes_context = s6_valid && s6_context_write;
+  assign s6_writes_cpl     = s6_valid && s6_cpl_write;
+
+  // STAGE 1: CONTEXT DATA, HISTORY MERGE, READ MASK
+  logic [7:0]   s1_qp;
+  logic [23:0]  s1_psn;
+  logic         s1_use_hold;
+  logic [29:0]  s1_hold_context;
+  logic [2:0]   s1_hold_cpl;
+  logic [29:0]  s1_context_raw;
+  logic [2:0]   s1_cpl_raw;
+  logic [29:0]  s1_context;
+  logic [2:0]   s1_cpl;
+  logic         s1_monitored;
+  logic [23:0]  s1_expected;
+  logic         s1_behind;
+  logic         s1_busy;
+  logic         s1_same_ahead;
+  logic         s1_start;
+  logic         s1_read;
+  logic [3:0]   s1_mask;
+
+  assign s1_qp  = s1_desc[15:8];
+  assign s1_psn = s1_desc[39:16];
+
+  always_comb begin
+    if (s1_use_hold) begin
+      s1_context_raw = s1_hold_context;
+      s1_cpl_raw     = s1_hold_cpl;
+    end else begin
+      s1_context_raw = context_rd_data[s1_qp[7]][29:0];
+      s1_cpl_raw     = s1_completion;
+    end
+
+    s1_context = s1_context_raw;
+    s1_cpl     = s1_cpl_raw;
+    if (history_valid && (history_qp == s1_qp)) begin
+      s1_context = history_context;
+    end
+    if (history_cpl_valid && (history_qp == s1_qp)) begin
+      s1_cpl = history_cpl;
+    end
+    if (s6_writes_context && (s6_qp == s1_qp)) begin
+      s1_context = s6_context;
+    end
+    if (s6_writes_cpl && (s6_qp == s1_qp)) begin
+      s1_cpl = s6_cpl;
+    end
+  end
+
+  assign s1_monitored  = s1_context[CtxValid];
+  assign s1_expected   = s1_context[CtxExpected +: 24];
+  assign s1_behind     = behind(s1_expected, s1_psn);
+  assign s1_busy       = (s1_issue != s1_cpl);
+  assign s1_same_ahead = (s2_valid && (s2_desc[15:8] == s1_qp))
+                      || (s3_valid && (s3_desc[15:8] == s1_qp))
+                      || (s4_valid && (s4_desc[15:8] == s1_qp))
+                      || (s5_valid && (s5_desc[15:8] == s1_qp));
+  assign s1_start      = s1_operation.first || s1_operation.only || s1_operation.atomic_ack;
+
+  // one bank for the head record, all four when the PSN may be a replay or the pointers may move
+  assign s1_read = s1_valid && !s1_setup && s1_start && s1_monitored
+                && (s1_busy || s1_behind || s1_same_ahead);
+  always_comb begin
+    if (s1_behind || s1_same_ahead) begin
+      s1_mask = 4'b1111;
+    end else begin
+      s1_mask = 4'b0001 << s1_cpl[1:0];
+    end
+  end
+
+  // STAGE 2: RECORD READ
+  logic [7:0] s2_qp;
+
+  assign s2_qp     = s2_desc[15:8];
+  assign read_lose = s2_valid && s2_read && ((s2_mask & (rec_rq_held | rec_ak_held)) != 4'd0);
+
+  assign rec_rd_request_mask = (s2_valid && s2_read) ? s2_mask : 4'd0;
+  assign rec_rd_valid        = s2_valid && s2_read && !front_stall;
+  assign rec_rd_mask         = s2_mask;
+  assign rec_rd_qp           = s2_qp;
+  assign rec_rd_tag          = {s2_sequence, s2_qp};
+
+  // merged state moving from one stage to the next
+  function automatic logic [23:0] merge_expected(input logic [7:0] qp, input logic [23:0] value);
+    if (s6_writes_context && (s6_qp == qp)) begin
+      return s6_expected;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [1:0] merge_segment(input logic [7:0] qp, input logic [1:0] value);
+    if (s6_writes_context && (s6_qp == qp)) begin
+      return s6_segment;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [2:0] merge_cpl(input logic [7:0] qp, input logic [2:0] value);
+    if (s6_writes_cpl && (s6_qp == qp)) begin
+      return s6_cpl;
+    end
+    return value;
+  endfunction
+
+  // FRONT STAGES 0 TO 2
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s1_valid <= 1'b0;
+      s1_setup <= 1'b0;
+      s2_valid <= 1'b0;
+      s2_setup <= 1'b0;
+    end else if (!front_stall) begin
+      s1_valid <= s0_valid;
+      s1_setup <= s0_setup;
+      s2_valid <= s1_valid;
+      s2_setup <= s1_setup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!front_stall) begin
+      s1_desc       <= s0_desc;
+      s1_sequence   <= s0_sequence;
+      s1_operation  <= s0_operation;
+      s1_issue      <= issue_rd_data;
+      s1_completion <= cpl_rd_data;
+      s1_use_hold   <= 1'b0;
+
+      s2_desc      <= s1_desc;
+      s2_sequence  <= s1_sequence;
+      s2_operation <= s1_operation;
+      s2_issue     <= s1_issue;
+      s2_monitored <= s1_monitored;
+      s2_mtu       <= s1_context[CtxMtu +: 3];
+      s2_expected  <= s1_expected;
+      s2_segment   <= s1_context[CtxSegment +: 2];
+      s2_cpl       <= s1_cpl;
+      s2_read      <= s1_read;
+      s2_mask      <= s1_mask;
+    end else begin
+      // keep the merged context, since the macro output moves on
+      s1_use_hold     <= 1'b1;
+      s1_hold_context <= s1_context;
+      s1_hold_cpl     <= s1_cpl;
+      s2_expected     <= merge_expected(s2_qp, s2_expected);
+      s2_segment      <= merge_segment(s2_qp, s2_segment);
+      s2_cpl          <= merge_cpl(s2_qp, s2_cpl);
+    end
+  end
+
+  // STAGE 3
+  logic [7:0] s3_qp;
+
+  assign s3_qp = s3_desc[15:8];
+
+  // STAGE 4: RECORD SELECT, ACKED-VALUE MERGE, TRACKER LOOKUP
+  logic [7:0]   s4_qp;
+  logic [23:0]  s4_psn;
+  logic [15:0]  s4_payload;
+  logic [63:0]  s4_original;
+  logic [23:0]  s4_expected_merged;
+  logic [1:0]   s4_segment_merged;
+  logic [2:0]   s4_cpl_merged;
+  logic [1:0]   slot_a;
+  logic [1:0]   slot_b;
+
+  logic [3:0]        record_valid;
+  logic [3:0][23:0]  record_psn;
+  logic [3:0][31:0]  record_length;
+  logic [3:0][1:0]   record_type;
+  logic [3:0]        record_fence;
+  logic [3:0]        record_acked;
+  logic [3:0][63:0]  record_value;
+  logic [3:0]        record_replay_fit;
+  logic [3:0]        record_value_equal;
+
+  assign s4_qp       = s4_desc[15:8];
+  assign s4_psn      = s4_desc[39:16];
+  assign s4_payload  = s4_desc[63:48];
+  assign s4_original = s4_desc[127:64];
+
+  always_comb begin
+    s4_expected_merged = merge_expected(s4_qp, s4_expected);
+    s4_segment_merged  = merge_segment(s4_qp, s4_segment);
+    s4_cpl_merged      = merge_cpl(s4_qp, s4_cpl);
+  end
+
+  assign slot_a = s4_cpl_merged[1:0];
+  assign slot_b = s4_cpl_merged[1:0] + 2'd1;
+
+  // acked values written by the descriptors one to four ahead are not in the bank data yet
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [127:0] word;
+      word                = rec_rd_data[slot];
+      record_valid[slot]  = word[RecValid] && s4_read && s4_mask[slot];
+      record_psn[slot]    = word[RecPsn +: 24];
+      record_length[slot] = word[RecLength +: 32];
+      record_type[slot]   = word[RecType +: 2];
+      record_fence[slot]  = word[RecFence];
+      record_acked[slot]  = word[RecAcked];
+      record_value[slot]  = word[RecValue +: 64];
+      for (int age = 1; age >= 0; age--) begin
+        if (ack_history_valid[age] && (ack_history_qp[age] == s4_qp) && (ack_history_slot[age] == slot[1:0])) begin
+          record_acked[slot] = 1'b1;
+          record_value[slot] = ack_history_value[age];
+        end
+      end
+      if (s6_valid && s6_ack_write && (s6_qp == s4_qp) && (s6_ack_slot == slot[1:0])) begin
+        record_acked[slot] = 1'b1;
+        record_value[slot] = s6_ack_data[RecValue +: 64];
+      end
+
+      record_replay_fit[slot] = record_valid[slot] && (record_psn[slot] == s4_psn)
+                             && ((record_type[slot] == TypeRead) != s4_operation.atomic_ack);
+      record_value_equal[slot] = (record_value[slot] == s4_original);
+    end
+  end
+
+  // head views: slot at the completion pointer, and the next slot in case the
+  // descriptor ahead completes a record
+  typedef struct packed {
+    logic        valid;
+    logic        is_read;
+    logic        fence;
+    logic [1:0]  record_type;
+    logic [23:0] psn;
+    logic [23:0] last;
+    logic [12:0] lastpay;
+    logic        psn_equal;     // psn is the record's PSN
+    logic        in_range;      // psn lies in [PSN, last PSN]
+    logic        at_last;       // psn is the record's last PSN
+    logic        lastpay_equal; // payload is what the Last must carry
+  } view_t;
+
+  function automatic view_t make_view(input logic [1:0] slot);
+    view_t view;
+    view.valid         = record_valid[slot];
+    view.is_read       = (record_type[slot] == TypeRead);
+    view.fence         = record_fence[slot];
+    view.record_type   = record_type[slot];
+    view.psn           = record_psn[slot];
+    view.last          = record_value[slot][23:0];
+    view.lastpay       = last_payload(record_length[slot], s4_mtu);
+    view.psn_equal     = (s4_psn == record_psn[slot]);
+    view.in_range      = ((s4_psn - record_psn[slot]) <= (record_value[slot][23:0] - record_psn[slot]));
+    view.at_last       = (s4_psn == record_value[slot][23:0]);
+    view.lastpay_equal = (s4_payload == {3'd0, view.lastpay});
+    return view;
+  endfunction
+
+  view_t s4_view_a;
+  view_t s4_view_b;
+
+  always_comb begin
+    s4_view_a = make_view(slot_a);
+    s4_view_b = make_view(slot_b);
+  end
+
+  // tracker lookup a stage ahead of the loop
+  assign trk_look_qp = s4_qp;
+
+  // STAGE 5 REGISTERS
+  logic [7:0]   s5_qp;
+  logic [23:0]  s5_psn;
+  logic [63:0]  s5_original;
+  view_t        s5_view_a;
+  view_t        s5_view_b;
+  logic [1:0]   s5_slot_a;
+  logic [3:0]   s5_replay_fit;
+  logic [3:0]   s5_acked;
+  logic [3:0]   s5_value_equal;
+  logic         s5_pay_mtu;
+  logic         s5_same_previous;
+  logic         s5_original_equal_previous;
+  logic         s5_track_hit;
+  logic [TRACKER_ENTRIES-1:0] s5_track_onehot;
+  logic         s5_next_equal;
+  logic         s5_last_equal;
+  logic         s5_lastpay_equal;
+  logic         s5_next_equal_previous;
+  logic         s5_last_equal_previous_a;
+  logic         s5_last_equal_previous_b;
+  logic         s5_lastpay_equal_previous_a;
+  logic         s5_lastpay_equal_previous_b;
+  logic         s5_behind;
+  logic         s5_behind_psn;
+  logic         s5_behind_psn_next;
+  logic         s5_behind_last_a;
+  logic         s5_behind_last_b;
+
+  assign s5_qp       = s5_desc[15:8];
+  assign s5_psn      = s5_desc[39:16];
+  assign s5_original = s5_desc[127:64];
+
+  // BACK STAGES 3 TO 6
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s3_valid <= 1'b0;
+      s3_setup <= 1'b0;
+      s4_valid <= 1'b0;
+      s4_setup <= 1'b0;
+      s5_valid <= 1'b0;
+      s5_setup <= 1'b0;
+    end else if (!back_stall_q) begin
+      s3_valid <= s2_valid && !front_stall;
+      s3_setup <= s2_setup;
+      s4_valid <= s3_valid;
+      s4_setup <= s3_setup;
+      s5_valid <= s4_valid;
+      s5_setup <= s4_setup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!back_stall_q) begin
+      s3_desc      <= s2_desc;
+      s3_sequence  <= s2_sequence;
+      s3_operation <= s2_operation;
+      s3_issue     <= s2_issue;
+      s3_monitored <= s2_monitored;
+      s3_mtu       <= s2_mtu;
+      s3_expected  <= merge_expected(s2_qp, s2_expected);
+      s3_segment   <= merge_segment(s2_qp, s2_segment);
+      s3_cpl       <= merge_cpl(s2_qp, s2_cpl);
+      s3_read      <= s2_read;
+      s3_mask      <= s2_mask;
+
+      s4_desc      <= s3_desc;
+      s4_sequence  <= s3_sequence;
+      s4_operation <= s3_operation;
+      s4_issue     <= s3_issue;
+      s4_monitored <= s3_monitored;
+      s4_mtu       <= s3_mtu;
+      s4_expected  <= merge_expected(s3_qp, s3_expected);
+      s4_segment   <= merge_segment(s3_qp, s3_segment);
+      s4_cpl       <= merge_cpl(s3_qp, s3_cpl);
+      s4_read      <= s3_read;
+      s4_mask      <= s3_mask;
+
+      s5_desc        <= s4_desc;
+      s5_sequence    <= s4_sequence;
+      s5_operation   <= s4_operation;
+      s5_issue       <= s4_issue;
+      s5_monitored   <= s4_monitored;
+      s5_mtu         <= s4_mtu;
+      s5_expected    <= s4_expected_merged;
+      s5_segment     <= s4_segment_merged;
+      s5_cpl         <= s4_cpl_merged;
+      s5_view_a      <= s4_view_a;
+      s5_view_b      <= s4_view_b;
+      s5_slot_a      <= slot_a;
+      s5_replay_fit  <= record_replay_fit;
+      s5_acked       <= record_acked;
+      s5_value_equal <= record_value_equal;
+      s5_pay_mtu     <= (s4_payload == {3'd0, mtu_bytes(s4_mtu)});
+
+      // bypass inputs from the descriptor one ahead
+      s5_same_previous            <= s5_valid && (s5_qp == s4_qp);
+      s5_original_equal_previous  <= (s4_original == s5_original);
+      s5_track_hit                <= trk_look_hit;
+      s5_track_onehot             <= trk_look_onehot;
+      s5_next_equal               <= (s4_psn == trk_look_next);
+      s5_last_equal               <= (s4_psn == trk_look_last);
+      s5_lastpay_equal            <= (s4_payload == {3'd0, trk_look_lastpay});
+      s5_next_equal_previous      <= (s4_psn == s5_psn + 24'd1);
+      s5_last_equal_previous_a    <= (s4_psn == s5_view_a.last);
+      s5_last_equal_previous_b    <= (s4_psn == s5_view_b.last);
+      s5_lastpay_equal_previous_a <= (s4_payload == {3'd0, s5_view_a.lastpay});
+      s5_lastpay_equal_previous_b <= (s4_payload == {3'd0, s5_view_b.lastpay});
+      s5_behind                   <= behind(s4_expected_merged, s4_psn);
+      s5_behind_psn               <= behind(s5_psn, s4_psn);
+      s5_behind_psn_next          <= behind(s5_psn + 24'd1, s4_psn);
+      s5_behind_last_a            <= behind(s5_view_a.last + 24'd1, s4_psn);
+      s5_behind_last_b            <= behind(s5_view_b.last + 24'd1, s4_psn);
+    end
+  end
+
+  // STAGE 5: CHECKS AND STATE UPDATE (one-cycle loop per QP)
+  logic        previous;
+  logic [2:0]  loop_cpl;
+  logic [2:0]  loop_issue;
+  logic [23:0] loop_expected;
+  logic [1:0]  loop_segment;
+  logic        loop_behind;
+  logic        loop_has_entry;
+  logic [TRACKER_ENTRIES-1:0] loop_entry;
+  logic        loop_next_equal;
+  logic        loop_last_equal;
+  logic        loop_lastpay_equal;
+  logic [3:0]  loop_acked;
+  logic [3:0]  loop_value_equal;
+  logic        loop_view_b;
+  view_t       head;
+  logic [1:0]  head_slot;
+  logic [2:0]  outstanding;
+  logic        busy;
+  logic [3:0]  slot_outstanding;
+
+  assign previous = s5_same_previous && s6_valid;
+
+  always_comb begin
+    loop_cpl      = s5_cpl;
+    loop_issue    = s5_issue;
+    loop_expected = s5_expected;
+    loop_segment  = s5_segment;
+    loop_behind   = s5_behind;
+    loop_view_b   = 1'b0;
+    if (previous && s6_cpl_write) begin
+      loop_cpl    = s6_cpl;
+      loop_view_b = s6_cpl_increment;
+      // a fatal NAK one ahead set c to the issue pointer that it saw, so a request
+      // seen only by this descriptor is taken as arriving after it
+      if (!s6_cpl_increment) begin
+        loop_issue = s6_cpl;
+      end
+    end
+    if (previous && s6_expect_write) begin
+      loop_expected = s6_expected;
+    end
+    if (previous && s6_segment_write) begin
+      loop_segment = s6_segment;
+    end
+    if (previous && s6_expect_write) begin
+      case (s6_expect_kind)
+        ExpectPsn:     loop_behind = s5_behind_psn;
+        ExpectPsnNext: loop_behind = s5_behind_psn_next;
+        default:       loop_behind = s6_view_b ? s5_behind_last_b : s5_behind_last_a;
+      endcase
+    end
+
+    // tracker entry of the QP
+    loop_has_entry     = s5_track_hit;
+    loop_entry         = s5_track_onehot;
+    loop_next_equal    = s5_next_equal;
+    loop_last_equal    = s5_last_equal;
+    loop_lastpay_equal = s5_lastpay_equal;
+    if (previous) begin
+      case (s6_track_op)
+        TrackAllocate: begin
+          loop_has_entry     = 1'b1;
+          loop_entry         = s6_track_onehot;
+          loop_next_equal    = s5_next_equal_previous;
+          loop_last_equal    = s6_view_b ? s5_last_equal_previous_b : s5_last_equal_previous_a;
+          loop_lastpay_equal = s6_view_b ? s5_lastpay_equal_previous_b : s5_lastpay_equal_previous_a;
+        end
+        TrackAdvance: begin
+          loop_next_equal = s5_next_equal_previous;
+        end
+        TrackFree: begin
+          loop_has_entry = 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // acked value of the descriptor one ahead
+    loop_acked       = s5_acked;
+    loop_value_equal = s5_value_equal;
+    if (previous && s6_ack_write) begin
+      loop_acked[s6_ack_slot]       = 1'b1;
+      loop_value_equal[s6_ack_slot] = s5_original_equal_previous;
+    end
+  end
+
+  assign head      = loop_view_b ? s5_view_b : s5_view_a;
+  assign head_slot = loop_cpl[1:0];
+  assign outstanding = loop_issue - loop_cpl;
+  assign busy        = (outstanding != 3'd0);
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [1:0] offset;
+      offset = slot[1:0] - loop_cpl[1:0];
+      slot_outstanding[slot] = outstanding[2] || ({1'b0, offset} < outstanding);
+    end
+  end
+
+  // results
+  logic        out_verdict;
+  logic [3:0]  out_class;
+  logic [1:0]  out_slot;
+  logic        out_context_write;
+  logic        out_monitored;
+  logic [2:0]  out_mtu;
+  logic [23:0] out_expected;
+  logic [1:0]  out_segment;
+  logic        out_expect_write;
+  logic [1:0]  out_expect_kind;
+  logic        out_segment_write;
+  logic        out_cpl_write;
+  logic        out_cpl_increment;
+  logic [2:0]  out_cpl;
+  logic [1:0]  out_track_op;
+  logic [TRACKER_ENTRIES-1:0] out_track_onehot;
+  logic        out_ack_write;
+  logic [1:0]  out_ack_slot;
+
+  always_comb begin
+    logic        end_read;
+    logic        incomplete;
+    logic        head_match;
+    logic        read_match;
+    logic        type_mismatch;
+    logic        single;
+    logic        replay_any;
+    logic [1:0]  replay_slot;
+    logic [3:0]  replay_candidates;
+    logic        entry_available;
+
+    out_verdict       = s5_valid && !s5_setup;
+    out_class         = ClassOk;
+    out_slot          = 2'd0;
+    out_monitored     = s5_monitored;
+    out_mtu           = s5_mtu;
+    out_expected      = loop_expected;
+    out_segment       = loop_segment;
+    out_expect_write  = 1'b0;
+    out_expect_kind   = ExpectPsn;
+    out_segment_write = 1'b0;
+    out_cpl_write     = 1'b0;
+    out_cpl_increment = 1'b0;
+    out_cpl           = loop_cpl;
+    out_track_op      = TrackNone;
+    out_track_onehot  = loop_entry;
+    out_ack_write     = 1'b0;
+    out_ack_slot      = head_slot;
+
+    end_read          = 1'b0;
+    incomplete        = (loop_segment == SegTracked) || (loop_segment == SegUntracked);
+    head_match        = busy && head.valid && head.psn_equal;
+    read_match        = busy && head.valid && head.is_read && head.in_range
+                        && (s5_operation.first || s5_operation.only);
+    type_mismatch     = head.is_read == s5_operation.atomic_ack;
+    single            = head.at_last;
+    entry_available   = loop_has_entry || trk_free_any;
+
+    replay_candidates = s5_replay_fit & ~slot_outstanding;
+    replay_any        = (replay_candidates != 4'd0);
+    replay_slot       = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (replay_candidates[slot]) begin
+        replay_slot = slot[1:0];
+      end
+    end
+
+    if (s5_setup) begin
+      out_monitored     = setup_monitor_q;
+      out_mtu           = setup_mtu_q;
+      out_segment       = SegIdle;
+      out_segment_write = 1'b1;
+      out_expect_write  = 1'b1;
+      out_cpl_write     = 1'b1;
+      out_cpl           = 3'd0;
+      if (loop_has_entry) begin
+        out_track_op = TrackFree;
+      end
+    end else if (s5_operation.ignored) begin
+      out_class = ClassIgnored;
+    end else if (!s5_monitored) begin
+      out_class = ClassUnmonitored;
+    end else if (s5_operation.nak_sequence || s5_operation.nak_fatal) begin
+      out_class        = s5_operation.nak_fatal ? ClassNakFatal : ClassNakSequence;
+      end_read         = 1'b1;
+      out_expect_write = 1'b1;
+      out_expect_kind  = ExpectPsn;
+      if (s5_operation.nak_fatal) begin
+        out_cpl_write = 1'b1;
+        out_cpl       = loop_issue;
+      end
+    end else if (s5_operation.middle || s5_operation.last) begin
+      case (loop_segment)
+        SegIdle: begin
+          out_class = ClassOpcode;
+        end
+        SegUntracked: begin
+          out_class = ClassUntracked;
+          if (s5_operation.last) begin
+            end_read          = 1'b1;
+            out_expect_write  = 1'b1;
+            out_expect_kind   = ExpectPsnNext;
+            out_cpl_write     = busy;
+            out_cpl_increment = busy;
+            out_cpl           = loop_cpl + 3'd1;
+          end
+        end
+        SegReplayed: begin
+          out_class = ClassReplay;
+          if (s5_operation.last) begin
+            end_read = 1'b1;
+          end
+        end
+        default: begin
+          if (!loop_next_equal) begin
+            out_class = ClassPsn;
+          end else if (s5_operation.middle) begin
+            if (loop_last_equal) begin
+              out_class = ClassOpcode;
+            end else begin
+              out_class        = s5_pay_mtu ? ClassOk : ClassLength;
+              out_track_op     = TrackAdvance;
+              out_expect_write = 1'b1;
+              out_expect_kind  = ExpectPsnNext;
+            end
+          end else begin
+            out_class         = (loop_last_equal && loop_lastpay_equal) ? ClassOk : ClassLength;
+            end_read          = 1'b1;
+            out_expect_write  = 1'b1;
+            out_expect_kind   = ExpectPsnNext;
+            out_cpl_write     = busy;
+            out_cpl_increment = busy;
+            out_cpl           = loop_cpl + 3'd1;
+          end
+        end
+      endcase
+    end else begin
+      // first, only or atomic acknowledge: end any read in progress
+      end_read = 1'b1;
+      if (head_match && type_mismatch) begin
+        out_class = ClassOpcode;
+        out_slot  = head_slot;
+      end else if (head_match && s5_operation.atomic_ack) begin
+        out_class         = ClassOk;
+        out_slot          = head_slot;
+        out_ack_write     = 1'b1;
+        out_cpl_write     = 1'b1;
+        out_cpl_increment = 1'b1;
+        out_cpl           = loop_cpl + 3'd1;
+        out_expect_write  = 1'b1;
+        out_expect_kind   = ExpectPsnNext;
+      end else if (read_match) begin
+        out_slot = head_slot;
+        if (s5_operation.only || single) begin
+          out_class         = (s5_operation.only && single && head.lastpay_equal) ? ClassOk : ClassLength;
+          out_cpl_write     = 1'b1;
+          out_cpl_increment = 1'b1;
+          out_cpl           = loop_cpl + 3'd1;
+          out_expect_write  = 1'b1;
+          out_expect_kind   = ExpectLast;
+        end else begin
+          out_expect_write  = 1'b1;
+          out_expect_kind   = ExpectPsnNext;
+          out_segment_write = 1'b1;
+          if (entry_available) begin
+            out_class        = s5_pay_mtu ? ClassOk : ClassLength;
+            out_segment      = SegTracked;
+            out_track_op     = TrackAllocate;
+            out_track_onehot = loop_has_entry ? loop_entry : trk_free_onehot;
+          end else begin
+            out_class   = s5_pay_mtu ? ClassTrackerFull : ClassLength;
+            out_segment = SegUntracked;
+          end
+        end
+      end else if (loop_behind && replay_any) begin
+        out_slot = replay_slot;
+        if (s5_operation.atomic_ack) begin
+          out_class = (!loop_acked[replay_slot] || loop_value_equal[replay_slot]) ? ClassReplay : ClassReplayValue;
+        end else begin
+          out_class = ClassReplay;
+          if (s5_operation.first) begin
+            out_segment       = SegReplayed;
+            out_segment_write = 1'b1;
+          end
+        end
+      end else if (loop_behind || !busy) begin
+        out_class = ClassUnexpected;
+      end else begin
+        out_class = ClassPsn;
+      end
+
+      if (incomplete && !out_class[3]) begin
+        out_class = ClassIncomplete;
+      end
+    end
+
+    // ending a read frees its entry unless a new First takes it over
+    if (end_read) begin
+      if (!out_segment_write) begin
+        out_segment       = SegIdle;
+        out_segment_write = (loop_segment != SegIdle);
+      end
+      if (loop_has_entry && (out_track_op == TrackNone)) begin
+        out_track_op = TrackFree;
+      end
+    end
+
+    out_context_write = out_segment_write || out_expect_write;
+
+    if (s5_setup) begin
+      out_expected = 24'd0;
+    end else if (out_expect_write) begin
+      case (out_expect_kind)
+        ExpectPsn:     out_expected = s5_psn;
+        ExpectPsnNext: out_expected = s5_psn + 24'd1;
+        default:       out_expected = head.last + 24'd1;
+      endcase
+    end
+  end
+
+
+  // tracker update
+  assign trk_upd_valid   = s5_valid && !back_stall_q && (out_track_op != TrackNone);
+  assign trk_upd_op      = out_track_op;
+  assign trk_upd_onehot  = out_track_onehot;
+  assign trk_upd_qp      = s5_qp;
+  assign trk_upd_next    = s5_psn + 24'd1;
+  assign trk_upd_last    = head.last;
+  assign trk_upd_lastpay = head.lastpay;
+
+  // STAGE 6: WRITE-BACK
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s6_valid <= 1'b0;
+      s6_setup <= 1'b0;
+    end else if (!back_stall_q) begin
+      s6_valid <= s5_valid;
+      s6_setup <= s5_setup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!back_stall_q) begin
+      s6_desc          <= s5_desc;
+      s6_sequence      <= s5_sequence;
+      s6_verdict       <= out_verdict;
+      s6_class         <= out_class;
+      s6_slot          <= out_slot;
+      s6_context_write <= out_context_write;
+      s6_monitored     <= out_monitored;
+      s6_mtu           <= out_mtu;
+      s6_expected      <= out_expected;
+      s6_segment       <= out_segment;
+      s6_cpl_write     <= out_cpl_write;
+      s6_cpl           <= out_cpl;
+      s6_cpl_increment <= out_cpl_increment;
+      s6_expect_write  <= out_expect_write;
+      s6_expect_kind   <= out_expect_kind;
+      s6_segment_write <= out_segment_write;
+      s6_track_op      <= out_track_op;
+      s6_track_onehot  <= out_track_onehot;
+      s6_view_b        <= loop_view_b;
+      s6_ack_write     <= out_ack_write;
+      s6_ack_slot      <= out_ack_slot;
+      s6_ack_data                   <= '0;
+      s6_ack_data[RecValid]         <= 1'b1;
+      s6_ack_data[RecPsn +: 24]     <= head.psn;
+      s6_ack_data[RecType +: 2]     <= head.record_type;
+      s6_ack_data[RecFence]         <= head.fence;
+      s6_ack_data[RecAcked]         <= 1'b1;
+      s6_ack_data[RecValue +: 64]   <= s5_original;
+    end
+  end
+
+  logic s6_go;
+
+  assign s6_go = s6_valid && !back_stall_q;
+
+
+  // verdict to the lane
+  assign rs_vd_valid = s6_go && s6_verdict;
+  assign rs_vd_data  = {s6_sequence, s6_desc[39:16], s6_qp, s6_slot, 1'b1, s6_class[3], s6_class};
+  assign rs_vd_desc  = s6_desc;
+
+  assign rsp_setup_written = s6_go && s6_setup;
+  assign cpl_wr_en         = s6_go && s6_cpl_write;
+  assign cpl_wr_qp         = s6_qp;
+  assign cpl_wr_data       = s6_cpl;
+  assign rec_ak_mask       = (s6_go && s6_ack_write) ? (4'b0001 << s6_ack_slot) : 4'd0;
+  assign rec_ak_qp         = s6_qp;
+  assign rec_ak_data       = s6_ack_data;
+
+
+  // write histories
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      history_valid     <= 1'b0;
+      history_cpl_valid <= 1'b0;
+      ack_history_valid <= '0;
+    end else begin
+      history_valid     <= s6_go && s6_context_write;
+      history_cpl_valid <= s6_go && s6_cpl_write;
+      if (!back_stall_q) begin
+        ack_history_valid <= {ack_history_valid[0], s6_valid && s6_ack_write};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_qp      <= s6_qp;
+    history_context <= s6_context;
+    history_cpl     <= s6_cpl;
+    if (!back_stall_q) begin
+      ack_history_qp    <= {ack_history_qp[0], s6_qp};
+      ack_history_slot  <= {ack_history_slot[0], s6_ack_slot};
+      ack_history_value <= {ack_history_value[0], s6_ack_data[RecValue +: 64]};
+    end
+  end
+
+  // STALLS
+  // A read that finds a held write in one of its banks waits. The back stages stall when
+  // the acked-value entry of the target bank is full; that is predicted a cycle ahead so
+  // that no read is issued whose data would arrive while stage 4 holds.
+  assign back_stall_next = back_stall_q
+                         ? (s6_valid && s6_ack_write && ((rec_ak_held_next & (4'b0001 << s6_ack_slot)) != 4'd0))
+                         : (s5_valid && !s5_setup && s5_operation.atomic_ack && s5_monitored
+                            && ((rec_ak_held_next & ((4'b0001 << s5_slot_a) | (4'b0001 << (s5_slot_a + 2'd1)))) != 4'd0));
+
+  assign front_stall = back_stall_q || (s2_valid && s2_read && (read_lose || back_stall_next));
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      back_stall_q <= 1'b0;
+    end else begin
+      back_stall_q <= back_stall_next;
+    end
+  end
+
+  // CONTEXT MACROS (QP[7] selects the macro)
+  for (genvar half = 0; half < 2; half++) begin : g_context
+    logic        read_enable;
+    logic        write_enable;
+    logic [6:0]  write_address;
+    logic [63:0] write_data;
+
+    assign read_enable = s0_valid && !s0_setup && (s0_qp[7] == half[0]);
+
+    always_comb begin
+      if (sweep_active) begin
+        write_enable  = !sweep_index[7];
+        write_address = sweep_index[6:0];
+        write_data    = '0;
+      end else begin
+        write_enable  = s6_go && s6_context_write && (s6_qp[7] == half[0]);
+        write_address = s6_qp[6:0];
+        write_data    = {34'd0, s6_context};
+      end
+    end
+
+    rac_sram_1r1w_128x64 u_context (
+      .clk     (clk),
+      .rd_en   (read_enable),
+      .rd_addr (s0_qp[6:0]),
+      .rd_data (context_rd_data[half]),
+      .wr_en   (write_enable),
+      .wr_addr (write_address),
+      .wr_data (write_data)
+    );
+  end
+
+  // CHECKS
+  // read data carries the tag of the descriptor in stage 4
+  assert property (@(posedge clk) disable iff (core_rst)
+    !(s4_valid && s4_read) || (rec_rd_data_tag == {s4_sequence, s4_qp}));
+
+  // a tracked read holds a tracker entry
+  assert property (@(posedge clk) disable iff (core_rst)
+    !(s5_valid && !s5_setup && !back_stall_q && (loop_segment == SegTracked)) || loop_has_entry);
+
+  // at most four records outstanding
+  assert property (@(posedge clk) disable iff (core_rst)
+    !(s5_valid && s5_monitored && !s5_setup) || (outstanding <= 3'd4));
+
+endmodule
