@@ -226,15 +226,26 @@ package rac_ref_pkg;
       end
     endfunction
 
+    // A verdict that the bench accepted in either of two classes (both violations)
+    function void reclass_response(bit [23:0] number, bit [3:0] from_code, bit [3:0] to_code);
+      response_count[from_code]--;
+      response_count[to_code]++;
+      foreach (response_violations[k])
+        if (response_violations[k][63:40] == number)
+          response_violations[k][3:0] = to_code;
+    endfunction
+
     function int unsigned outstanding(bit [7:0] qp);
       return 3'(qp_state[qp].issue - qp_state[qp].completion);
     endfunction
 
     function bit slot_outstanding(bit [7:0] qp, int slot);
+      bit found;
+      found = 0;
       for (int k = 0; k < outstanding(qp); k++)
         if (2'(qp_state[qp].completion + k) == slot)
-          return 1;
-      return 0;
+          found = 1;
+      return found;
     endfunction
 
     function void end_read(bit [7:0] qp);
