@@ -266,9 +266,11 @@ module rac_verdict (
     read_index <= log_rd_index;
   end
 
+  // The n-th violation logged goes to entry n mod 64, counting from 1, so
+  // that LOG_COUNT points at the newest entry.
   always_ff @(posedge clk) begin
     if (core_rst || log_clear) begin
-      write_index <= 6'd0;
+      write_index <= 6'd1;
     end else if (macro_write) begin
       write_index <= write_index + 6'd1;
     end
