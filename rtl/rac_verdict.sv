@@ -45,8 +45,8 @@ module rac_verdict (
   // empty while the other lane's beat waits for vd_tready.
   localparam int CREDITS = DEPTH;
 
-  // Class codes that have a counter, lane 0 then lane 1
-  localparam logic [15:0] USED_CODES [LANES] = '{16'h030F, 16'h3FFF};
+  // Class codes that have a counter, response lane in the upper half
+  localparam logic [31:0] USED_CODES = {16'h3FFF, 16'h030F};
 
   // LANE INPUTS
   logic [LANES-1:0]         accept;
@@ -319,7 +319,7 @@ module rac_verdict (
     localparam int LANE = index < 32 ? index / 16 : index - 32;
     localparam int CODE = index % 16;
 
-    if (index >= 32 || USED_CODES[LANE][CODE]) begin : g_used
+    if (index >= 32 || USED_CODES[index % 32]) begin : g_used
       logic [31:0] value;
       logic        bump;
       logic        counter_clk;
