@@ -545,13 +545,19 @@ Registers
 
 A QP_SETUP write with an MTU code outside 1 to 5 is answered with BAD_ADDRESS and not executed.
 Counters are 32 bits and saturate.
-A counter read returns the value at the cycle in which the core performs the read.
+A counter read returns the value at the cycle in which the core performs the read, and a verdict is counted one cycle after it is presented to the verdict unit.
+A clear wins over an increment in the same cycle.
+Unaligned addresses and addresses that the table does not list answer BAD_ADDRESS.
+A write answer, and every BUSY, NOT_READY and BAD_ADDRESS answer, carries data 0.
+QP_SETUP reads return all 32 bits of the last write that was executed.
 
 Violation log
 ~~~~~~~~~~~~~
 
 Every violation (a verdict with the violation bit set) is written to the log, one violation an entry, unless the log queue is full.
-The ``n``-th violation logged since the reset or clear goes to entry ``n mod 64``, so LOG_COUNT tells where the newest entry is.
+The ``n``-th violation written to the log memory since the reset or clear, counting from 1, goes to entry ``n mod 64``, so LOG_COUNT tells where the newest entry is.
+LOG_COUNT counts writes into the log memory, so violations still in the queue are not yet counted, and it saturates while the entry number keeps wrapping.
+A log clear does not empty the queue, whose violations then go to entries 1 onward.
 An entry holds the verdict in bits 63:0 and bits 191:0 of the descriptor in bits 255:64.
 When both lanes give a violation in one cycle, the request lane's is logged first.
 The log queue holds 4 violations ahead of the log memory, which takes one a cycle.
@@ -577,6 +583,8 @@ Ring reset
 ~~~~~~~~~~
 
 While ``ring_rst_n`` is low the node forwards nothing and drives ``ring_out_valid`` low, and beats that arrive are lost.
+The reset is released through a two-flop synchronizer, so the node is still in reset at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises, and beats that arrive at those edges are lost too.
+The first beat that the node takes is the one at the third rising edge, and a request there is handled as usual.
 The core goes on checking traffic.
 A register access in flight is dropped without an answer; a write in flight may or may not have taken effect.
-After release the first request that arrives is handled as usual.
+The two FIFOs between the ring node and the register block are reset on either reset, so a ring reset also holds off register accesses for a few core cycles after its release, and the node answers NOT_READY until they are ready again.
