@@ -198,6 +198,7 @@ package rac_ref_pkg;
     int unsigned response_count[16];
     bit [255:0]  request_violations[$];  // log words in lane order
     bit [255:0]  response_violations[$];
+    bit          response_slot_loose[$];   // the logged slot field may also read 0
 
     // Set when the last verdict's slot field may also read 0 (a Middle or Last of a read in progress)
     bit          slot_may_be_zero;
@@ -217,6 +218,7 @@ package rac_ref_pkg;
       clear_counters();
       request_violations.delete();
       response_violations.delete();
+      response_slot_loose.delete();
     endfunction
 
     function void clear_counters();
@@ -281,8 +283,10 @@ package rac_ref_pkg;
       end else begin
         if (response_count[code] != 32'hFFFF_FFFF)
           response_count[code]++;
-        if (is_violation(code))
+        if (is_violation(code)) begin
           response_violations.push_back({descriptor[191:0], verdict});
+          response_slot_loose.push_back(slot_may_be_zero);
+        end
       end
     endfunction
 

@@ -953,6 +953,17 @@ package rac_tb_pkg;
       end
     endtask
 
+    function bit log_word_matches(int lane, int index, bit [255:0] word);
+      bit [255:0] expected;
+      if (lane == 0)
+        return model.request_violations[index] == word;
+      expected = model.response_violations[index];
+      if (expected == word)
+        return 1;
+      expected[7:6] = 0;
+      return model.response_slot_loose[index] && expected == word;
+    endfunction
+
     // The newest entries, oldest first, split by lane, must be in lane order. Exact when nothing was dropped.
     task check_log(input string where, input bit exact);
       bit [31:0]  logged;
@@ -1004,7 +1015,7 @@ package rac_tb_pkg;
           first = last - lane_entries[lane].size();
         k = first;
         foreach (lane_entries[lane][e]) begin
-          while (k < last && (lane == 0 ? model.request_violations[k] : model.response_violations[k]) != lane_entries[lane][e])
+          while (k < last && !log_word_matches(lane, k, lane_entries[lane][e]))
             k++;
           if (k >= last || (exact && k != first + e)) begin
             fail($sformatf("%s: log entry 0x%064h of lane %0d is not the expected violation", where,
@@ -2215,6 +2226,7 @@ package rac_tb_pkg;
         bit [31:0] value;
         int        lead;
         bit [31:0] written;
+        int        first_status;
 
         for (int v = 0; v < 5; v++)
           reg_write(REG_LOG_INDEX, 32'(8 * p + v));
@@ -2248,11 +2260,15 @@ package rac_tb_pkg;
         else if (status == RING_OK && value[5:0] != written[5:0] && value[5:0] != 6'(8 * p + 6))
           fail($sformatf("LOG_INDEX reads 0x%0h after the ring reset, expected 0x%0h or 0x%0h", value, written,
                          8 * p + 6));
+        first_status = status;
         if (status == RING_OK)
           written = value;
         for (int k = 0; k < 2; k++)
           ring_wait(flight[k], status, value);
-        reg_expect(REG_LOG_INDEX, written, "LOG_INDEX after the ring reset", 32'h3F);
+        reg_read(REG_LOG_INDEX, value);
+        if (first_status == RING_OK ? value[5:0] != written[5:0] :
+                                      value[5:0] != written[5:0] && value[5:0] != 6'(8 * p + 6))
+          fail($sformatf("LOG_INDEX reads 0x%0h after the ring reset, not a value that was written", value));
         reg_expect(REG_ID, ID_VALUE, "ID after the ring reset");
         ring_wait_all();
         note($sformatf("ring reset of %0.1f ns released %0.1f ns after a ring edge", pulse[p % 3], phase[p % 4]));
