@@ -389,6 +389,7 @@ package rac_tb_pkg;
     bit [63:0]    forward_beat[2];
     bit           must_idle;
     bit           ring_reset_seen;
+    int           release_edges;
     longint       ring_forwarded;
     longint       ring_answers;
     int           ring_max_wait;
@@ -437,6 +438,8 @@ package rac_tb_pkg;
       if (beat[57:56] inside {RING_BUSY, RING_NOT_READY} && ring_cycle != ring_access[tag].arrival + 1)
         fail($sformatf("status %0d for tag %0d came %0d ring cycles after the request, not at once",
                        beat[57:56], tag, ring_cycle - ring_access[tag].arrival));
+      if ((ring_access[tag].write || beat[57:56] != RING_OK) && beat[31:0] != 0)
+        fail($sformatf("answer 0x%016h to a write or with status %0d carries data", beat, beat[57:56]));
       if (ring_access[tag].may_vanish && !(beat[57:56] inside {RING_OK, RING_NOT_READY}))
         fail($sformatf("an access caught by a core reset was answered with status %0d", beat[57:56]));
       ring_access[tag].pending = 0;
@@ -467,7 +470,17 @@ package rac_tb_pkg;
       ring_out_valid = ring_out_valid_now;
       ring_out_data = ring_out_data_now;
       ring_cycle++;
-      node_reset = !ring_rst_n;
+
+      // The node stays in reset for the first two edges after ring_rst_n rises
+      node_reset = 1;
+      if (!ring_rst_n)
+        release_edges = 2;
+      else if (ring_reset_seen)
+        release_edges = 1;
+      else if (release_edges > 0)
+        release_edges--;
+      else
+        node_reset = 0;
 
       // OUTPUT CHECK
       if (must_idle) begin
@@ -488,13 +501,11 @@ package rac_tb_pkg;
       if (node_reset)
         forward_valid[0] = 0;
 
-      // Accesses in flight when the ring reset came are dropped, however short the pulse. After a pulse between
-      // two edges the request arriving at this edge came after the release.
-      if (node_reset || ring_reset_seen) begin
+      // Accesses in flight when the ring reset came are dropped, however short the pulse
+      if (node_reset) begin
         ring_reset_seen = 0;
         foreach (ring_access[tag])
-          if (ring_access[tag].pending && ring_access[tag].sent &&
-              (ring_access[tag].arrival < ring_cycle || (node_reset && ring_access[tag].arrival == ring_cycle))) begin
+          if (ring_access[tag].pending && ring_access[tag].sent && ring_access[tag].arrival <= ring_cycle) begin
             ring_access[tag].pending = 0;
             ring_access[tag].done = 1;
             ring_access[tag].dropped = 1;
@@ -1889,8 +1900,8 @@ package rac_tb_pkg;
     task register_map();
       bit [15:0] read_only[9] = '{REG_ID, REG_STATUS, REG_PARAMS, REG_REQ_COUNT, 16'h0158, REG_REQ_LOG_DROP,
                                   REG_LOG_COUNT, REG_LOG_DATA, 16'h023C};
-      bit [15:0] unmapped[11] = '{16'h0014, 16'h0018, 16'h00FC, 16'h0188, 16'h01FC, 16'h0208, 16'h021C, 16'h0240,
-                                  16'h0400, 16'h8000, 16'hFFFC};
+      bit [15:0] unmapped[16] = '{16'h0014, 16'h0018, 16'h00FC, 16'h0188, 16'h01FC, 16'h0208, 16'h021C, 16'h0240,
+                                  16'h0400, 16'h8000, 16'hFFFC, 16'h0001, 16'h0006, 16'h0102, 16'h0183, 16'h0221};
 
       reg_expect(REG_ID, ID_VALUE, "ID");
       reg_expect(REG_STATUS, 1, "STATUS", 1);
@@ -1899,6 +1910,14 @@ package rac_tb_pkg;
       ring_wait_all();
       setup_qp(17, 3, 1);
       reg_expect(REG_QP_SETUP, setup_word(17, 3, 1), "QP_SETUP read-back");
+      ring_wait_all();
+      setup_qp(19, 2, 1);
+      model.setup(19, 1, 1);
+      reg_write(REG_QP_SETUP, 32'hA5C0_0000 | setup_word(19, 1, 1));
+      reg_expect_status(1, REG_QP_SETUP, 32'h0000_0713, RING_BAD_ADDRESS, "setup with MTU code 7");
+      reg_expect(REG_QP_SETUP, 32'hA5C0_0000 | setup_word(19, 1, 1), "QP_SETUP read-back of all bits");
+      ring_wait_all();
+      cycles(SETTLE_CYCLES);
       foreach (read_only[k])
         reg_expect_status(1, read_only[k], 32'hFFFF_FFFF, RING_OK, $sformatf("write to read-only 0x%04h", read_only[k]));
       reg_expect(REG_ID, ID_VALUE, "ID after a write");
@@ -2221,6 +2240,7 @@ package rac_tb_pkg;
       start_generator(MIX_MIXED);
       for (int p = 0; p < 6; p++) begin
         bit [7:0]  first_tag;
+        bit [7:0]  lost_tag[2];
         bit [7:0]  flight[2];
         int        status;
         bit [31:0] value;
@@ -2250,12 +2270,19 @@ package rac_tb_pkg;
             ring_issue(1, REG_LOG_INDEX, 32'(8 * p + 6), flight[1]);
             repeat (3)
               @(ring_tick);
-            ring_issue(0, REG_LOG_INDEX, 0, first_tag);
+            ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_ID, 32'd0}, lost_tag[0]);
+            ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_ID, 32'd0}, lost_tag[1]);
+            ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_LOG_INDEX, 32'd0}, first_tag);
           end
         join
+        for (int k = 0; k < 2; k++) begin
+          ring_wait(lost_tag[k], status, value);
+          if (status != RING_DROPPED)
+            fail($sformatf("a request at edge %0d after the release of a ring reset was not lost", k + 1));
+        end
         ring_wait(first_tag, status, value);
         if (status != RING_OK)
-          fail($sformatf("the first request after a ring reset of %0.1f ns was answered with status %0d",
+          fail($sformatf("the request at the third edge after a ring reset of %0.1f ns was answered with status %0d",
                          pulse[p % 3], status));
         else if (status == RING_OK && value[5:0] != written[5:0] && value[5:0] != 6'(8 * p + 6))
           fail($sformatf("LOG_INDEX reads 0x%0h after the ring reset, expected 0x%0h or 0x%0h", value, written,
