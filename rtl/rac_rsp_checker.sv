@@ -512,11 +512,6 @@ module rac_rsp_checker #(
   logic [1:0]   slot_a;
   logic [1:0]   slot_b;
 
-  logic [3:0]        record_valid;
-  logic [3:0][23:0]  record_psn;
-  logic [3:0][31:0]  record_length;
-  logic [3:0][1:0]   record_type;
-  logic [3:0]        record_fence;
   logic [3:0]        record_acked;
   logic [3:0][63:0]  record_value;
   logic [3:0]        record_replay_fit;
@@ -536,35 +531,6 @@ module rac_rsp_checker #(
   assign slot_a = s4_cpl_merged[1:0];
   assign slot_b = s4_cpl_merged[1:0] + 2'd1;
 
-  // acked values written by the descriptors one to four ahead are not in the bank data yet
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      logic [127:0] word;
-      word                = rec_rd_data[slot];
-      record_valid[slot]  = word[RecValid] && s4_read && s4_mask[slot];
-      record_psn[slot]    = word[RecPsn +: 24];
-      record_length[slot] = word[RecLength +: 32];
-      record_type[slot]   = word[RecType +: 2];
-      record_fence[slot]  = word[RecFence];
-      record_acked[slot]  = word[RecAcked];
-      record_value[slot]  = word[RecValue +: 64];
-      for (int age = 1; age >= 0; age--) begin
-        if (ack_history_valid[age] && (ack_history_qp[age] == s4_qp) && (ack_history_slot[age] == slot[1:0])) begin
-          record_acked[slot] = 1'b1;
-          record_value[slot] = ack_history_value[age];
-        end
-      end
-      if (s6_valid && s6_ack_write && (s6_qp == s4_qp) && (s6_ack_slot == slot[1:0])) begin
-        record_acked[slot] = 1'b1;
-        record_value[slot] = s6_ack_data[RecValue +: 64];
-      end
-
-      record_replay_fit[slot] = record_valid[slot] && (record_psn[slot] == s4_psn)
-                             && ((record_type[slot] == TypeRead) != s4_operation.atomic_ack);
-      record_value_equal[slot] = (record_value[slot] == s4_original);
-    end
-  end
-
   // head views: slot at the completion pointer, and the next slot in case the
   // descriptor ahead completes a record
   typedef struct packed {
@@ -581,29 +547,60 @@ module rac_rsp_checker #(
     logic        lastpay_equal; // payload is what the Last must carry
   } view_t;
 
-  function automatic view_t make_view(input logic [1:0] slot);
-    view_t view;
-    view.valid         = record_valid[slot];
-    view.is_read       = (record_type[slot] == TypeRead);
-    view.fence         = record_fence[slot];
-    view.record_type   = record_type[slot];
-    view.psn           = record_psn[slot];
-    view.last          = record_value[slot][23:0];
-    view.lastpay       = last_payload(record_length[slot], s4_mtu);
-    view.psn_equal     = (s4_psn == record_psn[slot]);
-    view.in_range      = ((s4_psn - record_psn[slot]) <= (record_value[slot][23:0] - record_psn[slot]));
-    view.at_last       = (s4_psn == record_value[slot][23:0]);
-    view.lastpay_equal = (s4_payload == {3'd0, view.lastpay});
-    return view;
-  endfunction
+  // Every slot is checked from its raw bank word in parallel, and the head views only
+  // select results, so the slot select stays off the compare paths. An acked-value
+  // write changes only atomic records, whose last PSN and length the views do not use.
+  view_t [3:0] slot_view;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [127:0] word;
+      logic [23:0]  last;
+      word = rec_rd_data[slot];
+      last = word[RecValue +: 24];
+      slot_view[slot].valid         = word[RecValid] && s4_read && s4_mask[slot];
+      slot_view[slot].is_read       = (word[RecType +: 2] == TypeRead);
+      slot_view[slot].fence         = word[RecFence];
+      slot_view[slot].record_type   = word[RecType +: 2];
+      slot_view[slot].psn           = word[RecPsn +: 24];
+      slot_view[slot].last          = last;
+      slot_view[slot].lastpay       = last_payload(word[RecLength +: 32], s4_mtu);
+      slot_view[slot].psn_equal     = (s4_psn == word[RecPsn +: 24]);
+      slot_view[slot].in_range      = ((s4_psn - word[RecPsn +: 24]) <= (last - word[RecPsn +: 24]));
+      slot_view[slot].at_last       = (s4_psn == last);
+      slot_view[slot].lastpay_equal = (s4_payload == {3'd0, slot_view[slot].lastpay});
+    end
+  end
+
+  // acked values written by the descriptors two to four ahead are not in the bank data yet
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [127:0] word;
+      word                = rec_rd_data[slot];
+      record_acked[slot]  = word[RecAcked];
+      record_value[slot]  = word[RecValue +: 64];
+      for (int age = 1; age >= 0; age--) begin
+        if (ack_history_valid[age] && (ack_history_qp[age] == s4_qp) && (ack_history_slot[age] == slot[1:0])) begin
+          record_acked[slot] = 1'b1;
+          record_value[slot] = ack_history_value[age];
+        end
+      end
+      if (s6_valid && s6_ack_write && (s6_qp == s4_qp) && (s6_ack_slot == slot[1:0])) begin
+        record_acked[slot] = 1'b1;
+        record_value[slot] = s6_ack_data[RecValue +: 64];
+      end
+
+      record_replay_fit[slot]  = slot_view[slot].valid && slot_view[slot].psn_equal
+                              && (slot_view[slot].is_read != s4_operation.atomic_ack);
+      record_value_equal[slot] = (record_value[slot] == s4_original);
+    end
+  end
 
   view_t s4_view_a;
   view_t s4_view_b;
 
-  always_comb begin
-    s4_view_a = make_view(slot_a);
-    s4_view_b = make_view(slot_b);
-  end
+  assign s4_view_a = slot_view[slot_a];
+  assign s4_view_b = slot_view[slot_b];
 
   // tracker lookup a stage ahead of the loop
   assign trk_look_qp = s4_qp;

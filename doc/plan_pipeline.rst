@@ -1,0 +1,189 @@
+Both pipelines take one descriptor a cycle and hold no stage on ``vd_tready``, since a tap is ready only while its verdict lane has room for every descriptor in flight.
+A descriptor accepted at edge 0 is in the tap register after that edge, so stage ``n`` below is the cycle after edge ``n``.
+Each tap register has one skid entry behind it, because a pipeline stall is decided from registers early in the stalled cycle and ``tready`` comes from a register.
+A stall of one cycle therefore takes ``tready`` low in the following cycle.
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - tap register, opcode decode, request context read issued (QP[7] selects the macro), issue and completion pointer reads, next PSN for each of the five MTUs
+   * - 1
+     - context data, merge from the write history and stage 3, next PSN and span for the QP's MTU, window (next PSN - base PSN)
+   * - 2
+     - retry, overflow and fence checks and the new context, in a one-cycle loop with a bypass from stage 3
+   * - 3
+     - context write-back, issue pointer write, record write (or the setup's four invalidations)
+   * - 4
+     - verdict register, the input of the request lane
+   * - 5
+     - lane output register (``vd_tdata[63:0]``)
+
+The retry test in stage 2 compares ``next PSN + ~psn`` with the window, which needs no base PSN, and it is computed for both the merged state and the stage 3 state before the bypass selects one.
+The context read is issued from the tap register, a stage earlier than the architecture's table, which shortens the write-to-read distance to 3.
+
+Response pipeline
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - tap register, opcode and syndrome decode, response context read issued, completion and issue pointer reads
+   * - 1
+     - context data, merge from the write history and stage 6, behind-E test, read mask
+   * - 2
+     - record read issued with its tag (sequence number and QP), or the read waits
+   * - 3
+     - bank access, bank data registered next to each bank pair at the end of the stage
+   * - 4
+     - acked-value merge, head views (slot ``c`` and slot ``c + 1``), replay match in each slot, tracker lookup by QP, compares for the stage 5 bypass
+   * - 5
+     - checks and the new context, completion pointer and tracker entry, in a one-cycle loop with a bypass from stage 6
+   * - 6
+     - context, completion pointer and acked-value write-back, verdict to the response lane
+   * - 7
+     - lane output register (``vd_tdata[127:64]``)
+
+A First, Only or Atomic Acknowledge reads the bank of the head slot.
+It reads all four banks when its PSN is behind E, or when a descriptor of the same QP is in stages 2 to 5, since that one can still move ``c`` or E.
+Stage 4 prepares two head views, because the descriptor one ahead can complete the head record, and stage 5 picks one.
+The tracker loop in stage 5 is a 2:1 selection of precomputed compares (PSN against N, against the last PSN, payload against the Last's length) followed by the case table, so the 24-bit equalities are all computed in stage 4.
+
+Write histories and bypasses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipeline reads its context and pointer at stage 0 and writes them back later.
+A write in cycle ``w`` is seen by a read issued in cycle ``w + 1`` or later, since a read and a write of one address in one cycle return the old data.
+For an older descriptor of the same QP at distance ``d`` we therefore need the following sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - write stage
+     - ``d`` in the macro or table
+     - other distances
+   * - request context and issue pointer
+     - 3
+     - 4 and more
+     - 3 from the history (one entry: the write of the previous cycle) and 2 from stage 3, both merged in stage 1; 1 bypassed in the stage 2 loop
+   * - response context and completion pointer
+     - 6
+     - 7 and more
+     - 6 from the history (one entry) and 5 from stage 6, merged in stage 1; 4, 3 and 2 forwarded from stage 6 into stages 2, 3 and 4 as the descriptor passes them; 1 bypassed in the stage 5 loop
+   * - acked value of a record
+     - 6 (write), 2 (read)
+     - 5 and more
+     - 4 and 3 from a two-entry acked-value history that shifts with stages 3 to 6, 2 from stage 6, merged in stage 4; 1 bypassed in the stage 5 loop
+   * - tracker entry
+     - 5 (flops)
+     - 2 and more
+     - 1 bypassed in stage 5 (allocated entry, N, last PSN and Last length of the descriptor ahead)
+
+Forwarding from stage 6 runs in every cycle, also while a stage waits, so the response pipeline needs no deeper history when its front stages stall and bubbles enter stage 3.
+While stage 1 waits it keeps its merged context in a hold register instead of issuing the macro read again.
+The request pipeline stalls stages 0 to 3 together, so its distances never change.
+
+An older acked-value write can never land on a record that a request has meanwhile replaced: a request reuses the slot only after it has read the completion pointer written in the same stage 6, at least 4 cycles after the acked-value write was issued, which is longer than the acked write's worst wait.
+
+Record-bank arbitration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank serves one access a cycle in this order: the held writes in issue order, then the read, then a new acked-value write, then a new request write.
+Each bank has one holding entry for each write source.
+A new write is presented only when its source's entry was free at the start of the cycle, so a write that loses always finds room.
+
+- The request pipeline stalls stages 0 to 3 while the entry of its record's bank is full.
+- The response pipeline stalls stages 3 to 6 while the acked entry of its bank is full. This back stall is predicted one cycle ahead, counting a pending read as granted, and the read is held back in that cycle, so no bank data arrives while stage 4 waits.
+- A read waits while any of its banks holds a write. A four-bank read waits until all four are free in the same cycle. Stages 0 to 2 wait with it and the skid entry takes the next descriptor.
+
+An exhaustive search of one bank under every arrival pattern, with the rules above, gives these worst cases.
+While a read waits, only the descriptors in stages 3 to 6 can still bring acked-value writes, at most four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - worst wait from first attempt to bank access
+     - worst stall of its pipeline
+   * - request write
+     - 4 cycles
+     - 2 cycles
+   * - acked-value write
+     - 2 cycles
+     - 1 cycle
+   * - read
+     - 1 cycle behind one held write, 10 cycles when request and acked-value writes to its bank alternate
+     - equal to the wait
+
+The 10-cycle case needs four Atomic Acknowledges ahead of the read completing records in the read's bank while every second cycle brings a request write to the same bank.
+Each held write then delays the read by one cycle and makes the next new write lose and be held.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - path
+     - edge at which ``vd_tready`` takes the verdict
+   * - every request class
+     - tap register (edge 0), stage 3, verdict register (edge 4), lane output register (edge 5)
+     - 6
+   * - every response class, replays included
+     - tap register (edge 0), stage 6 (edge 6), lane output register (edge 7)
+     - 8
+
+The verdict lane writes its output register directly when its FIFO is empty.
+A replay reads its four banks in the same stage as a head read, so no class takes a longer path.
+Each stall cycle adds one cycle to the descriptor that waits and to every younger one.
+
+QP setup
+~~~~~~~~
+
+A setup enters both pipelines as an operation behind the last descriptor accepted before the hold.
+The response operation writes the response context and clears ``c`` in stage 6 and frees the QP's tracker entry in stage 5.
+The request operation waits in stage 3 until the response operation writes back, and then writes the request context, clears ``i`` and invalidates the four records as request writes to the four banks.
+The invalidations are therefore issued after every acked-value write of an older response, and they drain in issue order.
+
+With ``setup_valid`` in cycle ``p``, the taps are not ready from cycle ``p + 1``, both operations enter stage 0 at edge ``p + 2``, the response operation reaches stage 6 in cycle ``p + 8``, and the request operation writes back in the same cycle.
+``tready`` rises at edge ``p + 9``, so the taps are held for 8 cycles, and ``setup_done`` is a pulse in cycle ``p + 9``.
+A stall of an older descriptor still in either pipeline lengthens the hold by one cycle.
+
+Init sweep
+~~~~~~~~~~
+
+After the core reset the record store writes zero to all 256 addresses of the four banks in parallel, one address a cycle, and both checkers clear their two context macros during the first 128 of those cycles.
+The sweep takes 256 cycles.
+``sweep_done`` rises at the edge after the last write, and the taps become ready one cycle later.
+The pointer tables and the tracker are cleared by the reset itself.
+
+Ordering between the taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - writer
+     - shared state
+     - seen by a descriptor of the other tap accepted this many cycles later
+   * - request
+     - issue pointer (stage 3) and record (issued in stage 3, performed by stage 3 + 2)
+     - 4, plus one for each stall cycle of the request pipeline
+   * - response
+     - completion pointer (stage 6) and acked value (issued in stage 6)
+     - 7, plus one for each stall cycle of the response pipeline
+
+A response that sees a new issue pointer also sees its record, since the record write is issued with the pointer write and the bank is read two stages after the pointer.
+Without contention the window is 7 cycles, inside the specification's 16.
+The request pipeline can stall for at most 8 cycles while a descriptor is in it (2 for its own write and 2 for each of the three ahead of it), which keeps that direction within 12 cycles.
+The response direction stays within 16 only while its stall cycles add up to 9 or fewer, and the read wait above does not bound that in every case.
