@@ -27,6 +27,7 @@ package rac_tb_pkg;
     int        status;          // a ring status, or RING_DROPPED
     bit [31:0] answer;
     longint    arrival;         // ring edge at which the node samples the request
+    realtime   arrival_time;
     longint    answered;
     bit        sent;
     bit        dropped;         // lost by a ring reset: no answer may follow
@@ -138,6 +139,7 @@ package rac_tb_pkg;
     int         reset_edges;
     longint     core_release_cycle;
     longint     taps_ready_cycle;
+    realtime    taps_ready_time;
     bit         awaiting_ready;
     bit         check_first_accept;
 
@@ -349,6 +351,7 @@ package rac_tb_pkg;
         if (awaiting_ready && (ready[0] || ready[1])) begin
           awaiting_ready = 0;
           taps_ready_cycle = cycle;
+          taps_ready_time = $realtime;
           if (!(ready[0] && ready[1]))
             note("the two taps left the sweep in different cycles");
           if (check_first_accept && !(accept[0] && accept[1]))
@@ -536,6 +539,7 @@ package rac_tb_pkg;
         if (beat[59:58] < 2 && beat[63:60] == 0) begin
           ring_access[beat[55:48]].sent = 1;
           ring_access[beat[55:48]].arrival = ring_cycle + 1;
+          ring_access[beat[55:48]].arrival_time = $realtime + 5.0;
         end else begin
           forward_valid[1] = 1;
           forward_beat[1] = beat;
@@ -558,7 +562,7 @@ package rac_tb_pkg;
       tag = ring_next_tag;
       ring_next_tag++;
       ring_access[tag] = '{pending: 1, done: 0, write: write, address: address, data: data, status: 0, answer: 0,
-                           arrival: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: check,
+                           arrival: 0, arrival_time: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: check,
                            expect_status: expect_status, expect_data: expect_data & expect_mask,
                            expect_mask: expect_mask, text: text};
       ring_send_queue.push_back({4'd0, write ? 2'd1 : 2'd0, 2'd0, tag, address, data});
@@ -1880,7 +1884,7 @@ package rac_tb_pkg;
       tag = ring_next_tag;
       ring_next_tag++;
       ring_access[tag] = '{pending: 1, done: 0, write: beat[58], address: beat[47:32], data: beat[31:0], status: 0,
-                           answer: 0, arrival: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: 0,
+                           answer: 0, arrival: 0, arrival_time: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: 0,
                            expect_status: 0, expect_data: 0, expect_mask: 0, text: ""};
       beat[55:48] = tag;
       ring_send_queue.push_back(beat);
@@ -2156,6 +2160,8 @@ package rac_tb_pkg;
         ring_wait(tag[n], status, value);
         if (status == RING_OK) begin
           model.setup(8'(16 + n), 1, 1);
+          if (awaiting_ready || ring_access[tag[n]].arrival_time < taps_ready_time - 5.0)
+            fail($sformatf("setup %0d was executed although it reached the node before the sweep ended", n));
           if (first_done < 0) begin
             first_done = n;
             first_executed = ring_access[tag[n]].arrival;
