@@ -11,6 +11,7 @@ package rac_tb_pkg;
     bit         generated;   // belongs to a generator script
     bit         ambiguous;   // PSN and UNEXPECTED are both correct
   } tap_item_t;
+
   typedef struct {
     bit [63:0]  verdict;
     bit         slot_may_be_zero;
@@ -18,6 +19,7 @@ package rac_tb_pkg;
     bit [255:0] descriptor;
     longint     accepted;
   } expect_t;
+
   typedef struct {
     bit        pending;
     bit        done;
@@ -38,2389 +40,2394 @@ package rac_tb_pkg;
     bit [31:0] expect_mask;
     string     text;
   } ring_access_t;
+
   typedef enum int {MIX_MIXED, MIX_ONLY, MIX_ATOMIC} mix_e;
+
   localparam int SETTLE_CYCLES = 20;   // spacing that orders the two taps
   localparam int RING_WINDOW = 3;      // ring requests in flight, below the node's four-entry FIFO
+
   localparam bit [1:0] RING_OK = 2'd0;
   localparam bit [1:0] RING_BUSY = 2'd1;
   localparam bit [1:0] RING_NOT_READY = 2'd2;
   localparam bit [1:0] RING_BAD_ADDRESS = 2'd3;
   localparam int       RING_DROPPED = 4;
 
-    class rac_bench;
-      // SAMPLED PORTS
-      bit         rst_n;
-      bit         ring_rst_n;
-      bit         rq_tvalid;
-      bit         rq_tready;
-      bit         rs_tvalid;
-      bit         rs_tready;
-      bit         vd_tvalid;
-      bit [127:0] vd_tdata;
-      bit [15:0]  vd_tkeep;
-      bit         vd_tready;
-      bit         ring_out_valid;
-      bit [63:0]  ring_out_data;
+  // The bench lives in a class because the simulator inlines a module's tasks at every call, which made
+  // the build take minutes; class methods are compiled once.
+  class rac_bench;
+    // SAMPLED PORTS
+    bit         rst_n;
+    bit         ring_rst_n;
+    bit         rq_tvalid;
+    bit         rq_tready;
+    bit         rs_tvalid;
+    bit         rs_tready;
+    bit         vd_tvalid;
+    bit [127:0] vd_tdata;
+    bit [15:0]  vd_tkeep;
+    bit         vd_tready;
+    bit         ring_out_valid;
+    bit [63:0]  ring_out_data;
 
-      // DRIVEN PORTS
-      bit         drive_vd_tready = 1;
-      bit         drive_ring_valid;
-      bit [63:0]  drive_ring_beat;
-      bit         reset_pin;
-      bit         ring_reset_pin;
-      event       pins_changed;
+    // DRIVEN PORTS
+    bit         drive_vd_tready = 1;
+    bit         drive_ring_valid;
+    bit [63:0]  drive_ring_beat;
+    bit         reset_pin;
+    bit         ring_reset_pin;
+    event       pins_changed;
 
-      function new();
-        model = new(0);
-      endfunction
-
-      task set_core_reset(bit level);
-        reset_pin = level;
-        -> pins_changed;
-      endtask
-
-      task set_ring_reset(bit level);
-        ring_reset_pin = level;
-        -> pins_changed;
-      endtask
-
-    // RUN STATE
-    string   test_name;
-    real     clk_period_ns = 0.909;
-    real     clk_slow_ns = 0.0;          // nonzero while the core clock is slowed
-    real     watchdog_ns = 60000.0;
-    longint  cycle;
-    longint  ring_cycle;
-    int      errors;
-    event    tick;                       // after every core edge has been handled
-    event    ring_tick;                  // after every ring edge has been handled
-    rac_ref  model;
-    int      tracker_entries;
-
-
-    function void fail(string text);
-      errors++;
-      $display("BENCH FAIL %s: cycle %0d (%0.3f ns): %s", test_name, cycle, $realtime, text);
-      if (errors >= 25) begin
-        $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
-        $finish;
-      end
+    function new();
+      model = new(0);
     endfunction
 
-    function void note(string text);
-      $display("[%0d] %s", cycle, text);
-    endfunction
-
-    function string descriptor_text(int tap, bit [255:0] descriptor);
-      if (tap == 0)
-        return $sformatf("request op 0x%02h qp %0d psn 0x%06h fence %0d length %0d",
-                         descriptor[7:0], descriptor[15:8], descriptor[39:16], descriptor[40], descriptor[95:64]);
-      return $sformatf("response op 0x%02h qp %0d psn 0x%06h syndrome 0x%02h payload %0d original 0x%0h",
-                       descriptor[7:0], descriptor[15:8], descriptor[39:16], descriptor[47:40], descriptor[63:48],
-                       descriptor[127:64]);
-    endfunction
-
-    // TAP DRIVERS
-
-
-    tap_item_t  tap_queue[2][$];
-    bit         offer[2];
-    tap_item_t  offer_item[2];
-    int         idle_left[2];
-    longint     accepted_total[2];
-    longint     lost_total[2];
-    longint     last_accept[2];
-    longint     no_offer_edges[2];
-    longint     not_ready_edges[2];
-    expect_t    expect_queue[2][$];
-    int         max_latency;
-    int         class_latency[2][16];
-    int         class_seen[2][16];
-    int         reset_edges;
-    longint     core_release_cycle;
-    longint     taps_ready_cycle;
-    realtime    taps_ready_time;
-    bit         awaiting_ready;
-    bit         check_first_accept;
-
-    int         vd_ready_percent = 100;
-    bit         vd_beat_pending;
-    bit [127:0] vd_beat_data;
-    bit [15:0]  vd_beat_keep;
-
-    // QP setup applied at the first edge on which both taps are held
-    bit         setup_watch;
-    bit [7:0]   setup_watch_qp;
-    bit [2:0]   setup_watch_mtu;
-    bit         setup_watch_monitor;
-    bit         hold_open;
-    int         hold_length;
-    longint     hold_start;
-    longint     hold_gap;                // responses taken between the mark and the hold
-    longint     hold_mark;
-    longint     hold_end;
-    bit         hold_push_requests;
-    tap_item_t  hold_requests[$];
-
-    function void accept_descriptor(int tap, tap_item_t item);
-      expect_t entry;
-      entry.descriptor = item.data;
-      entry.accepted = cycle;
-      if (tap == 0)
-        entry.verdict = model.request(item.data);
-      else
-        entry.verdict = model.response(item.data);
-      entry.slot_may_be_zero = model.slot_may_be_zero;
-      entry.ambiguous = item.ambiguous;
-      if (item.want >= 0 && entry.verdict[3:0] != item.want)
-        fail($sformatf("scenario meant class %0d, the model gives %s for %s", item.want,
-                       verdict_text(entry.verdict), descriptor_text(tap, item.data)));
-      expect_queue[tap].push_back(entry);
-      accepted_total[tap]++;
-      last_accept[tap] = cycle;
-      if (item.generated)
-        gen_accepted(tap, item.data);
-    endfunction
-
-    function void take_verdict(int lane, bit [63:0] got);
-      expect_t   entry;
-      bit [63:0] expected;
-      bit        match;
-      int        latency;
-
-      if (expect_queue[lane].size() == 0) begin
-        fail($sformatf("lane %0d gave a verdict with no descriptor outstanding: %s", lane, verdict_text(got)));
-        return;
-      end
-      entry = expect_queue[lane].pop_front();
-      expected = entry.verdict;
-      match = got == expected;
-      if (!match && entry.slot_may_be_zero && got == {expected[63:8], 2'b00, expected[5:0]})
-        match = 1;
-      if (!match && entry.ambiguous && lane == 1 && expected[3:0] inside {RS_PSN, RS_UNEXPECTED} &&
-          got[3:0] inside {RS_PSN, RS_UNEXPECTED} && got[63:4] == expected[63:4]) begin
-        match = 1;
-        model.reclass_response(expected[63:40], expected[3:0], got[3:0]);
-      end
-      if (!match)
-        fail($sformatf("lane %0d for %s: expected %s (0x%016h), got %s (0x%016h)", lane,
-                       descriptor_text(lane, entry.descriptor), verdict_text(expected), expected,
-                       verdict_text(got), got));
-      latency = int'(cycle - entry.accepted);
-      if (latency > max_latency)
-        max_latency = latency;
-      if (latency > class_latency[lane][got[3:0]])
-        class_latency[lane][got[3:0]] = latency;
-      class_seen[lane][got[3:0]]++;
-    endfunction
-
-    function void check_verdict_beat();
-      if (vd_tvalid) begin
-        if (vd_tkeep[7:0] != 8'h00 && vd_tkeep[7:0] != 8'hFF)
-          fail($sformatf("lane 0 keep is partial: 0x%02h", vd_tkeep[7:0]));
-        if (vd_tkeep[15:8] != 8'h00 && vd_tkeep[15:8] != 8'hFF)
-          fail($sformatf("lane 1 keep is partial: 0x%02h", vd_tkeep[15:8]));
-        if (vd_tkeep == 0)
-          fail("a verdict beat carries no lane");
-        if (vd_beat_pending && (vd_tdata != vd_beat_data || vd_tkeep != vd_beat_keep))
-          fail("a verdict beat changed before it was taken");
-        if (vd_tready) begin
-          if (vd_tkeep[7:0] == 8'hFF)
-            take_verdict(0, vd_tdata[63:0]);
-          if (vd_tkeep[15:8] == 8'hFF)
-            take_verdict(1, vd_tdata[127:64]);
-          vd_beat_pending = 0;
-        end else begin
-          vd_beat_pending = 1;
-          vd_beat_data = vd_tdata;
-          vd_beat_keep = vd_tkeep;
-        end
-      end else if (vd_beat_pending) begin
-        fail("a verdict beat was withdrawn before it was taken");
-        vd_beat_pending = 0;
-      end
-    endfunction
-
-    function void watch_setup_hold(bit ready_request, bit ready_response);
-      if (hold_open) begin
-        if (!ready_request && !ready_response) begin
-          hold_length++;
-        end else begin
-          hold_open = 0;
-          hold_end = cycle;
-          if (hold_length > 16)
-            fail($sformatf("a QP setup held the taps for %0d cycles", hold_length));
-        end
-      end else if (setup_watch && !ready_request && !ready_response) begin
-        model.setup(setup_watch_qp, setup_watch_mtu, setup_watch_monitor);
-        setup_watch = 0;
-        hold_open = 1;
-        hold_length = 1;
-        hold_start = cycle;
-        hold_gap = accepted_total[1] - hold_mark;
-        if (hold_push_requests) begin
-          // Responses of the QP stop at the hold, requests follow it at once
-          hold_push_requests = 0;
-          tap_queue[1].delete();
-          if (offer[1] && offer_item[1].data[15:8] == setup_watch_qp)
-            offer_item[1].ambiguous = 1;
-          foreach (hold_requests[k])
-            tap_queue[0].push_back(hold_requests[k]);
-          hold_requests.delete();
-        end
-      end
-    endfunction
-
-    function void core_reset_seen();
-      model.core_reset();
-      model.tracker_entries = tracker_entries;
-      for (int tap = 0; tap < 2; tap++)
-        expect_queue[tap].delete();
-      vd_beat_pending = 0;
-      setup_watch = 0;
-      hold_open = 0;
-      gen_on = 0;
-      log_start_request = 0;
-      log_start_response = 0;
-    endfunction
-
-    function void next_offer(int tap);
-      bit [255:0] data;
-      if (idle_left[tap] > 0) begin
-        idle_left[tap]--;
-        return;
-      end
-      if (tap_queue[tap].size() > 0) begin
-        if (tap_queue[tap][0].idle > 0) begin
-          idle_left[tap] = tap_queue[tap][0].idle - 1;
-          tap_queue[tap][0].idle = 0;
-          return;
-        end
-        offer_item[tap] = tap_queue[tap].pop_front();
-        offer[tap] = 1;
-        return;
-      end
-      if (gen_on && gen_next(tap, data)) begin
-        offer_item[tap] = '{data: data, idle: 0, want: -1, generated: gen_last_scripted, ambiguous: 0};
-        offer[tap] = 1;
-      end
-    endfunction
-
-    function void core_edge(bit rst_n_now, bit rq_tvalid_now, bit rq_tready_now, bit rs_tvalid_now,
-                            bit rs_tready_now, bit vd_tvalid_now, bit [127:0] vd_tdata_now, bit [15:0] vd_tkeep_now,
-                            bit vd_tready_now);
-      bit accept[2];
-      bit ready[2];
-
-      rst_n = rst_n_now;
-      rq_tvalid = rq_tvalid_now;
-      rq_tready = rq_tready_now;
-      rs_tvalid = rs_tvalid_now;
-      rs_tready = rs_tready_now;
-      vd_tvalid = vd_tvalid_now;
-      vd_tdata = vd_tdata_now;
-      vd_tkeep = vd_tkeep_now;
-      vd_tready = vd_tready_now;
-      cycle++;
-      ready[0] = rq_tready;
-      ready[1] = rs_tready;
-      accept[0] = rq_tvalid && rq_tready;
-      accept[1] = rs_tvalid && rs_tready;
-
-      if (!rst_n) begin
-        // The first edge in reset may still see registered outputs from before it
-        reset_edges++;
-        if (reset_edges == 1) begin
-          core_reset_seen();
-        end else begin
-          if (rq_tready || rs_tready)
-            fail("a tap is ready while the core is in reset");
-          if (vd_tvalid)
-            fail("vd_tvalid is high while the core is in reset");
-        end
-        for (int tap = 0; tap < 2; tap++)
-          if (accept[tap]) begin
-            lost_total[tap]++;
-            offer[tap] = 0;
-          end
-        awaiting_ready = 1;
-      end else begin
-        if (reset_edges > 0)
-          core_release_cycle = cycle;
-        reset_edges = 0;
-        if (awaiting_ready && (ready[0] || ready[1])) begin
-          awaiting_ready = 0;
-          taps_ready_cycle = cycle;
-          taps_ready_time = $realtime;
-          if (!(ready[0] && ready[1]))
-            note("the two taps left the sweep in different cycles");
-          if (check_first_accept && !(accept[0] && accept[1]))
-            fail("a descriptor offered through the reset was not taken in the first ready cycle");
-          check_first_accept = 0;
-        end
-        for (int tap = 0; tap < 2; tap++) begin
-          if (!(tap == 0 ? rq_tvalid : rs_tvalid))
-            no_offer_edges[tap]++;
-          else if (!ready[tap])
-            not_ready_edges[tap]++;
-        end
-        for (int tap = 0; tap < 2; tap++)
-          if (accept[tap]) begin
-            accept_descriptor(tap, offer_item[tap]);
-            offer[tap] = 0;
-          end
-        check_verdict_beat();
-        watch_setup_hold(ready[0], ready[1]);
-      end
-
-      for (int tap = 0; tap < 2; tap++)
-        if (!offer[tap])
-          next_offer(tap);
-      drive_vd_tready = $urandom_range(99) < vd_ready_percent;
-      -> tick;
-    endfunction
-
-    // RING MASTER
-
-
-    ring_access_t ring_access[256];
-    bit [7:0]     ring_next_tag;
-    bit [63:0]    ring_send_queue[$];
-    int           ring_fill_percent;
-    bit           ring_send_hold;
-    bit           forward_valid[2];
-    bit [63:0]    forward_beat[2];
-    bit           must_idle;
-    bit           ring_reset_seen;
-    int           release_edges;
-    longint       ring_forwarded;
-    longint       ring_answers;
-    int           ring_max_wait;
-
-    function int ring_outstanding();
-      int count;
-      count = 0;
-      foreach (ring_access[tag])
-        if (ring_access[tag].pending)
-          count++;
-      return count;
-    endfunction
-
-    function bit [63:0] pass_through_beat();
-      bit [63:0] beat;
-      beat = {$urandom, $urandom};
-      if ($urandom_range(1)) begin
-        beat[63:60] = 4'($urandom_range(15, 1));
-        beat[59:58] = 2'($urandom_range(1));
-        beat[57:56] = 0;
-      end else begin
-        beat[59:58] = 2'($urandom_range(3, 2));
-      end
-      return beat;
-    endfunction
-
-    function void ring_answer(bit [63:0] beat);
-      bit [7:0] tag;
-      int       wait_cycles;
-      tag = beat[55:48];
-      ring_answers++;
-      if (beat[63:60] != 0 || beat[59:58] < 2) begin
-        fail($sformatf("the node sent a beat that is not an answer: 0x%016h", beat));
-        return;
-      end
-      if (!ring_access[tag].pending) begin
-        if (ring_access[tag].dropped)
-          fail($sformatf("an access dropped by a ring reset was answered: 0x%016h", beat));
-        else if (!ring_access[tag].may_vanish)
-          fail($sformatf("answer with no access outstanding: 0x%016h", beat));
-        return;
-      end
-      if (beat[59:58] != (ring_access[tag].write ? 2'd3 : 2'd2) || beat[47:32] != ring_access[tag].address)
-        fail($sformatf("answer 0x%016h does not fit its request (%s 0x%04h)", beat,
-                       ring_access[tag].write ? "write" : "read", ring_access[tag].address));
-      if (beat[57:56] inside {RING_BUSY, RING_NOT_READY} && ring_cycle != ring_access[tag].arrival + 1)
-        fail($sformatf("status %0d for tag %0d came %0d ring cycles after the request, not at once",
-                       beat[57:56], tag, ring_cycle - ring_access[tag].arrival));
-      if ((ring_access[tag].write || beat[57:56] != RING_OK) && beat[31:0] != 0)
-        fail($sformatf("answer 0x%016h to a write or with status %0d carries data", beat, beat[57:56]));
-      if (ring_access[tag].may_vanish && !(beat[57:56] inside {RING_OK, RING_NOT_READY}))
-        fail($sformatf("an access caught by a core reset was answered with status %0d", beat[57:56]));
-      ring_access[tag].pending = 0;
-      ring_access[tag].done = 1;
-      ring_access[tag].status = beat[57:56];
-      ring_access[tag].answer = beat[31:0];
-      ring_access[tag].answered = ring_cycle;
-      wait_cycles = int'(ring_cycle - ring_access[tag].arrival);
-      if (beat[57:56] == RING_OK && wait_cycles > ring_max_wait)
-        ring_max_wait = wait_cycles;
-      if (ring_access[tag].check) begin
-        if (beat[57:56] != ring_access[tag].expect_status)
-          fail($sformatf("%s: status %0d, expected %0d", ring_access[tag].text, beat[57:56],
-                         ring_access[tag].expect_status));
-        else if (!ring_access[tag].write && beat[57:56] == RING_OK &&
-                 (beat[31:0] & ring_access[tag].expect_mask) != ring_access[tag].expect_data)
-          fail($sformatf("%s: read 0x%08h, expected 0x%08h", ring_access[tag].text, beat[31:0],
-                         ring_access[tag].expect_data));
-      end
-    endfunction
-
-    function void ring_edge(bit ring_rst_n_now, bit ring_out_valid_now, bit [63:0] ring_out_data_now);
-      bit        node_reset;
-      bit        valid;
-      bit [63:0] beat;
-
-      ring_rst_n = ring_rst_n_now;
-      ring_out_valid = ring_out_valid_now;
-      ring_out_data = ring_out_data_now;
-      ring_cycle++;
-
-      // The node stays in reset for the first two edges after ring_rst_n rises
-      node_reset = 1;
-      if (!ring_rst_n)
-        release_edges = 2;
-      else if (ring_reset_seen)
-        release_edges = 1;
-      else if (release_edges > 0)
-        release_edges--;
-      else
-        node_reset = 0;
-
-      // OUTPUT CHECK
-      if (must_idle) begin
-        if (ring_out_valid)
-          fail($sformatf("ring_out_valid is high after a ring reset edge: 0x%016h", ring_out_data));
-      end else if (forward_valid[0]) begin
-        if (!ring_out_valid || ring_out_data != forward_beat[0])
-          fail($sformatf("beat 0x%016h was not forwarded (out valid %0d data 0x%016h)", forward_beat[0],
-                         ring_out_valid, ring_out_data));
-        ring_forwarded++;
-      end else if (ring_out_valid) begin
-        ring_answer(ring_out_data);
-      end
-
-      forward_valid[0] = forward_valid[1];
-      forward_beat[0] = forward_beat[1];
-      must_idle = node_reset;
-      if (node_reset)
-        forward_valid[0] = 0;
-
-      // Accesses in flight when the ring reset came are dropped, however short the pulse
-      if (node_reset) begin
-        ring_reset_seen = 0;
-        foreach (ring_access[tag])
-          if (ring_access[tag].pending && ring_access[tag].sent && ring_access[tag].arrival <= ring_cycle) begin
-            ring_access[tag].pending = 0;
-            ring_access[tag].done = 1;
-            ring_access[tag].dropped = 1;
-            ring_access[tag].status = RING_DROPPED;
-          end
-      end
-
-      // Accesses that a core reset may have swallowed
-      foreach (ring_access[tag])
-        if (ring_access[tag].pending && ring_access[tag].may_vanish && ring_cycle > ring_access[tag].arrival + 400) begin
-          ring_access[tag].pending = 0;
-          ring_access[tag].done = 1;
-          ring_access[tag].status = RING_DROPPED;
-        end
-
-      // DRIVE
-      valid = 0;
-      beat = 0;
-      if (ring_send_queue.size() > 0 && !ring_send_hold) begin
-        valid = 1;
-        beat = ring_send_queue.pop_front();
-      end else if ($urandom_range(99) < ring_fill_percent) begin
-        valid = 1;
-        beat = pass_through_beat();
-      end
-      forward_valid[1] = 0;
-      if (valid) begin
-        if (beat[59:58] < 2 && beat[63:60] == 0) begin
-          ring_access[beat[55:48]].sent = 1;
-          ring_access[beat[55:48]].arrival = ring_cycle + 1;
-          ring_access[beat[55:48]].arrival_time = $realtime + 5.0;
-        end else begin
-          forward_valid[1] = 1;
-          forward_beat[1] = beat;
-          if (beat[59:58] < 2)
-            forward_beat[1][63:60] = beat[63:60] - 1;
-        end
-      end
-      drive_ring_valid = valid;
-      drive_ring_beat = beat;
-      -> ring_tick;
-    endfunction
-
-    task ring_issue(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [7:0] tag,
-                              input bit check = 0, input int expect_status = RING_OK, input bit [31:0] expect_data = 0,
-                              input bit [31:0] expect_mask = 32'hFFFF_FFFF, input string text = "");
-      while (ring_outstanding() >= RING_WINDOW)
-        @(ring_tick);
-      while (ring_access[ring_next_tag].pending)
-        ring_next_tag++;
-      tag = ring_next_tag;
-      ring_next_tag++;
-      ring_access[tag] = '{pending: 1, done: 0, write: write, address: address, data: data, status: 0, answer: 0,
-                           arrival: 0, arrival_time: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: check,
-                           expect_status: expect_status, expect_data: expect_data & expect_mask,
-                           expect_mask: expect_mask, text: text};
-      ring_send_queue.push_back({4'd0, write ? 2'd1 : 2'd0, 2'd0, tag, address, data});
+    task set_core_reset(bit level);
+      reset_pin = level;
+      -> pins_changed;
     endtask
 
-    task ring_wait(input bit [7:0] tag, output int status, output bit [31:0] answer);
-      longint start;
-      start = ring_cycle;
-      while (!ring_access[tag].done) begin
-        @(ring_tick);
-        if (ring_cycle - start > 3000) begin
-          fail($sformatf("ring access tag %0d (%s 0x%04h) was never answered", tag,
-                         ring_access[tag].write ? "write" : "read", ring_access[tag].address));
-          ring_access[tag].pending = 0;
-          ring_access[tag].done = 1;
-          ring_access[tag].status = RING_DROPPED;
-        end
-      end
-      status = ring_access[tag].status;
-      answer = ring_access[tag].answer;
+    task set_ring_reset(bit level);
+      ring_reset_pin = level;
+      -> pins_changed;
     endtask
 
-    task ring_wait_all();
-      longint start;
-      start = ring_cycle;
-      while (ring_outstanding() > 0 || ring_send_queue.size() > 0) begin
-        @(ring_tick);
-        if (ring_cycle - start > 20000) begin
-          fail("ring accesses still outstanding");
-          foreach (ring_access[tag])
-            ring_access[tag].pending = 0;
-          ring_send_queue.delete();
-        end
-      end
-    endtask
+  // RUN STATE
+  string   test_name;
+  real     clk_period_ns = 0.909;
+  real     clk_slow_ns = 0.0;          // nonzero while the core clock is slowed
+  real     watchdog_ns = 60000.0;
+  longint  cycle;
+  longint  ring_cycle;
+  int      errors;
+  event    tick;                       // after every core edge has been handled
+  event    ring_tick;                  // after every ring edge has been handled
+  rac_ref  model;
+  int      tracker_entries;
 
-    task ring_access_now(input bit write, input bit [15:0] address, input bit [31:0] data,
-                                   output int status, output bit [31:0] answer);
-      bit [7:0] tag;
-      ring_issue(write, address, data, tag);
-      ring_wait(tag, status, answer);
-    endtask
 
-    task reg_read(input bit [15:0] address, output bit [31:0] value);
-      int status;
-      ring_access_now(0, address, 0, status, value);
-      if (status != RING_OK)
-        fail($sformatf("read of 0x%04h answered with status %0d", address, status));
-    endtask
-
-    task reg_write(input bit [15:0] address, input bit [31:0] value);
-      int        status;
-      bit [31:0] answer;
-      ring_access_now(1, address, value, status, answer);
-      if (status != RING_OK)
-        fail($sformatf("write of 0x%08h to 0x%04h answered with status %0d", value, address, status));
-    endtask
-
-    // Posted read, checked when its answer arrives
-    task reg_expect(input bit [15:0] address, input bit [31:0] value, input string text,
-                              input bit [31:0] mask = 32'hFFFF_FFFF);
-      bit [7:0] tag;
-      ring_issue(0, address, 0, tag, 1, RING_OK, value, mask, text);
-    endtask
-
-    task reg_expect_status(input bit write, input bit [15:0] address, input bit [31:0] data,
-                                     input int status, input string text);
-      bit [7:0] tag;
-      ring_issue(write, address, data, tag, 1, status, 0, 0, text);
-    endtask
-
-    // TRAFFIC GENERATOR
-    // Each QP runs rounds: one to four requests, then their responses. A response follows the last request of
-    // its round by 16 or more cycles and the next round follows the last response just as far, so the model
-    // sees the taps in the same order as the design. When no QP can go, a tap is offered a filler whose
-    // outcome does not depend on the other tap: a retried request or a positive acknowledge.
-
-    mix_e      gen_mix;
-    bit        gen_on;
-    bit        gen_stop;
-    bit        gen_fillers = 1;
-    bit        gen_last_scripted;
-    bit [255:0] gen_data;
-    int        gen_repeat_percent[2] = '{30, 75};
-    bit        gen_enabled[256];
-    int        gen_phase[256];             // 0 between rounds, 1 requests, 2 responses
-    int        gen_planned[256];
-    bit        gen_round_first[256];
-    int        gen_round_responses[256];
-    longint    gen_ready_at[256];
-    bit        gen_offered[256];
-    bit        gen_in_read[256];
-    bit [23:0] gen_segment_psn[256];
-    bit [23:0] gen_start_psn[256];
-    int        gen_pointer[2];
-    longint    gen_filler_count[2];
-    longint    gen_rounds;
-
-    function bit gen_eligible(int tap, int qp);
-      if (!gen_enabled[qp] || gen_offered[qp] || gen_ready_at[qp] > cycle)
-        return 0;
-      if (tap == 0)
-        return gen_phase[qp] == 1 || (gen_phase[qp] == 0 && !gen_stop);
-      return gen_phase[qp] == 2;
-    endfunction
-
-    function bit gen_idle();
-      bit idle;
-      idle = 1;
-      foreach (gen_phase[qp])
-        if (gen_phase[qp] != 0 || gen_offered[qp])
-          idle = 0;
-      return idle;
-    endfunction
-
-    function void make_request(int qp);
-      gen_data = gen_request(qp);
-    endfunction
-
-    function void make_response(int qp);
-      gen_data = gen_response(qp);
-    endfunction
-
-    function bit [255:0] gen_request(int qp);
-      int unsigned mtu;
-      bit [23:0]   psn;
-      int          pick;
-      bit [7:0]    opcode;
-      bit [31:0]   length;
-      bit          fence;
-
-      if (gen_phase[qp] == 0) begin
-        gen_phase[qp] = 1;
-        gen_planned[qp] = $urandom_range(4, 1);
-        gen_round_first[qp] = 1;
-        gen_round_responses[qp] = 0;
-        gen_rounds++;
-      end
-      gen_planned[qp]--;
-      mtu = model.qp_state[qp].mtu;
-      psn = model.qp_state[qp].retained ? psn_add(model.qp_state[qp].next_psn, $urandom_range(3))
-                                        : gen_start_psn[qp];
-      case (gen_mix)
-        MIX_ONLY:   pick = 0;
-        MIX_ATOMIC: pick = $urandom_range(99, 60);
-        default:    pick = $urandom_range(99);
-      endcase
-      length = 0;
-      if (pick < 35) begin
-        opcode = OP_READ;
-        length = $urandom_range(mtu);
-      end else if (pick < 60) begin
-        opcode = OP_READ;
-        length = $urandom_range(3, 1) * mtu + $urandom_range(mtu, 1);
-      end else if (pick < 80) begin
-        opcode = OP_CMP_SWAP;
-      end else begin
-        opcode = OP_FETCH_ADD;
-      end
-      fence = gen_round_first[qp] && $urandom_range(9) == 0;
-      gen_round_first[qp] = 0;
-      return request_descriptor(opcode, 8'(qp), psn, fence, length, {$urandom, $urandom}, {$urandom, $urandom});
-    endfunction
-
-    function bit [255:0] gen_response(int qp);
-      record_t     head;
-      int unsigned mtu;
-      int unsigned span;
-
-      mtu = model.qp_state[qp].mtu;
-      head = model.qp_state[qp].rec[model.qp_state[qp].completion[1:0]];
-      span = psn_diff(head.last_psn, head.psn) + 1;
-      gen_round_responses[qp]++;
-      if (gen_in_read[qp]) begin
-        bit [23:0] psn;
-        psn = gen_segment_psn[qp];
-        gen_segment_psn[qp] = psn_add(psn, 1);
-        if (psn == head.last_psn) begin
-          gen_in_read[qp] = 0;
-          return response_descriptor(OP_LAST, 8'(qp), psn, 16'(head.length - (span - 1) * mtu));
-        end
-        return response_descriptor(OP_MIDDLE, 8'(qp), psn, 16'(mtu));
-      end
-      if (head.kind != KIND_READ)
-        return response_descriptor(OP_ATOMIC_ACK, 8'(qp), head.psn, 0, 0, {$urandom, $urandom});
-      if (span == 1)
-        return response_descriptor(OP_ONLY, 8'(qp), head.psn, 16'(head.length));
-      gen_in_read[qp] = 1;
-      gen_segment_psn[qp] = psn_add(head.psn, 1);
-      return response_descriptor(OP_FIRST, 8'(qp), head.psn, 16'(mtu));
-    endfunction
-
-    function bit [255:0] gen_filler(int tap);
-      int qp;
-      int unsigned window;
-      if (tap == 1)
-        return response_descriptor(OP_ACK, 8'($urandom_range(255)), 24'($urandom), 0, $urandom_range(1) ? 8'h00 : 8'h20);
-      qp = $urandom_range(255);
-      window = psn_diff(model.qp_state[qp].next_psn, model.qp_state[qp].base_psn);
-      if (gen_enabled[qp] && model.qp_state[qp].retained && window > 0)
-        return request_descriptor(OP_READ, 8'(qp), psn_add(model.qp_state[qp].base_psn, $urandom_range(window - 1)),
-                                  0, $urandom_range(4096));
-      return request_descriptor(8'h04, 8'($urandom_range(255)), 24'($urandom), 0, 0);
-    endfunction
-
-    function bit gen_next(int tap, output bit [255:0] data);
-      int chosen;
-      chosen = -1;
-      for (int n = 0; n < 256; n++)
-        if (chosen < 0 && gen_eligible(tap, (gen_pointer[tap] + n) & 255))
-          chosen = (gen_pointer[tap] + n) & 255;
-      if (chosen >= 0) begin
-        // Staying on the QP now and then gives back-to-back segments of one read
-        if ($urandom_range(99) >= gen_repeat_percent[tap])
-          gen_pointer[tap] = (chosen + 1) & 255;
-        // Separate statements, because the simulator may merge an if-else of two assignments into one
-        // conditional expression and then call both impure functions
-        if (tap == 0)
-          make_request(chosen);
-        if (tap == 1)
-          make_response(chosen);
-        data = gen_data;
-        gen_offered[chosen] = 1;
-        gen_last_scripted = 1;
-        return 1;
-      end
-      gen_last_scripted = 0;
-      if (gen_stop || !gen_fillers)
-        return 0;
-      data = gen_filler(tap);
-      gen_filler_count[tap]++;
-      return 1;
-    endfunction
-
-    function void gen_accepted(int tap, bit [255:0] data);
-      int qp;
-      qp = data[15:8];
-      gen_offered[qp] = 0;
-      if (tap == 0) begin
-        if (gen_planned[qp] == 0) begin
-          gen_phase[qp] = 2;
-          gen_ready_at[qp] = cycle + SETTLE_CYCLES;
-        end
-      end else begin
-        if (model.outstanding(8'(qp)) == 0 && !gen_in_read[qp]) begin
-          gen_phase[qp] = 0;
-          gen_ready_at[qp] = cycle + SETTLE_CYCLES;
-        end else if (gen_round_responses[qp] > 80) begin
-          fail($sformatf("generator stuck on QP %0d", qp));
-          gen_enabled[qp] = 0;
-          gen_phase[qp] = 0;
-        end
-      end
-    endfunction
-
-    function void gen_reset();
-      foreach (gen_phase[qp]) begin
-        gen_phase[qp] = 0;
-        gen_offered[qp] = 0;
-        gen_in_read[qp] = 0;
-        gen_ready_at[qp] = 0;
-        gen_enabled[qp] = 0;
-      end
-      gen_stop = 0;
-    endfunction
-
-    // SCENARIO HELPERS
-    task cycles(input int count);
-      repeat (count) @(tick);
-    endtask
-
-    task push(input int tap, input bit [255:0] data, input int want = -1, input int idle = 0);
-      tap_queue[tap].push_back('{data: data, idle: idle, want: want, generated: 0, ambiguous: 0});
-    endtask
-
-    task request(input bit [7:0] opcode, input bit [7:0] qp, input bit [23:0] psn, input int want = -1,
-                           input bit fence = 0, input bit [31:0] length = 0, input int idle = 0);
-      push(0, request_descriptor(opcode, qp, psn, fence, length, {$urandom, $urandom}, {$urandom, $urandom}), want, idle);
-    endtask
-
-    task response(input bit [7:0] opcode, input bit [7:0] qp, input bit [23:0] psn, input int want = -1,
-                            input bit [15:0] payload = 0, input bit [63:0] original = 0, input bit [7:0] syndrome = 0,
-                            input int idle = 0);
-      push(1, response_descriptor(opcode, qp, psn, payload, syndrome, original), want, idle);
-    endtask
-
-    function bit taps_empty();
-      return tap_queue[0].size() == 0 && tap_queue[1].size() == 0 && !offer[0] && !offer[1] &&
-             expect_queue[0].size() == 0 && expect_queue[1].size() == 0 && !vd_beat_pending;
-    endfunction
-
-    // Every offered descriptor accepted and judged, then the taps rest long enough to order them
-    task settle(input int limit = 20000);
-      longint start;
-      start = cycle;
-      while (!taps_empty()) begin
-        @(tick);
-        if (cycle - start > limit) begin
-          fail($sformatf("not drained after %0d cycles: queues %0d/%0d, offers %0d/%0d, verdicts owed %0d/%0d",
-                         limit, tap_queue[0].size(), tap_queue[1].size(), offer[0], offer[1],
-                         expect_queue[0].size(), expect_queue[1].size()));
-          for (int tap = 0; tap < 2; tap++) begin
-            tap_queue[tap].delete();
-            expect_queue[tap].delete();
-          end
-          break;
-        end
-      end
-      cycles(SETTLE_CYCLES);
-    endtask
-
-    // One descriptor alone, for the latency figure
-    task alone(input int tap, input bit [255:0] data, input int want);
-      push(tap, data, want);
-      settle();
-    endtask
-
-    task wait_taps_ready(input int limit = 5000);
-      longint start;
-      start = cycle;
-      while (!(rq_tready && rs_tready)) begin
-        @(tick);
-        if (cycle - start > limit) begin
-          fail("the taps never became ready");
-          break;
-        end
-      end
-    endtask
-
-    function bit [31:0] setup_word(bit [7:0] qp, bit [2:0] mtu_code, bit monitor);
-      return {15'd0, monitor, 5'd0, mtu_code, qp};
-    endfunction
-
-    // A QP setup whose place among the descriptors is the first edge on which both taps are held
-    task setup_qp(input bit [7:0] qp, input bit [2:0] mtu_code, input bit monitor = 1);
-      longint start;
-      setup_watch_qp = qp;
-      setup_watch_mtu = mtu_code;
-      setup_watch_monitor = monitor;
-      setup_watch = 1;
-      reg_write(REG_QP_SETUP, setup_word(qp, mtu_code, monitor));
-      start = cycle;
-      while (setup_watch || hold_open) begin
-        @(tick);
-        if (cycle - start > 60) begin
-          fail($sformatf("no hold of both taps seen for the setup of QP %0d", qp));
-          if (setup_watch)
-            model.setup(qp, mtu_code, monitor);
-          setup_watch = 0;
-          hold_open = 0;
-        end
-      end
-    endtask
-
-    // Setups posted back to back while the taps are idle
-    task setup_many(input bit [7:0] first, input int count, input int mtu_code = -1, input bit monitor = 1);
-      for (int k = 0; k < count; k++) begin
-        bit [7:0] qp;
-        bit [2:0] code;
-        bit [7:0] tag;
-        qp = 8'(first + k);
-        code = mtu_code < 0 ? 3'($urandom_range(5, 1)) : 3'(mtu_code);
-        ring_issue(1, REG_QP_SETUP, setup_word(qp, code, monitor), tag, 1, RING_OK, 0, 0,
-                   $sformatf("setup of QP %0d", qp));
-        model.setup(qp, code, monitor);
-      end
-      ring_wait_all();
-      cycles(SETTLE_CYCLES);
-    endtask
-
-    task check_counters(input string where);
-      for (int code = 0; code < 16; code++) begin
-        reg_expect(16'(REG_REQ_COUNT + 4 * code), model.request_count[code],
-                   $sformatf("%s: request counter %0d (%s)", where, code, request_class_name(4'(code))));
-        reg_expect(16'(REG_RSP_COUNT + 4 * code), model.response_count[code],
-                   $sformatf("%s: response counter %0d (%s)", where, code, response_class_name(4'(code))));
-      end
-      ring_wait_all();
-    endtask
-
-    int log_start_request;      // violations of each lane before the last log clear
-    int log_start_response;
-
-    task clear_counters_and_log();
-      reg_write(REG_CONTROL, 32'h3);
-      model.clear_counters();
-      log_start_request = model.request_violations.size();
-      log_start_response = model.response_violations.size();
-    endtask
-
-    task read_log_entry(input int index, output bit [255:0] entry);
-      bit [7:0] tag[8];
-      int       status;
-      bit [31:0] word;
-      reg_write(REG_LOG_INDEX, index);
-      for (int w = 0; w < 8; w++)
-        ring_issue(0, 16'(REG_LOG_DATA + 4 * w), 0, tag[w]);
-      for (int w = 0; w < 8; w++) begin
-        ring_wait(tag[w], status, word);
-        if (status != RING_OK)
-          fail($sformatf("LOG_DATA word %0d answered with status %0d", w, status));
-        entry[32 * w +: 32] = word;
-      end
-    endtask
-
-    function bit log_word_matches(int lane, int index, bit [255:0] word);
-      bit [255:0] expected;
-      if (lane == 0)
-        return model.request_violations[index] == word;
-      expected = model.response_violations[index];
-      if (expected == word)
-        return 1;
-      expected[7:6] = 0;
-      return model.response_slot_loose[index] && expected == word;
-    endfunction
-
-    // The newest entries, oldest first, split by lane, must be in lane order. Exact when nothing was dropped.
-    task check_log(input string where, input bit exact);
-      bit [31:0]  logged;
-      bit [31:0]  dropped_request;
-      bit [31:0]  dropped_response;
-      int         counted_request;
-      int         counted_response;
-      int         readable;
-      bit [255:0] lane_entries[2][$];
-      int         position[2];
-
-      counted_request = model.request_violations.size() - log_start_request;
-      counted_response = model.response_violations.size() - log_start_response;
-      reg_read(REG_LOG_COUNT, logged);
-      reg_read(REG_REQ_LOG_DROP, dropped_request);
-      reg_read(REG_RSP_LOG_DROP, dropped_response);
-      note($sformatf("%s: %0d + %0d violations, log count %0d, dropped %0d + %0d", where, counted_request,
-                     counted_response, logged, dropped_request, dropped_response));
-      if (exact && (dropped_request != 0 || dropped_response != 0 || logged != counted_request + counted_response))
-        fail($sformatf("%s: log count %0d and drops %0d + %0d, expected %0d and none", where, logged,
-                       dropped_request, dropped_response, counted_request + counted_response));
-      if (logged + dropped_request + dropped_response != counted_request + counted_response)
-        fail($sformatf("%s: logged %0d plus dropped %0d + %0d is not the %0d violations counted", where, logged,
-                       dropped_request, dropped_response, counted_request + counted_response));
-
-      readable = logged > 64 ? 64 : logged;
-      for (int n = logged - readable + 1; n <= logged; n++) begin
-        bit [255:0] entry;
-        read_log_entry(n % 64, entry);
-        lane_entries[entry[5]].push_back(entry);
-      end
-      if (logged <= 64) begin
-        if (lane_entries[0].size() + dropped_request != counted_request)
-          fail($sformatf("%s: request lane logged %0d and dropped %0d of %0d", where, lane_entries[0].size(),
-                         dropped_request, counted_request));
-        if (lane_entries[1].size() + dropped_response != counted_response)
-          fail($sformatf("%s: response lane logged %0d and dropped %0d of %0d", where, lane_entries[1].size(),
-                         dropped_response, counted_response));
-      end
-
-      // Each lane's entries in order within its own violations
-      for (int lane = 0; lane < 2; lane++) begin
-        int first;
-        int last;
-        int k;
-        first = lane == 0 ? log_start_request : log_start_response;
-        last = lane == 0 ? model.request_violations.size() : model.response_violations.size();
-        if (exact)
-          first = last - lane_entries[lane].size();
-        k = first;
-        foreach (lane_entries[lane][e]) begin
-          while (k < last && !log_word_matches(lane, k, lane_entries[lane][e]))
-            k++;
-          if (k >= last || (exact && k != first + e)) begin
-            fail($sformatf("%s: log entry 0x%064h of lane %0d is not the expected violation", where,
-                           lane_entries[lane][e], lane));
-            break;
-          end
-          k++;
-        end
-      end
-    endtask
-
-    // RUN START
-    task start_run();
-      int        status;
-      bit [31:0] value;
-      int        tries;
-
-      set_core_reset(0);
-      set_ring_reset(0);
-      #20;
-      set_ring_reset(1);
-      #3.1;
-      set_core_reset(1);
-      wait_taps_ready();
-      note($sformatf("taps ready %0d cycles after the core reset", taps_ready_cycle - core_release_cycle));
-
-      // The node may answer NOT_READY for a few ring cycles after the taps are ready
-      tries = 0;
-      do begin
-        ring_access_now(0, REG_ID, 0, status, value);
-        tries++;
-      end while (status == RING_NOT_READY && tries < 40);
-      if (status != RING_OK || value != ID_VALUE)
-        fail($sformatf("ID read status %0d value 0x%08h", status, value));
-      reg_read(REG_STATUS, value);
-      if (value[0] != 1)
-        fail($sformatf("STATUS 0x%08h after the sweep", value));
-      reg_read(REG_PARAMS, value);
-      tracker_entries = value[7:0];
-      model.tracker_entries = tracker_entries;
-      note($sformatf("TRACKER_ENTRIES %0d", tracker_entries));
-      if (tracker_entries == 0)
-        fail("PARAMS gives no tracker entries");
-    endtask
-
-    task finish_run();
-      settle();
-      ring_wait_all();
-      cycles(10);
-      $display("verdicts: %0d requests, %0d responses, largest latency %0d cycles, ring answers %0d, forwarded %0d",
-               accepted_total[0], accepted_total[1], max_latency, ring_answers, ring_forwarded);
-      for (int lane = 0; lane < 2; lane++) begin
-        string line;
-        line = lane == 0 ? "request classes:" : "response classes:";
-        for (int code = 0; code < 16; code++)
-          if (class_seen[lane][code] > 0)
-            line = {line, $sformatf(" %s %0d", lane == 0 ? request_class_name(4'(code)) : response_class_name(4'(code)),
-                                    class_seen[lane][code])};
-        $display("%s", line);
-      end
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+  function void fail(string text);
+    errors++;
+    $display("BENCH FAIL %s: cycle %0d (%0.3f ns): %s", test_name, cycle, $realtime, text);
+    if (errors >= 25) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
       $finish;
-    endtask
+    end
+  endfunction
 
-    // LATENCY
-    task run_latency();
-      int unsigned entries;
-      bit [7:0]    a;
-      bit [7:0]    first;
+  function void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
 
-      a = 1;
-      setup_many(1, 1, 1);
+  function string descriptor_text(int tap, bit [255:0] descriptor);
+    if (tap == 0)
+      return $sformatf("request op 0x%02h qp %0d psn 0x%06h fence %0d length %0d",
+                       descriptor[7:0], descriptor[15:8], descriptor[39:16], descriptor[40], descriptor[95:64]);
+    return $sformatf("response op 0x%02h qp %0d psn 0x%06h syndrome 0x%02h payload %0d original 0x%0h",
+                     descriptor[7:0], descriptor[15:8], descriptor[39:16], descriptor[47:40], descriptor[63:48],
+                     descriptor[127:64]);
+  endfunction
 
-      // request classes
-      alone(0, request_descriptor(8'h04, a, 0, 0, 0), RQ_IGNORED);
-      alone(0, request_descriptor(OP_READ, 200, 0, 0, 10), RQ_UNMONITORED);
-      alone(0, request_descriptor(OP_READ, a, 100, 0, 1000), RQ_OK);
-      alone(0, request_descriptor(OP_READ, a, 101, 0, 1000), RQ_RETRY);
-      alone(0, request_descriptor(OP_CMP_SWAP, a, 110, 1, 0, 64'h5, 64'h6), RQ_FENCE);
-      alone(0, request_descriptor(OP_FETCH_ADD, a, 111, 0, 0, 64'h7), RQ_OK);
-      alone(0, request_descriptor(OP_READ, a, 120, 0, 100), RQ_OK);
-      alone(0, request_descriptor(OP_READ, a, 130, 0, 100), RQ_OVERFLOW);
+  // TAP DRIVERS
 
-      // response classes, replays included
-      alone(1, response_descriptor(8'h06, a, 0), RS_IGNORED);
-      alone(1, response_descriptor(OP_ONLY, 200, 0, 10), RS_UNMONITORED);
-      alone(1, response_descriptor(OP_ACK, a, 100, 0, 8'h00), RS_IGNORED);
-      alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_OPCODE);
-      alone(1, response_descriptor(OP_FIRST, a, 100, 256), RS_OK);
-      alone(1, response_descriptor(OP_MIDDLE, a, 105, 256), RS_PSN);
-      alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_OK);
-      alone(1, response_descriptor(OP_MIDDLE, a, 102, 200), RS_LENGTH);
-      alone(1, response_descriptor(OP_MIDDLE, a, 103, 256), RS_OPCODE);
-      alone(1, response_descriptor(OP_LAST, a, 103, 232), RS_OK);
-      alone(1, response_descriptor(OP_ATOMIC_ACK, a, 110, 0, 0, 64'h1111), RS_OK);
-      alone(1, response_descriptor(OP_ATOMIC_ACK, a, 110, 0, 0, 64'h1111), RS_REPLAY);
-      alone(1, response_descriptor(OP_ATOMIC_ACK, a, 110, 0, 0, 64'h2222), RS_REPLAY_VALUE);
-      alone(1, response_descriptor(OP_FIRST, a, 100, 256), RS_REPLAY);
-      alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_REPLAY);
-      alone(1, response_descriptor(OP_LAST, a, 103, 232), RS_REPLAY);
-      alone(1, response_descriptor(OP_ONLY, a, 100, 1000), RS_REPLAY);
-      alone(1, response_descriptor(OP_ONLY, a, 111, 0), RS_OPCODE);
-      alone(1, response_descriptor(OP_ATOMIC_ACK, a, 115, 0), RS_PSN);
-      alone(1, response_descriptor(OP_ATOMIC_ACK, a, 50, 0), RS_UNEXPECTED);
-      alone(1, response_descriptor(OP_ATOMIC_ACK, a, 111, 0, 0, 64'h33), RS_OK);
-      alone(1, response_descriptor(OP_ONLY, a, 120, 99), RS_LENGTH);
-      alone(1, response_descriptor(OP_ONLY, a, 121, 10), RS_UNEXPECTED);
-      alone(1, response_descriptor(OP_ACK, a, 121, 0, 8'h60), RS_NAK_SEQUENCE);
-      alone(0, request_descriptor(OP_READ, a, 140, 0, 512), RQ_OK);
-      alone(1, response_descriptor(OP_FIRST, a, 140, 256), RS_OK);
-      alone(1, response_descriptor(OP_ONLY, a, 141, 256), RS_INCOMPLETE);
-      alone(0, request_descriptor(OP_READ, a, 150, 0, 10), RQ_OK);
-      alone(1, response_descriptor(OP_ACK, a, 150, 0, 8'h61), RS_NAK_FATAL);
 
-      // every tracker entry taken, then one more read
-      entries = tracker_entries;
-      first = 10;
-      setup_many(first, entries + 1, 1);
-      for (int k = 0; k <= entries; k++)
-        alone(0, request_descriptor(OP_READ, 8'(first + k), 0, 0, 512), RQ_OK);
-      for (int k = 0; k < entries; k++)
-        alone(1, response_descriptor(OP_FIRST, 8'(first + k), 0, 256), RS_OK);
-      alone(1, response_descriptor(OP_FIRST, 8'(first + entries), 0, 256), RS_TRACKER_FULL);
-      alone(1, response_descriptor(OP_LAST, 8'(first + entries), 1, 256), RS_UNTRACKED);
-      for (int k = 0; k < entries; k++)
-        push(1, response_descriptor(OP_LAST, 8'(first + k), 1, 256), RS_OK, 2);
-      settle();
+  tap_item_t  tap_queue[2][$];
+  bit         offer[2];
+  tap_item_t  offer_item[2];
+  int         idle_left[2];
+  longint     accepted_total[2];
+  longint     lost_total[2];
+  longint     last_accept[2];
+  longint     no_offer_edges[2];
+  longint     not_ready_edges[2];
+  expect_t    expect_queue[2][$];
+  int         max_latency;
+  int         class_latency[2][16];
+  int         class_seen[2][16];
+  int         reset_edges;
+  longint     core_release_cycle;
+  longint     taps_ready_cycle;
+  realtime    taps_ready_time;
+  bit         awaiting_ready;
+  bit         check_first_accept;
 
-      foreach (class_seen[lane, code])
-        if ((lane == 0 ? code inside {0, 1, 2, 3, 8, 9} : code <= 13) && class_seen[lane][code] == 0)
-          fail($sformatf("lane %0d class %0d was never produced", lane, code));
-      for (int lane = 0; lane < 2; lane++)
-        for (int code = 0; code < 16; code++)
-          if (class_seen[lane][code] > 0)
-            note($sformatf("latency %s %s: %0d cycles", lane == 0 ? "request" : "response",
-                           lane == 0 ? request_class_name(4'(code)) : response_class_name(4'(code)),
-                           class_latency[lane][code]));
-      $display("FIGURE latency_cycles %0d", max_latency);
-      if (max_latency > 9)
-        fail($sformatf("uncontended latency of %0d cycles is above 9", max_latency));
-    endtask
+  int         vd_ready_percent = 100;
+  bit         vd_beat_pending;
+  bit [127:0] vd_beat_data;
+  bit [15:0]  vd_beat_keep;
 
-    // WORKLOAD AND BURST
-    task measure_window(input string name, input int window, output real rate);
-      longint   start_accepted[2];
-      longint   start_idle[2];
-      realtime  start_time;
-      real      tap_rate[2];
-      realtime  span;
+  // QP setup applied at the first edge on which both taps are held
+  bit         setup_watch;
+  bit [7:0]   setup_watch_qp;
+  bit [2:0]   setup_watch_mtu;
+  bit         setup_watch_monitor;
+  bit         hold_open;
+  int         hold_length;
+  longint     hold_start;
+  longint     hold_gap;                // responses taken between the mark and the hold
+  longint     hold_mark;
+  longint     hold_end;
+  bit         hold_push_requests;
+  tap_item_t  hold_requests[$];
 
+  function void accept_descriptor(int tap, tap_item_t item);
+    expect_t entry;
+    entry.descriptor = item.data;
+    entry.accepted = cycle;
+    if (tap == 0)
+      entry.verdict = model.request(item.data);
+    else
+      entry.verdict = model.response(item.data);
+    entry.slot_may_be_zero = model.slot_may_be_zero;
+    entry.ambiguous = item.ambiguous;
+    if (item.want >= 0 && entry.verdict[3:0] != item.want)
+      fail($sformatf("scenario meant class %0d, the model gives %s for %s", item.want,
+                     verdict_text(entry.verdict), descriptor_text(tap, item.data)));
+    expect_queue[tap].push_back(entry);
+    accepted_total[tap]++;
+    last_accept[tap] = cycle;
+    if (item.generated)
+      gen_accepted(tap, item.data);
+  endfunction
+
+  function void take_verdict(int lane, bit [63:0] got);
+    expect_t   entry;
+    bit [63:0] expected;
+    bit        match;
+    int        latency;
+
+    if (expect_queue[lane].size() == 0) begin
+      fail($sformatf("lane %0d gave a verdict with no descriptor outstanding: %s", lane, verdict_text(got)));
+      return;
+    end
+    entry = expect_queue[lane].pop_front();
+    expected = entry.verdict;
+    match = got == expected;
+    if (!match && entry.slot_may_be_zero && got == {expected[63:8], 2'b00, expected[5:0]})
+      match = 1;
+    if (!match && entry.ambiguous && lane == 1 && expected[3:0] inside {RS_PSN, RS_UNEXPECTED} &&
+        got[3:0] inside {RS_PSN, RS_UNEXPECTED} && got[63:4] == expected[63:4]) begin
+      match = 1;
+      model.reclass_response(expected[63:40], expected[3:0], got[3:0]);
+    end
+    if (!match)
+      fail($sformatf("lane %0d for %s: expected %s (0x%016h), got %s (0x%016h)", lane,
+                     descriptor_text(lane, entry.descriptor), verdict_text(expected), expected,
+                     verdict_text(got), got));
+    latency = int'(cycle - entry.accepted);
+    if (latency > max_latency)
+      max_latency = latency;
+    if (latency > class_latency[lane][got[3:0]])
+      class_latency[lane][got[3:0]] = latency;
+    class_seen[lane][got[3:0]]++;
+  endfunction
+
+  function void check_verdict_beat();
+    if (vd_tvalid) begin
+      if (vd_tkeep[7:0] != 8'h00 && vd_tkeep[7:0] != 8'hFF)
+        fail($sformatf("lane 0 keep is partial: 0x%02h", vd_tkeep[7:0]));
+      if (vd_tkeep[15:8] != 8'h00 && vd_tkeep[15:8] != 8'hFF)
+        fail($sformatf("lane 1 keep is partial: 0x%02h", vd_tkeep[15:8]));
+      if (vd_tkeep == 0)
+        fail("a verdict beat carries no lane");
+      if (vd_beat_pending && (vd_tdata != vd_beat_data || vd_tkeep != vd_beat_keep))
+        fail("a verdict beat changed before it was taken");
+      if (vd_tready) begin
+        if (vd_tkeep[7:0] == 8'hFF)
+          take_verdict(0, vd_tdata[63:0]);
+        if (vd_tkeep[15:8] == 8'hFF)
+          take_verdict(1, vd_tdata[127:64]);
+        vd_beat_pending = 0;
+      end else begin
+        vd_beat_pending = 1;
+        vd_beat_data = vd_tdata;
+        vd_beat_keep = vd_tkeep;
+      end
+    end else if (vd_beat_pending) begin
+      fail("a verdict beat was withdrawn before it was taken");
+      vd_beat_pending = 0;
+    end
+  endfunction
+
+  function void watch_setup_hold(bit ready_request, bit ready_response);
+    if (hold_open) begin
+      if (!ready_request && !ready_response) begin
+        hold_length++;
+      end else begin
+        hold_open = 0;
+        hold_end = cycle;
+        if (hold_length > 16)
+          fail($sformatf("a QP setup held the taps for %0d cycles", hold_length));
+      end
+    end else if (setup_watch && !ready_request && !ready_response) begin
+      model.setup(setup_watch_qp, setup_watch_mtu, setup_watch_monitor);
+      setup_watch = 0;
+      hold_open = 1;
+      hold_length = 1;
+      hold_start = cycle;
+      hold_gap = accepted_total[1] - hold_mark;
+      if (hold_push_requests) begin
+        // Responses of the QP stop at the hold, requests follow it at once
+        hold_push_requests = 0;
+        tap_queue[1].delete();
+        if (offer[1] && offer_item[1].data[15:8] == setup_watch_qp)
+          offer_item[1].ambiguous = 1;
+        foreach (hold_requests[k])
+          tap_queue[0].push_back(hold_requests[k]);
+        hold_requests.delete();
+      end
+    end
+  endfunction
+
+  function void core_reset_seen();
+    model.core_reset();
+    model.tracker_entries = tracker_entries;
+    for (int tap = 0; tap < 2; tap++)
+      expect_queue[tap].delete();
+    vd_beat_pending = 0;
+    setup_watch = 0;
+    hold_open = 0;
+    gen_on = 0;
+    log_start_request = 0;
+    log_start_response = 0;
+  endfunction
+
+  function void next_offer(int tap);
+    bit [255:0] data;
+    if (idle_left[tap] > 0) begin
+      idle_left[tap]--;
+      return;
+    end
+    if (tap_queue[tap].size() > 0) begin
+      if (tap_queue[tap][0].idle > 0) begin
+        idle_left[tap] = tap_queue[tap][0].idle - 1;
+        tap_queue[tap][0].idle = 0;
+        return;
+      end
+      offer_item[tap] = tap_queue[tap].pop_front();
+      offer[tap] = 1;
+      return;
+    end
+    if (gen_on && gen_next(tap, data)) begin
+      offer_item[tap] = '{data: data, idle: 0, want: -1, generated: gen_last_scripted, ambiguous: 0};
+      offer[tap] = 1;
+    end
+  endfunction
+
+  function void core_edge(bit rst_n_now, bit rq_tvalid_now, bit rq_tready_now, bit rs_tvalid_now,
+                          bit rs_tready_now, bit vd_tvalid_now, bit [127:0] vd_tdata_now, bit [15:0] vd_tkeep_now,
+                          bit vd_tready_now);
+    bit accept[2];
+    bit ready[2];
+
+    rst_n = rst_n_now;
+    rq_tvalid = rq_tvalid_now;
+    rq_tready = rq_tready_now;
+    rs_tvalid = rs_tvalid_now;
+    rs_tready = rs_tready_now;
+    vd_tvalid = vd_tvalid_now;
+    vd_tdata = vd_tdata_now;
+    vd_tkeep = vd_tkeep_now;
+    vd_tready = vd_tready_now;
+    cycle++;
+    ready[0] = rq_tready;
+    ready[1] = rs_tready;
+    accept[0] = rq_tvalid && rq_tready;
+    accept[1] = rs_tvalid && rs_tready;
+
+    if (!rst_n) begin
+      // The first edge in reset may still see registered outputs from before it
+      reset_edges++;
+      if (reset_edges == 1) begin
+        core_reset_seen();
+      end else begin
+        if (rq_tready || rs_tready)
+          fail("a tap is ready while the core is in reset");
+        if (vd_tvalid)
+          fail("vd_tvalid is high while the core is in reset");
+      end
+      for (int tap = 0; tap < 2; tap++)
+        if (accept[tap]) begin
+          lost_total[tap]++;
+          offer[tap] = 0;
+        end
+      awaiting_ready = 1;
+    end else begin
+      if (reset_edges > 0)
+        core_release_cycle = cycle;
+      reset_edges = 0;
+      if (awaiting_ready && (ready[0] || ready[1])) begin
+        awaiting_ready = 0;
+        taps_ready_cycle = cycle;
+        taps_ready_time = $realtime;
+        if (!(ready[0] && ready[1]))
+          note("the two taps left the sweep in different cycles");
+        if (check_first_accept && !(accept[0] && accept[1]))
+          fail("a descriptor offered through the reset was not taken in the first ready cycle");
+        check_first_accept = 0;
+      end
+      for (int tap = 0; tap < 2; tap++) begin
+        if (!(tap == 0 ? rq_tvalid : rs_tvalid))
+          no_offer_edges[tap]++;
+        else if (!ready[tap])
+          not_ready_edges[tap]++;
+      end
+      for (int tap = 0; tap < 2; tap++)
+        if (accept[tap]) begin
+          accept_descriptor(tap, offer_item[tap]);
+          offer[tap] = 0;
+        end
+      check_verdict_beat();
+      watch_setup_hold(ready[0], ready[1]);
+    end
+
+    for (int tap = 0; tap < 2; tap++)
+      if (!offer[tap])
+        next_offer(tap);
+    drive_vd_tready = $urandom_range(99) < vd_ready_percent;
+    -> tick;
+  endfunction
+
+  // RING MASTER
+
+
+  ring_access_t ring_access[256];
+  bit [7:0]     ring_next_tag;
+  bit [63:0]    ring_send_queue[$];
+  int           ring_fill_percent;
+  bit           ring_send_hold;
+  bit           forward_valid[2];
+  bit [63:0]    forward_beat[2];
+  bit           must_idle;
+  bit           ring_reset_seen;
+  int           release_edges;
+  longint       ring_forwarded;
+  longint       ring_answers;
+  int           ring_max_wait;
+
+  function int ring_outstanding();
+    int count;
+    count = 0;
+    foreach (ring_access[tag])
+      if (ring_access[tag].pending)
+        count++;
+    return count;
+  endfunction
+
+  function bit [63:0] pass_through_beat();
+    bit [63:0] beat;
+    beat = {$urandom, $urandom};
+    if ($urandom_range(1)) begin
+      beat[63:60] = 4'($urandom_range(15, 1));
+      beat[59:58] = 2'($urandom_range(1));
+      beat[57:56] = 0;
+    end else begin
+      beat[59:58] = 2'($urandom_range(3, 2));
+    end
+    return beat;
+  endfunction
+
+  function void ring_answer(bit [63:0] beat);
+    bit [7:0] tag;
+    int       wait_cycles;
+    tag = beat[55:48];
+    ring_answers++;
+    if (beat[63:60] != 0 || beat[59:58] < 2) begin
+      fail($sformatf("the node sent a beat that is not an answer: 0x%016h", beat));
+      return;
+    end
+    if (!ring_access[tag].pending) begin
+      if (ring_access[tag].dropped)
+        fail($sformatf("an access dropped by a ring reset was answered: 0x%016h", beat));
+      else if (!ring_access[tag].may_vanish)
+        fail($sformatf("answer with no access outstanding: 0x%016h", beat));
+      return;
+    end
+    if (beat[59:58] != (ring_access[tag].write ? 2'd3 : 2'd2) || beat[47:32] != ring_access[tag].address)
+      fail($sformatf("answer 0x%016h does not fit its request (%s 0x%04h)", beat,
+                     ring_access[tag].write ? "write" : "read", ring_access[tag].address));
+    if (beat[57:56] inside {RING_BUSY, RING_NOT_READY} && ring_cycle != ring_access[tag].arrival + 1)
+      fail($sformatf("status %0d for tag %0d came %0d ring cycles after the request, not at once",
+                     beat[57:56], tag, ring_cycle - ring_access[tag].arrival));
+    if ((ring_access[tag].write || beat[57:56] != RING_OK) && beat[31:0] != 0)
+      fail($sformatf("answer 0x%016h to a write or with status %0d carries data", beat, beat[57:56]));
+    if (ring_access[tag].may_vanish && !(beat[57:56] inside {RING_OK, RING_NOT_READY}))
+      fail($sformatf("an access caught by a core reset was answered with status %0d", beat[57:56]));
+    ring_access[tag].pending = 0;
+    ring_access[tag].done = 1;
+    ring_access[tag].status = beat[57:56];
+    ring_access[tag].answer = beat[31:0];
+    ring_access[tag].answered = ring_cycle;
+    wait_cycles = int'(ring_cycle - ring_access[tag].arrival);
+    if (beat[57:56] == RING_OK && wait_cycles > ring_max_wait)
+      ring_max_wait = wait_cycles;
+    if (ring_access[tag].check) begin
+      if (beat[57:56] != ring_access[tag].expect_status)
+        fail($sformatf("%s: status %0d, expected %0d", ring_access[tag].text, beat[57:56],
+                       ring_access[tag].expect_status));
+      else if (!ring_access[tag].write && beat[57:56] == RING_OK &&
+               (beat[31:0] & ring_access[tag].expect_mask) != ring_access[tag].expect_data)
+        fail($sformatf("%s: read 0x%08h, expected 0x%08h", ring_access[tag].text, beat[31:0],
+                       ring_access[tag].expect_data));
+    end
+  endfunction
+
+  function void ring_edge(bit ring_rst_n_now, bit ring_out_valid_now, bit [63:0] ring_out_data_now);
+    bit        node_reset;
+    bit        valid;
+    bit [63:0] beat;
+
+    ring_rst_n = ring_rst_n_now;
+    ring_out_valid = ring_out_valid_now;
+    ring_out_data = ring_out_data_now;
+    ring_cycle++;
+
+    // The node stays in reset for the first two edges after ring_rst_n rises
+    node_reset = 1;
+    if (!ring_rst_n)
+      release_edges = 2;
+    else if (ring_reset_seen)
+      release_edges = 1;
+    else if (release_edges > 0)
+      release_edges--;
+    else
+      node_reset = 0;
+
+    // OUTPUT CHECK
+    if (must_idle) begin
+      if (ring_out_valid)
+        fail($sformatf("ring_out_valid is high after a ring reset edge: 0x%016h", ring_out_data));
+    end else if (forward_valid[0]) begin
+      if (!ring_out_valid || ring_out_data != forward_beat[0])
+        fail($sformatf("beat 0x%016h was not forwarded (out valid %0d data 0x%016h)", forward_beat[0],
+                       ring_out_valid, ring_out_data));
+      ring_forwarded++;
+    end else if (ring_out_valid) begin
+      ring_answer(ring_out_data);
+    end
+
+    forward_valid[0] = forward_valid[1];
+    forward_beat[0] = forward_beat[1];
+    must_idle = node_reset;
+    if (node_reset)
+      forward_valid[0] = 0;
+
+    // Accesses in flight when the ring reset came are dropped, however short the pulse
+    if (node_reset) begin
+      ring_reset_seen = 0;
+      foreach (ring_access[tag])
+        if (ring_access[tag].pending && ring_access[tag].sent && ring_access[tag].arrival <= ring_cycle) begin
+          ring_access[tag].pending = 0;
+          ring_access[tag].done = 1;
+          ring_access[tag].dropped = 1;
+          ring_access[tag].status = RING_DROPPED;
+        end
+    end
+
+    // Accesses that a core reset may have swallowed
+    foreach (ring_access[tag])
+      if (ring_access[tag].pending && ring_access[tag].may_vanish && ring_cycle > ring_access[tag].arrival + 400) begin
+        ring_access[tag].pending = 0;
+        ring_access[tag].done = 1;
+        ring_access[tag].status = RING_DROPPED;
+      end
+
+    // DRIVE
+    valid = 0;
+    beat = 0;
+    if (ring_send_queue.size() > 0 && !ring_send_hold) begin
+      valid = 1;
+      beat = ring_send_queue.pop_front();
+    end else if ($urandom_range(99) < ring_fill_percent) begin
+      valid = 1;
+      beat = pass_through_beat();
+    end
+    forward_valid[1] = 0;
+    if (valid) begin
+      if (beat[59:58] < 2 && beat[63:60] == 0) begin
+        ring_access[beat[55:48]].sent = 1;
+        ring_access[beat[55:48]].arrival = ring_cycle + 1;
+        ring_access[beat[55:48]].arrival_time = $realtime + 5.0;
+      end else begin
+        forward_valid[1] = 1;
+        forward_beat[1] = beat;
+        if (beat[59:58] < 2)
+          forward_beat[1][63:60] = beat[63:60] - 1;
+      end
+    end
+    drive_ring_valid = valid;
+    drive_ring_beat = beat;
+    -> ring_tick;
+  endfunction
+
+  task ring_issue(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [7:0] tag,
+                            input bit check = 0, input int expect_status = RING_OK, input bit [31:0] expect_data = 0,
+                            input bit [31:0] expect_mask = 32'hFFFF_FFFF, input string text = "");
+    while (ring_outstanding() >= RING_WINDOW)
+      @(ring_tick);
+    while (ring_access[ring_next_tag].pending)
+      ring_next_tag++;
+    tag = ring_next_tag;
+    ring_next_tag++;
+    ring_access[tag] = '{pending: 1, done: 0, write: write, address: address, data: data, status: 0, answer: 0,
+                         arrival: 0, arrival_time: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: check,
+                         expect_status: expect_status, expect_data: expect_data & expect_mask,
+                         expect_mask: expect_mask, text: text};
+    ring_send_queue.push_back({4'd0, write ? 2'd1 : 2'd0, 2'd0, tag, address, data});
+  endtask
+
+  task ring_wait(input bit [7:0] tag, output int status, output bit [31:0] answer);
+    longint start;
+    start = ring_cycle;
+    while (!ring_access[tag].done) begin
+      @(ring_tick);
+      if (ring_cycle - start > 3000) begin
+        fail($sformatf("ring access tag %0d (%s 0x%04h) was never answered", tag,
+                       ring_access[tag].write ? "write" : "read", ring_access[tag].address));
+        ring_access[tag].pending = 0;
+        ring_access[tag].done = 1;
+        ring_access[tag].status = RING_DROPPED;
+      end
+    end
+    status = ring_access[tag].status;
+    answer = ring_access[tag].answer;
+  endtask
+
+  task ring_wait_all();
+    longint start;
+    start = ring_cycle;
+    while (ring_outstanding() > 0 || ring_send_queue.size() > 0) begin
+      @(ring_tick);
+      if (ring_cycle - start > 20000) begin
+        fail("ring accesses still outstanding");
+        foreach (ring_access[tag])
+          ring_access[tag].pending = 0;
+        ring_send_queue.delete();
+      end
+    end
+  endtask
+
+  task ring_access_now(input bit write, input bit [15:0] address, input bit [31:0] data,
+                                 output int status, output bit [31:0] answer);
+    bit [7:0] tag;
+    ring_issue(write, address, data, tag);
+    ring_wait(tag, status, answer);
+  endtask
+
+  task reg_read(input bit [15:0] address, output bit [31:0] value);
+    int status;
+    ring_access_now(0, address, 0, status, value);
+    if (status != RING_OK)
+      fail($sformatf("read of 0x%04h answered with status %0d", address, status));
+  endtask
+
+  task reg_write(input bit [15:0] address, input bit [31:0] value);
+    int        status;
+    bit [31:0] answer;
+    ring_access_now(1, address, value, status, answer);
+    if (status != RING_OK)
+      fail($sformatf("write of 0x%08h to 0x%04h answered with status %0d", value, address, status));
+  endtask
+
+  // Posted read, checked when its answer arrives
+  task reg_expect(input bit [15:0] address, input bit [31:0] value, input string text,
+                            input bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [7:0] tag;
+    ring_issue(0, address, 0, tag, 1, RING_OK, value, mask, text);
+  endtask
+
+  task reg_expect_status(input bit write, input bit [15:0] address, input bit [31:0] data,
+                                   input int status, input string text);
+    bit [7:0] tag;
+    ring_issue(write, address, data, tag, 1, status, 0, 0, text);
+  endtask
+
+  // TRAFFIC GENERATOR
+  // Each QP runs rounds: one to four requests, then their responses. A response follows the last request of
+  // its round by 16 or more cycles and the next round follows the last response just as far, so the model
+  // sees the taps in the same order as the design. When no QP can go, a tap is offered a filler whose
+  // outcome does not depend on the other tap: a retried request or a positive acknowledge.
+
+  mix_e      gen_mix;
+  bit        gen_on;
+  bit        gen_stop;
+  bit        gen_fillers = 1;
+  bit        gen_last_scripted;
+  bit [255:0] gen_data;
+  int        gen_repeat_percent[2] = '{30, 75};
+  bit        gen_enabled[256];
+  int        gen_phase[256];             // 0 between rounds, 1 requests, 2 responses
+  int        gen_planned[256];
+  bit        gen_round_first[256];
+  int        gen_round_responses[256];
+  longint    gen_ready_at[256];
+  bit        gen_offered[256];
+  bit        gen_in_read[256];
+  bit [23:0] gen_segment_psn[256];
+  bit [23:0] gen_start_psn[256];
+  int        gen_pointer[2];
+  longint    gen_filler_count[2];
+  longint    gen_rounds;
+
+  function bit gen_eligible(int tap, int qp);
+    if (!gen_enabled[qp] || gen_offered[qp] || gen_ready_at[qp] > cycle)
+      return 0;
+    if (tap == 0)
+      return gen_phase[qp] == 1 || (gen_phase[qp] == 0 && !gen_stop);
+    return gen_phase[qp] == 2;
+  endfunction
+
+  function bit gen_idle();
+    bit idle;
+    idle = 1;
+    foreach (gen_phase[qp])
+      if (gen_phase[qp] != 0 || gen_offered[qp])
+        idle = 0;
+    return idle;
+  endfunction
+
+  function void make_request(int qp);
+    gen_data = gen_request(qp);
+  endfunction
+
+  function void make_response(int qp);
+    gen_data = gen_response(qp);
+  endfunction
+
+  function bit [255:0] gen_request(int qp);
+    int unsigned mtu;
+    bit [23:0]   psn;
+    int          pick;
+    bit [7:0]    opcode;
+    bit [31:0]   length;
+    bit          fence;
+
+    if (gen_phase[qp] == 0) begin
+      gen_phase[qp] = 1;
+      gen_planned[qp] = $urandom_range(4, 1);
+      gen_round_first[qp] = 1;
+      gen_round_responses[qp] = 0;
+      gen_rounds++;
+    end
+    gen_planned[qp]--;
+    mtu = model.qp_state[qp].mtu;
+    psn = model.qp_state[qp].retained ? psn_add(model.qp_state[qp].next_psn, $urandom_range(3))
+                                      : gen_start_psn[qp];
+    case (gen_mix)
+      MIX_ONLY:   pick = 0;
+      MIX_ATOMIC: pick = $urandom_range(99, 60);
+      default:    pick = $urandom_range(99);
+    endcase
+    length = 0;
+    if (pick < 35) begin
+      opcode = OP_READ;
+      length = $urandom_range(mtu);
+    end else if (pick < 60) begin
+      opcode = OP_READ;
+      length = $urandom_range(3, 1) * mtu + $urandom_range(mtu, 1);
+    end else if (pick < 80) begin
+      opcode = OP_CMP_SWAP;
+    end else begin
+      opcode = OP_FETCH_ADD;
+    end
+    fence = gen_round_first[qp] && $urandom_range(9) == 0;
+    gen_round_first[qp] = 0;
+    return request_descriptor(opcode, 8'(qp), psn, fence, length, {$urandom, $urandom}, {$urandom, $urandom});
+  endfunction
+
+  function bit [255:0] gen_response(int qp);
+    record_t     head;
+    int unsigned mtu;
+    int unsigned span;
+
+    mtu = model.qp_state[qp].mtu;
+    head = model.qp_state[qp].rec[model.qp_state[qp].completion[1:0]];
+    span = psn_diff(head.last_psn, head.psn) + 1;
+    gen_round_responses[qp]++;
+    if (gen_in_read[qp]) begin
+      bit [23:0] psn;
+      psn = gen_segment_psn[qp];
+      gen_segment_psn[qp] = psn_add(psn, 1);
+      if (psn == head.last_psn) begin
+        gen_in_read[qp] = 0;
+        return response_descriptor(OP_LAST, 8'(qp), psn, 16'(head.length - (span - 1) * mtu));
+      end
+      return response_descriptor(OP_MIDDLE, 8'(qp), psn, 16'(mtu));
+    end
+    if (head.kind != KIND_READ)
+      return response_descriptor(OP_ATOMIC_ACK, 8'(qp), head.psn, 0, 0, {$urandom, $urandom});
+    if (span == 1)
+      return response_descriptor(OP_ONLY, 8'(qp), head.psn, 16'(head.length));
+    gen_in_read[qp] = 1;
+    gen_segment_psn[qp] = psn_add(head.psn, 1);
+    return response_descriptor(OP_FIRST, 8'(qp), head.psn, 16'(mtu));
+  endfunction
+
+  function bit [255:0] gen_filler(int tap);
+    int qp;
+    int unsigned window;
+    if (tap == 1)
+      return response_descriptor(OP_ACK, 8'($urandom_range(255)), 24'($urandom), 0, $urandom_range(1) ? 8'h00 : 8'h20);
+    qp = $urandom_range(255);
+    window = psn_diff(model.qp_state[qp].next_psn, model.qp_state[qp].base_psn);
+    if (gen_enabled[qp] && model.qp_state[qp].retained && window > 0)
+      return request_descriptor(OP_READ, 8'(qp), psn_add(model.qp_state[qp].base_psn, $urandom_range(window - 1)),
+                                0, $urandom_range(4096));
+    return request_descriptor(8'h04, 8'($urandom_range(255)), 24'($urandom), 0, 0);
+  endfunction
+
+  function bit gen_next(int tap, output bit [255:0] data);
+    int chosen;
+    chosen = -1;
+    for (int n = 0; n < 256; n++)
+      if (chosen < 0 && gen_eligible(tap, (gen_pointer[tap] + n) & 255))
+        chosen = (gen_pointer[tap] + n) & 255;
+    if (chosen >= 0) begin
+      // Staying on the QP now and then gives back-to-back segments of one read
+      if ($urandom_range(99) >= gen_repeat_percent[tap])
+        gen_pointer[tap] = (chosen + 1) & 255;
+      // Separate statements, because the simulator may merge an if-else of two assignments into one
+      // conditional expression and then call both impure functions
+      if (tap == 0)
+        make_request(chosen);
+      if (tap == 1)
+        make_response(chosen);
+      data = gen_data;
+      gen_offered[chosen] = 1;
+      gen_last_scripted = 1;
+      return 1;
+    end
+    gen_last_scripted = 0;
+    if (gen_stop || !gen_fillers)
+      return 0;
+    data = gen_filler(tap);
+    gen_filler_count[tap]++;
+    return 1;
+  endfunction
+
+  function void gen_accepted(int tap, bit [255:0] data);
+    int qp;
+    qp = data[15:8];
+    gen_offered[qp] = 0;
+    if (tap == 0) begin
+      if (gen_planned[qp] == 0) begin
+        gen_phase[qp] = 2;
+        gen_ready_at[qp] = cycle + SETTLE_CYCLES;
+      end
+    end else begin
+      if (model.outstanding(8'(qp)) == 0 && !gen_in_read[qp]) begin
+        gen_phase[qp] = 0;
+        gen_ready_at[qp] = cycle + SETTLE_CYCLES;
+      end else if (gen_round_responses[qp] > 80) begin
+        fail($sformatf("generator stuck on QP %0d", qp));
+        gen_enabled[qp] = 0;
+        gen_phase[qp] = 0;
+      end
+    end
+  endfunction
+
+  function void gen_reset();
+    foreach (gen_phase[qp]) begin
+      gen_phase[qp] = 0;
+      gen_offered[qp] = 0;
+      gen_in_read[qp] = 0;
+      gen_ready_at[qp] = 0;
+      gen_enabled[qp] = 0;
+    end
+    gen_stop = 0;
+  endfunction
+
+  // SCENARIO HELPERS
+  task cycles(input int count);
+    repeat (count) @(tick);
+  endtask
+
+  task push(input int tap, input bit [255:0] data, input int want = -1, input int idle = 0);
+    tap_queue[tap].push_back('{data: data, idle: idle, want: want, generated: 0, ambiguous: 0});
+  endtask
+
+  task request(input bit [7:0] opcode, input bit [7:0] qp, input bit [23:0] psn, input int want = -1,
+                         input bit fence = 0, input bit [31:0] length = 0, input int idle = 0);
+    push(0, request_descriptor(opcode, qp, psn, fence, length, {$urandom, $urandom}, {$urandom, $urandom}), want, idle);
+  endtask
+
+  task response(input bit [7:0] opcode, input bit [7:0] qp, input bit [23:0] psn, input int want = -1,
+                          input bit [15:0] payload = 0, input bit [63:0] original = 0, input bit [7:0] syndrome = 0,
+                          input int idle = 0);
+    push(1, response_descriptor(opcode, qp, psn, payload, syndrome, original), want, idle);
+  endtask
+
+  function bit taps_empty();
+    return tap_queue[0].size() == 0 && tap_queue[1].size() == 0 && !offer[0] && !offer[1] &&
+           expect_queue[0].size() == 0 && expect_queue[1].size() == 0 && !vd_beat_pending;
+  endfunction
+
+  // Every offered descriptor accepted and judged, then the taps rest long enough to order them
+  task settle(input int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!taps_empty()) begin
       @(tick);
-      start_time = $realtime;
-      for (int tap = 0; tap < 2; tap++) begin
-        start_accepted[tap] = accepted_total[tap];
-        start_idle[tap] = no_offer_edges[tap];
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained after %0d cycles: queues %0d/%0d, offers %0d/%0d, verdicts owed %0d/%0d",
+                       limit, tap_queue[0].size(), tap_queue[1].size(), offer[0], offer[1],
+                       expect_queue[0].size(), expect_queue[1].size()));
+        for (int tap = 0; tap < 2; tap++) begin
+          tap_queue[tap].delete();
+          expect_queue[tap].delete();
+        end
+        break;
       end
-      cycles(window);
-      span = $realtime - start_time;
-      for (int tap = 0; tap < 2; tap++) begin
-        tap_rate[tap] = real'(accepted_total[tap] - start_accepted[tap]) / span;
-        if (no_offer_edges[tap] != start_idle[tap])
-          fail($sformatf("%s: tap %0d went %0d cycles without an offer", name, tap, no_offer_edges[tap] - start_idle[tap]));
-      end
-      rate = tap_rate[0] < tap_rate[1] ? tap_rate[0] : tap_rate[1];
-      $display("window %s: %0d cycles, requests %0.4f/ns, responses %0.4f/ns, fillers %0d/%0d", name, window,
-               tap_rate[0], tap_rate[1], gen_filler_count[0], gen_filler_count[1]);
-    endtask
+    end
+    cycles(SETTLE_CYCLES);
+  endtask
 
-    task start_generator(input mix_e mix);
-      gen_reset();
-      gen_mix = mix;
-      foreach (gen_enabled[qp]) begin
-        gen_enabled[qp] = model.qp_state[qp].monitored;
-        gen_start_psn[qp] = qp % 5 == 0 ? 24'hFFFFF0 + 24'($urandom_range(15)) : 24'($urandom);
-      end
-      gen_on = 1;
-    endtask
+  // One descriptor alone, for the latency figure
+  task alone(input int tap, input bit [255:0] data, input int want);
+    push(tap, data, want);
+    settle();
+  endtask
 
-    task stop_generator();
-      longint start;
-      gen_stop = 1;
-      start = cycle;
-      while (!gen_idle()) begin
-        @(tick);
-        if (cycle - start > 40000) begin
-          fail("generator rounds did not finish");
+  task wait_taps_ready(input int limit = 5000);
+    longint start;
+    start = cycle;
+    while (!(rq_tready && rs_tready)) begin
+      @(tick);
+      if (cycle - start > limit) begin
+        fail("the taps never became ready");
+        break;
+      end
+    end
+  endtask
+
+  function bit [31:0] setup_word(bit [7:0] qp, bit [2:0] mtu_code, bit monitor);
+    return {15'd0, monitor, 5'd0, mtu_code, qp};
+  endfunction
+
+  // A QP setup whose place among the descriptors is the first edge on which both taps are held
+  task setup_qp(input bit [7:0] qp, input bit [2:0] mtu_code, input bit monitor = 1);
+    longint start;
+    setup_watch_qp = qp;
+    setup_watch_mtu = mtu_code;
+    setup_watch_monitor = monitor;
+    setup_watch = 1;
+    reg_write(REG_QP_SETUP, setup_word(qp, mtu_code, monitor));
+    start = cycle;
+    while (setup_watch || hold_open) begin
+      @(tick);
+      if (cycle - start > 60) begin
+        fail($sformatf("no hold of both taps seen for the setup of QP %0d", qp));
+        if (setup_watch)
+          model.setup(qp, mtu_code, monitor);
+        setup_watch = 0;
+        hold_open = 0;
+      end
+    end
+  endtask
+
+  // Setups posted back to back while the taps are idle
+  task setup_many(input bit [7:0] first, input int count, input int mtu_code = -1, input bit monitor = 1);
+    for (int k = 0; k < count; k++) begin
+      bit [7:0] qp;
+      bit [2:0] code;
+      bit [7:0] tag;
+      qp = 8'(first + k);
+      code = mtu_code < 0 ? 3'($urandom_range(5, 1)) : 3'(mtu_code);
+      ring_issue(1, REG_QP_SETUP, setup_word(qp, code, monitor), tag, 1, RING_OK, 0, 0,
+                 $sformatf("setup of QP %0d", qp));
+      model.setup(qp, code, monitor);
+    end
+    ring_wait_all();
+    cycles(SETTLE_CYCLES);
+  endtask
+
+  task check_counters(input string where);
+    for (int code = 0; code < 16; code++) begin
+      reg_expect(16'(REG_REQ_COUNT + 4 * code), model.request_count[code],
+                 $sformatf("%s: request counter %0d (%s)", where, code, request_class_name(4'(code))));
+      reg_expect(16'(REG_RSP_COUNT + 4 * code), model.response_count[code],
+                 $sformatf("%s: response counter %0d (%s)", where, code, response_class_name(4'(code))));
+    end
+    ring_wait_all();
+  endtask
+
+  int log_start_request;      // violations of each lane before the last log clear
+  int log_start_response;
+
+  task clear_counters_and_log();
+    reg_write(REG_CONTROL, 32'h3);
+    model.clear_counters();
+    log_start_request = model.request_violations.size();
+    log_start_response = model.response_violations.size();
+  endtask
+
+  task read_log_entry(input int index, output bit [255:0] entry);
+    bit [7:0] tag[8];
+    int       status;
+    bit [31:0] word;
+    reg_write(REG_LOG_INDEX, index);
+    for (int w = 0; w < 8; w++)
+      ring_issue(0, 16'(REG_LOG_DATA + 4 * w), 0, tag[w]);
+    for (int w = 0; w < 8; w++) begin
+      ring_wait(tag[w], status, word);
+      if (status != RING_OK)
+        fail($sformatf("LOG_DATA word %0d answered with status %0d", w, status));
+      entry[32 * w +: 32] = word;
+    end
+  endtask
+
+  function bit log_word_matches(int lane, int index, bit [255:0] word);
+    bit [255:0] expected;
+    if (lane == 0)
+      return model.request_violations[index] == word;
+    expected = model.response_violations[index];
+    if (expected == word)
+      return 1;
+    expected[7:6] = 0;
+    return model.response_slot_loose[index] && expected == word;
+  endfunction
+
+  // The newest entries, oldest first, split by lane, must be in lane order. Exact when nothing was dropped.
+  task check_log(input string where, input bit exact);
+    bit [31:0]  logged;
+    bit [31:0]  dropped_request;
+    bit [31:0]  dropped_response;
+    int         counted_request;
+    int         counted_response;
+    int         readable;
+    bit [255:0] lane_entries[2][$];
+    int         position[2];
+
+    counted_request = model.request_violations.size() - log_start_request;
+    counted_response = model.response_violations.size() - log_start_response;
+    reg_read(REG_LOG_COUNT, logged);
+    reg_read(REG_REQ_LOG_DROP, dropped_request);
+    reg_read(REG_RSP_LOG_DROP, dropped_response);
+    note($sformatf("%s: %0d + %0d violations, log count %0d, dropped %0d + %0d", where, counted_request,
+                   counted_response, logged, dropped_request, dropped_response));
+    if (exact && (dropped_request != 0 || dropped_response != 0 || logged != counted_request + counted_response))
+      fail($sformatf("%s: log count %0d and drops %0d + %0d, expected %0d and none", where, logged,
+                     dropped_request, dropped_response, counted_request + counted_response));
+    if (logged + dropped_request + dropped_response != counted_request + counted_response)
+      fail($sformatf("%s: logged %0d plus dropped %0d + %0d is not the %0d violations counted", where, logged,
+                     dropped_request, dropped_response, counted_request + counted_response));
+
+    readable = logged > 64 ? 64 : logged;
+    for (int n = logged - readable + 1; n <= logged; n++) begin
+      bit [255:0] entry;
+      read_log_entry(n % 64, entry);
+      lane_entries[entry[5]].push_back(entry);
+    end
+    if (logged <= 64) begin
+      if (lane_entries[0].size() + dropped_request != counted_request)
+        fail($sformatf("%s: request lane logged %0d and dropped %0d of %0d", where, lane_entries[0].size(),
+                       dropped_request, counted_request));
+      if (lane_entries[1].size() + dropped_response != counted_response)
+        fail($sformatf("%s: response lane logged %0d and dropped %0d of %0d", where, lane_entries[1].size(),
+                       dropped_response, counted_response));
+    end
+
+    // Each lane's entries in order within its own violations
+    for (int lane = 0; lane < 2; lane++) begin
+      int first;
+      int last;
+      int k;
+      first = lane == 0 ? log_start_request : log_start_response;
+      last = lane == 0 ? model.request_violations.size() : model.response_violations.size();
+      if (exact)
+        first = last - lane_entries[lane].size();
+      k = first;
+      foreach (lane_entries[lane][e]) begin
+        while (k < last && !log_word_matches(lane, k, lane_entries[lane][e]))
+          k++;
+        if (k >= last || (exact && k != first + e)) begin
+          fail($sformatf("%s: log entry 0x%064h of lane %0d is not the expected violation", where,
+                         lane_entries[lane][e], lane));
           break;
         end
+        k++;
       end
-      gen_on = 0;
-      settle();
-    endtask
+    end
+  endtask
 
-    task run_workload();
-      real rate;
-      real lowest;
+  // RUN START
+  task start_run();
+    int        status;
+    bit [31:0] value;
+    int        tries;
 
-      setup_many(0, 256);
-      start_generator(MIX_MIXED);
-      cycles(300);
-      measure_window("mixed", 4000, lowest);
-      gen_mix = MIX_ONLY;
-      cycles(200);
-      measure_window("all Only", 1500, rate);
-      if (rate < lowest)
-        lowest = rate;
-      gen_mix = MIX_ATOMIC;
-      cycles(200);
-      measure_window("all atomic", 1500, rate);
-      if (rate < lowest)
-        lowest = rate;
-      stop_generator();
-      $display("FIGURE line_gdps %0.4f", lowest);
-      check_counters("after the workload");
-      check_log("after the workload", 1);
-    endtask
+    set_core_reset(0);
+    set_ring_reset(0);
+    #20;
+    set_ring_reset(1);
+    #3.1;
+    set_core_reset(1);
+    wait_taps_ready();
+    note($sformatf("taps ready %0d cycles after the core reset", taps_ready_cycle - core_release_cycle));
 
-    // Requests write the record banks while the response tap carries only Middles, which read none
-    task run_burst();
-      int unsigned reads;
-      int          middles;
-      real         rate;
+    // The node may answer NOT_READY for a few ring cycles after the taps are ready
+    tries = 0;
+    do begin
+      ring_access_now(0, REG_ID, 0, status, value);
+      tries++;
+    end while (status == RING_NOT_READY && tries < 40);
+    if (status != RING_OK || value != ID_VALUE)
+      fail($sformatf("ID read status %0d value 0x%08h", status, value));
+    reg_read(REG_STATUS, value);
+    if (value[0] != 1)
+      fail($sformatf("STATUS 0x%08h after the sweep", value));
+    reg_read(REG_PARAMS, value);
+    tracker_entries = value[7:0];
+    model.tracker_entries = tracker_entries;
+    note($sformatf("TRACKER_ENTRIES %0d", tracker_entries));
+    if (tracker_entries == 0)
+      fail("PARAMS gives no tracker entries");
+  endtask
 
-      reads = tracker_entries < 32 ? tracker_entries : 32;
-      setup_many(0, reads, 1);
-      setup_many(64, 192);
-      for (int qp = 0; qp < reads; qp++)
-        push(0, request_descriptor(OP_READ, 8'(qp), 24'(qp * 1000), 0, 256 * 60), RQ_OK);
-      settle();
-      for (int qp = 0; qp < reads; qp++)
-        push(1, response_descriptor(OP_FIRST, 8'(qp), 24'(qp * 1000), 256), RS_OK);
-      settle();
+  task finish_run();
+    settle();
+    ring_wait_all();
+    cycles(10);
+    $display("verdicts: %0d requests, %0d responses, largest latency %0d cycles, ring answers %0d, forwarded %0d",
+             accepted_total[0], accepted_total[1], max_latency, ring_answers, ring_forwarded);
+    for (int lane = 0; lane < 2; lane++) begin
+      string line;
+      line = lane == 0 ? "request classes:" : "response classes:";
+      for (int code = 0; code < 16; code++)
+        if (class_seen[lane][code] > 0)
+          line = {line, $sformatf(" %s %0d", lane == 0 ? request_class_name(4'(code)) : response_class_name(4'(code)),
+                                  class_seen[lane][code])};
+      $display("%s", line);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
 
-      for (int round = 0; round < 4; round++)
-        for (int qp = 64; qp < 256; qp++) begin
-          bit [23:0] psn;
-          psn = 24'(qp * 4096 + round * 8);
-          case ((qp + round) % 3)
-            0: push(0, request_descriptor(OP_READ, 8'(qp), psn, 0, 200), RQ_OK);
-            1: push(0, request_descriptor(OP_CMP_SWAP, 8'(qp), psn, 0, 0, {$urandom, $urandom}), RQ_OK);
-            default: push(0, request_descriptor(OP_FETCH_ADD, 8'(qp), psn, 0, 0, {$urandom, $urandom}), RQ_OK);
-          endcase
+  // LATENCY
+  task run_latency();
+    int unsigned entries;
+    bit [7:0]    a;
+    bit [7:0]    first;
+
+    a = 1;
+    setup_many(1, 1, 1);
+
+    // request classes
+    alone(0, request_descriptor(8'h04, a, 0, 0, 0), RQ_IGNORED);
+    alone(0, request_descriptor(OP_READ, 200, 0, 0, 10), RQ_UNMONITORED);
+    alone(0, request_descriptor(OP_READ, a, 100, 0, 1000), RQ_OK);
+    alone(0, request_descriptor(OP_READ, a, 101, 0, 1000), RQ_RETRY);
+    alone(0, request_descriptor(OP_CMP_SWAP, a, 110, 1, 0, 64'h5, 64'h6), RQ_FENCE);
+    alone(0, request_descriptor(OP_FETCH_ADD, a, 111, 0, 0, 64'h7), RQ_OK);
+    alone(0, request_descriptor(OP_READ, a, 120, 0, 100), RQ_OK);
+    alone(0, request_descriptor(OP_READ, a, 130, 0, 100), RQ_OVERFLOW);
+
+    // response classes, replays included
+    alone(1, response_descriptor(8'h06, a, 0), RS_IGNORED);
+    alone(1, response_descriptor(OP_ONLY, 200, 0, 10), RS_UNMONITORED);
+    alone(1, response_descriptor(OP_ACK, a, 100, 0, 8'h00), RS_IGNORED);
+    alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_OPCODE);
+    alone(1, response_descriptor(OP_FIRST, a, 100, 256), RS_OK);
+    alone(1, response_descriptor(OP_MIDDLE, a, 105, 256), RS_PSN);
+    alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_OK);
+    alone(1, response_descriptor(OP_MIDDLE, a, 102, 200), RS_LENGTH);
+    alone(1, response_descriptor(OP_MIDDLE, a, 103, 256), RS_OPCODE);
+    alone(1, response_descriptor(OP_LAST, a, 103, 232), RS_OK);
+    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 110, 0, 0, 64'h1111), RS_OK);
+    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 110, 0, 0, 64'h1111), RS_REPLAY);
+    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 110, 0, 0, 64'h2222), RS_REPLAY_VALUE);
+    alone(1, response_descriptor(OP_FIRST, a, 100, 256), RS_REPLAY);
+    alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_REPLAY);
+    alone(1, response_descriptor(OP_LAST, a, 103, 232), RS_REPLAY);
+    alone(1, response_descriptor(OP_ONLY, a, 100, 1000), RS_REPLAY);
+    alone(1, response_descriptor(OP_ONLY, a, 111, 0), RS_OPCODE);
+    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 115, 0), RS_PSN);
+    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 50, 0), RS_UNEXPECTED);
+    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 111, 0, 0, 64'h33), RS_OK);
+    alone(1, response_descriptor(OP_ONLY, a, 120, 99), RS_LENGTH);
+    alone(1, response_descriptor(OP_ONLY, a, 121, 10), RS_UNEXPECTED);
+    alone(1, response_descriptor(OP_ACK, a, 121, 0, 8'h60), RS_NAK_SEQUENCE);
+    alone(0, request_descriptor(OP_READ, a, 140, 0, 512), RQ_OK);
+    alone(1, response_descriptor(OP_FIRST, a, 140, 256), RS_OK);
+    alone(1, response_descriptor(OP_ONLY, a, 141, 256), RS_INCOMPLETE);
+    alone(0, request_descriptor(OP_READ, a, 150, 0, 10), RQ_OK);
+    alone(1, response_descriptor(OP_ACK, a, 150, 0, 8'h61), RS_NAK_FATAL);
+
+    // every tracker entry taken, then one more read
+    entries = tracker_entries;
+    first = 10;
+    setup_many(first, entries + 1, 1);
+    for (int k = 0; k <= entries; k++)
+      alone(0, request_descriptor(OP_READ, 8'(first + k), 0, 0, 512), RQ_OK);
+    for (int k = 0; k < entries; k++)
+      alone(1, response_descriptor(OP_FIRST, 8'(first + k), 0, 256), RS_OK);
+    alone(1, response_descriptor(OP_FIRST, 8'(first + entries), 0, 256), RS_TRACKER_FULL);
+    alone(1, response_descriptor(OP_LAST, 8'(first + entries), 1, 256), RS_UNTRACKED);
+    for (int k = 0; k < entries; k++)
+      push(1, response_descriptor(OP_LAST, 8'(first + k), 1, 256), RS_OK, 2);
+    settle();
+
+    foreach (class_seen[lane, code])
+      if ((lane == 0 ? code inside {0, 1, 2, 3, 8, 9} : code <= 13) && class_seen[lane][code] == 0)
+        fail($sformatf("lane %0d class %0d was never produced", lane, code));
+    for (int lane = 0; lane < 2; lane++)
+      for (int code = 0; code < 16; code++)
+        if (class_seen[lane][code] > 0)
+          note($sformatf("latency %s %s: %0d cycles", lane == 0 ? "request" : "response",
+                         lane == 0 ? request_class_name(4'(code)) : response_class_name(4'(code)),
+                         class_latency[lane][code]));
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (max_latency > 9)
+      fail($sformatf("uncontended latency of %0d cycles is above 9", max_latency));
+  endtask
+
+  // WORKLOAD AND BURST
+  task measure_window(input string name, input int window, output real rate);
+    longint   start_accepted[2];
+    longint   start_idle[2];
+    realtime  start_time;
+    real      tap_rate[2];
+    realtime  span;
+
+    @(tick);
+    start_time = $realtime;
+    for (int tap = 0; tap < 2; tap++) begin
+      start_accepted[tap] = accepted_total[tap];
+      start_idle[tap] = no_offer_edges[tap];
+    end
+    cycles(window);
+    span = $realtime - start_time;
+    for (int tap = 0; tap < 2; tap++) begin
+      tap_rate[tap] = real'(accepted_total[tap] - start_accepted[tap]) / span;
+      if (no_offer_edges[tap] != start_idle[tap])
+        fail($sformatf("%s: tap %0d went %0d cycles without an offer", name, tap, no_offer_edges[tap] - start_idle[tap]));
+    end
+    rate = tap_rate[0] < tap_rate[1] ? tap_rate[0] : tap_rate[1];
+    $display("window %s: %0d cycles, requests %0.4f/ns, responses %0.4f/ns, fillers %0d/%0d", name, window,
+             tap_rate[0], tap_rate[1], gen_filler_count[0], gen_filler_count[1]);
+  endtask
+
+  task start_generator(input mix_e mix);
+    gen_reset();
+    gen_mix = mix;
+    foreach (gen_enabled[qp]) begin
+      gen_enabled[qp] = model.qp_state[qp].monitored;
+      gen_start_psn[qp] = qp % 5 == 0 ? 24'hFFFFF0 + 24'($urandom_range(15)) : 24'($urandom);
+    end
+    gen_on = 1;
+  endtask
+
+  task stop_generator();
+    longint start;
+    gen_stop = 1;
+    start = cycle;
+    while (!gen_idle()) begin
+      @(tick);
+      if (cycle - start > 40000) begin
+        fail("generator rounds did not finish");
+        break;
+      end
+    end
+    gen_on = 0;
+    settle();
+  endtask
+
+  task run_workload();
+    real rate;
+    real lowest;
+
+    setup_many(0, 256);
+    start_generator(MIX_MIXED);
+    cycles(300);
+    measure_window("mixed", 4000, lowest);
+    gen_mix = MIX_ONLY;
+    cycles(200);
+    measure_window("all Only", 1500, rate);
+    if (rate < lowest)
+      lowest = rate;
+    gen_mix = MIX_ATOMIC;
+    cycles(200);
+    measure_window("all atomic", 1500, rate);
+    if (rate < lowest)
+      lowest = rate;
+    stop_generator();
+    $display("FIGURE line_gdps %0.4f", lowest);
+    check_counters("after the workload");
+    check_log("after the workload", 1);
+  endtask
+
+  // Requests write the record banks while the response tap carries only Middles, which read none
+  task run_burst();
+    int unsigned reads;
+    int          middles;
+    real         rate;
+
+    reads = tracker_entries < 32 ? tracker_entries : 32;
+    setup_many(0, reads, 1);
+    setup_many(64, 192);
+    for (int qp = 0; qp < reads; qp++)
+      push(0, request_descriptor(OP_READ, 8'(qp), 24'(qp * 1000), 0, 256 * 60), RQ_OK);
+    settle();
+    for (int qp = 0; qp < reads; qp++)
+      push(1, response_descriptor(OP_FIRST, 8'(qp), 24'(qp * 1000), 256), RS_OK);
+    settle();
+
+    for (int round = 0; round < 4; round++)
+      for (int qp = 64; qp < 256; qp++) begin
+        bit [23:0] psn;
+        psn = 24'(qp * 4096 + round * 8);
+        case ((qp + round) % 3)
+          0: push(0, request_descriptor(OP_READ, 8'(qp), psn, 0, 200), RQ_OK);
+          1: push(0, request_descriptor(OP_CMP_SWAP, 8'(qp), psn, 0, 0, {$urandom, $urandom}), RQ_OK);
+          default: push(0, request_descriptor(OP_FETCH_ADD, 8'(qp), psn, 0, 0, {$urandom, $urandom}), RQ_OK);
+        endcase
+      end
+    middles = 0;
+    for (int segment = 1; segment < 59 && middles < 800; segment++)
+      for (int qp = 0; qp < reads; qp++) begin
+        push(1, response_descriptor(OP_MIDDLE, 8'(qp), 24'(qp * 1000 + segment), 256), RS_OK);
+        middles++;
+      end
+    measure_window("burst", 700, rate);
+    $display("FIGURE peak_gdps %0.4f", rate);
+    settle();
+    check_counters("after the burst");
+  endtask
+
+  // REQUEST CHECKS
+  task request_classes();
+    request(8'h00, 5, 0, RQ_IGNORED);
+    request(8'h0B, 5, 0, RQ_IGNORED);
+    request(OP_FIRST, 5, 0, RQ_IGNORED);
+    request(OP_ATOMIC_ACK, 5, 0, RQ_IGNORED);
+    request(8'h15, 5, 0, RQ_IGNORED);
+    request(8'hFF, 5, 0, RQ_IGNORED);
+    request(OP_READ, 250, 0, RQ_UNMONITORED);
+    request(OP_CMP_SWAP, 251, 0, RQ_UNMONITORED);
+    request(OP_READ, 5, 1000, RQ_OK, 0, 600);
+    request(OP_READ, 5, 1000, RQ_RETRY, 0, 600);
+    request(OP_READ, 5, 1002, RQ_RETRY, 0, 10);
+    request(OP_FETCH_ADD, 5, 1003, RQ_FENCE, 1);
+    request(OP_CMP_SWAP, 5, 1010, RQ_FENCE, 1);
+    request(OP_READ, 5, 1020, RQ_FENCE, 1, 100);
+    request(OP_READ, 5, 1030, RQ_OVERFLOW, 0, 300);
+    request(OP_READ, 5, 1030, RQ_RETRY, 0, 300);
+    request(OP_READ, 5, 1031, RQ_RETRY, 0, 300);
+    request(OP_CMP_SWAP, 5, 1032, RQ_OVERFLOW, 1);
+    request(OP_CMP_SWAP, 5, 1033, RQ_OVERFLOW, 0);
+    settle();
+    response(OP_FIRST, 5, 1000, RS_OK, 256);
+    response(OP_MIDDLE, 5, 1001, RS_OK, 256);
+    response(OP_LAST, 5, 1002, RS_OK, 88);
+    response(OP_ATOMIC_ACK, 5, 1003, RS_OK, 0, 64'h99);
+    response(OP_ATOMIC_ACK, 5, 1010, RS_OK, 0, 64'h98);
+    response(OP_ONLY, 5, 1020, RS_OK, 100);
+    settle();
+    request(OP_READ, 5, 1040, RQ_OK, 1, 10);
+    request(OP_READ, 5, 1040, RQ_RETRY, 1, 10);
+    request(OP_READ, 5, 1034, RQ_OK, 0, 10);
+    settle();
+  endtask
+
+  // Base PSN keeps the retry window to the retained records
+  task retry_window_cases();
+    request(OP_READ, 6, 24'h100000, RQ_OK, 0, 100);
+    request(OP_READ, 6, 24'h900001, RQ_OK, 0, 100);
+    request(OP_READ, 6, 24'h900001, RQ_RETRY, 0, 100);
+    request(OP_READ, 6, 24'h100003, RQ_RETRY, 0, 100);
+    settle();
+    response(OP_ONLY, 6, 24'h100000, RS_OK, 100);
+    response(OP_ONLY, 6, 24'h900001, RS_OK, 100);
+    settle();
+    request(OP_READ, 7, 24'h000010, RQ_OK, 0, 100);
+    settle();
+    response(OP_ONLY, 7, 24'h000010, RS_OK, 100);
+    settle();
+    request(OP_READ, 7, 24'h800011, RQ_OK, 0, 100);
+    request(OP_READ, 7, 24'h800011, RQ_RETRY, 0, 100);
+
+    // across the wrap
+    request(OP_READ, 8, 24'hFFFFF0, RQ_OK, 0, 12000);
+    request(OP_READ, 8, 24'hFFFFF1, RQ_RETRY, 0, 100);
+    request(OP_READ, 8, 24'h7FFFF1, RQ_OK, 0, 100);
+    request(OP_READ, 8, 24'h7FFFF1, RQ_RETRY, 0, 100);
+    request(OP_READ, 8, 24'hFFFFF5, RQ_RETRY, 0, 100);
+    request(OP_READ, 9, 24'hFFFFFE, RQ_OK, 0, 12000);
+    request(OP_READ, 9, 24'h000000, RQ_RETRY, 0, 100);
+    request(OP_READ, 9, 24'h000001, RQ_OK, 0, 100);
+    settle();
+  endtask
+
+  // Same-QP pairs at distances 1 to 5 with other QPs between
+  task same_qp_distances();
+    int filler;
+    filler = 0;
+    for (int distance = 1; distance <= 5; distance++) begin
+      bit [7:0] x;
+      x = 8'(20 + distance);
+      request(OP_READ, x, 100, RQ_OK, 0, 10);
+      for (int step = 0; step < 6; step++) begin
+        for (int k = 1; k < distance; k++) begin
+          push(0, request_descriptor(OP_READ, 8'(40 + filler % 16), 24'(5000 + filler), 0, 10));
+          filler++;
         end
-      middles = 0;
-      for (int segment = 1; segment < 59 && middles < 800; segment++)
-        for (int qp = 0; qp < reads; qp++) begin
-          push(1, response_descriptor(OP_MIDDLE, 8'(qp), 24'(qp * 1000 + segment), 256), RS_OK);
-          middles++;
-        end
-      measure_window("burst", 700, rate);
-      $display("FIGURE peak_gdps %0.4f", rate);
-      settle();
-      check_counters("after the burst");
-    endtask
-
-    // REQUEST CHECKS
-    task request_classes();
-      request(8'h00, 5, 0, RQ_IGNORED);
-      request(8'h0B, 5, 0, RQ_IGNORED);
-      request(OP_FIRST, 5, 0, RQ_IGNORED);
-      request(OP_ATOMIC_ACK, 5, 0, RQ_IGNORED);
-      request(8'h15, 5, 0, RQ_IGNORED);
-      request(8'hFF, 5, 0, RQ_IGNORED);
-      request(OP_READ, 250, 0, RQ_UNMONITORED);
-      request(OP_CMP_SWAP, 251, 0, RQ_UNMONITORED);
-      request(OP_READ, 5, 1000, RQ_OK, 0, 600);
-      request(OP_READ, 5, 1000, RQ_RETRY, 0, 600);
-      request(OP_READ, 5, 1002, RQ_RETRY, 0, 10);
-      request(OP_FETCH_ADD, 5, 1003, RQ_FENCE, 1);
-      request(OP_CMP_SWAP, 5, 1010, RQ_FENCE, 1);
-      request(OP_READ, 5, 1020, RQ_FENCE, 1, 100);
-      request(OP_READ, 5, 1030, RQ_OVERFLOW, 0, 300);
-      request(OP_READ, 5, 1030, RQ_RETRY, 0, 300);
-      request(OP_READ, 5, 1031, RQ_RETRY, 0, 300);
-      request(OP_CMP_SWAP, 5, 1032, RQ_OVERFLOW, 1);
-      request(OP_CMP_SWAP, 5, 1033, RQ_OVERFLOW, 0);
-      settle();
-      response(OP_FIRST, 5, 1000, RS_OK, 256);
-      response(OP_MIDDLE, 5, 1001, RS_OK, 256);
-      response(OP_LAST, 5, 1002, RS_OK, 88);
-      response(OP_ATOMIC_ACK, 5, 1003, RS_OK, 0, 64'h99);
-      response(OP_ATOMIC_ACK, 5, 1010, RS_OK, 0, 64'h98);
-      response(OP_ONLY, 5, 1020, RS_OK, 100);
-      settle();
-      request(OP_READ, 5, 1040, RQ_OK, 1, 10);
-      request(OP_READ, 5, 1040, RQ_RETRY, 1, 10);
-      request(OP_READ, 5, 1034, RQ_OK, 0, 10);
-      settle();
-    endtask
-
-    // Base PSN keeps the retry window to the retained records
-    task retry_window_cases();
-      request(OP_READ, 6, 24'h100000, RQ_OK, 0, 100);
-      request(OP_READ, 6, 24'h900001, RQ_OK, 0, 100);
-      request(OP_READ, 6, 24'h900001, RQ_RETRY, 0, 100);
-      request(OP_READ, 6, 24'h100003, RQ_RETRY, 0, 100);
-      settle();
-      response(OP_ONLY, 6, 24'h100000, RS_OK, 100);
-      response(OP_ONLY, 6, 24'h900001, RS_OK, 100);
-      settle();
-      request(OP_READ, 7, 24'h000010, RQ_OK, 0, 100);
-      settle();
-      response(OP_ONLY, 7, 24'h000010, RS_OK, 100);
-      settle();
-      request(OP_READ, 7, 24'h800011, RQ_OK, 0, 100);
-      request(OP_READ, 7, 24'h800011, RQ_RETRY, 0, 100);
-
-      // across the wrap
-      request(OP_READ, 8, 24'hFFFFF0, RQ_OK, 0, 12000);
-      request(OP_READ, 8, 24'hFFFFF1, RQ_RETRY, 0, 100);
-      request(OP_READ, 8, 24'h7FFFF1, RQ_OK, 0, 100);
-      request(OP_READ, 8, 24'h7FFFF1, RQ_RETRY, 0, 100);
-      request(OP_READ, 8, 24'hFFFFF5, RQ_RETRY, 0, 100);
-      request(OP_READ, 9, 24'hFFFFFE, RQ_OK, 0, 12000);
-      request(OP_READ, 9, 24'h000000, RQ_RETRY, 0, 100);
-      request(OP_READ, 9, 24'h000001, RQ_OK, 0, 100);
-      settle();
-    endtask
-
-    // Same-QP pairs at distances 1 to 5 with other QPs between
-    task same_qp_distances();
-      int filler;
-      filler = 0;
-      for (int distance = 1; distance <= 5; distance++) begin
-        bit [7:0] x;
-        x = 8'(20 + distance);
-        request(OP_READ, x, 100, RQ_OK, 0, 10);
-        for (int step = 0; step < 6; step++) begin
-          for (int k = 1; k < distance; k++) begin
-            push(0, request_descriptor(OP_READ, 8'(40 + filler % 16), 24'(5000 + filler), 0, 10));
-            filler++;
-          end
-          case (step)
-            0: request(OP_READ, x, 101, RQ_OK, 0, 10);
-            1: request(OP_READ, x, 101, RQ_RETRY, 0, 10);
-            2: request(OP_CMP_SWAP, x, 110, RQ_FENCE, 1);
-            3: request(OP_READ, x, 111, RQ_OK, 0, 10);
-            4: request(OP_READ, x, 112, RQ_OVERFLOW, 0, 10);
-            default: request(OP_READ, x, 113, RQ_OVERFLOW, 0, 10);
-          endcase
-        end
+        case (step)
+          0: request(OP_READ, x, 101, RQ_OK, 0, 10);
+          1: request(OP_READ, x, 101, RQ_RETRY, 0, 10);
+          2: request(OP_CMP_SWAP, x, 110, RQ_FENCE, 1);
+          3: request(OP_READ, x, 111, RQ_OK, 0, 10);
+          4: request(OP_READ, x, 112, RQ_OVERFLOW, 0, 10);
+          default: request(OP_READ, x, 113, RQ_OVERFLOW, 0, 10);
+        endcase
       end
-      settle();
-      for (int distance = 1; distance <= 5; distance++) begin
-        bit [7:0] x;
-        x = 8'(20 + distance);
-        response(OP_ONLY, x, 100, RS_OK, 10);
-        response(OP_ONLY, x, 101, RS_OK, 10);
-        response(OP_ATOMIC_ACK, x, 110, RS_OK, 0, 64'hABC);
-        response(OP_ONLY, x, 111, RS_OK, 10);
-      end
-      settle();
+    end
+    settle();
+    for (int distance = 1; distance <= 5; distance++) begin
+      bit [7:0] x;
+      x = 8'(20 + distance);
+      response(OP_ONLY, x, 100, RS_OK, 10);
+      response(OP_ONLY, x, 101, RS_OK, 10);
+      response(OP_ATOMIC_ACK, x, 110, RS_OK, 0, 64'hABC);
+      response(OP_ONLY, x, 111, RS_OK, 10);
+    end
+    settle();
 
-      // response side: each dependent response follows the one it depends on after distance - 1 others
-      for (int distance = 1; distance <= 5; distance++) begin
-        bit [7:0] y;
-        y = 8'(30 + distance);
-        request(OP_READ, y, 200, RQ_OK, 0, 512);
-        request(OP_CMP_SWAP, y, 202, RQ_OK);
-        request(OP_READ, y, 203, RQ_OK, 0, 5);
-        request(OP_FETCH_ADD, y, 204, RQ_OK);
+    // response side: each dependent response follows the one it depends on after distance - 1 others
+    for (int distance = 1; distance <= 5; distance++) begin
+      bit [7:0] y;
+      y = 8'(30 + distance);
+      request(OP_READ, y, 200, RQ_OK, 0, 512);
+      request(OP_CMP_SWAP, y, 202, RQ_OK);
+      request(OP_READ, y, 203, RQ_OK, 0, 5);
+      request(OP_FETCH_ADD, y, 204, RQ_OK);
+    end
+    settle();
+    for (int distance = 1; distance <= 5; distance++) begin
+      bit [7:0]  y;
+      bit [63:0] value;
+      y = 8'(30 + distance);
+      value = {$urandom, $urandom};
+      for (int step = 0; step < 8; step++) begin
+        if (step > 0)
+          for (int k = 1; k < distance; k++)
+            push(1, response_descriptor(OP_ACK, 8'(60 + k), 24'(k), 0, 8'h00), RS_IGNORED);
+        case (step)
+          0: response(OP_FIRST, y, 200, RS_OK, 256);
+          1: response(OP_LAST, y, 201, RS_OK, 256);
+          2: response(OP_ATOMIC_ACK, y, 202, RS_OK, 0, value);
+          3: response(OP_ATOMIC_ACK, y, 202, RS_REPLAY, 0, value);
+          4: response(OP_ATOMIC_ACK, y, 202, RS_REPLAY_VALUE, 0, ~value);
+          5: response(OP_ONLY, y, 203, RS_OK, 5);
+          6: response(OP_ONLY, y, 203, RS_REPLAY, 5);
+          default: response(OP_ATOMIC_ACK, y, 204, RS_OK, 0, value);
+        endcase
       end
-      settle();
-      for (int distance = 1; distance <= 5; distance++) begin
-        bit [7:0]  y;
-        bit [63:0] value;
-        y = 8'(30 + distance);
-        value = {$urandom, $urandom};
-        for (int step = 0; step < 8; step++) begin
-          if (step > 0)
-            for (int k = 1; k < distance; k++)
-              push(1, response_descriptor(OP_ACK, 8'(60 + k), 24'(k), 0, 8'h00), RS_IGNORED);
-          case (step)
-            0: response(OP_FIRST, y, 200, RS_OK, 256);
-            1: response(OP_LAST, y, 201, RS_OK, 256);
-            2: response(OP_ATOMIC_ACK, y, 202, RS_OK, 0, value);
-            3: response(OP_ATOMIC_ACK, y, 202, RS_REPLAY, 0, value);
-            4: response(OP_ATOMIC_ACK, y, 202, RS_REPLAY_VALUE, 0, ~value);
-            5: response(OP_ONLY, y, 203, RS_OK, 5);
-            6: response(OP_ONLY, y, 203, RS_REPLAY, 5);
-            default: response(OP_ATOMIC_ACK, y, 204, RS_OK, 0, value);
-          endcase
-        end
-      end
-      settle();
-    endtask
+    end
+    settle();
+  endtask
 
-    // A setup with two reads outstanding, their responses just ahead of the hold and requests right after it
-    task setup_in_traffic();
-      bit [7:0] tag;
-      longint   arrival;
-      longint   delay;
-      longint   launch;
+  // A setup with two reads outstanding, their responses just ahead of the hold and requests right after it
+  task setup_in_traffic();
+    bit [7:0] tag;
+    longint   arrival;
+    longint   delay;
+    longint   launch;
 
-      setup_qp(70, 1);
-      ring_issue(1, REG_QP_SETUP, setup_word(70, 1, 1), tag);
-      setup_watch_qp = 70;
-      setup_watch_mtu = 1;
+    setup_qp(70, 1);
+    ring_issue(1, REG_QP_SETUP, setup_word(70, 1, 1), tag);
+    setup_watch_qp = 70;
+    setup_watch_mtu = 1;
+    setup_watch_monitor = 1;
+    setup_watch = 1;
+    while (!ring_access[tag].sent)
+      @(tick);
+    arrival = cycle + longint'(5.0 / clk_period_ns);
+    while (setup_watch || hold_open)
+      @(tick);
+    delay = hold_start - arrival;
+    note($sformatf("a setup holds the taps about %0d cycles after its ring beat arrives", delay));
+    cycles(SETTLE_CYCLES);
+
+    for (int trial = 0; trial < 6; trial++) begin
+      bit [7:0] x;
+      x = 8'(71 + trial);
+      request(OP_READ, x, 0, RQ_OK, 0, 100);
+      request(OP_READ, x, 1, RQ_OK, 0, 100);
+      settle();
+      ring_issue(1, REG_QP_SETUP, setup_word(x, 2, 1), tag);
+      setup_watch_qp = x;
+      setup_watch_mtu = 2;
       setup_watch_monitor = 1;
       setup_watch = 1;
       while (!ring_access[tag].sent)
         @(tick);
       arrival = cycle + longint'(5.0 / clk_period_ns);
+      launch = arrival + delay - 4 - trial;
+      while (cycle < launch)
+        @(tick);
+      if (!setup_watch) begin
+        note($sformatf("trial %0d: the hold came before the responses", trial));
+      end else begin
+        response(OP_ONLY, x, 0, -1, 100);
+        response(OP_ONLY, x, 1, -1, 100);
+        for (int k = 0; k < 12; k++) begin
+          response(OP_ONLY, x, 0, -1, 100);
+          response(OP_ACK, x, 0, RS_IGNORED, 0, 0, 8'h00);
+        end
+        hold_requests.delete();
+        hold_requests.push_back('{data: request_descriptor(OP_READ, x, 10, 0, 700), idle: 0, want: RQ_OK, generated: 0, ambiguous: 0});
+        hold_requests.push_back('{data: request_descriptor(OP_READ, x, 12, 0, 50), idle: 0, want: RQ_OK, generated: 0, ambiguous: 0});
+        hold_requests.push_back('{data: request_descriptor(OP_CMP_SWAP, x, 13, 0, 0), idle: 0, want: RQ_OK, generated: 0, ambiguous: 0});
+        hold_requests.push_back('{data: request_descriptor(OP_FETCH_ADD, x, 14, 1, 0), idle: 0, want: RQ_FENCE, generated: 0, ambiguous: 0});
+        hold_requests.push_back('{data: request_descriptor(OP_READ, x, 11, 0, 50), idle: 0, want: RQ_RETRY, generated: 0, ambiguous: 0});
+        hold_requests.push_back('{data: request_descriptor(OP_READ, x, 15, 0, 50), idle: 0, want: RQ_OVERFLOW, generated: 0, ambiguous: 0});
+        hold_push_requests = 1;
+        hold_mark = accepted_total[1];
+      end
       while (setup_watch || hold_open)
         @(tick);
-      delay = hold_start - arrival;
-      note($sformatf("a setup holds the taps about %0d cycles after its ring beat arrives", delay));
-      cycles(SETTLE_CYCLES);
-
-      for (int trial = 0; trial < 6; trial++) begin
-        bit [7:0] x;
-        x = 8'(71 + trial);
-        request(OP_READ, x, 0, RQ_OK, 0, 100);
-        request(OP_READ, x, 1, RQ_OK, 0, 100);
-        settle();
-        ring_issue(1, REG_QP_SETUP, setup_word(x, 2, 1), tag);
-        setup_watch_qp = x;
-        setup_watch_mtu = 2;
-        setup_watch_monitor = 1;
-        setup_watch = 1;
-        while (!ring_access[tag].sent)
-          @(tick);
-        arrival = cycle + longint'(5.0 / clk_period_ns);
-        launch = arrival + delay - 4 - trial;
-        while (cycle < launch)
-          @(tick);
-        if (!setup_watch) begin
-          note($sformatf("trial %0d: the hold came before the responses", trial));
-        end else begin
-          response(OP_ONLY, x, 0, -1, 100);
-          response(OP_ONLY, x, 1, -1, 100);
-          for (int k = 0; k < 12; k++) begin
-            response(OP_ONLY, x, 0, -1, 100);
-            response(OP_ACK, x, 0, RS_IGNORED, 0, 0, 8'h00);
-          end
-          hold_requests.delete();
-          hold_requests.push_back('{data: request_descriptor(OP_READ, x, 10, 0, 700), idle: 0, want: RQ_OK, generated: 0, ambiguous: 0});
-          hold_requests.push_back('{data: request_descriptor(OP_READ, x, 12, 0, 50), idle: 0, want: RQ_OK, generated: 0, ambiguous: 0});
-          hold_requests.push_back('{data: request_descriptor(OP_CMP_SWAP, x, 13, 0, 0), idle: 0, want: RQ_OK, generated: 0, ambiguous: 0});
-          hold_requests.push_back('{data: request_descriptor(OP_FETCH_ADD, x, 14, 1, 0), idle: 0, want: RQ_FENCE, generated: 0, ambiguous: 0});
-          hold_requests.push_back('{data: request_descriptor(OP_READ, x, 11, 0, 50), idle: 0, want: RQ_RETRY, generated: 0, ambiguous: 0});
-          hold_requests.push_back('{data: request_descriptor(OP_READ, x, 15, 0, 50), idle: 0, want: RQ_OVERFLOW, generated: 0, ambiguous: 0});
-          hold_push_requests = 1;
-          hold_mark = accepted_total[1];
-        end
-        while (setup_watch || hold_open)
-          @(tick);
-        hold_push_requests = 0;
-        note($sformatf("trial %0d: hold of %0d cycles after %0d responses of the stream", trial, hold_length, hold_gap));
-        settle();
-        response(OP_FIRST, x, 10, RS_OK, 512);
-        response(OP_LAST, x, 11, RS_OK, 188);
-        response(OP_ONLY, x, 12, RS_OK, 50);
-        settle();
-      end
-      ring_wait_all();
-    endtask
-
-    task monitor_off();
-      request(OP_READ, 90, 10, RQ_OK, 0, 10);
+      hold_push_requests = 0;
+      note($sformatf("trial %0d: hold of %0d cycles after %0d responses of the stream", trial, hold_length, hold_gap));
       settle();
-      setup_qp(90, 1, 0);
-      request(OP_READ, 90, 11, RQ_UNMONITORED, 0, 10);
-      response(OP_ONLY, 90, 10, RS_UNMONITORED, 10);
+      response(OP_FIRST, x, 10, RS_OK, 512);
+      response(OP_LAST, x, 11, RS_OK, 188);
+      response(OP_ONLY, x, 12, RS_OK, 50);
       settle();
-      setup_qp(90, 3, 1);
-      request(OP_READ, 90, 12, RQ_OK, 0, 2048);
-      settle();
-      response(OP_FIRST, 90, 12, RS_OK, 1024);
-      response(OP_LAST, 90, 13, RS_OK, 1024);
-      settle();
-    endtask
+    end
+    ring_wait_all();
+  endtask
 
-    task run_requests();
-      setup_many(0, 128, 1);
-      setup_many(6, 4, 5);
-      request_classes();
-      retry_window_cases();
-      same_qp_distances();
-      setup_in_traffic();
-      monitor_off();
-      check_counters("after the request checks");
-      check_log("after the request checks", 1);
-    endtask
+  task monitor_off();
+    request(OP_READ, 90, 10, RQ_OK, 0, 10);
+    settle();
+    setup_qp(90, 1, 0);
+    request(OP_READ, 90, 11, RQ_UNMONITORED, 0, 10);
+    response(OP_ONLY, 90, 10, RS_UNMONITORED, 10);
+    settle();
+    setup_qp(90, 3, 1);
+    request(OP_READ, 90, 12, RQ_OK, 0, 2048);
+    settle();
+    response(OP_FIRST, 90, 12, RS_OK, 1024);
+    response(OP_LAST, 90, 13, RS_OK, 1024);
+    settle();
+  endtask
 
-    // RESPONSE CHECKS
-    task response_classes();
+  task run_requests();
+    setup_many(0, 128, 1);
+    setup_many(6, 4, 5);
+    request_classes();
+    retry_window_cases();
+    same_qp_distances();
+    setup_in_traffic();
+    monitor_off();
+    check_counters("after the request checks");
+    check_log("after the request checks", 1);
+  endtask
+
+  // RESPONSE CHECKS
+  task response_classes();
+    bit [63:0] value;
+    bit [7:0]  ignored_syndromes[12] = '{8'h00, 8'h1F, 8'h20, 8'h3F, 8'h40, 8'h5F, 8'h64, 8'h7F, 8'h80, 8'hA0,
+                                         8'hC0, 8'hE3};
+
+    response(8'h00, 1, 0, RS_IGNORED);
+    response(OP_READ, 1, 0, RS_IGNORED);
+    response(OP_CMP_SWAP, 1, 0, RS_IGNORED);
+    response(8'h20, 1, 0, RS_IGNORED);
+    response(8'hFF, 1, 0, RS_IGNORED);
+    response(OP_ONLY, 240, 0, RS_UNMONITORED, 10);
+    response(OP_ACK, 240, 0, RS_UNMONITORED, 0, 0, 8'h60);
+    foreach (ignored_syndromes[k])
+      response(OP_ACK, 1, 24'(k), RS_IGNORED, 0, 0, ignored_syndromes[k]);
+    response(OP_ACK, 1, 5, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ACK, 1, 6, RS_NAK_FATAL, 0, 0, 8'h61);
+    response(OP_ACK, 1, 7, RS_NAK_FATAL, 0, 0, 8'h62);
+    response(OP_ACK, 1, 8, RS_NAK_FATAL, 0, 0, 8'h63);
+    settle();
+
+    // record types and opcodes
+    value = {$urandom, $urandom};
+    request(OP_READ, 2, 10, RQ_OK, 0, 1024);
+    request(OP_CMP_SWAP, 2, 14, RQ_OK);
+    request(OP_READ, 2, 15, RQ_OK, 0, 256);
+    request(OP_FETCH_ADD, 2, 16, RQ_OK);
+    settle();
+    response(OP_ATOMIC_ACK, 2, 10, RS_OPCODE, 0, value);
+    response(OP_ONLY, 2, 10, RS_LENGTH, 1024);
+    response(OP_FIRST, 2, 14, RS_OPCODE, 256);
+    response(OP_ATOMIC_ACK, 2, 14, RS_OK, 0, value);
+    response(OP_FIRST, 2, 15, RS_LENGTH, 256);
+    response(OP_ATOMIC_ACK, 2, 17, RS_PSN, 0, value);
+    response(OP_ATOMIC_ACK, 2, 16, RS_OK, 0, ~value);
+    response(OP_ONLY, 2, 10, RS_REPLAY, 1024);
+    response(OP_FIRST, 2, 10, RS_REPLAY, 256);
+    response(OP_MIDDLE, 2, 11, RS_REPLAY, 256);
+    response(OP_MIDDLE, 2, 12, RS_REPLAY, 256);
+    response(OP_LAST, 2, 13, RS_REPLAY, 256);
+    response(OP_ATOMIC_ACK, 2, 14, RS_REPLAY, 0, value);
+    response(OP_ATOMIC_ACK, 2, 14, RS_REPLAY_VALUE, 0, value + 1);
+    response(OP_ATOMIC_ACK, 2, 16, RS_REPLAY, 0, ~value);
+    response(OP_ATOMIC_ACK, 2, 15, RS_UNEXPECTED, 0, value);
+    response(OP_LAST, 2, 13, RS_OPCODE, 256);
+    response(OP_ONLY, 2, 30, RS_UNEXPECTED, 10);
+    settle();
+
+    // resumed reads and segment checks at MTU 256
+    request(OP_READ, 3, 0, RQ_OK, 0, 1000);
+    settle();
+    response(OP_FIRST, 3, 2, RS_OK, 256);
+    response(OP_LAST, 3, 3, RS_OK, 232);
+    settle();
+    request(OP_READ, 3, 4, RQ_OK, 0, 1000);
+    settle();
+    response(OP_ONLY, 3, 7, RS_OK, 232);
+    settle();
+    request(OP_READ, 3, 8, RQ_OK, 0, 1000);
+    settle();
+    response(OP_FIRST, 3, 11, RS_LENGTH, 256);
+    settle();
+    request(OP_READ, 3, 12, RQ_OK, 0, 1000);
+    settle();
+    response(OP_FIRST, 3, 12, RS_LENGTH, 200);
+    response(OP_MIDDLE, 3, 13, RS_OK, 256);
+    response(OP_LAST, 3, 15, RS_PSN, 232);
+    response(OP_MIDDLE, 3, 14, RS_OK, 256);
+    response(OP_MIDDLE, 3, 15, RS_OPCODE, 256);
+    response(OP_LAST, 3, 15, RS_LENGTH, 100);
+    settle();
+    request(OP_READ, 3, 16, RQ_OK, 0, 1000);
+    settle();
+    response(OP_FIRST, 3, 16, RS_OK, 256);
+    response(OP_MIDDLE, 3, 17, RS_OK, 256);
+    response(OP_LAST, 3, 18, RS_LENGTH, 256);
+    settle();
+    request(OP_READ, 3, 20, RQ_OK, 0, 1000);
+    settle();
+    response(OP_FIRST, 3, 20, RS_OK, 256);
+    response(OP_FIRST, 3, 20, RS_INCOMPLETE, 256);
+    response(OP_ATOMIC_ACK, 3, 20, RS_OPCODE, 0, value);
+    response(OP_MIDDLE, 3, 21, RS_OPCODE, 256);
+    response(OP_FIRST, 3, 20, RS_OK, 256);
+    response(OP_MIDDLE, 3, 21, RS_OK, 256);
+    response(OP_MIDDLE, 3, 22, RS_OK, 256);
+    response(OP_LAST, 3, 23, RS_OK, 232);
+    settle();
+
+    // MTU 4096
+    request(OP_READ, 128, 0, RQ_OK, 0, 3 * 4096 + 1);
+    request(OP_READ, 128, 4, RQ_OK, 0, 0);
+    request(OP_READ, 128, 5, RQ_OK, 0, 4096);
+    request(OP_READ, 128, 6, RQ_OK, 0, 65535);
+    settle();
+    response(OP_FIRST, 128, 0, RS_OK, 4096);
+    response(OP_MIDDLE, 128, 1, RS_OK, 4096);
+    response(OP_MIDDLE, 128, 2, RS_OK, 4096);
+    response(OP_LAST, 128, 3, RS_OK, 1);
+    response(OP_ONLY, 128, 4, RS_OK, 0);
+    response(OP_ONLY, 128, 5, RS_OK, 4096);
+    response(OP_FIRST, 128, 6, RS_OK, 4096);
+    for (int psn = 7; psn < 21; psn++)
+      response(OP_MIDDLE, 128, 24'(psn), RS_OK, 4096);
+    response(OP_LAST, 128, 21, RS_OK, 4095);
+    settle();
+  endtask
+
+  // Sequence-error NAK at each slot position, then the go-back-N retransmission
+  task nak_go_back_n();
+    for (int position = 0; position < 4; position++) begin
+      bit [7:0]  q;
       bit [63:0] value;
-      bit [7:0]  ignored_syndromes[12] = '{8'h00, 8'h1F, 8'h20, 8'h3F, 8'h40, 8'h5F, 8'h64, 8'h7F, 8'h80, 8'hA0,
-                                           8'hC0, 8'hE3};
-
-      response(8'h00, 1, 0, RS_IGNORED);
-      response(OP_READ, 1, 0, RS_IGNORED);
-      response(OP_CMP_SWAP, 1, 0, RS_IGNORED);
-      response(8'h20, 1, 0, RS_IGNORED);
-      response(8'hFF, 1, 0, RS_IGNORED);
-      response(OP_ONLY, 240, 0, RS_UNMONITORED, 10);
-      response(OP_ACK, 240, 0, RS_UNMONITORED, 0, 0, 8'h60);
-      foreach (ignored_syndromes[k])
-        response(OP_ACK, 1, 24'(k), RS_IGNORED, 0, 0, ignored_syndromes[k]);
-      response(OP_ACK, 1, 5, RS_NAK_SEQUENCE, 0, 0, 8'h60);
-      response(OP_ACK, 1, 6, RS_NAK_FATAL, 0, 0, 8'h61);
-      response(OP_ACK, 1, 7, RS_NAK_FATAL, 0, 0, 8'h62);
-      response(OP_ACK, 1, 8, RS_NAK_FATAL, 0, 0, 8'h63);
-      settle();
-
-      // record types and opcodes
+      q = 8'(10 + position);
       value = {$urandom, $urandom};
-      request(OP_READ, 2, 10, RQ_OK, 0, 1024);
-      request(OP_CMP_SWAP, 2, 14, RQ_OK);
-      request(OP_READ, 2, 15, RQ_OK, 0, 256);
-      request(OP_FETCH_ADD, 2, 16, RQ_OK);
-      settle();
-      response(OP_ATOMIC_ACK, 2, 10, RS_OPCODE, 0, value);
-      response(OP_ONLY, 2, 10, RS_LENGTH, 1024);
-      response(OP_FIRST, 2, 14, RS_OPCODE, 256);
-      response(OP_ATOMIC_ACK, 2, 14, RS_OK, 0, value);
-      response(OP_FIRST, 2, 15, RS_LENGTH, 256);
-      response(OP_ATOMIC_ACK, 2, 17, RS_PSN, 0, value);
-      response(OP_ATOMIC_ACK, 2, 16, RS_OK, 0, ~value);
-      response(OP_ONLY, 2, 10, RS_REPLAY, 1024);
-      response(OP_FIRST, 2, 10, RS_REPLAY, 256);
-      response(OP_MIDDLE, 2, 11, RS_REPLAY, 256);
-      response(OP_MIDDLE, 2, 12, RS_REPLAY, 256);
-      response(OP_LAST, 2, 13, RS_REPLAY, 256);
-      response(OP_ATOMIC_ACK, 2, 14, RS_REPLAY, 0, value);
-      response(OP_ATOMIC_ACK, 2, 14, RS_REPLAY_VALUE, 0, value + 1);
-      response(OP_ATOMIC_ACK, 2, 16, RS_REPLAY, 0, ~value);
-      response(OP_ATOMIC_ACK, 2, 15, RS_UNEXPECTED, 0, value);
-      response(OP_LAST, 2, 13, RS_OPCODE, 256);
-      response(OP_ONLY, 2, 30, RS_UNEXPECTED, 10);
-      settle();
-
-      // resumed reads and segment checks at MTU 256
-      request(OP_READ, 3, 0, RQ_OK, 0, 1000);
-      settle();
-      response(OP_FIRST, 3, 2, RS_OK, 256);
-      response(OP_LAST, 3, 3, RS_OK, 232);
-      settle();
-      request(OP_READ, 3, 4, RQ_OK, 0, 1000);
-      settle();
-      response(OP_ONLY, 3, 7, RS_OK, 232);
-      settle();
-      request(OP_READ, 3, 8, RQ_OK, 0, 1000);
-      settle();
-      response(OP_FIRST, 3, 11, RS_LENGTH, 256);
-      settle();
-      request(OP_READ, 3, 12, RQ_OK, 0, 1000);
-      settle();
-      response(OP_FIRST, 3, 12, RS_LENGTH, 200);
-      response(OP_MIDDLE, 3, 13, RS_OK, 256);
-      response(OP_LAST, 3, 15, RS_PSN, 232);
-      response(OP_MIDDLE, 3, 14, RS_OK, 256);
-      response(OP_MIDDLE, 3, 15, RS_OPCODE, 256);
-      response(OP_LAST, 3, 15, RS_LENGTH, 100);
-      settle();
-      request(OP_READ, 3, 16, RQ_OK, 0, 1000);
-      settle();
-      response(OP_FIRST, 3, 16, RS_OK, 256);
-      response(OP_MIDDLE, 3, 17, RS_OK, 256);
-      response(OP_LAST, 3, 18, RS_LENGTH, 256);
-      settle();
-      request(OP_READ, 3, 20, RQ_OK, 0, 1000);
-      settle();
-      response(OP_FIRST, 3, 20, RS_OK, 256);
-      response(OP_FIRST, 3, 20, RS_INCOMPLETE, 256);
-      response(OP_ATOMIC_ACK, 3, 20, RS_OPCODE, 0, value);
-      response(OP_MIDDLE, 3, 21, RS_OPCODE, 256);
-      response(OP_FIRST, 3, 20, RS_OK, 256);
-      response(OP_MIDDLE, 3, 21, RS_OK, 256);
-      response(OP_MIDDLE, 3, 22, RS_OK, 256);
-      response(OP_LAST, 3, 23, RS_OK, 232);
-      settle();
-
-      // MTU 4096
-      request(OP_READ, 128, 0, RQ_OK, 0, 3 * 4096 + 1);
-      request(OP_READ, 128, 4, RQ_OK, 0, 0);
-      request(OP_READ, 128, 5, RQ_OK, 0, 4096);
-      request(OP_READ, 128, 6, RQ_OK, 0, 65535);
-      settle();
-      response(OP_FIRST, 128, 0, RS_OK, 4096);
-      response(OP_MIDDLE, 128, 1, RS_OK, 4096);
-      response(OP_MIDDLE, 128, 2, RS_OK, 4096);
-      response(OP_LAST, 128, 3, RS_OK, 1);
-      response(OP_ONLY, 128, 4, RS_OK, 0);
-      response(OP_ONLY, 128, 5, RS_OK, 4096);
-      response(OP_FIRST, 128, 6, RS_OK, 4096);
-      for (int psn = 7; psn < 21; psn++)
-        response(OP_MIDDLE, 128, 24'(psn), RS_OK, 4096);
-      response(OP_LAST, 128, 21, RS_OK, 4095);
-      settle();
-    endtask
-
-    // Sequence-error NAK at each slot position, then the go-back-N retransmission
-    task nak_go_back_n();
-      for (int position = 0; position < 4; position++) begin
-        bit [7:0]  q;
-        bit [63:0] value;
-        q = 8'(10 + position);
-        value = {$urandom, $urandom};
-        for (int k = 0; k < 4; k++)
-          if (k == 2)
-            request(OP_CMP_SWAP, q, 24'(100 + k), RQ_OK);
-          else
-            request(OP_READ, q, 24'(100 + k), RQ_OK, 0, 100);
-        settle();
-        for (int k = 0; k < position; k++)
-          if (k == 2)
-            response(OP_ATOMIC_ACK, q, 24'(100 + k), RS_OK, 0, value);
-          else
-            response(OP_ONLY, q, 24'(100 + k), RS_OK, 100);
-        response(OP_ACK, q, 24'(100 + position), RS_NAK_SEQUENCE, 0, 0, 8'h60);
-        settle();
-        for (int k = position; k < 4; k++)
-          request(k == 2 ? OP_CMP_SWAP : OP_READ, q, 24'(100 + k), RQ_RETRY, 0, 100);
-        settle();
-        for (int k = position; k < 4; k++)
-          if (k == 2)
-            response(OP_ATOMIC_ACK, q, 24'(100 + k), RS_OK, 0, value);
-          else if (position == 1 && k == 3)
-            response(OP_ONLY, q, 24'(100 + k), RS_LENGTH, 99);
-          else
-            response(OP_ONLY, q, 24'(100 + k), RS_OK, 100);
-        settle();
-      end
-
-      // a NAK in the middle of a tracked read, then the rest resent
-      request(OP_READ, 20, 0, RQ_OK, 0, 1024);
-      settle();
-      response(OP_FIRST, 20, 0, RS_OK, 256);
-      response(OP_MIDDLE, 20, 1, RS_OK, 256);
-      response(OP_ACK, 20, 2, RS_NAK_SEQUENCE, 0, 0, 8'h60);
-      response(OP_FIRST, 20, 2, RS_OK, 256);
-      response(OP_LAST, 20, 3, RS_OK, 256);
-      settle();
-
-      // a fatal NAK completes the set
-      request(OP_READ, 21, 0, RQ_OK, 0, 10);
-      request(OP_READ, 21, 1, RQ_OK, 0, 10);
-      request(OP_READ, 21, 2, RQ_OK, 0, 10);
-      settle();
-      response(OP_ONLY, 21, 0, RS_OK, 10);
-      response(OP_ACK, 21, 1, RS_NAK_FATAL, 0, 0, 8'h62);
-      response(OP_ONLY, 21, 1, RS_UNEXPECTED, 10);
-      response(OP_ONLY, 21, 0, RS_REPLAY, 10);
-      settle();
-      request(OP_READ, 21, 3, RQ_OK, 1, 10);
-      settle();
-      response(OP_ONLY, 21, 3, RS_OK, 10);
-      settle();
-    endtask
-
-    // Lost segments end in a resumed read and leave the QP clean
-    task lost_segments();
-      request(OP_READ, 30, 100, RQ_OK, 0, 1024);
-      settle();
-      response(OP_FIRST, 30, 100, RS_OK, 256);
-      response(OP_MIDDLE, 30, 101, RS_OK, 256);
-      settle();
-      request(OP_READ, 30, 102, RQ_RETRY, 0, 512);
-      settle();
-      response(OP_FIRST, 30, 102, RS_INCOMPLETE, 256);
-      response(OP_LAST, 30, 103, RS_OK, 256);
-      settle();
-      request(OP_READ, 30, 104, RQ_OK, 0, 1000);
-      settle();
-      response(OP_FIRST, 30, 104, RS_OK, 256);
-      response(OP_MIDDLE, 30, 105, RS_OK, 256);
-      response(OP_MIDDLE, 30, 106, RS_OK, 256);
-      response(OP_ONLY, 30, 107, RS_INCOMPLETE, 232);
-      settle();
-      request(OP_READ, 30, 108, RQ_OK, 0, 10);
-      settle();
-      response(OP_ONLY, 30, 108, RS_OK, 10);
-      settle();
-      request(OP_READ, 30, 110, RQ_OK, 0, 512);
-      settle();
-      response(OP_LAST, 30, 111, RS_OPCODE, 256);
-      response(OP_FIRST, 30, 110, RS_OK, 256);
-      response(OP_LAST, 30, 111, RS_OK, 256);
-      settle();
-    endtask
-
-    task run_responses();
-      setup_many(0, 128, 1);
-      setup_many(128, 64, 5);
-      response_classes();
-      nak_go_back_n();
-      lost_segments();
-      check_counters("after the response checks");
-      check_log("after the response checks", 1);
-    endtask
-
-    // TRACKER
-    task run_tracker();
-      int unsigned entries;
-      int          overlap;
-
-      entries = tracker_entries;
-      overlap = entries + 3;
-      setup_many(0, 200, 1);
-      setup_many(200, 3, 1);
-      setup_many(201, 1, 5);
-
-      // more reads in progress than entries, then every entry free again
-      for (int qp = 0; qp < overlap; qp++)
-        request(OP_READ, 8'(qp), 0, RQ_OK, 0, 768);
-      settle();
-      for (int qp = 0; qp < overlap; qp++)
-        response(OP_FIRST, 8'(qp), 0, qp < entries ? RS_OK : RS_TRACKER_FULL, 256);
-      for (int qp = 0; qp < overlap; qp++)
-        response(OP_MIDDLE, 8'(qp), 1, qp < entries ? RS_OK : RS_UNTRACKED, 256);
-      for (int qp = 0; qp < overlap; qp++)
-        response(OP_LAST, 8'(qp), 2, qp < entries ? RS_OK : RS_UNTRACKED, 256);
-      settle();
-      cycles(100);
-      for (int qp = 0; qp < overlap; qp++)
-        request(OP_READ, 8'(qp), 3, RQ_OK, 0, 512);
-      settle();
-      for (int qp = 0; qp < overlap; qp++)
-        response(OP_FIRST, 8'(qp), 3, qp < entries ? RS_OK : RS_TRACKER_FULL, 256);
-      for (int qp = 0; qp < overlap; qp++)
-        response(OP_LAST, 8'(qp), 4, qp < entries ? RS_OK : RS_UNTRACKED, 256);
-      settle();
-      for (int qp = 0; qp < entries; qp++)
-        request(OP_READ, 8'(qp), 5, RQ_OK, 0, 512);
-      settle();
-      for (int qp = 0; qp < entries; qp++)
-        response(OP_FIRST, 8'(qp), 5, RS_OK, 256);
-      for (int qp = 0; qp < entries; qp++)
-        response(OP_LAST, 8'(qp), 6, RS_OK, 256);
-      settle();
-
-      back_to_back_segments(200, 256);
-      back_to_back_segments(201, 4096);
-      interleaved_segments();
-      lost_lasts();
-      entry_release();
-      check_counters("after the tracker checks");
-      check_log("after the tracker checks", 1);
-    endtask
-
-    // First-Middle-Last and First-Last of one QP in consecutive cycles
-    task back_to_back_segments(input bit [7:0] qp, input int unsigned mtu);
-      bit [23:0] psn;
-      psn = 24'(model.qp_state[qp].next_psn + 10);
-      for (int round = 0; round < 3; round++) begin
-        request(OP_READ, qp, psn, RQ_OK, 0, 3 * mtu);
-        request(OP_READ, qp, psn + 3, RQ_OK, 0, 2 * mtu);
-        request(OP_READ, qp, psn + 5, RQ_OK, 0, 3 * mtu - 5);
-        request(OP_READ, qp, psn + 8, RQ_OK, 0, mtu + 1);
-        settle();
-        response(OP_FIRST, qp, psn, RS_OK, 16'(mtu));
-        response(OP_MIDDLE, qp, psn + 1, RS_OK, 16'(mtu));
-        response(OP_LAST, qp, psn + 2, RS_OK, 16'(mtu));
-        response(OP_FIRST, qp, psn + 3, RS_OK, 16'(mtu));
-        response(OP_LAST, qp, psn + 4, RS_OK, 16'(mtu));
-        response(OP_FIRST, qp, psn + 5, RS_OK, 16'(mtu));
-        response(OP_MIDDLE, qp, psn + 6, round == 1 ? RS_LENGTH : RS_OK, 16'(round == 1 ? mtu - 1 : mtu));
-        response(OP_LAST, qp, psn + 7, RS_OK, 16'(mtu - 5));
-        response(OP_FIRST, qp, psn + 8, RS_OK, 16'(mtu));
-        if (round == 2)
-          response(OP_LAST, qp, psn + 10, RS_PSN, 1);
-        response(OP_LAST, qp, psn + 9, RS_OK, 1);
-        settle();
-        psn = psn + 16;
-      end
-    endtask
-
-    task interleaved_segments();
-      request(OP_READ, 200, 1000, RQ_OK, 0, 768);
-      request(OP_READ, 200, 1003, RQ_OK, 0, 512);
-      request(OP_READ, 202, 0, RQ_OK, 0, 768);
-      request(OP_READ, 202, 3, RQ_OK, 0, 512);
-      settle();
-      response(OP_FIRST, 200, 1000, RS_OK, 256);
-      response(OP_FIRST, 202, 0, RS_OK, 256);
-      response(OP_MIDDLE, 200, 1001, RS_OK, 256);
-      response(OP_MIDDLE, 202, 1, RS_OK, 256);
-      response(OP_LAST, 200, 1002, RS_OK, 256);
-      response(OP_LAST, 202, 2, RS_OK, 256);
-      response(OP_FIRST, 200, 1003, RS_OK, 256);
-      response(OP_FIRST, 202, 3, RS_OK, 256);
-      response(OP_LAST, 200, 1004, RS_OK, 256);
-      response(OP_LAST, 202, 4, RS_OK, 256);
-      settle();
-    endtask
-
-    // Forty reads lose their Last, then each QP starts again and a fresh QP is tracked
-    task lost_lasts();
-      int unsigned entries;
-      entries = tracker_entries;
-      for (int qp = 100; qp < 140; qp++)
-        request(OP_READ, 8'(qp), 50, RQ_OK, 0, 768);
-      settle();
-      for (int qp = 100; qp < 140; qp++)
-        response(OP_FIRST, 8'(qp), 50, qp - 100 < entries ? RS_OK : RS_TRACKER_FULL, 256);
-      for (int qp = 100; qp < 140; qp++)
-        response(OP_MIDDLE, 8'(qp), 51, qp - 100 < entries ? RS_OK : RS_UNTRACKED, 256);
-      settle();
-      request(OP_READ, 150, 0, RQ_OK, 0, 512);
-      settle();
-      response(OP_FIRST, 150, 0, entries < 40 ? RS_TRACKER_FULL : RS_OK, 256);
-      response(OP_LAST, 150, 1, entries < 40 ? RS_UNTRACKED : RS_OK, 256);
-      settle();
-      for (int qp = 100; qp < 140; qp++)
-        response(OP_ONLY, 8'(qp), 52, RS_INCOMPLETE, 256);
-      settle();
-      request(OP_READ, 151, 0, RQ_OK, 0, 512);
-      settle();
-      response(OP_FIRST, 151, 0, RS_OK, 256);
-      response(OP_LAST, 151, 1, RS_OK, 256);
-      settle();
-    endtask
-
-    // A setup and a NAK each free the entry of their QP
-    task entry_release();
-      int unsigned entries;
-      entries = tracker_entries;
-      for (int qp = 0; qp <= entries; qp++)
-        request(OP_READ, 8'(qp), 20, RQ_OK, 0, 512);
-      request(OP_READ, 152, 0, RQ_OK, 0, 512);
-      request(OP_READ, 153, 0, RQ_OK, 0, 512);
-      settle();
-      for (int qp = 0; qp < entries; qp++)
-        response(OP_FIRST, 8'(qp), 20, RS_OK, 256);
-      response(OP_FIRST, 8'(entries), 20, RS_TRACKER_FULL, 256);
-      settle();
-      setup_qp(0, 1);
-      response(OP_FIRST, 152, 0, RS_OK, 256);
-      settle();
-      response(OP_ACK, 1, 21, RS_NAK_SEQUENCE, 0, 0, 8'h60);
-      settle();
-      response(OP_FIRST, 153, 0, RS_OK, 256);
-      settle();
-      response(OP_LAST, 152, 1, RS_OK, 256);
-      response(OP_LAST, 153, 1, RS_OK, 256);
-      response(OP_LAST, 8'(entries), 21, RS_UNTRACKED, 256);
-      for (int qp = 2; qp < entries; qp++)
-        response(OP_LAST, 8'(qp), 21, RS_OK, 256);
-      settle();
-    endtask
-
-    // REGISTER RING
-    task ring_raw(input bit [63:0] beat, output bit [7:0] tag);
-      while (ring_access[ring_next_tag].pending)
-        ring_next_tag++;
-      tag = ring_next_tag;
-      ring_next_tag++;
-      ring_access[tag] = '{pending: 1, done: 0, write: beat[58], address: beat[47:32], data: beat[31:0], status: 0,
-                           answer: 0, arrival: 0, arrival_time: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: 0,
-                           expect_status: 0, expect_data: 0, expect_mask: 0, text: ""};
-      beat[55:48] = tag;
-      ring_send_queue.push_back(beat);
-    endtask
-
-    task timed_read(input bit [15:0] address, output int wait_cycles);
-      bit [7:0]  tag;
-      int        status;
-      bit [31:0] value;
-      ring_issue(0, address, 0, tag);
-      ring_wait(tag, status, value);
-      if (status != RING_OK)
-        fail($sformatf("read of 0x%04h answered with status %0d", address, status));
-      wait_cycles = int'(ring_access[tag].answered - ring_access[tag].arrival);
-    endtask
-
-    task register_map();
-      bit [15:0] read_only[9] = '{REG_ID, REG_STATUS, REG_PARAMS, REG_REQ_COUNT, 16'h0158, REG_REQ_LOG_DROP,
-                                  REG_LOG_COUNT, REG_LOG_DATA, 16'h023C};
-      bit [15:0] unmapped[16] = '{16'h0014, 16'h0018, 16'h00FC, 16'h0188, 16'h01FC, 16'h0208, 16'h021C, 16'h0240,
-                                  16'h0400, 16'h8000, 16'hFFFC, 16'h0001, 16'h0006, 16'h0102, 16'h0183, 16'h0221};
-
-      reg_expect(REG_ID, ID_VALUE, "ID");
-      reg_expect(REG_STATUS, 1, "STATUS", 1);
-      reg_expect(REG_PARAMS, tracker_entries, "PARAMS", 32'hFF);
-      reg_expect(REG_CONTROL, 0, "CONTROL reads 0");
-      ring_wait_all();
-      setup_qp(17, 3, 1);
-      reg_expect(REG_QP_SETUP, setup_word(17, 3, 1), "QP_SETUP read-back");
-      ring_wait_all();
-      setup_qp(19, 2, 1);
-      model.setup(19, 1, 1);
-      reg_write(REG_QP_SETUP, 32'hA5C0_0000 | setup_word(19, 1, 1));
-      reg_expect_status(1, REG_QP_SETUP, 32'h0000_0713, RING_BAD_ADDRESS, "setup with MTU code 7");
-      reg_expect(REG_QP_SETUP, 32'hA5C0_0000 | setup_word(19, 1, 1), "QP_SETUP read-back of all bits");
-      ring_wait_all();
-      cycles(SETTLE_CYCLES);
-      foreach (read_only[k])
-        reg_expect_status(1, read_only[k], 32'hFFFF_FFFF, RING_OK, $sformatf("write to read-only 0x%04h", read_only[k]));
-      reg_expect(REG_ID, ID_VALUE, "ID after a write");
-      reg_expect(REG_STATUS, 1, "STATUS after a write", 1);
-      reg_expect(REG_PARAMS, tracker_entries, "PARAMS after a write", 32'hFF);
-      reg_expect(REG_LOG_COUNT, 0, "LOG_COUNT after a write");
-      foreach (unmapped[k]) begin
-        reg_expect_status(0, unmapped[k], 0, RING_BAD_ADDRESS, $sformatf("read of 0x%04h", unmapped[k]));
-        reg_expect_status(1, unmapped[k], 32'h3, RING_BAD_ADDRESS, $sformatf("write to 0x%04h", unmapped[k]));
-      end
-      reg_expect_status(1, REG_QP_SETUP, setup_word(200, 0, 1), RING_BAD_ADDRESS, "setup with MTU code 0");
-      reg_expect_status(1, REG_QP_SETUP, setup_word(200, 6, 1), RING_BAD_ADDRESS, "setup with MTU code 6");
-      reg_expect_status(1, REG_QP_SETUP, setup_word(200, 7, 1), RING_BAD_ADDRESS, "setup with MTU code 7");
-      reg_expect_status(1, REG_QP_SETUP, setup_word(17, 6, 0), RING_BAD_ADDRESS, "setup with MTU code 6");
-      ring_wait_all();
-      cycles(SETTLE_CYCLES);
-      request(OP_READ, 200, 0, RQ_UNMONITORED, 0, 10);
-      request(OP_READ, 17, 0, RQ_OK, 0, 2048);
-      settle();
-      response(OP_FIRST, 17, 0, RS_OK, 1024);
-      response(OP_LAST, 17, 1, RS_OK, 1024);
-      settle();
-      reg_write(REG_LOG_INDEX, 32'h2A);
-      reg_expect(REG_LOG_INDEX, 32'h2A, "LOG_INDEX read-back", 32'h3F);
-      ring_wait_all();
-    endtask
-
-    // A request answered in the first free slot after the ring has been full
-    task free_slot();
-      bit [7:0]  tag;
-      longint    last_full;
-      int        status;
-      bit [31:0] value;
-
-      ring_fill_percent = 0;
-      ring_wait_all();
-      ring_issue(0, REG_ID, 0, tag, 1, RING_OK, ID_VALUE, 32'hFFFF_FFFF, "ID through a full ring");
-      while (!ring_access[tag].sent)
-        @(ring_tick);
-      ring_fill_percent = 100;
-      repeat (40)
-        @(ring_tick);
-      ring_fill_percent = 0;
-      last_full = ring_cycle;
-      ring_wait(tag, status, value);
-      if (ring_access[tag].answered != last_full + 3)
-        fail($sformatf("answer left %0d ring cycles after the last full slot, expected 3",
-                       ring_access[tag].answered - last_full));
-    endtask
-
-    // With the core clock slowed below the ring clock the request FIFO fills
-    task busy_answers();
-      bit [7:0]  tag[12];
-      int        status;
-      bit [31:0] value;
-      int        busy;
-      int        last_done;
-
-      ring_fill_percent = 0;
-      ring_wait_all();
-      clk_slow_ns = 80.0;
-      cycles(3);
-      for (int k = 0; k < 12; k++)
-        ring_raw({4'd0, 2'd1, 2'd0, 8'd0, REG_LOG_INDEX, 32'(k + 1)}, tag[k]);
-      busy = 0;
-      last_done = -1;
-      for (int k = 0; k < 12; k++) begin
-        ring_wait(tag[k], status, value);
-        if (status == RING_BUSY)
-          busy++;
-        else if (status == RING_OK)
-          last_done = k;
+      for (int k = 0; k < 4; k++)
+        if (k == 2)
+          request(OP_CMP_SWAP, q, 24'(100 + k), RQ_OK);
         else
-          fail($sformatf("write %0d of the burst answered with status %0d", k, status));
-      end
-      clk_slow_ns = 0.0;
-      cycles(3);
-      note($sformatf("%0d of 12 back-to-back requests were answered BUSY", busy));
-      if (busy == 0)
-        fail("no request found the request FIFO full");
-      if (last_done >= 0)
-        reg_expect(REG_LOG_INDEX, 32'(last_done + 1), "LOG_INDEX after the BUSY burst", 32'h3F);
-      ring_wait_all();
-    endtask
-
-    task sparse_violations(input bit [7:0] qp, input int count);
-      bit [23:0] psn;
-      psn = model.qp_state[qp].next_psn;
-      for (int k = 0; k < 4 - int'(model.outstanding(qp)); k++) begin
-        request(OP_READ, qp, psn, -1, 0, 10);
-        psn++;
-      end
-      for (int k = 0; k < count; k++) begin
-        request(OP_READ, qp, psn, RQ_OVERFLOW, 0, 10, 3);
-        psn++;
-      end
+          request(OP_READ, q, 24'(100 + k), RQ_OK, 0, 100);
       settle();
-    endtask
-
-    task run_ring();
-      bit [7:0] tag;
-
-      ring_fill_percent = 60;
-      setup_many(0, 128, 1);
-      setup_many(128, 64, 5);
-      register_map();
-
-      // counters and log after every class
-      request_classes();
-      response_classes();
-      check_counters("after the class tour");
-      check_log("after the class tour", 1);
-
-      // a request for another node passes by and is not executed
-      ring_send_queue.push_back({4'd2, 2'd1, 2'd0, 8'hEE, REG_CONTROL, 32'h3});
-      ring_send_queue.push_back({4'd0, 2'd3, 2'd0, 8'hEF, REG_CONTROL, 32'h3});
-      cycles(100);
-      check_counters("after a clear for another node");
-
-      reg_write(REG_CONTROL, 32'h1);
-      model.clear_counters();
-      check_counters("after clearing the counters");
-      reg_expect(REG_REQ_LOG_DROP, 0, "request log drops after clearing the counters");
-      reg_expect(REG_RSP_LOG_DROP, 0, "response log drops after clearing the counters");
-      reg_expect(REG_LOG_COUNT, (model.request_violations.size() - log_start_request) +
-                                (model.response_violations.size() - log_start_response), "LOG_COUNT kept by a counter clear");
-      reg_write(REG_CONTROL, 32'h2);
-      log_start_request = model.request_violations.size();
-      log_start_response = model.response_violations.size();
-      reg_expect(REG_LOG_COUNT, 0, "LOG_COUNT after a log clear");
-      ring_wait_all();
-
-      // past the end of the log
-      sparse_violations(40, 80);
-      check_log("after 80 violations", 1);
-      check_counters("after 80 violations");
-
-      free_slot();
-      busy_answers();
-      ring_fill_percent = 60;
-      reg_expect(REG_ID, ID_VALUE, "ID after the BUSY burst");
-      check_counters("at the end of the ring checks");
-    endtask
-
-    // VIOLATION STORM
-    task storm(input int length, input bit timed, input int quiet_log, input int quiet_counter);
-      bit [23:0] psn[8];
-      int        log_wait;
-      int        counter_wait;
-
-      foreach (psn[q])
-        psn[q] = model.qp_state[q].next_psn;
-      for (int m = 0; m < length; m++) begin
-        request(OP_READ, 8'(m % 8), psn[m % 8], RQ_OVERFLOW, 0, 10);
-        psn[m % 8]++;
-        response(OP_ONLY, 8'(8 + m % 8), 24'(1000 + m), RS_UNEXPECTED, 10);
-      end
-      if (timed) begin
-        bit [7:0]  tag[2];
-        int        status;
-        bit [31:0] value;
-        cycles(20);
-        ring_issue(0, REG_LOG_DATA + 4, 0, tag[0]);
-        ring_issue(0, REG_REQ_COUNT + 4 * RQ_OVERFLOW, 0, tag[1]);
-        for (int k = 0; k < 2; k++) begin
-          ring_wait(tag[k], status, value);
-          if (status != RING_OK)
-            fail($sformatf("a register read during the storm answered with status %0d", status));
-        end
-        log_wait = int'(ring_access[tag[0]].answered - ring_access[tag[0]].arrival);
-        counter_wait = int'(ring_access[tag[1]].answered - ring_access[tag[1]].arrival);
-        note($sformatf("during the storm a log read took %0d ring cycles (%0d quiet), a counter read %0d (%0d quiet)",
-                       log_wait, quiet_log, counter_wait, quiet_counter));
-        if (log_wait > quiet_log + 2 || counter_wait > quiet_counter + 2)
-          fail("a register read waited behind the storm");
-        if (value > model.request_count[RQ_OVERFLOW])
-          fail($sformatf("overflow counter read %0d during the storm, above the %0d judged", value,
-                         model.request_count[RQ_OVERFLOW]));
-      end
+      for (int k = 0; k < position; k++)
+        if (k == 2)
+          response(OP_ATOMIC_ACK, q, 24'(100 + k), RS_OK, 0, value);
+        else
+          response(OP_ONLY, q, 24'(100 + k), RS_OK, 100);
+      response(OP_ACK, q, 24'(100 + position), RS_NAK_SEQUENCE, 0, 0, 8'h60);
       settle();
-    endtask
-
-    task run_storm();
-      int quiet_log;
-      int quiet_counter;
-
-      setup_many(0, 64, 1);
-      for (int q = 0; q < 8; q++)
-        for (int k = 0; k < 4; k++)
-          request(OP_READ, 8'(q), 24'(k), RQ_OK, 0, 10);
+      for (int k = position; k < 4; k++)
+        request(k == 2 ? OP_CMP_SWAP : OP_READ, q, 24'(100 + k), RQ_RETRY, 0, 100);
       settle();
-      timed_read(REG_LOG_DATA + 4, quiet_log);
-      timed_read(REG_REQ_COUNT + 4 * RQ_OVERFLOW, quiet_counter);
+      for (int k = position; k < 4; k++)
+        if (k == 2)
+          response(OP_ATOMIC_ACK, q, 24'(100 + k), RS_OK, 0, value);
+        else if (position == 1 && k == 3)
+          response(OP_ONLY, q, 24'(100 + k), RS_LENGTH, 99);
+        else
+          response(OP_ONLY, q, 24'(100 + k), RS_OK, 100);
+      settle();
+    end
 
-      clear_counters_and_log();
-      storm(100, 1, quiet_log, quiet_counter);
-      check_counters("after a storm of 100 cycles");
-      check_log("after a storm of 100 cycles", 0);
+    // a NAK in the middle of a tracked read, then the rest resent
+    request(OP_READ, 20, 0, RQ_OK, 0, 1024);
+    settle();
+    response(OP_FIRST, 20, 0, RS_OK, 256);
+    response(OP_MIDDLE, 20, 1, RS_OK, 256);
+    response(OP_ACK, 20, 2, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_FIRST, 20, 2, RS_OK, 256);
+    response(OP_LAST, 20, 3, RS_OK, 256);
+    settle();
 
-      clear_counters_and_log();
-      storm(15, 0, 0, 0);
-      check_counters("after a storm of 15 cycles");
-      check_log("after a storm of 15 cycles", 0);
+    // a fatal NAK completes the set
+    request(OP_READ, 21, 0, RQ_OK, 0, 10);
+    request(OP_READ, 21, 1, RQ_OK, 0, 10);
+    request(OP_READ, 21, 2, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 21, 0, RS_OK, 10);
+    response(OP_ACK, 21, 1, RS_NAK_FATAL, 0, 0, 8'h62);
+    response(OP_ONLY, 21, 1, RS_UNEXPECTED, 10);
+    response(OP_ONLY, 21, 0, RS_REPLAY, 10);
+    settle();
+    request(OP_READ, 21, 3, RQ_OK, 1, 10);
+    settle();
+    response(OP_ONLY, 21, 3, RS_OK, 10);
+    settle();
+  endtask
 
-      clear_counters_and_log();
-      sparse_violations(20, 30);
-      check_log("after sparse violations", 1);
-    endtask
+  // Lost segments end in a resumed read and leave the QP clean
+  task lost_segments();
+    request(OP_READ, 30, 100, RQ_OK, 0, 1024);
+    settle();
+    response(OP_FIRST, 30, 100, RS_OK, 256);
+    response(OP_MIDDLE, 30, 101, RS_OK, 256);
+    settle();
+    request(OP_READ, 30, 102, RQ_RETRY, 0, 512);
+    settle();
+    response(OP_FIRST, 30, 102, RS_INCOMPLETE, 256);
+    response(OP_LAST, 30, 103, RS_OK, 256);
+    settle();
+    request(OP_READ, 30, 104, RQ_OK, 0, 1000);
+    settle();
+    response(OP_FIRST, 30, 104, RS_OK, 256);
+    response(OP_MIDDLE, 30, 105, RS_OK, 256);
+    response(OP_MIDDLE, 30, 106, RS_OK, 256);
+    response(OP_ONLY, 30, 107, RS_INCOMPLETE, 232);
+    settle();
+    request(OP_READ, 30, 108, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 30, 108, RS_OK, 10);
+    settle();
+    request(OP_READ, 30, 110, RQ_OK, 0, 512);
+    settle();
+    response(OP_LAST, 30, 111, RS_OPCODE, 256);
+    response(OP_FIRST, 30, 110, RS_OK, 256);
+    response(OP_LAST, 30, 111, RS_OK, 256);
+    settle();
+  endtask
 
-    // CORE RESET ALONE
-    // From the third ring cycle after the reset, one QP setup per ring slot until one is executed
-    task probe_after_core_reset(output int first_done);
-      bit [7:0] tag[$];
-      int       status;
+  task run_responses();
+    setup_many(0, 128, 1);
+    setup_many(128, 64, 5);
+    response_classes();
+    nak_go_back_n();
+    lost_segments();
+    check_counters("after the response checks");
+    check_log("after the response checks", 1);
+  endtask
+
+  // TRACKER
+  task run_tracker();
+    int unsigned entries;
+    int          overlap;
+
+    entries = tracker_entries;
+    overlap = entries + 3;
+    setup_many(0, 200, 1);
+    setup_many(200, 3, 1);
+    setup_many(201, 1, 5);
+
+    // more reads in progress than entries, then every entry free again
+    for (int qp = 0; qp < overlap; qp++)
+      request(OP_READ, 8'(qp), 0, RQ_OK, 0, 768);
+    settle();
+    for (int qp = 0; qp < overlap; qp++)
+      response(OP_FIRST, 8'(qp), 0, qp < entries ? RS_OK : RS_TRACKER_FULL, 256);
+    for (int qp = 0; qp < overlap; qp++)
+      response(OP_MIDDLE, 8'(qp), 1, qp < entries ? RS_OK : RS_UNTRACKED, 256);
+    for (int qp = 0; qp < overlap; qp++)
+      response(OP_LAST, 8'(qp), 2, qp < entries ? RS_OK : RS_UNTRACKED, 256);
+    settle();
+    cycles(100);
+    for (int qp = 0; qp < overlap; qp++)
+      request(OP_READ, 8'(qp), 3, RQ_OK, 0, 512);
+    settle();
+    for (int qp = 0; qp < overlap; qp++)
+      response(OP_FIRST, 8'(qp), 3, qp < entries ? RS_OK : RS_TRACKER_FULL, 256);
+    for (int qp = 0; qp < overlap; qp++)
+      response(OP_LAST, 8'(qp), 4, qp < entries ? RS_OK : RS_UNTRACKED, 256);
+    settle();
+    for (int qp = 0; qp < entries; qp++)
+      request(OP_READ, 8'(qp), 5, RQ_OK, 0, 512);
+    settle();
+    for (int qp = 0; qp < entries; qp++)
+      response(OP_FIRST, 8'(qp), 5, RS_OK, 256);
+    for (int qp = 0; qp < entries; qp++)
+      response(OP_LAST, 8'(qp), 6, RS_OK, 256);
+    settle();
+
+    back_to_back_segments(200, 256);
+    back_to_back_segments(201, 4096);
+    interleaved_segments();
+    lost_lasts();
+    entry_release();
+    check_counters("after the tracker checks");
+    check_log("after the tracker checks", 1);
+  endtask
+
+  // First-Middle-Last and First-Last of one QP in consecutive cycles
+  task back_to_back_segments(input bit [7:0] qp, input int unsigned mtu);
+    bit [23:0] psn;
+    psn = 24'(model.qp_state[qp].next_psn + 10);
+    for (int round = 0; round < 3; round++) begin
+      request(OP_READ, qp, psn, RQ_OK, 0, 3 * mtu);
+      request(OP_READ, qp, psn + 3, RQ_OK, 0, 2 * mtu);
+      request(OP_READ, qp, psn + 5, RQ_OK, 0, 3 * mtu - 5);
+      request(OP_READ, qp, psn + 8, RQ_OK, 0, mtu + 1);
+      settle();
+      response(OP_FIRST, qp, psn, RS_OK, 16'(mtu));
+      response(OP_MIDDLE, qp, psn + 1, RS_OK, 16'(mtu));
+      response(OP_LAST, qp, psn + 2, RS_OK, 16'(mtu));
+      response(OP_FIRST, qp, psn + 3, RS_OK, 16'(mtu));
+      response(OP_LAST, qp, psn + 4, RS_OK, 16'(mtu));
+      response(OP_FIRST, qp, psn + 5, RS_OK, 16'(mtu));
+      response(OP_MIDDLE, qp, psn + 6, round == 1 ? RS_LENGTH : RS_OK, 16'(round == 1 ? mtu - 1 : mtu));
+      response(OP_LAST, qp, psn + 7, RS_OK, 16'(mtu - 5));
+      response(OP_FIRST, qp, psn + 8, RS_OK, 16'(mtu));
+      if (round == 2)
+        response(OP_LAST, qp, psn + 10, RS_PSN, 1);
+      response(OP_LAST, qp, psn + 9, RS_OK, 1);
+      settle();
+      psn = psn + 16;
+    end
+  endtask
+
+  task interleaved_segments();
+    request(OP_READ, 200, 1000, RQ_OK, 0, 768);
+    request(OP_READ, 200, 1003, RQ_OK, 0, 512);
+    request(OP_READ, 202, 0, RQ_OK, 0, 768);
+    request(OP_READ, 202, 3, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 200, 1000, RS_OK, 256);
+    response(OP_FIRST, 202, 0, RS_OK, 256);
+    response(OP_MIDDLE, 200, 1001, RS_OK, 256);
+    response(OP_MIDDLE, 202, 1, RS_OK, 256);
+    response(OP_LAST, 200, 1002, RS_OK, 256);
+    response(OP_LAST, 202, 2, RS_OK, 256);
+    response(OP_FIRST, 200, 1003, RS_OK, 256);
+    response(OP_FIRST, 202, 3, RS_OK, 256);
+    response(OP_LAST, 200, 1004, RS_OK, 256);
+    response(OP_LAST, 202, 4, RS_OK, 256);
+    settle();
+  endtask
+
+  // Forty reads lose their Last, then each QP starts again and a fresh QP is tracked
+  task lost_lasts();
+    int unsigned entries;
+    entries = tracker_entries;
+    for (int qp = 100; qp < 140; qp++)
+      request(OP_READ, 8'(qp), 50, RQ_OK, 0, 768);
+    settle();
+    for (int qp = 100; qp < 140; qp++)
+      response(OP_FIRST, 8'(qp), 50, qp - 100 < entries ? RS_OK : RS_TRACKER_FULL, 256);
+    for (int qp = 100; qp < 140; qp++)
+      response(OP_MIDDLE, 8'(qp), 51, qp - 100 < entries ? RS_OK : RS_UNTRACKED, 256);
+    settle();
+    request(OP_READ, 150, 0, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 150, 0, entries < 40 ? RS_TRACKER_FULL : RS_OK, 256);
+    response(OP_LAST, 150, 1, entries < 40 ? RS_UNTRACKED : RS_OK, 256);
+    settle();
+    for (int qp = 100; qp < 140; qp++)
+      response(OP_ONLY, 8'(qp), 52, RS_INCOMPLETE, 256);
+    settle();
+    request(OP_READ, 151, 0, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 151, 0, RS_OK, 256);
+    response(OP_LAST, 151, 1, RS_OK, 256);
+    settle();
+  endtask
+
+  // A setup and a NAK each free the entry of their QP
+  task entry_release();
+    int unsigned entries;
+    entries = tracker_entries;
+    for (int qp = 0; qp <= entries; qp++)
+      request(OP_READ, 8'(qp), 20, RQ_OK, 0, 512);
+    request(OP_READ, 152, 0, RQ_OK, 0, 512);
+    request(OP_READ, 153, 0, RQ_OK, 0, 512);
+    settle();
+    for (int qp = 0; qp < entries; qp++)
+      response(OP_FIRST, 8'(qp), 20, RS_OK, 256);
+    response(OP_FIRST, 8'(entries), 20, RS_TRACKER_FULL, 256);
+    settle();
+    setup_qp(0, 1);
+    response(OP_FIRST, 152, 0, RS_OK, 256);
+    settle();
+    response(OP_ACK, 1, 21, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    settle();
+    response(OP_FIRST, 153, 0, RS_OK, 256);
+    settle();
+    response(OP_LAST, 152, 1, RS_OK, 256);
+    response(OP_LAST, 153, 1, RS_OK, 256);
+    response(OP_LAST, 8'(entries), 21, RS_UNTRACKED, 256);
+    for (int qp = 2; qp < entries; qp++)
+      response(OP_LAST, 8'(qp), 21, RS_OK, 256);
+    settle();
+  endtask
+
+  // REGISTER RING
+  task ring_raw(input bit [63:0] beat, output bit [7:0] tag);
+    while (ring_access[ring_next_tag].pending)
+      ring_next_tag++;
+    tag = ring_next_tag;
+    ring_next_tag++;
+    ring_access[tag] = '{pending: 1, done: 0, write: beat[58], address: beat[47:32], data: beat[31:0], status: 0,
+                         answer: 0, arrival: 0, arrival_time: 0, answered: 0, sent: 0, dropped: 0, may_vanish: 0, check: 0,
+                         expect_status: 0, expect_data: 0, expect_mask: 0, text: ""};
+    beat[55:48] = tag;
+    ring_send_queue.push_back(beat);
+  endtask
+
+  task timed_read(input bit [15:0] address, output int wait_cycles);
+    bit [7:0]  tag;
+    int        status;
+    bit [31:0] value;
+    ring_issue(0, address, 0, tag);
+    ring_wait(tag, status, value);
+    if (status != RING_OK)
+      fail($sformatf("read of 0x%04h answered with status %0d", address, status));
+    wait_cycles = int'(ring_access[tag].answered - ring_access[tag].arrival);
+  endtask
+
+  task register_map();
+    bit [15:0] read_only[9] = '{REG_ID, REG_STATUS, REG_PARAMS, REG_REQ_COUNT, 16'h0158, REG_REQ_LOG_DROP,
+                                REG_LOG_COUNT, REG_LOG_DATA, 16'h023C};
+    bit [15:0] unmapped[16] = '{16'h0014, 16'h0018, 16'h00FC, 16'h0188, 16'h01FC, 16'h0208, 16'h021C, 16'h0240,
+                                16'h0400, 16'h8000, 16'hFFFC, 16'h0001, 16'h0006, 16'h0102, 16'h0183, 16'h0221};
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 1, "STATUS", 1);
+    reg_expect(REG_PARAMS, tracker_entries, "PARAMS", 32'hFF);
+    reg_expect(REG_CONTROL, 0, "CONTROL reads 0");
+    ring_wait_all();
+    setup_qp(17, 3, 1);
+    reg_expect(REG_QP_SETUP, setup_word(17, 3, 1), "QP_SETUP read-back");
+    ring_wait_all();
+    setup_qp(19, 2, 1);
+    model.setup(19, 1, 1);
+    reg_write(REG_QP_SETUP, 32'hA5C0_0000 | setup_word(19, 1, 1));
+    reg_expect_status(1, REG_QP_SETUP, 32'h0000_0713, RING_BAD_ADDRESS, "setup with MTU code 7");
+    reg_expect(REG_QP_SETUP, 32'hA5C0_0000 | setup_word(19, 1, 1), "QP_SETUP read-back of all bits");
+    ring_wait_all();
+    cycles(SETTLE_CYCLES);
+    foreach (read_only[k])
+      reg_expect_status(1, read_only[k], 32'hFFFF_FFFF, RING_OK, $sformatf("write to read-only 0x%04h", read_only[k]));
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 1, "STATUS after a write", 1);
+    reg_expect(REG_PARAMS, tracker_entries, "PARAMS after a write", 32'hFF);
+    reg_expect(REG_LOG_COUNT, 0, "LOG_COUNT after a write");
+    foreach (unmapped[k]) begin
+      reg_expect_status(0, unmapped[k], 0, RING_BAD_ADDRESS, $sformatf("read of 0x%04h", unmapped[k]));
+      reg_expect_status(1, unmapped[k], 32'h3, RING_BAD_ADDRESS, $sformatf("write to 0x%04h", unmapped[k]));
+    end
+    reg_expect_status(1, REG_QP_SETUP, setup_word(200, 0, 1), RING_BAD_ADDRESS, "setup with MTU code 0");
+    reg_expect_status(1, REG_QP_SETUP, setup_word(200, 6, 1), RING_BAD_ADDRESS, "setup with MTU code 6");
+    reg_expect_status(1, REG_QP_SETUP, setup_word(200, 7, 1), RING_BAD_ADDRESS, "setup with MTU code 7");
+    reg_expect_status(1, REG_QP_SETUP, setup_word(17, 6, 0), RING_BAD_ADDRESS, "setup with MTU code 6");
+    ring_wait_all();
+    cycles(SETTLE_CYCLES);
+    request(OP_READ, 200, 0, RQ_UNMONITORED, 0, 10);
+    request(OP_READ, 17, 0, RQ_OK, 0, 2048);
+    settle();
+    response(OP_FIRST, 17, 0, RS_OK, 1024);
+    response(OP_LAST, 17, 1, RS_OK, 1024);
+    settle();
+    reg_write(REG_LOG_INDEX, 32'h2A);
+    reg_expect(REG_LOG_INDEX, 32'h2A, "LOG_INDEX read-back", 32'h3F);
+    ring_wait_all();
+  endtask
+
+  // A request answered in the first free slot after the ring has been full
+  task free_slot();
+    bit [7:0]  tag;
+    longint    last_full;
+    int        status;
+    bit [31:0] value;
+
+    ring_fill_percent = 0;
+    ring_wait_all();
+    ring_issue(0, REG_ID, 0, tag, 1, RING_OK, ID_VALUE, 32'hFFFF_FFFF, "ID through a full ring");
+    while (!ring_access[tag].sent)
+      @(ring_tick);
+    ring_fill_percent = 100;
+    repeat (40)
+      @(ring_tick);
+    ring_fill_percent = 0;
+    last_full = ring_cycle;
+    ring_wait(tag, status, value);
+    if (ring_access[tag].answered != last_full + 3)
+      fail($sformatf("answer left %0d ring cycles after the last full slot, expected 3",
+                     ring_access[tag].answered - last_full));
+  endtask
+
+  // With the core clock slowed below the ring clock the request FIFO fills
+  task busy_answers();
+    bit [7:0]  tag[12];
+    int        status;
+    bit [31:0] value;
+    int        busy;
+    int        last_done;
+
+    ring_fill_percent = 0;
+    ring_wait_all();
+    clk_slow_ns = 80.0;
+    cycles(3);
+    for (int k = 0; k < 12; k++)
+      ring_raw({4'd0, 2'd1, 2'd0, 8'd0, REG_LOG_INDEX, 32'(k + 1)}, tag[k]);
+    busy = 0;
+    last_done = -1;
+    for (int k = 0; k < 12; k++) begin
+      ring_wait(tag[k], status, value);
+      if (status == RING_BUSY)
+        busy++;
+      else if (status == RING_OK)
+        last_done = k;
+      else
+        fail($sformatf("write %0d of the burst answered with status %0d", k, status));
+    end
+    clk_slow_ns = 0.0;
+    cycles(3);
+    note($sformatf("%0d of 12 back-to-back requests were answered BUSY", busy));
+    if (busy == 0)
+      fail("no request found the request FIFO full");
+    if (last_done >= 0)
+      reg_expect(REG_LOG_INDEX, 32'(last_done + 1), "LOG_INDEX after the BUSY burst", 32'h3F);
+    ring_wait_all();
+  endtask
+
+  task sparse_violations(input bit [7:0] qp, input int count);
+    bit [23:0] psn;
+    psn = model.qp_state[qp].next_psn;
+    for (int k = 0; k < 4 - int'(model.outstanding(qp)); k++) begin
+      request(OP_READ, qp, psn, -1, 0, 10);
+      psn++;
+    end
+    for (int k = 0; k < count; k++) begin
+      request(OP_READ, qp, psn, RQ_OVERFLOW, 0, 10, 3);
+      psn++;
+    end
+    settle();
+  endtask
+
+  task run_ring();
+    bit [7:0] tag;
+
+    ring_fill_percent = 60;
+    setup_many(0, 128, 1);
+    setup_many(128, 64, 5);
+    register_map();
+
+    // counters and log after every class
+    request_classes();
+    response_classes();
+    check_counters("after the class tour");
+    check_log("after the class tour", 1);
+
+    // a request for another node passes by and is not executed
+    ring_send_queue.push_back({4'd2, 2'd1, 2'd0, 8'hEE, REG_CONTROL, 32'h3});
+    ring_send_queue.push_back({4'd0, 2'd3, 2'd0, 8'hEF, REG_CONTROL, 32'h3});
+    cycles(100);
+    check_counters("after a clear for another node");
+
+    reg_write(REG_CONTROL, 32'h1);
+    model.clear_counters();
+    check_counters("after clearing the counters");
+    reg_expect(REG_REQ_LOG_DROP, 0, "request log drops after clearing the counters");
+    reg_expect(REG_RSP_LOG_DROP, 0, "response log drops after clearing the counters");
+    reg_expect(REG_LOG_COUNT, (model.request_violations.size() - log_start_request) +
+                              (model.response_violations.size() - log_start_response), "LOG_COUNT kept by a counter clear");
+    reg_write(REG_CONTROL, 32'h2);
+    log_start_request = model.request_violations.size();
+    log_start_response = model.response_violations.size();
+    reg_expect(REG_LOG_COUNT, 0, "LOG_COUNT after a log clear");
+    ring_wait_all();
+
+    // past the end of the log
+    sparse_violations(40, 80);
+    check_log("after 80 violations", 1);
+    check_counters("after 80 violations");
+
+    free_slot();
+    busy_answers();
+    ring_fill_percent = 60;
+    reg_expect(REG_ID, ID_VALUE, "ID after the BUSY burst");
+    check_counters("at the end of the ring checks");
+  endtask
+
+  // VIOLATION STORM
+  task storm(input int length, input bit timed, input int quiet_log, input int quiet_counter);
+    bit [23:0] psn[8];
+    int        log_wait;
+    int        counter_wait;
+
+    foreach (psn[q])
+      psn[q] = model.qp_state[q].next_psn;
+    for (int m = 0; m < length; m++) begin
+      request(OP_READ, 8'(m % 8), psn[m % 8], RQ_OVERFLOW, 0, 10);
+      psn[m % 8]++;
+      response(OP_ONLY, 8'(8 + m % 8), 24'(1000 + m), RS_UNEXPECTED, 10);
+    end
+    if (timed) begin
+      bit [7:0]  tag[2];
+      int        status;
       bit [31:0] value;
-      bit       executed;
-      longint   last_refused;
-      longint   first_executed;
-
-      repeat (3)
-        @(ring_tick);
-      first_done = -1;
-      executed = 0;
-      for (int k = 0; k < 150 && !executed; k++) begin
-        bit [7:0] new_tag;
-        ring_raw({4'd0, 2'd1, 2'd0, 8'd0, REG_QP_SETUP, setup_word(8'(16 + k), 1, 1)}, new_tag);
-        tag.push_back(new_tag);
-        @(ring_tick);
-        foreach (tag[n])
-          if (ring_access[tag[n]].done && ring_access[tag[n]].status == RING_OK)
-            executed = 1;
-      end
-      last_refused = 0;
-      first_executed = 0;
-      foreach (tag[n]) begin
-        ring_wait(tag[n], status, value);
-        if (status == RING_OK) begin
-          model.setup(8'(16 + n), 1, 1);
-          if (awaiting_ready || ring_access[tag[n]].arrival_time < taps_ready_time - 5.0)
-            fail($sformatf("setup %0d was executed although it reached the node before the sweep ended", n));
-          if (first_done < 0) begin
-            first_done = n;
-            first_executed = ring_access[tag[n]].arrival;
-          end
-        end else if (status == RING_NOT_READY) begin
-          last_refused = ring_access[tag[n]].arrival;
-          if (first_done >= 0)
-            fail($sformatf("setup %0d refused with NOT_READY after setup %0d was executed", n, first_done));
-        end else if (status != RING_BUSY) begin
-          fail($sformatf("setup %0d after the core reset answered with status %0d", n, status));
-        end
-      end
-      if (first_done < 0)
-        fail("no ring request was executed after the core reset");
-      note($sformatf("after the core reset %0d setups were refused, the first executed arrived at ring cycle %0d",
-                     first_done, first_executed));
-    endtask
-
-    task run_core_reset();
-      real pulse[3] = '{1.0, 3.0, 40.0};
-      real phase[3] = '{0.3, 2.1, 4.4};
-
-      ring_fill_percent = 30;
-      for (int p = 0; p < 3; p++) begin
-        bit [7:0] tag[2];
-        int       first_done;
-        bit [7:0] qp;
-
-        setup_many(0, 256);
-        start_generator(MIX_MIXED);
-        cycles(800);
-        ring_issue(0, REG_ID, 0, tag[0]);
-        ring_issue(0, REG_STATUS, 0, tag[1]);
-        @(ring_tick);
-        #(phase[p]);
-        set_core_reset(0);
-        foreach (ring_access[t])
-          if (ring_access[t].pending)
-            ring_access[t].may_vanish = 1;
-        push(0, request_descriptor(OP_READ, 5, 0, 0, 10), RQ_UNMONITORED);
-        push(0, request_descriptor(OP_READ, 6, 0, 0, 10), RQ_UNMONITORED);
-        push(1, response_descriptor(OP_ONLY, 5, 0, 10), RS_UNMONITORED);
-        push(1, response_descriptor(OP_ONLY, 6, 0, 10), RS_UNMONITORED);
-        check_first_accept = 1;
-        fork
-          begin
-            #(pulse[p]);
-            set_core_reset(1);
-          end
-          probe_after_core_reset(first_done);
-        join
-        wait_taps_ready();
-        note($sformatf("reset of %0.1f ns: taps ready %0d cycles after release, %0d descriptors lost", pulse[p],
-                       taps_ready_cycle - core_release_cycle, lost_total[0] + lost_total[1]));
-        settle();
-
-        // the first executed setup took effect, with its MTU
-        if (first_done >= 0) begin
-          qp = 8'(16 + first_done);
-          request(OP_READ, qp, 0, RQ_OK, 0, 1024);
-          if (first_done > 0)
-            request(OP_READ, qp - 1, 0, RQ_UNMONITORED, 0, 1024);
-          settle();
-          response(OP_FIRST, qp, 0, RS_OK, 256);
-          response(OP_MIDDLE, qp, 1, RS_OK, 256);
-          response(OP_MIDDLE, qp, 2, RS_OK, 256);
-          response(OP_LAST, qp, 3, RS_OK, 256);
-          settle();
-        end
-        check_counters($sformatf("after the core reset of %0.1f ns", pulse[p]));
-        check_log($sformatf("after the core reset of %0.1f ns", pulse[p]), 1);
-      end
-    endtask
-
-    // RING RESET ALONE
-    task run_ring_reset();
-      real pulse[3] = '{1.0, 3.0, 40.0};
-      real phase[4] = '{0.5, 1.7, 3.1, 4.6};
-
-      ring_fill_percent = 30;
-      setup_many(0, 256);
-      start_generator(MIX_MIXED);
-      for (int p = 0; p < 6; p++) begin
-        bit [7:0]  first_tag;
-        bit [7:0]  lost_tag[2];
-        bit [7:0]  flight[2];
-        int        status;
-        bit [31:0] value;
-        int        lead;
-        bit [31:0] written;
-        int        first_status;
-
-        for (int v = 0; v < 5; v++)
-          reg_write(REG_LOG_INDEX, 32'(8 * p + v));
-        written = 8 * p + 4;
-        ring_wait_all();
-
-        // Release comes phase ns after ring edge e0, and the first request after it arrives at edge e0 + 1
-        lead = int'($ceil(pulse[p % 3] / 5.0)) + 3;
-        @(ring_tick);
-        fork
-          begin
-            #(5.0 * lead + phase[p % 4] - pulse[p % 3]);
-            set_ring_reset(0);
-            #(pulse[p % 3]);
-            set_ring_reset(1);
-          end
-          begin
-            repeat (lead - 4)
-              @(ring_tick);
-            ring_issue(0, REG_ID, 0, flight[0]);
-            ring_issue(1, REG_LOG_INDEX, 32'(8 * p + 6), flight[1]);
-            repeat (3)
-              @(ring_tick);
-            ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_ID, 32'd0}, lost_tag[0]);
-            ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_ID, 32'd0}, lost_tag[1]);
-            ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_LOG_INDEX, 32'd0}, first_tag);
-          end
-        join
-        for (int k = 0; k < 2; k++) begin
-          ring_wait(lost_tag[k], status, value);
-          if (status != RING_DROPPED)
-            fail($sformatf("a request at edge %0d after the release of a ring reset was not lost", k + 1));
-        end
-        ring_wait(first_tag, status, value);
+      cycles(20);
+      ring_issue(0, REG_LOG_DATA + 4, 0, tag[0]);
+      ring_issue(0, REG_REQ_COUNT + 4 * RQ_OVERFLOW, 0, tag[1]);
+      for (int k = 0; k < 2; k++) begin
+        ring_wait(tag[k], status, value);
         if (status != RING_OK)
-          fail($sformatf("the request at the third edge after a ring reset of %0.1f ns was answered with status %0d",
-                         pulse[p % 3], status));
-        else if (status == RING_OK && value[5:0] != written[5:0] && value[5:0] != 6'(8 * p + 6))
-          fail($sformatf("LOG_INDEX reads 0x%0h after the ring reset, expected 0x%0h or 0x%0h", value, written,
-                         8 * p + 6));
-        first_status = status;
-        if (status == RING_OK)
-          written = value;
-        for (int k = 0; k < 2; k++)
-          ring_wait(flight[k], status, value);
-        reg_read(REG_LOG_INDEX, value);
-        if (first_status == RING_OK ? value[5:0] != written[5:0] :
-                                      value[5:0] != written[5:0] && value[5:0] != 6'(8 * p + 6))
-          fail($sformatf("LOG_INDEX reads 0x%0h after the ring reset, not a value that was written", value));
-        reg_expect(REG_ID, ID_VALUE, "ID after the ring reset");
-        ring_wait_all();
-        note($sformatf("ring reset of %0.1f ns released %0.1f ns after a ring edge", pulse[p % 3], phase[p % 4]));
-        cycles(200);
+          fail($sformatf("a register read during the storm answered with status %0d", status));
       end
-      stop_generator();
-      check_counters("after the ring resets");
-      check_log("after the ring resets", 1);
-    endtask
+      log_wait = int'(ring_access[tag[0]].answered - ring_access[tag[0]].arrival);
+      counter_wait = int'(ring_access[tag[1]].answered - ring_access[tag[1]].arrival);
+      note($sformatf("during the storm a log read took %0d ring cycles (%0d quiet), a counter read %0d (%0d quiet)",
+                     log_wait, quiet_log, counter_wait, quiet_counter));
+      if (log_wait > quiet_log + 2 || counter_wait > quiet_counter + 2)
+        fail("a register read waited behind the storm");
+      if (value > model.request_count[RQ_OVERFLOW])
+        fail($sformatf("overflow counter read %0d during the storm, above the %0d judged", value,
+                       model.request_count[RQ_OVERFLOW]));
+    end
+    settle();
+  endtask
 
-    // VERDICT BACK-PRESSURE
-    // The taps must fall not ready soon after vd_tready goes low, and take only what the lanes can hold
-    task held_low(input int length);
-      longint start;
-      longint fell;
-      longint taken_start;
-      longint taken;
+  task run_storm();
+    int quiet_log;
+    int quiet_counter;
 
-      vd_ready_percent = 0;
-      while (vd_tready)
-        @(tick);
-      start = cycle;
-      taken_start = accepted_total[0] + accepted_total[1];
-      fell = 0;
-      while (cycle - start < length) begin
-        @(tick);
-        if (fell == 0 && !rq_tready && !rs_tready) begin
-          fell = cycle;
-          note($sformatf("vd_tready low: taps not ready after %0d cycles, %0d descriptors taken meanwhile",
-                         fell - start, accepted_total[0] + accepted_total[1] - taken_start));
+    setup_many(0, 64, 1);
+    for (int q = 0; q < 8; q++)
+      for (int k = 0; k < 4; k++)
+        request(OP_READ, 8'(q), 24'(k), RQ_OK, 0, 10);
+    settle();
+    timed_read(REG_LOG_DATA + 4, quiet_log);
+    timed_read(REG_REQ_COUNT + 4 * RQ_OVERFLOW, quiet_counter);
+
+    clear_counters_and_log();
+    storm(100, 1, quiet_log, quiet_counter);
+    check_counters("after a storm of 100 cycles");
+    check_log("after a storm of 100 cycles", 0);
+
+    clear_counters_and_log();
+    storm(15, 0, 0, 0);
+    check_counters("after a storm of 15 cycles");
+    check_log("after a storm of 15 cycles", 0);
+
+    clear_counters_and_log();
+    sparse_violations(20, 30);
+    check_log("after sparse violations", 1);
+  endtask
+
+  // CORE RESET ALONE
+  // From the third ring cycle after the reset, one QP setup per ring slot until one is executed
+  task probe_after_core_reset(output int first_done);
+    bit [7:0] tag[$];
+    int       status;
+    bit [31:0] value;
+    bit       executed;
+    longint   last_refused;
+    longint   first_executed;
+
+    repeat (3)
+      @(ring_tick);
+    first_done = -1;
+    executed = 0;
+    for (int k = 0; k < 150 && !executed; k++) begin
+      bit [7:0] new_tag;
+      ring_raw({4'd0, 2'd1, 2'd0, 8'd0, REG_QP_SETUP, setup_word(8'(16 + k), 1, 1)}, new_tag);
+      tag.push_back(new_tag);
+      @(ring_tick);
+      foreach (tag[n])
+        if (ring_access[tag[n]].done && ring_access[tag[n]].status == RING_OK)
+          executed = 1;
+    end
+    last_refused = 0;
+    first_executed = 0;
+    foreach (tag[n]) begin
+      ring_wait(tag[n], status, value);
+      if (status == RING_OK) begin
+        model.setup(8'(16 + n), 1, 1);
+        if (awaiting_ready || ring_access[tag[n]].arrival_time < taps_ready_time - 5.0)
+          fail($sformatf("setup %0d was executed although it reached the node before the sweep ended", n));
+        if (first_done < 0) begin
+          first_done = n;
+          first_executed = ring_access[tag[n]].arrival;
         end
+      end else if (status == RING_NOT_READY) begin
+        last_refused = ring_access[tag[n]].arrival;
+        if (first_done >= 0)
+          fail($sformatf("setup %0d refused with NOT_READY after setup %0d was executed", n, first_done));
+      end else if (status != RING_BUSY) begin
+        fail($sformatf("setup %0d after the core reset answered with status %0d", n, status));
       end
-      taken = accepted_total[0] + accepted_total[1] - taken_start;
-      note($sformatf("%0d descriptors taken in %0d cycles with vd_tready low", taken, length));
-      if (fell == 0 || fell - start > 32)
-        fail("the taps did not fall not ready within 32 cycles of vd_tready going low");
-      if (taken > 64)
-        fail($sformatf("%0d descriptors taken while no verdict could leave", taken));
-      vd_ready_percent = 100;
-    endtask
+    end
+    if (first_done < 0)
+      fail("no ring request was executed after the core reset");
+    note($sformatf("after the core reset %0d setups were refused, the first executed arrived at ring cycle %0d",
+                   first_done, first_executed));
+  endtask
 
-    // A read, an acked-value write and a request write meeting on bank 0, at offsets around the plan's stages
-    task bank_meetings();
-      int n;
-      setup_many(0, 256, 1);
-      n = 0;
-      for (int offset = 0; offset <= 6; offset++)
-        for (int gap = 1; gap <= 6; gap++) begin
-          request(OP_CMP_SWAP, 8'(3 * n), 0, RQ_OK);
-          request(OP_READ, 8'(3 * n + 1), 0, RQ_OK, 0, 100);
-          n++;
-        end
-      settle();
-      n = 0;
-      for (int offset = 0; offset <= 6; offset++)
-        for (int gap = 1; gap <= 6; gap++) begin
-          bit [7:0]  a;
-          bit [63:0] value;
-          a = 8'(3 * n);
-          value = {$urandom, $urandom};
-          response(OP_ATOMIC_ACK, a, 0, RS_OK, 0, value);
-          for (int k = 1; k < gap; k++)
-            push(1, response_descriptor(OP_ACK, 8'(250 + k), 0, 0, 8'h00), RS_IGNORED);
-          response(OP_ONLY, a + 1, 0, RS_OK, 100);
-          request(OP_READ, a + 2, 0, RQ_OK, 0, 100, offset);
-          settle();
-          response(OP_ATOMIC_ACK, a, 0, RS_REPLAY_VALUE, 0, ~value);
-          response(OP_ONLY, a + 2, 0, RS_OK, 100);
-          settle();
-          n++;
-        end
-    endtask
+  task run_core_reset();
+    real pulse[3] = '{1.0, 3.0, 40.0};
+    real phase[3] = '{0.3, 2.1, 4.4};
 
-    task run_backpressure();
+    ring_fill_percent = 30;
+    for (int p = 0; p < 3; p++) begin
+      bit [7:0] tag[2];
+      int       first_done;
+      bit [7:0] qp;
+
       setup_many(0, 256);
       start_generator(MIX_MIXED);
-      vd_ready_percent = 50;
-      cycles(1500);
-      vd_ready_percent = 10;
       cycles(800);
-      vd_ready_percent = 100;
-      cycles(100);
-      held_low(300);
-      cycles(300);
-      vd_ready_percent = 70;
-      cycles(500);
-      held_low(100);
-      stop_generator();
-      bank_meetings();
-      check_counters("after back-pressure");
-      check_log("after back-pressure", 1);
-    endtask
+      ring_issue(0, REG_ID, 0, tag[0]);
+      ring_issue(0, REG_STATUS, 0, tag[1]);
+      @(ring_tick);
+      #(phase[p]);
+      set_core_reset(0);
+      foreach (ring_access[t])
+        if (ring_access[t].pending)
+          ring_access[t].may_vanish = 1;
+      push(0, request_descriptor(OP_READ, 5, 0, 0, 10), RQ_UNMONITORED);
+      push(0, request_descriptor(OP_READ, 6, 0, 0, 10), RQ_UNMONITORED);
+      push(1, response_descriptor(OP_ONLY, 5, 0, 10), RS_UNMONITORED);
+      push(1, response_descriptor(OP_ONLY, 6, 0, 10), RS_UNMONITORED);
+      check_first_accept = 1;
+      fork
+        begin
+          #(pulse[p]);
+          set_core_reset(1);
+        end
+        probe_after_core_reset(first_done);
+      join
+      wait_taps_ready();
+      note($sformatf("reset of %0.1f ns: taps ready %0d cycles after release, %0d descriptors lost", pulse[p],
+                     taps_ready_cycle - core_release_cycle, lost_total[0] + lost_total[1]));
+      settle();
 
-    task main();
-      if (!$value$plusargs("test=%s", test_name))
-        test_name = "latency";
-      begin
-        int seed;
-        if ($value$plusargs("seed=%d", seed))
-          void'($urandom(seed));
+      // the first executed setup took effect, with its MTU
+      if (first_done >= 0) begin
+        qp = 8'(16 + first_done);
+        request(OP_READ, qp, 0, RQ_OK, 0, 1024);
+        if (first_done > 0)
+          request(OP_READ, qp - 1, 0, RQ_UNMONITORED, 0, 1024);
+        settle();
+        response(OP_FIRST, qp, 0, RS_OK, 256);
+        response(OP_MIDDLE, qp, 1, RS_OK, 256);
+        response(OP_MIDDLE, qp, 2, RS_OK, 256);
+        response(OP_LAST, qp, 3, RS_OK, 256);
+        settle();
       end
-      watchdog_ns = 400000.0;
-      start_run();
-      case (test_name)
-        "workload":     run_workload();
-        "burst":        run_burst();
-        "latency":      run_latency();
-        "requests":     run_requests();
-        "responses":    run_responses();
-        "tracker":      run_tracker();
-        "ring":         run_ring();
-        "storm":        run_storm();
-        "core_reset":   run_core_reset();
-        "ring_reset":   run_ring_reset();
-        "backpressure": run_backpressure();
-        default:        fail($sformatf("unknown test %s", test_name));
-      endcase
-      finish_run();
-    endtask
+      check_counters($sformatf("after the core reset of %0.1f ns", pulse[p]));
+      check_log($sformatf("after the core reset of %0.1f ns", pulse[p]), 1);
+    end
+  endtask
+
+  // RING RESET ALONE
+  task run_ring_reset();
+    real pulse[3] = '{1.0, 3.0, 40.0};
+    real phase[4] = '{0.5, 1.7, 3.1, 4.6};
+
+    ring_fill_percent = 30;
+    setup_many(0, 256);
+    start_generator(MIX_MIXED);
+    for (int p = 0; p < 6; p++) begin
+      bit [7:0]  first_tag;
+      bit [7:0]  lost_tag[2];
+      bit [7:0]  flight[2];
+      int        status;
+      bit [31:0] value;
+      int        lead;
+      bit [31:0] written;
+      int        first_status;
+
+      for (int v = 0; v < 5; v++)
+        reg_write(REG_LOG_INDEX, 32'(8 * p + v));
+      written = 8 * p + 4;
+      ring_wait_all();
+
+      // Release comes phase ns after ring edge e0, and the first request after it arrives at edge e0 + 1
+      lead = int'($ceil(pulse[p % 3] / 5.0)) + 3;
+      @(ring_tick);
+      fork
+        begin
+          #(5.0 * lead + phase[p % 4] - pulse[p % 3]);
+          set_ring_reset(0);
+          #(pulse[p % 3]);
+          set_ring_reset(1);
+        end
+        begin
+          repeat (lead - 4)
+            @(ring_tick);
+          ring_issue(0, REG_ID, 0, flight[0]);
+          ring_issue(1, REG_LOG_INDEX, 32'(8 * p + 6), flight[1]);
+          repeat (3)
+            @(ring_tick);
+          ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_ID, 32'd0}, lost_tag[0]);
+          ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_ID, 32'd0}, lost_tag[1]);
+          ring_raw({4'd0, 2'd0, 2'd0, 8'd0, REG_LOG_INDEX, 32'd0}, first_tag);
+        end
+      join
+      for (int k = 0; k < 2; k++) begin
+        ring_wait(lost_tag[k], status, value);
+        if (status != RING_DROPPED)
+          fail($sformatf("a request at edge %0d after the release of a ring reset was not lost", k + 1));
+      end
+      ring_wait(first_tag, status, value);
+      if (status != RING_OK)
+        fail($sformatf("the request at the third edge after a ring reset of %0.1f ns was answered with status %0d",
+                       pulse[p % 3], status));
+      else if (status == RING_OK && value[5:0] != written[5:0] && value[5:0] != 6'(8 * p + 6))
+        fail($sformatf("LOG_INDEX reads 0x%0h after the ring reset, expected 0x%0h or 0x%0h", value, written,
+                       8 * p + 6));
+      first_status = status;
+      if (status == RING_OK)
+        written = value;
+      for (int k = 0; k < 2; k++)
+        ring_wait(flight[k], status, value);
+      reg_read(REG_LOG_INDEX, value);
+      if (first_status == RING_OK ? value[5:0] != written[5:0] :
+                                    value[5:0] != written[5:0] && value[5:0] != 6'(8 * p + 6))
+        fail($sformatf("LOG_INDEX reads 0x%0h after the ring reset, not a value that was written", value));
+      reg_expect(REG_ID, ID_VALUE, "ID after the ring reset");
+      ring_wait_all();
+      note($sformatf("ring reset of %0.1f ns released %0.1f ns after a ring edge", pulse[p % 3], phase[p % 4]));
+      cycles(200);
+    end
+    stop_generator();
+    check_counters("after the ring resets");
+    check_log("after the ring resets", 1);
+  endtask
+
+  // VERDICT BACK-PRESSURE
+  // The taps must fall not ready soon after vd_tready goes low, and take only what the lanes can hold
+  task held_low(input int length);
+    longint start;
+    longint fell;
+    longint taken_start;
+    longint taken;
+
+    vd_ready_percent = 0;
+    while (vd_tready)
+      @(tick);
+    start = cycle;
+    taken_start = accepted_total[0] + accepted_total[1];
+    fell = 0;
+    while (cycle - start < length) begin
+      @(tick);
+      if (fell == 0 && !rq_tready && !rs_tready) begin
+        fell = cycle;
+        note($sformatf("vd_tready low: taps not ready after %0d cycles, %0d descriptors taken meanwhile",
+                       fell - start, accepted_total[0] + accepted_total[1] - taken_start));
+      end
+    end
+    taken = accepted_total[0] + accepted_total[1] - taken_start;
+    note($sformatf("%0d descriptors taken in %0d cycles with vd_tready low", taken, length));
+    if (fell == 0 || fell - start > 32)
+      fail("the taps did not fall not ready within 32 cycles of vd_tready going low");
+    if (taken > 64)
+      fail($sformatf("%0d descriptors taken while no verdict could leave", taken));
+    vd_ready_percent = 100;
+  endtask
+
+  // A read, an acked-value write and a request write meeting on bank 0, at offsets around the plan's stages
+  task bank_meetings();
+    int n;
+    setup_many(0, 256, 1);
+    n = 0;
+    for (int offset = 0; offset <= 6; offset++)
+      for (int gap = 1; gap <= 6; gap++) begin
+        request(OP_CMP_SWAP, 8'(3 * n), 0, RQ_OK);
+        request(OP_READ, 8'(3 * n + 1), 0, RQ_OK, 0, 100);
+        n++;
+      end
+    settle();
+    n = 0;
+    for (int offset = 0; offset <= 6; offset++)
+      for (int gap = 1; gap <= 6; gap++) begin
+        bit [7:0]  a;
+        bit [63:0] value;
+        a = 8'(3 * n);
+        value = {$urandom, $urandom};
+        response(OP_ATOMIC_ACK, a, 0, RS_OK, 0, value);
+        for (int k = 1; k < gap; k++)
+          push(1, response_descriptor(OP_ACK, 8'(250 + k), 0, 0, 8'h00), RS_IGNORED);
+        response(OP_ONLY, a + 1, 0, RS_OK, 100);
+        request(OP_READ, a + 2, 0, RQ_OK, 0, 100, offset);
+        settle();
+        response(OP_ATOMIC_ACK, a, 0, RS_REPLAY_VALUE, 0, ~value);
+        response(OP_ONLY, a + 2, 0, RS_OK, 100);
+        settle();
+        n++;
+      end
+  endtask
+
+  task run_backpressure();
+    setup_many(0, 256);
+    start_generator(MIX_MIXED);
+    vd_ready_percent = 50;
+    cycles(1500);
+    vd_ready_percent = 10;
+    cycles(800);
+    vd_ready_percent = 100;
+    cycles(100);
+    held_low(300);
+    cycles(300);
+    vd_ready_percent = 70;
+    cycles(500);
+    held_low(100);
+    stop_generator();
+    bank_meetings();
+    check_counters("after back-pressure");
+    check_log("after back-pressure", 1);
+  endtask
+
+  task main();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "latency";
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed))
+        void'($urandom(seed));
+    end
+    watchdog_ns = 400000.0;
+    start_run();
+    case (test_name)
+      "workload":     run_workload();
+      "burst":        run_burst();
+      "latency":      run_latency();
+      "requests":     run_requests();
+      "responses":    run_responses();
+      "tracker":      run_tracker();
+      "ring":         run_ring();
+      "storm":        run_storm();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "backpressure": run_backpressure();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
 
   endclass
 
