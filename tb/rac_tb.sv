@@ -471,6 +471,20 @@ package rac_tb_pkg;
     end
   endfunction
 
+  function void check_ring_output();
+    if (must_idle) begin
+      if (ring_out_valid)
+        fail($sformatf("ring_out_valid is high after a ring reset edge: 0x%016h", ring_out_data));
+    end else if (forward_valid[0]) begin
+      if (!ring_out_valid || ring_out_data != forward_beat[0])
+        fail($sformatf("beat 0x%016h was not forwarded (out valid %0d data 0x%016h)", forward_beat[0],
+                       ring_out_valid, ring_out_data));
+      ring_forwarded++;
+    end else if (ring_out_valid) begin
+      ring_answer(ring_out_data);
+    end
+  endfunction
+
   function void ring_edge(bit ring_rst_n_now, bit ring_out_valid_now, bit [63:0] ring_out_data_now);
     bit        node_reset;
     bit        valid;
@@ -492,18 +506,9 @@ package rac_tb_pkg;
     else
       node_reset = 0;
 
-    // OUTPUT CHECK
-    if (must_idle) begin
-      if (ring_out_valid)
-        fail($sformatf("ring_out_valid is high after a ring reset edge: 0x%016h", ring_out_data));
-    end else if (forward_valid[0]) begin
-      if (!ring_out_valid || ring_out_data != forward_beat[0])
-        fail($sformatf("beat 0x%016h was not forwarded (out valid %0d data 0x%016h)", forward_beat[0],
-                       ring_out_valid, ring_out_data));
-      ring_forwarded++;
-    end else if (ring_out_valid) begin
-      ring_answer(ring_out_data);
-    end
+    // The output at the first edge still holds its power-up value
+    if (ring_cycle > 1)
+      check_ring_output();
 
     forward_valid[0] = forward_valid[1];
     forward_beat[0] = forward_beat[1];
