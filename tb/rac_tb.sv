@@ -73,8 +73,8 @@ package rac_tb_pkg;
     bit         drive_vd_tready = 1;
     bit         drive_ring_valid;
     bit [63:0]  drive_ring_beat;
-    bit         reset_pin;
-    bit         ring_reset_pin;
+    bit         reset_pin = 1;
+    bit         ring_reset_pin = 1;
     event       pins_changed;
 
     function new();
@@ -1060,6 +1060,8 @@ package rac_tb_pkg;
     bit [31:0] value;
     int        tries;
 
+    // Both resets fall before the first clock edges, so the synchronizers clear at once from any power-up state
+    #0.2;
     set_core_reset(0);
     set_ring_reset(0);
     #20;
@@ -2522,8 +2524,8 @@ module rac_tb;
 
   // RESET PINS
   initial begin
-    rst_n = 0;
-    ring_rst_n = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
     forever begin
       @(bench.pins_changed);
       rst_n = bench.reset_pin;
