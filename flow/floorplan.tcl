@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-stage_start floorplan
-load_stage $build_dir/synth.odb
+stage_start floorplan 2_floorplan.odb
+load_stage $build_dir/1_synth.odb
 set block [ord::get_db_block]
 
 # AREAS

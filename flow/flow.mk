@@ -1,6 +1,6 @@
 FLOW_SOURCE  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD   ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_HOME    ?= /opt/orfs/flow
 RTL_DIR      ?= rtl
 
@@ -17,35 +17,60 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$
 
 OPENROAD_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
                  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-
 FLOW_COMMON = $(FLOW_SOURCE)/setup.tcl $(FLOW_SOURCE)/settings.tcl constraints/rac_func.sdc
 
-.PHONY: synth floorplan pdn place check_floorplan
+SYNTH_ODB     = $(FLOW_BUILD)/1_synth.odb
+FLOORPLAN_ODB = $(FLOW_BUILD)/2_floorplan.odb
+PDN_ODB       = $(FLOW_BUILD)/2_pdn.odb
+PLACED_ODB    = $(FLOW_BUILD)/3_place.odb
 
-synth: $(FLOW_BUILD)/synth.odb
-floorplan: $(FLOW_BUILD)/floorplan.odb
-pdn: $(FLOW_BUILD)/pdn.odb
-place: $(FLOW_BUILD)/place.odb
+.PHONY: synth floorplan pdn place check-floorplan-bad
+
+synth: $(SYNTH_ODB)
+floorplan: $(FLOORPLAN_ODB)
+pdn: $(PDN_ODB)
+place: $(PLACED_ODB)
 
 # SYNTHESIS
-$(FLOW_BUILD)/synth.odb: $(wildcard $(RTL_DIR)/*.sv) $(FLOW_SOURCE)/config.mk constraints/rac_func.sdc
+$(SYNTH_ODB): $(wildcard $(RTL_DIR)/*.sv) $(FLOW_SOURCE)/config.mk constraints/rac_func.sdc
 	@mkdir -p $(FLOW_BUILD)/reports/synth $(FLOW_BUILD)/logs
 	/usr/bin/time -f 'synth %e s' -o $(FLOW_BUILD)/logs/synth.time $(ORFS_MAKE) synth
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(ORFS_WORK)/reports/asap7/rac/base/synth_stat.txt $(FLOW_BUILD)/reports/synth/
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	@cat $(FLOW_BUILD)/logs/synth.time
 
 # FLOORPLAN, POWER GRID, PLACEMENT
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_SOURCE)/floorplan.tcl $(FLOW_COMMON)
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_SOURCE)/floorplan.tcl $(FLOW_COMMON)
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/floorplan.log $(FLOW_SOURCE)/floorplan.tcl
 
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_SOURCE)/pdn.tcl $(FLOW_COMMON)
+$(PDN_ODB): $(FLOORPLAN_ODB) $(FLOW_SOURCE)/pdn.tcl $(FLOW_COMMON)
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/pdn.log $(FLOW_SOURCE)/pdn.tcl
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_SOURCE)/place.tcl $(FLOW_COMMON)
+$(PLACED_ODB): $(PDN_ODB) $(FLOW_SOURCE)/place.tcl $(FLOW_COMMON)
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/place.log $(FLOW_SOURCE)/place.tcl
 
 # FLOORPLAN CHECK
-check_floorplan: $(FLOW_BUILD)/place.odb
-	$(OPENROAD_STAGE) scripts/check_floorplan.tcl $(FLOW_BUILD)/place.odb $(FLOW_SOURCE)/settings.tcl
+FLOORPLAN_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_PLACED=$(PLACED_ODB) \
+                  CHECK_SETTINGS=$(FLOW_SOURCE)/settings.tcl \
+                  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+# Each case must fail the check with the lines its header expects. The target fails when all of them do, so
+# that the CI step that expects a failure passes only then.
+FLOORPLAN_CASES = tests/cases/floorplan_moved_pin.tcl tests/cases/floorplan_signal_m8.tcl \
+                  tests/cases/floorplan_turned_bank.def
+
+check-floorplan-bad: $(PLACED_ODB)
+	@mkdir -p $(FLOW_BUILD)/reports/check
+	@wrong=0; for case in $(FLOORPLAN_CASES); do \
+	  settings=$(FLOW_SOURCE)/settings.tcl; placed=$(PLACED_ODB); \
+	  case $$case in *.def) placed=$$case ;; *) settings=$$case ;; esac; \
+	  out=$(FLOW_BUILD)/reports/check/$$(basename $$case).txt; \
+	  if FLOW_HOME=$(FLOW_HOME) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_PLACED=$$placed CHECK_SETTINGS=$$settings \
+	     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$out 2>&1; then \
+	    echo "$$case: the check passed"; wrong=1; continue; fi; \
+	  while IFS= read -r line; do \
+	    if ! grep -qxF -- "$$line" $$out; then echo "$$case: no line '$$line'"; wrong=1; fi; \
+	  done < <(sed -n 's/^# expect: //p' $$case); \
+	  [ $$wrong -eq 0 ] && echo "$$case: failed as expected"; \
+	done; [ $$wrong -eq 1 ]

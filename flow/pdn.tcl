@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-stage_start pdn
-load_stage $build_dir/floorplan.odb
+stage_start pdn 2_pdn.odb
+load_stage $build_dir/2_floorplan.odb
 
 proc strap {layer settings args} {
   add_pdn_stripe -grid core -layer $layer -width [dict get $settings width] -spacing [dict get $settings spacing] \

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-stage_start place
-load_stage $build_dir/pdn.odb
+stage_start place 3_place.odb
+load_stage $build_dir/2_pdn.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
 # NETLIST CLEAN-UP
@@ -45,7 +45,7 @@ with_output_to_variable summary {
 puts $summary
 
 if {$setup_problems ne ""} {
-  write_db $build_dir/place-failed.odb
+  write_db $build_dir/3_place-failed.odb
   error "check_setup found problems:\n$setup_problems"
 }
 stage_finish

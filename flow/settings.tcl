@@ -21,13 +21,13 @@ set response_context_pattern {*rsp*}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25                         ;# checkerboard, so no cell is more than 25 um from a tap
 
-# Expected side and orientation of each macro: request context north (west third), response context south
-# (west of the banks), banks south (middle third), log north-east. Pin edges of a pair face each other.
+# Side and orientations of each kind of macro, in name order. A pair's first macro is mirrored, so the pins of
+# the two face each other across their channel.
 set macro_rules {
-  request_context  north west  {MY R0}
-  response_context south west  {MY R0}
-  bank             south middle {MY R0 MY R0}
-  log              north east  {R0}
+  request_context  north {MY R0}
+  response_context south {MY R0}
+  bank             south {MY R0 MY R0}
+  log              north {R0}
 }
 
 # PINS

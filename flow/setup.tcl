@@ -5,8 +5,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $flow_dir/settings.tcl
 suppress_message STA 1212
 
-proc stage_start {name} {
+proc stage_start {name database} {
   set ::stage_name $name
+  set ::stage_database $database
   set ::stage_clock [clock milliseconds]
   set ::report_dir $::build_dir/reports/$name
   file mkdir $::report_dir
@@ -14,7 +15,7 @@ proc stage_start {name} {
 
 proc stage_finish {} {
   set seconds [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]
-  write_db $::build_dir/$::stage_name.odb
+  write_db $::build_dir/$::stage_database
   set out [open $::build_dir/logs/$::stage_name.time w]
   puts $out [format "%s %.1f s" $::stage_name $seconds]
   close $out
