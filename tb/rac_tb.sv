@@ -1433,6 +1433,27 @@ package rac_tb_pkg;
       end
     end
     settle();
+
+    // an atomic in every slot, acknowledged and replayed at each distance
+    for (int distance = 1; distance <= 5; distance++)
+      for (int k = 0; k < 4; k++)
+        request(k % 2 ? OP_FETCH_ADD : OP_CMP_SWAP, 8'(100 + distance), 24'(300 + k), RQ_OK);
+    settle();
+    for (int distance = 1; distance <= 5; distance++)
+      for (int k = 0; k < 4; k++) begin
+        bit [63:0] value;
+        value = {$urandom, $urandom};
+        for (int step = 0; step < 3; step++) begin
+          for (int n = 1; n < distance; n++)
+            push(1, response_descriptor(OP_ACK, 8'(60 + n), 24'(n), 0, 8'h00), RS_IGNORED);
+          case (step)
+            0: response(OP_ATOMIC_ACK, 8'(100 + distance), 24'(300 + k), RS_OK, 0, value);
+            1: response(OP_ATOMIC_ACK, 8'(100 + distance), 24'(300 + k), RS_REPLAY, 0, value);
+            default: response(OP_ATOMIC_ACK, 8'(100 + distance), 24'(300 + k), RS_REPLAY_VALUE, 0, ~value);
+          endcase
+        end
+      end
+    settle();
   endtask
 
   // A setup with two reads outstanding, their responses just ahead of the hold and requests right after it
@@ -1731,12 +1752,37 @@ package rac_tb_pkg;
     settle();
   endtask
 
+  // Replays of atomics in every slot long after their acknowledge, with the head in another slot
+  task replays_every_slot();
+    bit [63:0] value[4];
+    for (int k = 0; k < 4; k++)
+      request(k % 2 ? OP_FETCH_ADD : OP_CMP_SWAP, 40, 24'(500 + k), RQ_OK);
+    settle();
+    for (int k = 0; k < 4; k++) begin
+      value[k] = {$urandom, $urandom};
+      response(OP_ATOMIC_ACK, 40, 24'(500 + k), RS_OK, 0, value[k]);
+    end
+    settle();
+    request(OP_READ, 40, 510, RQ_OK, 0, 10);
+    settle();
+    for (int k = 1; k < 4; k++) begin
+      response(OP_ATOMIC_ACK, 40, 24'(500 + k), RS_REPLAY, 0, value[k]);
+      settle();
+      response(OP_ATOMIC_ACK, 40, 24'(500 + k), RS_REPLAY_VALUE, 0, ~value[k]);
+      settle();
+    end
+    response(OP_ATOMIC_ACK, 40, 500, RS_UNEXPECTED, 0, value[0]);
+    response(OP_ONLY, 40, 510, RS_OK, 10);
+    settle();
+  endtask
+
   task run_responses();
     setup_many(0, 128, 1);
     setup_many(128, 64, 5);
     response_classes();
     nak_go_back_n();
     lost_segments();
+    replays_every_slot();
     check_counters("after the response checks");
     check_log("after the response checks", 1);
   endtask
@@ -2389,6 +2435,40 @@ package rac_tb_pkg;
       end
   endtask
 
+  // Every access on bank 0: acknowledges and start responses back to back on one tap, requests on the other
+  task bank_storm();
+    bit [63:0] value[48];
+    setup_many(0, 256, 1);
+    for (int q = 0; q < 48; q++)
+      if (q % 2 == 0)
+        request(OP_CMP_SWAP, 8'(q), 0, RQ_OK);
+      else
+        request(OP_READ, 8'(q), 0, RQ_OK, 0, 10);
+    for (int q = 48; q < 72; q++)
+      request(OP_FETCH_ADD, 8'(q), 0, RQ_OK);
+    settle();
+    for (int q = 0; q < 48; q++) begin
+      value[q] = {$urandom, $urandom};
+      if (q % 2 == 0)
+        response(OP_ATOMIC_ACK, 8'(q), 0, RS_OK, 0, value[q]);
+      else
+        response(OP_ONLY, 8'(q), 0, RS_OK, 10);
+    end
+    for (int q = 48; q < 72; q++)
+      response(OP_ATOMIC_ACK, 8'(q), 0, RS_OK, 0, {$urandom, $urandom});
+    for (int q = 100; q < 172; q++)
+      request(q % 2 ? OP_READ : OP_CMP_SWAP, 8'(q), 0, RQ_OK, 0, 10);
+    settle();
+    for (int q = 0; q < 48; q += 2)
+      response(OP_ATOMIC_ACK, 8'(q), 0, RS_REPLAY_VALUE, 0, ~value[q]);
+    for (int q = 100; q < 172; q++)
+      if (q % 2)
+        response(OP_ONLY, 8'(q), 0, RS_OK, 10);
+      else
+        response(OP_ATOMIC_ACK, 8'(q), 0, RS_OK, 0, value[q % 48]);
+    settle();
+  endtask
+
   task run_backpressure();
     setup_many(0, 256);
     start_generator(MIX_MIXED);
@@ -2405,6 +2485,7 @@ package rac_tb_pkg;
     held_low(100);
     stop_generator();
     bank_meetings();
+    bank_storm();
     check_counters("after back-pressure");
     check_log("after back-pressure", 1);
   endtask
