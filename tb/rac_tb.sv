@@ -846,7 +846,29 @@ package rac_tb_pkg;
     repeat (count) @(tick);
   endtask
 
+  // Fields that a descriptor's opcode does not use carry random bits, which the log must still keep
+  function bit [255:0] with_noise(int tap, bit [255:0] data);
+    bit [7:0] opcode;
+    opcode = data[7:0];
+    if (tap == 0) begin
+      data[63:41] = 23'($urandom);
+      data[255:224] = $urandom;
+      if (opcode != OP_READ)
+        data[95:64] = $urandom;
+    end else begin
+      data[255:128] = {$urandom, $urandom, $urandom, $urandom};
+      if (opcode != OP_ACK)
+        data[47:40] = 8'($urandom);
+      if (!(opcode inside {OP_FIRST, OP_MIDDLE, OP_LAST, OP_ONLY}))
+        data[63:48] = 16'($urandom);
+      if (opcode != OP_ATOMIC_ACK)
+        data[127:64] = {$urandom, $urandom};
+    end
+    return data;
+  endfunction
+
   task push(input int tap, input bit [255:0] data, input int want = -1, input int idle = 0);
+    data = with_noise(tap, data);
     tap_queue[tap].push_back('{data: data, idle: idle, want: want, generated: 0, ambiguous: 0});
   endtask
 
@@ -1443,12 +1465,12 @@ package rac_tb_pkg;
       for (int k = 0; k < 4; k++) begin
         bit [63:0] value;
         value = {$urandom, $urandom};
-        for (int step = 0; step < 3; step++) begin
+        for (int step = 0; step < 6; step++) begin
           for (int n = 1; n < distance; n++)
             push(1, response_descriptor(OP_ACK, 8'(60 + n), 24'(n), 0, 8'h00), RS_IGNORED);
           case (step)
             0: response(OP_ATOMIC_ACK, 8'(100 + distance), 24'(300 + k), RS_OK, 0, value);
-            1: response(OP_ATOMIC_ACK, 8'(100 + distance), 24'(300 + k), RS_REPLAY, 0, value);
+            1, 2, 5: response(OP_ATOMIC_ACK, 8'(100 + distance), 24'(300 + k), RS_REPLAY, 0, value);
             default: response(OP_ATOMIC_ACK, 8'(100 + distance), 24'(300 + k), RS_REPLAY_VALUE, 0, ~value);
           endcase
         end
@@ -1772,6 +1794,9 @@ package rac_tb_pkg;
       settle();
     end
     response(OP_ATOMIC_ACK, 40, 500, RS_UNEXPECTED, 0, value[0]);
+    response(OP_ONLY, 40, 501, RS_UNEXPECTED, 10);
+    response(OP_FIRST, 40, 499, RS_UNEXPECTED, 256);
+    response(OP_ATOMIC_ACK, 40, 505, RS_PSN, 0, value[0]);
     response(OP_ONLY, 40, 510, RS_OK, 10);
     settle();
   endtask
@@ -2447,12 +2472,26 @@ package rac_tb_pkg;
     for (int q = 48; q < 72; q++)
       request(OP_FETCH_ADD, 8'(q), 0, RQ_OK);
     settle();
-    for (int q = 0; q < 48; q++) begin
-      value[q] = {$urandom, $urandom};
-      if (q % 2 == 0)
-        response(OP_ATOMIC_ACK, 8'(q), 0, RS_OK, 0, value[q]);
-      else
-        response(OP_ONLY, 8'(q), 0, RS_OK, 10);
+    // Groups of 1 to 6 acknowledges, then as many start responses, so that reads meet acked-value writes
+    begin
+      int group;
+      int even;
+      int odd;
+      group = 1;
+      even = 0;
+      odd = 1;
+      while (even < 48 || odd < 48) begin
+        for (int n = 0; n < group && even < 48; n++) begin
+          value[even] = {$urandom, $urandom};
+          response(OP_ATOMIC_ACK, 8'(even), 0, RS_OK, 0, value[even]);
+          even += 2;
+        end
+        for (int n = 0; n < group && odd < 48; n++) begin
+          response(OP_ONLY, 8'(odd), 0, RS_OK, 10);
+          odd += 2;
+        end
+        group = group % 6 + 1;
+      end
     end
     for (int q = 48; q < 72; q++)
       response(OP_ATOMIC_ACK, 8'(q), 0, RS_OK, 0, {$urandom, $urandom});
