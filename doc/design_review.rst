@@ -34,7 +34,7 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - A QP setup cleared the two pointers in different stages, so a request one or two cycles later read 3 or 4 outstanding and was flagged, and setting issue to completion instead left 7 outstanding.
      - serious
      - Both taps are held from the setup until it has written back in both pipelines, each side clears its own pointer, and the setup frees the tracker entry and invalidates the four records.
-     - ``ring`` (setup with two reads outstanding and traffic around it), pipeline model invariant 0 <= issue - completion <= 4
+     - ``requests`` (setup with two reads outstanding and traffic around it), pipeline model invariant 0 <= issue - completion <= 4
    * - 5
      - A sequence-error NAK ended the outstanding set, so the go-back-N retransmissions found stale records and were called replays or unexpected.
      - serious
@@ -49,7 +49,7 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - A lost Last left its tracker entry and record open, the partial retry was unexpected, and the QP's later reads overflowed. 32 such losses filled the tracker for good.
      - serious
      - A start response on a QP that holds an entry ends it as an incomplete read, and a PSN inside the head record's range resumes that record.
-     - ``tracker`` (lost Last and partial retry, then a clean read; 40 losses on 40 QPs, then a tracked read), message model with loss
+     - ``responses`` (lost Last and partial retry, then a clean read), ``tracker`` (40 losses on 40 QPs, then a tracked read), message model with loss
    * - 8
      - With a window of 2^23 behind next PSN, a read after 0x800001 unseen PSNs was called a retry, and its response was unexpected.
      - serious
@@ -74,7 +74,7 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - A read, an acked-value write and a request write on one bank in one cycle found a single holding register, so a write was lost or waited longer than stated.
      - serious
      - One holding entry per bank for each write source, drained in issue order ahead of reads. The worst-case waits are in the plan.
-     - pipeline model of the bank, ``workload``
+     - pipeline model of the bank, ``backpressure`` and ``workload``
    * - 13
      - With the issue pointer only in the request context macro, the response checker could not tell whether the record at the completion pointer was still outstanding, and a fatal NAK could not complete the outstanding set.
      - serious

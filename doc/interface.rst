@@ -378,6 +378,7 @@ The response is then matched by the first case that applies.
 #. **Other.** With a request outstanding the verdict is PSN, and with none it is UNEXPECTED. Nothing changes.
 
 The verdict's slot field is the slot of the matched record in the head, resume and replay cases, else 0.
+The verdicts of Middle and Last responses, and of every Acknowledge, carry slot 0.
 
 Read in progress
 ~~~~~~~~~~~~~~~~
