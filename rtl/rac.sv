@@ -110,12 +110,11 @@ module rac #(
   logic [3:0]        rec_rd_mask;
   logic [7:0]        rec_rd_qp;
   logic [31:0]       rec_rd_tag;
-  logic [3:0]        rec_rd_request_mask;
   logic [3:0][127:0] rec_rd_data;
   logic [31:0]       rec_rd_data_tag;
   logic [3:0]        rec_rq_held;
   logic [3:0]        rec_ak_held;
-  logic [3:0]        rec_ak_held_next;
+  logic [3:0]        rec_ak_stays;
 
   rac_rec_store u_rec_store (
     .clk             (clk),
@@ -133,23 +132,26 @@ module rac #(
     .rd_mask         (rec_rd_mask),
     .rd_qp           (rec_rd_qp),
     .rd_tag          (rec_rd_tag),
-    .rd_request_mask (rec_rd_request_mask),
     .rd_data         (rec_rd_data),
     .rd_data_tag     (rec_rd_data_tag),
     .rq_held         (rec_rq_held),
     .ak_held         (rec_ak_held),
-    .ak_held_next    (rec_ak_held_next)
+    .ak_stays        (rec_ak_stays)
   );
 
   // SEGMENT TRACKER
   logic                       trk_look_hit;
   logic [7:0]                 trk_look_qp;
   logic [TRACKER_ENTRIES-1:0] trk_look_onehot;
-  logic [23:0]                trk_look_next;
-  logic [23:0]                trk_look_last;
-  logic [12:0]                trk_look_lastpay;
-  logic                       trk_free_any;
-  logic [TRACKER_ENTRIES-1:0] trk_free_onehot;
+  logic [23:0]                trk_look_psn;
+  logic [15:0]                trk_look_payload;
+  logic                       trk_look_next_equal;
+  logic                       trk_look_last_equal;
+  logic                       trk_look_lastpay_equal;
+  logic                       trk_free_one;
+  logic                       trk_free_two;
+  logic [TRACKER_ENTRIES-1:0] trk_free_first;
+  logic [TRACKER_ENTRIES-1:0] trk_free_second;
   logic                       trk_upd_valid;
   logic [1:0]                 trk_upd_op;
   logic [TRACKER_ENTRIES-1:0] trk_upd_onehot;
@@ -163,14 +165,18 @@ module rac #(
   ) u_seg_tracker (
     .clk          (clk),
     .core_rst     (core_rst),
-    .look_qp      (trk_look_qp),
-    .look_hit     (trk_look_hit),
-    .look_onehot  (trk_look_onehot),
-    .look_next    (trk_look_next),
-    .look_last    (trk_look_last),
-    .look_lastpay (trk_look_lastpay),
-    .free_any     (trk_free_any),
-    .free_onehot  (trk_free_onehot),
+    .look_qp            (trk_look_qp),
+    .look_psn           (trk_look_psn),
+    .look_payload       (trk_look_payload),
+    .look_hit           (trk_look_hit),
+    .look_onehot        (trk_look_onehot),
+    .look_next_equal    (trk_look_next_equal),
+    .look_last_equal    (trk_look_last_equal),
+    .look_lastpay_equal (trk_look_lastpay_equal),
+    .free_one           (trk_free_one),
+    .free_two           (trk_free_two),
+    .free_first         (trk_free_first),
+    .free_second        (trk_free_second),
     .upd_valid    (trk_upd_valid),
     .upd_op       (trk_upd_op),
     .upd_onehot   (trk_upd_onehot),
@@ -259,7 +265,6 @@ module rac #(
     .rec_rd_mask         (rec_rd_mask),
     .rec_rd_qp           (rec_rd_qp),
     .rec_rd_tag          (rec_rd_tag),
-    .rec_rd_request_mask (rec_rd_request_mask),
     .rec_rd_data         (rec_rd_data),
     .rec_rd_data_tag     (rec_rd_data_tag),
     .rec_ak_mask         (rec_ak_mask),
@@ -267,15 +272,19 @@ module rac #(
     .rec_ak_data         (rec_ak_data),
     .rec_rq_held         (rec_rq_held),
     .rec_ak_held         (rec_ak_held),
-    .rec_ak_held_next    (rec_ak_held_next),
+    .rec_ak_stays        (rec_ak_stays),
     .trk_look_qp         (trk_look_qp),
+    .trk_look_psn        (trk_look_psn),
+    .trk_look_payload    (trk_look_payload),
     .trk_look_hit        (trk_look_hit),
     .trk_look_onehot     (trk_look_onehot),
-    .trk_look_next       (trk_look_next),
-    .trk_look_last       (trk_look_last),
-    .trk_look_lastpay    (trk_look_lastpay),
-    .trk_free_any        (trk_free_any),
-    .trk_free_onehot     (trk_free_onehot),
+    .trk_look_next_equal    (trk_look_next_equal),
+    .trk_look_last_equal    (trk_look_last_equal),
+    .trk_look_lastpay_equal (trk_look_lastpay_equal),
+    .trk_free_one        (trk_free_one),
+    .trk_free_two        (trk_free_two),
+    .trk_free_first      (trk_free_first),
+    .trk_free_second     (trk_free_second),
     .trk_upd_valid       (trk_upd_valid),
     .trk_upd_op          (trk_upd_op),
     .trk_upd_onehot      (trk_upd_onehot),

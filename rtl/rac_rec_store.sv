@@ -23,7 +23,6 @@ module rac_rec_store (
   input  logic [3:0]        rd_mask,
   input  logic [7:0]        rd_qp,
   input  logic [31:0]       rd_tag,
-  input  logic [3:0]        rd_request_mask,  // pending read whether granted or not
 
   // read return, two cycles after the read
   output logic [3:0][127:0] rd_data,
@@ -32,7 +31,7 @@ module rac_rec_store (
   // holding entry state
   output logic [3:0]        rq_held,          // request entry full now
   output logic [3:0]        ak_held,          // acked entry full now
-  output logic [3:0]        ak_held_next      // acked entry full next cycle, counting the pending read as granted
+  output logic [3:0]        ak_stays          // acked entry full now and not drained this cycle
 );
 
   // HOLDING ENTRIES
@@ -58,59 +57,49 @@ module rac_rec_store (
   logic [3:0][127:0]  bank_wdata;
   logic [3:0][127:0]  bank_rdata;
 
+  // The write source and its data are chosen from registers alone. The read grant, which
+  // arrives late from the response pipeline's stall logic, only switches the enable, the
+  // write enable and the address.
+  logic [3:0][7:0]    write_addr;
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic held_any;
-      held_any        = ak_hold_valid[bank] || rq_hold_valid[bank];
-      drain_ak[bank]  = ak_hold_valid[bank] && (!rq_hold_valid[bank] || ak_hold_older[bank]);
-      drain_rq[bank]  = rq_hold_valid[bank] && !drain_ak[bank];
+      held_any       = ak_hold_valid[bank] || rq_hold_valid[bank];
+      drain_ak[bank] = ak_hold_valid[bank] && (!rq_hold_valid[bank] || ak_hold_older[bank]);
+      drain_rq[bank] = rq_hold_valid[bank] && !drain_ak[bank];
+
+      if (sweep_active) begin
+        write_addr[bank] = sweep_index;
+        bank_wdata[bank] = '0;
+      end else if (drain_ak[bank]) begin
+        write_addr[bank] = ak_hold_qp[bank];
+        bank_wdata[bank] = ak_hold_data[bank];
+      end else if (drain_rq[bank]) begin
+        write_addr[bank] = rq_hold_qp[bank];
+        bank_wdata[bank] = rq_hold_data[bank];
+      end else if (ak_wr_mask[bank]) begin
+        write_addr[bank] = ak_wr_qp;
+        bank_wdata[bank] = ak_wr_data;
+      end else begin
+        write_addr[bank] = rq_wr_qp;
+        bank_wdata[bank] = rq_wr_data;
+      end
+
       do_read[bank]   = !held_any && rd_valid && rd_mask[bank];
       do_new_ak[bank] = !held_any && !do_read[bank] && ak_wr_mask[bank];
-      do_new_rq[bank] = !held_any && !do_read[bank] && !do_new_ak[bank] && rq_wr_mask[bank];
+      do_new_rq[bank] = !held_any && !do_read[bank] && !ak_wr_mask[bank] && rq_wr_mask[bank];
       keep_ak[bank]   = ak_wr_mask[bank] && !do_new_ak[bank];
       keep_rq[bank]   = rq_wr_mask[bank] && !do_new_rq[bank];
 
-      if (sweep_active) begin
-        bank_en[bank]    = 1'b1;
-        bank_we[bank]    = 1'b1;
-        bank_addr[bank]  = sweep_index;
-        bank_wdata[bank] = '0;
-      end else if (drain_ak[bank]) begin
-        bank_en[bank]    = 1'b1;
-        bank_we[bank]    = 1'b1;
-        bank_addr[bank]  = ak_hold_qp[bank];
-        bank_wdata[bank] = ak_hold_data[bank];
-      end else if (drain_rq[bank]) begin
-        bank_en[bank]    = 1'b1;
-        bank_we[bank]    = 1'b1;
-        bank_addr[bank]  = rq_hold_qp[bank];
-        bank_wdata[bank] = rq_hold_data[bank];
-      end else if (do_read[bank]) begin
-        bank_en[bank]    = 1'b1;
-        bank_we[bank]    = 1'b0;
-        bank_addr[bank]  = rd_qp;
-        bank_wdata[bank] = ak_wr_data;
-      end else if (do_new_ak[bank]) begin
-        bank_en[bank]    = 1'b1;
-        bank_we[bank]    = 1'b1;
-        bank_addr[bank]  = ak_wr_qp;
-        bank_wdata[bank] = ak_wr_data;
-      end else begin
-        bank_en[bank]    = do_new_rq[bank];
-        bank_we[bank]    = 1'b1;
-        bank_addr[bank]  = rq_wr_qp;
-        bank_wdata[bank] = rq_wr_data;
-      end
+      bank_en[bank]   = sweep_active || held_any || do_read[bank] || ak_wr_mask[bank] || rq_wr_mask[bank];
+      bank_we[bank]   = !do_read[bank];
+      bank_addr[bank] = do_read[bank] ? rd_qp : write_addr[bank];
     end
   end
 
-  // prediction for the response pipeline, kept apart from the grant logic
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      ak_held_next[bank] = (ak_hold_valid[bank] && rq_hold_valid[bank] && !ak_hold_older[bank])
-                        || (ak_wr_mask[bank] && (ak_hold_valid[bank] || rq_hold_valid[bank] || rd_request_mask[bank]));
-    end
-  end
+  // acked entry that stays full through this cycle, for the response pipeline's prediction
+  assign ak_stays = ak_hold_valid & rq_hold_valid & ~ak_hold_older;
 
   assign rq_held = rq_hold_valid;
   assign ak_held = ak_hold_valid;
@@ -137,13 +126,15 @@ module rac_rec_store (
     end
   end
 
+  // A presented write always finds its entry free, so the entry takes the write's data
+  // whether or not the write wins, and only the valid bit waits for the grant.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (keep_ak[bank]) begin
+      if (ak_wr_mask[bank]) begin
         ak_hold_qp[bank]   <= ak_wr_qp;
         ak_hold_data[bank] <= ak_wr_data;
       end
-      if (keep_rq[bank]) begin
+      if (rq_wr_mask[bank]) begin
         rq_hold_qp[bank]   <= rq_wr_qp;
         rq_hold_data[bank] <= rq_wr_data;
       end

@@ -168,6 +168,9 @@ module rac_req_checker (
   logic         s0_is_atomic;
   logic [1:0]   s0_type;
   logic [31:0]  s0_span_length;
+  logic         s0_single;          // spans one PSN: an atomic, or a read of length 0
+  logic [23:0]  s0_psn_next;
+  logic [4:0][23:0] s0_span_by_mtu;
   logic [4:0][23:0] s0_next_by_mtu;
   logic [63:0]  context_rd_data [2];
 
@@ -180,13 +183,17 @@ module rac_req_checker (
   assign s0_type        = s0_is_read ? 2'd0 : ((s0_opcode == 8'h13) ? 2'd1 : 2'd2);
   assign s0_span_length = s0_is_read ? s0_length : 32'd0;
 
-  // next PSN for each MTU: psn + max(1, ceil(length / MTU))
+  assign s0_single   = !s0_is_read || (s0_length == 32'd0);
+  assign s0_psn_next = s0_psn + 24'd1;
+
+  // span and next PSN of a read for each MTU: ceil(length / MTU), psn + span
   always_comb begin
     for (int code = 1; code <= 5; code++) begin
       logic [23:0] whole;
       logic        partial;
-      whole   = 24'(s0_span_length >> (7 + code));
-      partial = ((s0_span_length & ((32'd1 << (7 + code)) - 32'd1)) != 32'd0) || (s0_span_length == 32'd0);
+      whole   = 24'(s0_length >> (7 + code));
+      partial = (s0_length & ((32'd1 << (7 + code)) - 32'd1)) != 32'd0;
+      s0_span_by_mtu[code - 1] = whole + {23'd0, partial};
       s0_next_by_mtu[code - 1] = s0_psn + whole + {23'd0, partial};
     end
   end
@@ -202,18 +209,23 @@ module rac_req_checker (
   logic         s1_op_valid;
   logic [1:0]   s1_type;
   logic [31:0]  s1_span_length;
+  logic         s1_single;
+  logic [23:0]  s1_psn_next;
+  logic [4:0][23:0] s1_span_by_mtu;
   logic [4:0][23:0] s1_next_by_mtu;
   logic [2:0]   s1_issue;
   logic [2:0]   s1_completion;
   logic         s1_use_hold;
   logic [52:0]  s1_hold_context;
   logic [2:0]   s1_hold_issue;
+  logic [23:0]  s1_hold_window;
 
   // write history: the write performed last cycle
   logic         history_valid;
   logic [7:0]   history_qp;
   logic [52:0]  history_context;
   logic [2:0]   history_issue;
+  logic [23:0]  history_window;
 
   // stage 3 results, used by the merge and the bypass
   logic         s3_valid;
@@ -234,6 +246,7 @@ module rac_req_checker (
   logic [1:0]   s3_type;
   logic [31:0]  s3_span_length;
   logic [23:0]  s3_last;
+  logic [23:0]  s3_span_less_one;
   logic [7:0]   s3_qp;
   logic [52:0]  s3_context;
 
@@ -242,6 +255,8 @@ module rac_req_checker (
   logic [2:0]   s1_issue_raw;
   logic [52:0]  s1_context;
   logic [2:0]   s1_issue_merged;
+  logic [23:0]  s1_window_raw;
+  logic [23:0]  s1_window;
   logic [2:0]   s1_mtu;
   logic [23:0]  s1_next;
   logic [23:0]  s1_base;
@@ -251,24 +266,30 @@ module rac_req_checker (
 
   assign s1_qp = s1_desc[15:8];
 
+  // the window (next PSN - base PSN) is formed for each source before the merge selects one
   always_comb begin
     if (s1_use_hold) begin
       s1_context_raw = s1_hold_context;
       s1_issue_raw   = s1_hold_issue;
+      s1_window_raw  = s1_hold_window;
     end else begin
       s1_context_raw = context_rd_data[s1_qp[7]][52:0];
       s1_issue_raw   = s1_issue;
+      s1_window_raw  = s1_context_raw[CtxNext +: 24] - s1_context_raw[CtxBase +: 24];
     end
 
     s1_context      = s1_context_raw;
     s1_issue_merged = s1_issue_raw;
+    s1_window       = s1_window_raw;
     if (history_valid && (history_qp == s1_qp)) begin
       s1_context      = history_context;
       s1_issue_merged = history_issue;
+      s1_window       = history_window;
     end
     if (s3_valid && s3_context_write && (s3_qp == s1_qp)) begin
       s1_context      = s3_context;
       s1_issue_merged = s3_issue;
+      s1_window       = s3_window;
     end
   end
 
@@ -276,22 +297,19 @@ module rac_req_checker (
   assign s1_next = s1_context[CtxNext +: 24];
   assign s1_base = s1_context[CtxBase +: 24];
 
-  // span for the QP's MTU
+  // span and next PSN for the QP's MTU
   always_comb begin
-    logic [23:0] whole;
-    logic        partial;
-    logic [3:0]  shift;
-    shift   = 4'd7 + {1'b0, s1_mtu};
-    whole   = 24'(s1_span_length >> shift);
-    partial = ((s1_span_length & ((32'd1 << shift) - 32'd1)) != 32'd0) || (s1_span_length == 32'd0);
-    s1_span = whole + {23'd0, partial};
     case (s1_mtu)
-      3'd1:    s1_next_new = s1_next_by_mtu[0];
-      3'd2:    s1_next_new = s1_next_by_mtu[1];
-      3'd3:    s1_next_new = s1_next_by_mtu[2];
-      3'd4:    s1_next_new = s1_next_by_mtu[3];
-      default: s1_next_new = s1_next_by_mtu[4];
+      3'd1:    {s1_span, s1_next_new} = {s1_span_by_mtu[0], s1_next_by_mtu[0]};
+      3'd2:    {s1_span, s1_next_new} = {s1_span_by_mtu[1], s1_next_by_mtu[1]};
+      3'd3:    {s1_span, s1_next_new} = {s1_span_by_mtu[2], s1_next_by_mtu[2]};
+      3'd4:    {s1_span, s1_next_new} = {s1_span_by_mtu[3], s1_next_by_mtu[3]};
+      default: {s1_span, s1_next_new} = {s1_span_by_mtu[4], s1_next_by_mtu[4]};
     endcase
+    if (s1_single) begin
+      s1_span     = 24'd1;
+      s1_next_new = s1_psn_next;
+    end
   end
 
   // STAGE 2: RETRY, OVERFLOW AND FENCE (one-cycle loop per QP)
@@ -313,8 +331,6 @@ module rac_req_checker (
   logic [2:0]   s2_issue;
   logic [23:0]  s2_next_new;
   logic [23:0]  s2_span;
-  logic [23:0]  s2_base_clamped;
-  logic [23:0]  s2_last;
 
   assign s1_stall_hold = s1_valid && stall;
 
@@ -339,6 +355,9 @@ module rac_req_checker (
       s1_op_valid    <= s0_is_read || s0_is_atomic;
       s1_type        <= s0_type;
       s1_span_length <= s0_span_length;
+      s1_single      <= s0_single;
+      s1_psn_next    <= s0_psn_next;
+      s1_span_by_mtu <= s0_span_by_mtu;
       s1_next_by_mtu <= s0_next_by_mtu;
       s1_issue       <= issue_rd_data;
       s1_completion  <= cpl_rd_data;
@@ -355,25 +374,23 @@ module rac_req_checker (
       s2_mtu           <= s1_mtu;
       s2_next          <= s1_next;
       s2_base          <= s1_base;
-      s2_window        <= s1_next - s1_base;
+      s2_window        <= s1_window;
       s2_retained      <= s1_context[CtxRetained];
       s2_issue         <= s1_issue_merged;
       s2_next_new      <= s1_next_new;
       s2_span          <= s1_span;
-      s2_base_clamped  <= s1_next_new + 24'h80_0001;
-      s2_last          <= s1_next_new - 24'd1;
     end else if (s1_stall_hold) begin
       // keep the merged context, since the macro output moves on
       s1_use_hold     <= 1'b1;
       s1_hold_context <= s1_context;
       s1_hold_issue   <= s1_issue_merged;
+      s1_hold_window  <= s1_window;
     end
   end
 
   logic [23:0] s2_psn;
   logic        s2_fence;
-  logic [23:0] own_after;
-  logic [23:0] previous_after;
+  logic [23:0] s2_base_clamped;
   logic        own_retry;
   logic        previous_retry;
   logic [23:0] own_gap;
@@ -405,13 +422,26 @@ module rac_req_checker (
   assign s2_psn   = s2_desc[39:16];
   assign s2_fence = s2_desc[40];
 
+  // psn lies in [next - window, next) when (next - psn - 1) mod 2^24 < window. That is
+  // taken from one three-operand sum and the carry of next - psn - 1, which is shallower
+  // than a subtraction followed by a compare.
+  // only bit 24 of each sum is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic in_window(input logic [23:0] next, input logic [23:0] window, input logic [23:0] psn);
+    logic [24:0] pair;
+    logic [25:0] triple;
+    pair   = {1'b0, next} + {1'b0, ~psn};
+    triple = {2'b0, next} + {2'b0, ~psn} + {2'b0, ~window} + 26'd1;
+    return !(triple[24] ^ pair[24]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // retry test against both candidate states, selected late
-  assign own_after      = s2_next + ~s2_psn;
-  assign previous_after = s3_next + ~s2_psn;
-  assign own_retry      = s2_retained && (own_after < s2_window);
-  assign previous_retry = s3_retained && (previous_after < s3_window);
-  assign own_gap        = s2_next_new - s2_base;
-  assign previous_gap   = s2_next_new - s3_base;
+  assign own_retry       = s2_retained && in_window(s2_next, s2_window, s2_psn);
+  assign previous_retry  = s3_retained && in_window(s3_next, s3_window, s2_psn);
+  assign own_gap         = s2_next_new - s2_base;
+  assign previous_gap    = s2_next_new - s3_base;
+  assign s2_base_clamped = s2_next_new + 24'h80_0001;
 
   always_comb begin
     if (s2_same_previous) begin
@@ -493,7 +523,8 @@ module rac_req_checker (
       s3_sequence <= s2_sequence;
       s3_type     <= s2_type;
       s3_span_length <= s2_span_length;
-      s3_last     <= s2_last;
+      s3_last     <= s2_next_new - 24'd1;
+      s3_span_less_one <= s2_span - 24'd1;
       if (s2_setup) begin
         s3_class         <= ClassOk;
         s3_slot          <= 2'd0;
@@ -526,7 +557,8 @@ module rac_req_checker (
   logic rsp_written_q;
   logic setup_may_finish;
 
-  assign setup_may_finish = (rsp_written_q || rsp_setup_written) && (rec_wr_held == 4'd0);
+  // wait for the registered flag, which keeps the response stall off the request enables
+  assign setup_may_finish = rsp_written_q && (rec_wr_held == 4'd0);
   assign stall = s3_valid && ((s3_record && rec_wr_held[s3_slot]) || (s3_setup && !setup_may_finish));
   assign s3_go = s3_valid && !stall;
 
@@ -577,6 +609,7 @@ module rac_req_checker (
       rec_wr_data[RecFence]           = s3_desc[40];
       rec_wr_data[RecAcked]           = 1'b0;
       rec_wr_data[RecValue +: 24]     = s3_last;
+      rec_wr_data[RecValue + 24 +: 24] = s3_span_less_one;  // lets the response side test a resume with one subtraction
     end else if (s3_go && s3_setup) begin
       rec_wr_mask = 4'b1111;
     end
@@ -595,6 +628,7 @@ module rac_req_checker (
     history_qp      <= s3_qp;
     history_context <= s3_context;
     history_issue   <= s3_issue;
+    history_window  <= s3_window;
   end
 
   // CONTEXT MACROS (QP[7] selects the macro)

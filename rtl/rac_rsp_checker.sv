@@ -43,7 +43,6 @@ module rac_rsp_checker #(
   output logic [3:0]                 rec_rd_mask,
   output logic [7:0]                 rec_rd_qp,
   output logic [31:0]                rec_rd_tag,
-  output logic [3:0]                 rec_rd_request_mask,
   input  logic [3:0][127:0]          rec_rd_data,
   input  logic [31:0]                rec_rd_data_tag,
   output logic [3:0]                 rec_ak_mask,
@@ -51,17 +50,21 @@ module rac_rsp_checker #(
   output logic [127:0]               rec_ak_data,
   input  logic [3:0]                 rec_rq_held,
   input  logic [3:0]                 rec_ak_held,
-  input  logic [3:0]                 rec_ak_held_next,
+  input  logic [3:0]                 rec_ak_stays,
 
   // segment tracker
   output logic [7:0]                 trk_look_qp,
+  output logic [23:0]                trk_look_psn,
+  output logic [15:0]                trk_look_payload,
   input  logic                       trk_look_hit,
   input  logic [TRACKER_ENTRIES-1:0] trk_look_onehot,
-  input  logic [23:0]                trk_look_next,
-  input  logic [23:0]                trk_look_last,
-  input  logic [12:0]                trk_look_lastpay,
-  input  logic                       trk_free_any,
-  input  logic [TRACKER_ENTRIES-1:0] trk_free_onehot,
+  input  logic                       trk_look_next_equal,
+  input  logic                       trk_look_last_equal,
+  input  logic                       trk_look_lastpay_equal,
+  input  logic                       trk_free_one,
+  input  logic                       trk_free_two,
+  input  logic [TRACKER_ENTRIES-1:0] trk_free_first,
+  input  logic [TRACKER_ENTRIES-1:0] trk_free_second,
   output logic                       trk_upd_valid,
   output logic [1:0]                 trk_upd_op,
   output logic [TRACKER_ENTRIES-1:0] trk_upd_onehot,
@@ -422,7 +425,6 @@ module rac_rsp_checker #(
   assign s2_qp     = s2_desc[15:8];
   assign read_lose = s2_valid && s2_read && ((s2_mask & (rec_rq_held | rec_ak_held)) != 4'd0);
 
-  assign rec_rd_request_mask = (s2_valid && s2_read) ? s2_mask : 4'd0;
   assign rec_rd_valid        = s2_valid && s2_read && !front_stall;
   assign rec_rd_mask         = s2_mask;
   assign rec_rd_qp           = s2_qp;
@@ -540,6 +542,7 @@ module rac_rsp_checker #(
     logic [1:0]  record_type;
     logic [23:0] psn;
     logic [23:0] last;
+    logic [23:0] last_next;     // last PSN + 1
     logic [12:0] lastpay;
     logic        psn_equal;     // psn is the record's PSN
     logic        in_range;      // psn lies in [PSN, last PSN]
@@ -549,24 +552,28 @@ module rac_rsp_checker #(
 
   // Every slot is checked from its raw bank word in parallel, and the head views only
   // select results, so the slot select stays off the compare paths. An acked-value
-  // write changes only atomic records, whose last PSN and length the views do not use.
+  // write changes only atomic records, whose last PSN, span and length the views do not
+  // use. A read record carries its span less one above its last PSN.
   view_t [3:0] slot_view;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [127:0] word;
       logic [23:0]  last;
+      logic [23:0]  span;
       word = rec_rd_data[slot];
       last = word[RecValue +: 24];
+      span = word[RecValue + 24 +: 24];
       slot_view[slot].valid         = word[RecValid] && s4_read && s4_mask[slot];
       slot_view[slot].is_read       = (word[RecType +: 2] == TypeRead);
       slot_view[slot].fence         = word[RecFence];
       slot_view[slot].record_type   = word[RecType +: 2];
       slot_view[slot].psn           = word[RecPsn +: 24];
       slot_view[slot].last          = last;
+      slot_view[slot].last_next     = last + 24'd1;
       slot_view[slot].lastpay       = last_payload(word[RecLength +: 32], s4_mtu);
       slot_view[slot].psn_equal     = (s4_psn == word[RecPsn +: 24]);
-      slot_view[slot].in_range      = ((s4_psn - word[RecPsn +: 24]) <= (last - word[RecPsn +: 24]));
+      slot_view[slot].in_range      = ((s4_psn - word[RecPsn +: 24]) <= span);
       slot_view[slot].at_last       = (s4_psn == last);
       slot_view[slot].lastpay_equal = (s4_payload == {3'd0, slot_view[slot].lastpay});
     end
@@ -603,15 +610,18 @@ module rac_rsp_checker #(
   assign s4_view_b = slot_view[slot_b];
 
   // tracker lookup a stage ahead of the loop
-  assign trk_look_qp = s4_qp;
+  assign trk_look_qp      = s4_qp;
+  assign trk_look_psn     = s4_psn;
+  assign trk_look_payload = s4_payload;
 
   // STAGE 5 REGISTERS
   logic [7:0]   s5_qp;
   logic [23:0]  s5_psn;
+  logic [23:0]  s5_psn_next;    // psn + 1
   logic [63:0]  s5_original;
   view_t        s5_view_a;
   view_t        s5_view_b;
-  logic [1:0]   s5_slot_a;
+  logic [3:0]   s5_ack_banks;   // banks that an Atomic Acknowledge here may write
   logic [3:0]   s5_replay_fit;
   logic [3:0]   s5_acked;
   logic [3:0]   s5_value_equal;
@@ -620,6 +630,10 @@ module rac_rsp_checker #(
   logic         s5_original_equal_previous;
   logic         s5_track_hit;
   logic [TRACKER_ENTRIES-1:0] s5_track_onehot;
+  logic         s5_free_one;
+  logic         s5_free_two;
+  logic [TRACKER_ENTRIES-1:0] s5_free_first;
+  logic [TRACKER_ENTRIES-1:0] s5_free_second;
   logic         s5_next_equal;
   logic         s5_last_equal;
   logic         s5_lastpay_equal;
@@ -694,7 +708,8 @@ module rac_rsp_checker #(
       s5_cpl         <= s4_cpl_merged;
       s5_view_a      <= s4_view_a;
       s5_view_b      <= s4_view_b;
-      s5_slot_a      <= slot_a;
+      s5_ack_banks   <= (s4_valid && !s4_setup && s4_operation.atomic_ack && s4_monitored)
+                        ? ((4'b0001 << slot_a) | (4'b0001 << slot_b)) : 4'd0;
       s5_replay_fit  <= record_replay_fit;
       s5_acked       <= record_acked;
       s5_value_equal <= record_value_equal;
@@ -703,21 +718,26 @@ module rac_rsp_checker #(
       // bypass inputs from the descriptor one ahead
       s5_same_previous            <= s5_valid && (s5_qp == s4_qp);
       s5_original_equal_previous  <= (s4_original == s5_original);
+      s5_psn_next                 <= s4_psn + 24'd1;
       s5_track_hit                <= trk_look_hit;
       s5_track_onehot             <= trk_look_onehot;
-      s5_next_equal               <= (s4_psn == trk_look_next);
-      s5_last_equal               <= (s4_psn == trk_look_last);
-      s5_lastpay_equal            <= (s4_payload == {3'd0, trk_look_lastpay});
-      s5_next_equal_previous      <= (s4_psn == s5_psn + 24'd1);
+      s5_next_equal               <= trk_look_next_equal;
+      s5_last_equal               <= trk_look_last_equal;
+      s5_lastpay_equal            <= trk_look_lastpay_equal;
+      s5_free_one                 <= trk_free_one;
+      s5_free_two                 <= trk_free_two;
+      s5_free_first               <= trk_free_first;
+      s5_free_second              <= trk_free_second;
+      s5_next_equal_previous      <= (s4_psn == s5_psn_next);
       s5_last_equal_previous_a    <= (s4_psn == s5_view_a.last);
       s5_last_equal_previous_b    <= (s4_psn == s5_view_b.last);
       s5_lastpay_equal_previous_a <= (s4_payload == {3'd0, s5_view_a.lastpay});
       s5_lastpay_equal_previous_b <= (s4_payload == {3'd0, s5_view_b.lastpay});
       s5_behind                   <= behind(s4_expected_merged, s4_psn);
       s5_behind_psn               <= behind(s5_psn, s4_psn);
-      s5_behind_psn_next          <= behind(s5_psn + 24'd1, s4_psn);
-      s5_behind_last_a            <= behind(s5_view_a.last + 24'd1, s4_psn);
-      s5_behind_last_b            <= behind(s5_view_b.last + 24'd1, s4_psn);
+      s5_behind_psn_next          <= behind(s5_psn_next, s4_psn);
+      s5_behind_last_a            <= behind(s5_view_a.last_next, s4_psn);
+      s5_behind_last_b            <= behind(s5_view_b.last_next, s4_psn);
     end
   end
 
@@ -853,6 +873,7 @@ module rac_rsp_checker #(
     logic [1:0]  replay_slot;
     logic [3:0]  replay_candidates;
     logic        entry_available;
+    logic [TRACKER_ENTRIES-1:0] free_entry;
 
     out_verdict       = s5_valid && !s5_setup;
     out_class         = ClassOk;
@@ -879,7 +900,18 @@ module rac_rsp_checker #(
                         && (s5_operation.first || s5_operation.only);
     type_mismatch     = head.is_read == s5_operation.atomic_ack;
     single            = head.at_last;
-    entry_available   = loop_has_entry || trk_free_any;
+    // free entries as seen in stage 4, corrected by the descriptor one ahead
+    if (s6_valid && (s6_track_op == TrackFree)) begin
+      free_entry      = s6_track_onehot;
+      entry_available = 1'b1;
+    end else if (s6_valid && (s6_track_op == TrackAllocate) && (s6_track_onehot == s5_free_first)) begin
+      free_entry      = s5_free_second;
+      entry_available = s5_free_two;
+    end else begin
+      free_entry      = s5_free_first;
+      entry_available = s5_free_one;
+    end
+    entry_available = entry_available || loop_has_entry;
 
     replay_candidates = s5_replay_fit & ~slot_outstanding;
     replay_any        = (replay_candidates != 4'd0);
@@ -991,7 +1023,7 @@ module rac_rsp_checker #(
             out_class        = s5_pay_mtu ? ClassOk : ClassLength;
             out_segment      = SegTracked;
             out_track_op     = TrackAllocate;
-            out_track_onehot = loop_has_entry ? loop_entry : trk_free_onehot;
+            out_track_onehot = loop_has_entry ? loop_entry : free_entry;
           end else begin
             out_class   = s5_pay_mtu ? ClassTrackerFull : ClassLength;
             out_segment = SegUntracked;
@@ -1037,8 +1069,8 @@ module rac_rsp_checker #(
     end else if (out_expect_write) begin
       case (out_expect_kind)
         ExpectPsn:     out_expected = s5_psn;
-        ExpectPsnNext: out_expected = s5_psn + 24'd1;
-        default:       out_expected = head.last + 24'd1;
+        ExpectPsnNext: out_expected = s5_psn_next;
+        default:       out_expected = head.last_next;
       endcase
     end
   end
@@ -1049,7 +1081,7 @@ module rac_rsp_checker #(
   assign trk_upd_op      = out_track_op;
   assign trk_upd_onehot  = out_track_onehot;
   assign trk_upd_qp      = s5_qp;
-  assign trk_upd_next    = s5_psn + 24'd1;
+  assign trk_upd_next    = s5_psn_next;
   assign trk_upd_last    = head.last;
   assign trk_upd_lastpay = head.lastpay;
 
@@ -1146,10 +1178,15 @@ module rac_rsp_checker #(
   // A read that finds a held write in one of its banks waits. The back stages stall when
   // the acked-value entry of the target bank is full; that is predicted a cycle ahead so
   // that no read is issued whose data would arrive while stage 4 holds.
-  assign back_stall_next = back_stall_q
-                         ? (s6_valid && s6_ack_write && ((rec_ak_held_next & (4'b0001 << s6_ack_slot)) != 4'd0))
-                         : (s5_valid && !s5_setup && s5_operation.atomic_ack && s5_monitored
-                            && ((rec_ak_held_next & ((4'b0001 << s5_slot_a) | (4'b0001 << (s5_slot_a + 2'd1)))) != 4'd0));
+  logic [3:0] s6_ack_bank;
+  logic [3:0] ack_lose_next;
+
+  assign s6_ack_bank   = (s6_valid && s6_ack_write) ? (4'b0001 << s6_ack_slot) : 4'd0;
+  assign ack_lose_next = rec_ak_stays
+                       | (s6_ack_bank & (rec_rq_held | rec_ak_held | ((s2_valid && s2_read) ? s2_mask : 4'd0)));
+
+  assign back_stall_next = back_stall_q ? ((s6_ack_bank & rec_ak_stays) != 4'd0)
+                                        : ((s5_ack_banks & ack_lose_next) != 4'd0);
 
   assign front_stall = back_stall_q || (s2_valid && s2_read && (read_lose || back_stall_next));
 

@@ -5,17 +5,21 @@ module rac_seg_tracker #(
   input  logic               clk,
   input  logic               core_rst,
 
-  // lookup by QP, a stage ahead of the update
+  // lookup by QP, a stage ahead of the update, with the segment compares done in every entry
   input  logic [7:0]         look_qp,
+  input  logic [23:0]        look_psn,
+  input  logic [15:0]        look_payload,
   output logic               look_hit,
   output logic [ENTRIES-1:0] look_onehot,
-  output logic [23:0]        look_next,
-  output logic [23:0]        look_last,
-  output logic [12:0]        look_lastpay,
+  output logic               look_next_equal,     // psn is the entry's next PSN
+  output logic               look_last_equal,     // psn is the entry's last PSN
+  output logic               look_lastpay_equal,  // payload is what the Last must carry
 
-  // lowest free entry
-  output logic               free_any,
-  output logic [ENTRIES-1:0] free_onehot,
+  // two lowest free entries
+  output logic               free_one,            // at least one entry free
+  output logic               free_two,            // at least two entries free
+  output logic [ENTRIES-1:0] free_first,
+  output logic [ENTRIES-1:0] free_second,
 
   // update
   input  logic               upd_valid,
@@ -39,35 +43,31 @@ module rac_seg_tracker #(
 
   // LOOKUP
   always_comb begin
-    look_next    = '0;
-    look_last    = '0;
-    look_lastpay = '0;
+    look_next_equal    = 1'b0;
+    look_last_equal    = 1'b0;
+    look_lastpay_equal = 1'b0;
     for (int index = 0; index < ENTRIES; index++) begin
       look_onehot[index] = entry_valid[index] && (entry_qp[index] == look_qp);
-      if (look_onehot[index]) begin
-        look_next    = look_next    | entry_next[index];
-        look_last    = look_last    | entry_last[index];
-        look_lastpay = look_lastpay | entry_lastpay[index];
-      end
+      look_next_equal    = look_next_equal    || (look_onehot[index] && (entry_next[index] == look_psn));
+      look_last_equal    = look_last_equal    || (look_onehot[index] && (entry_last[index] == look_psn));
+      look_lastpay_equal = look_lastpay_equal || (look_onehot[index] && ({3'd0, entry_lastpay[index]} == look_payload));
     end
   end
 
   assign look_hit = |look_onehot;
 
   // FREE ENTRY SEARCH
-  always_comb begin
-    logic found;
-    found       = 1'b0;
-    free_onehot = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (!entry_valid[index] && !found) begin
-        free_onehot[index] = 1'b1;
-        found              = 1'b1;
-      end
-    end
-  end
+  // lowest set bit by x & -x, twice
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] free_rest;
 
-  assign free_any = ~&entry_valid;
+  assign free        = ~entry_valid;
+  assign free_first  = free & (~free + 1'b1);
+  assign free_rest   = free & ~free_first;
+  assign free_second = free_rest & (~free_rest + 1'b1);
+
+  assign free_one = |free_first;
+  assign free_two = |free_second;
 
   // UPDATE
   always_ff @(posedge clk) begin
