@@ -12,9 +12,9 @@ Request pipeline
    * - stage
      - work
    * - 0
-     - tap register, opcode decode, request context read issued (QP[7] selects the macro), issue and completion pointer reads, next PSN for each of the five MTUs
+     - tap register, opcode decode, request context read issued (QP[7] selects the macro), issue and completion pointer reads, span and next PSN of a read for each of the five MTUs
    * - 1
-     - context data, merge from the write history and stage 3, next PSN and span for the QP's MTU, window (next PSN - base PSN)
+     - context data, window (next PSN - base PSN) formed for each merge source, merge from the write history and stage 3, span and next PSN selected by the QP's MTU
    * - 2
      - retry, overflow and fence checks and the new context, in a one-cycle loop with a bypass from stage 3
    * - 3
@@ -24,7 +24,9 @@ Request pipeline
    * - 5
      - lane output register (``vd_tdata[63:0]``)
 
-The retry test in stage 2 compares ``next PSN + ~psn`` with the window, which needs no base PSN, and it is computed for both the merged state and the stage 3 state before the bypass selects one.
+A PSN is a retry when ``(next PSN - psn - 1) mod 2^24`` is below the window, which needs no base PSN.
+Stage 2 takes that from one three-operand sum and a carry, for the merged state and for the stage 3 state at once, and the bypass selects one.
+The new base PSN, the clamp and the last PSN are formed beside the loop.
 The context read is issued from the tap register, a stage earlier than the architecture's table, which shortens the write-to-read distance to 3.
 
 Response pipeline
@@ -44,7 +46,7 @@ Response pipeline
    * - 3
      - bank access, bank data registered next to each bank pair at the end of the stage
    * - 4
-     - acked-value merge, head views (slot ``c`` and slot ``c + 1``), replay match in each slot, tracker lookup by QP, compares for the stage 5 bypass
+     - acked-value merge, compares in every slot, head views (slot ``c`` and slot ``c + 1``), tracker lookup by QP with the PSN and payload compares in every entry, the two lowest free entries, compares for the stage 5 bypass
    * - 5
      - checks and the new context, completion pointer and tracker entry, in a one-cycle loop with a bypass from stage 6
    * - 6
@@ -54,8 +56,10 @@ Response pipeline
 
 A First, Only or Atomic Acknowledge reads the bank of the head slot.
 It reads all four banks when its PSN is behind E, or when a descriptor of the same QP is in stages 2 to 5, since that one can still move ``c`` or E.
-Stage 4 prepares two head views, because the descriptor one ahead can complete the head record, and stage 5 picks one.
+Stage 4 checks every slot from its raw bank word and prepares two head views, because the descriptor one ahead can complete the head record, and stage 5 picks one.
+A read record carries its span less one above its last PSN in the value field, so the resume test is one subtraction and one compare.
 The tracker loop in stage 5 is a 2:1 selection of precomputed compares (PSN against N, against the last PSN, payload against the Last's length) followed by the case table, so the 24-bit equalities are all computed in stage 4.
+A First takes the lowest free entry found in stage 4, or the second lowest when the descriptor one ahead took the lowest, or the entry that the descriptor one ahead freed.
 
 Write histories and bypasses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,11 +156,11 @@ QP setup
 
 A setup enters both pipelines as an operation behind the last descriptor accepted before the hold.
 The response operation writes the response context and clears ``c`` in stage 6 and frees the QP's tracker entry in stage 5.
-The request operation waits in stage 3 until the response operation writes back, and then writes the request context, clears ``i`` and invalidates the four records as request writes to the four banks.
+The request operation waits in stage 3 for the registered flag that the response operation has written back, and then writes the request context, clears ``i`` and invalidates the four records as request writes to the four banks.
 The invalidations are therefore issued after every acked-value write of an older response, and they drain in issue order.
 
-With ``setup_valid`` in cycle ``p``, the taps are not ready from cycle ``p + 1``, both operations enter stage 0 at edge ``p + 2``, the response operation reaches stage 6 in cycle ``p + 8``, and the request operation writes back in the same cycle.
-``tready`` rises at edge ``p + 9``, so the taps are held for 8 cycles, and ``setup_done`` is a pulse in cycle ``p + 9``.
+With ``setup_valid`` in cycle ``p``, the taps are not ready from cycle ``p + 1``, both operations enter stage 0 at edge ``p + 2``, the response operation reaches stage 6 in cycle ``p + 8``, and the request operation writes back in cycle ``p + 9``.
+``tready`` rises at edge ``p + 10``, so the taps are held for 9 cycles, and ``setup_done`` is a pulse in cycle ``p + 10``.
 A stall of an older descriptor still in either pipeline lengthens the hold by one cycle.
 
 Init sweep

@@ -400,7 +400,17 @@ module rac_rsp_checker #(
 
   assign s1_monitored  = s1_context[CtxValid];
   assign s1_expected   = s1_context[CtxExpected +: 24];
-  assign s1_behind     = behind(s1_expected, s1_psn);
+
+  // behind-E for each merge source, selected like the context
+  always_comb begin
+    s1_behind = behind(s1_context_raw[CtxExpected +: 24], s1_psn);
+    if (history_valid && (history_qp == s1_qp)) begin
+      s1_behind = behind(history_context[CtxExpected +: 24], s1_psn);
+    end
+    if (s6_writes_context && (s6_qp == s1_qp)) begin
+      s1_behind = behind(s6_expected, s1_psn);
+    end
+  end
   assign s1_busy       = (s1_issue != s1_cpl);
   assign s1_same_ahead = (s2_valid && (s2_desc[15:8] == s1_qp))
                       || (s3_valid && (s3_desc[15:8] == s1_qp))
@@ -506,6 +516,8 @@ module rac_rsp_checker #(
   // STAGE 4: RECORD SELECT, ACKED-VALUE MERGE, TRACKER LOOKUP
   logic [7:0]   s4_qp;
   logic [23:0]  s4_psn;
+  logic [23:0]  s4_track_psn;      // copies for the tracker lookup, which loads every bit 64 times
+  logic [15:0]  s4_track_payload;
   logic [15:0]  s4_payload;
   logic [63:0]  s4_original;
   logic [23:0]  s4_expected_merged;
@@ -611,8 +623,8 @@ module rac_rsp_checker #(
 
   // tracker lookup a stage ahead of the loop
   assign trk_look_qp      = s4_qp;
-  assign trk_look_psn     = s4_psn;
-  assign trk_look_payload = s4_payload;
+  assign trk_look_psn     = s4_track_psn;
+  assign trk_look_payload = s4_track_payload;
 
   // STAGE 5 REGISTERS
   logic [7:0]   s5_qp;
@@ -686,6 +698,8 @@ module rac_rsp_checker #(
       s3_mask      <= s2_mask;
 
       s4_desc      <= s3_desc;
+      s4_track_psn     <= s3_desc[39:16];
+      s4_track_payload <= s3_desc[63:48];
       s4_sequence  <= s3_sequence;
       s4_operation <= s3_operation;
       s4_issue     <= s3_issue;
