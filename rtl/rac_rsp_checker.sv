@@ -1190,8 +1190,8 @@ module rac_rsp_checker #(
 
   // STALLS
   // A read that finds a held write in one of its banks waits. The back stages stall when
-  // the acked-value entry of the target bank is full; that is predicted a cycle ahead so
-  // that no read is issued whose data would arrive while stage 4 holds.
+  // the acked-value entry of the target bank is full. That stall is predicted a cycle
+  // ahead, so that no read is issued whose data would arrive while stage 4 holds.
   logic [3:0] s6_ack_bank;
   logic [3:0] ack_lose_next;
 
