@@ -81,7 +81,6 @@ package rac_ref_pkg;
     bit [23:0]   seg_next;   // read in progress
     bit [23:0]   seg_last;
     int unsigned seg_last_payload;
-    bit [1:0]    seg_slot;
     record_t     rec[4];
   } qp_t;
 
@@ -198,10 +197,6 @@ package rac_ref_pkg;
     int unsigned response_count[16];
     bit [255:0]  request_violations[$];  // log words in lane order
     bit [255:0]  response_violations[$];
-    bit          response_slot_loose[$];   // the logged slot field may also read 0
-
-    // Set when the last verdict's slot field may also read 0 (a Middle or Last of a read in progress)
-    bit          slot_may_be_zero;
 
     function new(int unsigned entries);
       tracker_entries = entries;
@@ -218,7 +213,6 @@ package rac_ref_pkg;
       clear_counters();
       request_violations.delete();
       response_violations.delete();
-      response_slot_loose.delete();
     endfunction
 
     function void clear_counters();
@@ -283,10 +277,8 @@ package rac_ref_pkg;
       end else begin
         if (response_count[code] != 32'hFFFF_FFFF)
           response_count[code]++;
-        if (is_violation(code)) begin
+        if (is_violation(code))
           response_violations.push_back({descriptor[191:0], verdict});
-          response_slot_loose.push_back(slot_may_be_zero);
-        end
       end
     endfunction
 
@@ -309,7 +301,6 @@ package rac_ref_pkg;
       fence = descriptor[40];
       length = descriptor[95:64];
       slot = 0;
-      slot_may_be_zero = 0;
 
       if (!(opcode inside {OP_READ, OP_CMP_SWAP, OP_FETCH_ADD})) begin
         code = RQ_IGNORED;
@@ -353,7 +344,7 @@ package rac_ref_pkg;
 
     // Start of a read at psn with length and last PSN (head or resume case)
     function bit [3:0] start_read(bit [7:0] qp, bit [7:0] opcode, bit [23:0] psn, bit [31:0] length,
-                                  bit [23:0] last_psn, bit [15:0] payload, bit [1:0] slot);
+                                  bit [23:0] last_psn, bit [15:0] payload);
       int unsigned mtu;
       int unsigned span;
       bit          bad;
@@ -371,7 +362,6 @@ package rac_ref_pkg;
       qp_state[qp].seg_next = psn_add(psn, 1);
       qp_state[qp].seg_last = last_psn;
       qp_state[qp].seg_last_payload = length - (span - 1) * mtu;
-      qp_state[qp].seg_slot = slot;
       qp_state[qp].expected = psn_add(psn, 1);
       if (tracker_used < tracker_entries) begin
         tracker_used++;
@@ -401,7 +391,6 @@ package rac_ref_pkg;
       payload = descriptor[63:48];
       original = descriptor[127:64];
       slot = 0;
-      slot_may_be_zero = 0;
 
       if (opcode < OP_FIRST || opcode > OP_ATOMIC_ACK) begin
         code = RS_IGNORED;
@@ -421,7 +410,7 @@ package rac_ref_pkg;
           code = RS_IGNORED;
         end
       end else if (opcode == OP_MIDDLE || opcode == OP_LAST) begin
-        code = continue_read(qp, opcode, psn, payload, slot);
+        code = continue_read(qp, opcode, psn, payload);
       end else begin
         code = start_response(qp, opcode, psn, payload, original, slot);
       end
@@ -467,12 +456,12 @@ package rac_ref_pkg;
           qp_state[qp].expected = psn_add(psn, 1);
           code = RS_OK;
         end else begin
-          code = start_read(qp, opcode, psn, record.length, record.last_psn, payload, head);
+          code = start_read(qp, opcode, psn, record.length, record.last_psn, payload);
         end
       end else if (busy >= 1 && record.kind == KIND_READ && !atomic_opcode && offset >= 1 && offset <= span - 1) begin
         // resume
         slot = head;
-        code = start_read(qp, opcode, psn, record.length - offset * qp_state[qp].mtu, record.last_psn, payload, head);
+        code = start_read(qp, opcode, psn, record.length - offset * qp_state[qp].mtu, record.last_psn, payload);
       end else if (psn_behind(psn, qp_state[qp].expected)) begin
         match = -1;
         for (int k = 0; k < 4; k++)
@@ -487,10 +476,8 @@ package rac_ref_pkg;
                    RS_REPLAY : RS_REPLAY_VALUE;
           end else begin
             code = RS_REPLAY;
-            if (opcode == OP_FIRST) begin
+            if (opcode == OP_FIRST)
               qp_state[qp].seg = SEG_REPLAYED;
-              qp_state[qp].seg_slot = 2'(match);
-            end
           end
         end else begin
           code = RS_UNEXPECTED;
@@ -504,15 +491,9 @@ package rac_ref_pkg;
       return code;
     endfunction
 
-    function bit [3:0] continue_read(bit [7:0] qp, bit [7:0] opcode, bit [23:0] psn, bit [15:0] payload,
-                                     output bit [1:0] slot);
+    // Middle and Last verdicts carry slot 0
+    function bit [3:0] continue_read(bit [7:0] qp, bit [7:0] opcode, bit [23:0] psn, bit [15:0] payload);
       bit [3:0] code;
-
-      slot = 0;
-      if (qp_state[qp].seg != SEG_IDLE) begin
-        slot = qp_state[qp].seg_slot;
-        slot_may_be_zero = 1;
-      end
 
       case (qp_state[qp].seg)
         SEG_IDLE: begin

@@ -14,7 +14,6 @@ package rac_tb_pkg;
 
   typedef struct {
     bit [63:0]  verdict;
-    bit         slot_may_be_zero;
     bit         ambiguous;
     bit [255:0] descriptor;
     longint     accepted;
@@ -177,7 +176,6 @@ package rac_tb_pkg;
       entry.verdict = model.request(item.data);
     else
       entry.verdict = model.response(item.data);
-    entry.slot_may_be_zero = model.slot_may_be_zero;
     entry.ambiguous = item.ambiguous;
     if (item.want >= 0 && entry.verdict[3:0] != item.want)
       fail($sformatf("scenario meant class %0d, the model gives %s for %s", item.want,
@@ -202,8 +200,6 @@ package rac_tb_pkg;
     entry = expect_queue[lane].pop_front();
     expected = entry.verdict;
     match = got == expected;
-    if (!match && entry.slot_may_be_zero && got == {expected[63:8], 2'b00, expected[5:0]})
-      match = 1;
     if (!match && entry.ambiguous && lane == 1 && expected[3:0] inside {RS_PSN, RS_UNEXPECTED} &&
         got[3:0] inside {RS_PSN, RS_UNEXPECTED} && got[63:4] == expected[63:4]) begin
       match = 1;
@@ -1003,14 +999,9 @@ package rac_tb_pkg;
   endtask
 
   function bit log_word_matches(int lane, int index, bit [255:0] word);
-    bit [255:0] expected;
     if (lane == 0)
       return model.request_violations[index] == word;
-    expected = model.response_violations[index];
-    if (expected == word)
-      return 1;
-    expected[7:6] = 0;
-    return model.response_slot_loose[index] && expected == word;
+    return model.response_violations[index] == word;
   endfunction
 
   // The newest entries, oldest first, split by lane, must be in lane order. Exact when nothing was dropped.
