@@ -335,7 +335,7 @@ A request descriptor is classed by the first rule that applies.
 A recorded request writes its record into slot ``i mod 4`` (replacing the oldest record), increments ``i``, and sets next PSN to one past its last PSN.
 The verdict's slot field is that slot.
 The first request recorded after setup sets base PSN to its own PSN, and so does a request recorded while none is outstanding.
-A recorded request that would leave next PSN more than 2^23 - 1 past base PSN moves base PSN to next PSN - (2^23 - 1).
+A recorded request or an OVERFLOW that would leave next PSN more than 2^23 - 1 past base PSN moves base PSN to next PSN - (2^23 - 1).
 Base PSN therefore marks the oldest PSN that can still be a retry.
 A PSN outside the window is a new request, however far it lies from next PSN.
 

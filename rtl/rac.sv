@@ -1,6 +1,6 @@
 // Kenyaite-RAC top level: checker core, verdict unit, register block and ring node.
 module rac #(
-  parameter int TRACKER_ENTRIES = 32   // 16 to 36
+  parameter int TRACKER_ENTRIES = 16   // 16 to 36
 ) (
   input  logic         clk,
   input  logic         ring_clk,

@@ -478,7 +478,7 @@ module rac_req_checker (
     new_window   = loop_window;
     new_retained = loop_retained || record;
     new_issue    = loop_issue + {2'd0, record};
-    if (record && clamp) begin
+    if (record ? clamp : move_next && loop_gap[23]) begin
       new_base   = s2_base_clamped;
       new_window = WindowMax;
     end else if (record && reset_base) begin
