@@ -1732,6 +1732,56 @@ package rac_tb_pkg;
     settle();
     response(OP_ONLY, 21, 3, RS_OK, 10);
     settle();
+
+    nak_then_start();
+  endtask
+
+  // A start response in the cycle after a NAK of its QP is judged against the NAK's PSN as E
+  task nak_then_start();
+    bit [63:0] value;
+    value = {$urandom, $urandom};
+    request(OP_READ, 22, 100, RQ_OK, 0, 100);
+    request(OP_READ, 22, 101, RQ_OK, 0, 100);
+    request(OP_CMP_SWAP, 22, 102, RQ_OK);
+    request(OP_READ, 22, 103, RQ_OK, 0, 100);
+    settle();
+    response(OP_ONLY, 22, 100, RS_OK, 100);
+    response(OP_ONLY, 22, 101, RS_OK, 100);
+    response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ONLY, 22, 100, RS_REPLAY, 100);
+    response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ONLY, 22, 101, RS_REPLAY, 100);
+    response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ONLY, 22, 99, RS_UNEXPECTED, 100);
+    response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ONLY, 22, 104, RS_PSN, 100);
+    response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ATOMIC_ACK, 22, 102, RS_OK, 0, value);
+    response(OP_ACK, 22, 103, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ATOMIC_ACK, 22, 102, RS_REPLAY_VALUE, 0, ~value);
+    response(OP_ACK, 22, 103, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    response(OP_ONLY, 22, 103, RS_OK, 100);
+    settle();
+
+    // the same after a fatal NAK, which leaves nothing outstanding
+    request(OP_READ, 23, 200, RQ_OK, 0, 100);
+    request(OP_FETCH_ADD, 23, 201, RQ_OK);
+    request(OP_READ, 23, 202, RQ_OK, 0, 100);
+    settle();
+    response(OP_ONLY, 23, 200, RS_OK, 100);
+    response(OP_ATOMIC_ACK, 23, 201, RS_OK, 0, value);
+    response(OP_ACK, 23, 202, RS_NAK_FATAL, 0, 0, 8'h61);
+    response(OP_ATOMIC_ACK, 23, 201, RS_REPLAY_VALUE, 0, ~value);
+    response(OP_ACK, 23, 202, RS_NAK_FATAL, 0, 0, 8'h62);
+    response(OP_ONLY, 23, 200, RS_REPLAY, 100);
+    response(OP_ACK, 23, 202, RS_NAK_FATAL, 0, 0, 8'h63);
+    response(OP_ONLY, 23, 202, RS_UNEXPECTED, 100);
+    response(OP_ACK, 23, 205, RS_NAK_FATAL, 0, 0, 8'h61);
+    response(OP_FIRST, 23, 202, RS_REPLAY, 256);
+    response(OP_LAST, 23, 203, RS_REPLAY, 100);
+    response(OP_ACK, 23, 205, RS_NAK_FATAL, 0, 0, 8'h61);
+    response(OP_ONLY, 23, 205, RS_UNEXPECTED, 100);
+    settle();
   endtask
 
   // Lost segments end in a resumed read and leave the QP clean
@@ -1830,7 +1880,10 @@ package rac_tb_pkg;
       request(OP_READ, 8'(qp), 3, RQ_OK, 0, 512);
     settle();
     for (int qp = 0; qp < overlap; qp++)
-      response(OP_FIRST, 8'(qp), 3, qp < entries ? RS_OK : RS_TRACKER_FULL, 256);
+      if (qp == entries + 1)
+        response(OP_FIRST, 8'(qp), 3, RS_LENGTH, 200);
+      else
+        response(OP_FIRST, 8'(qp), 3, qp < entries ? RS_OK : RS_TRACKER_FULL, 256);
     for (int qp = 0; qp < overlap; qp++)
       response(OP_LAST, 8'(qp), 4, qp < entries ? RS_OK : RS_UNTRACKED, 256);
     settle();
@@ -2499,6 +2552,32 @@ package rac_tb_pkg;
     settle();
   endtask
 
+  // Four acknowledges back to back on bank 0 meet three request writes to bank 0, offset from -6 to +9
+  // cycles, so that a cached-value write finds a request write held ahead of it while the next
+  // acknowledge follows. A cached value lost there shows only in a later replay.
+  task acks_behind_held_writes();
+    bit [63:0] value[64];
+    setup_many(0, 128, 1);
+    for (int q = 0; q < 64; q++)
+      request(q % 2 ? OP_FETCH_ADD : OP_CMP_SWAP, 8'(q), 0, RQ_OK);
+    settle();
+    for (int trial = 0; trial < 16; trial++) begin
+      for (int k = 0; k < 4; k++) begin
+        value[4 * trial + k] = {$urandom, $urandom};
+        response(OP_ATOMIC_ACK, 8'(4 * trial + k), 0, RS_OK, 0, value[4 * trial + k], 0,
+                 k == 0 && trial < 6 ? 6 - trial : 0);
+      end
+      for (int n = 0; n < 3; n++)
+        push(1, response_descriptor(OP_ACK, 8'(120 + n), 0, 0, 8'h00), RS_IGNORED);
+      for (int n = 0; n < 3; n++)
+        request(OP_READ, 8'(64 + 3 * trial + n), 0, RQ_OK, 0, 10, n == 0 && trial > 6 ? trial - 6 : 0);
+      settle();
+    end
+    for (int q = 0; q < 64; q++)
+      response(OP_ATOMIC_ACK, 8'(q), 0, RS_REPLAY_VALUE, 0, ~value[q]);
+    settle();
+  endtask
+
   task run_backpressure();
     setup_many(0, 256);
     start_generator(MIX_MIXED);
@@ -2516,6 +2595,7 @@ package rac_tb_pkg;
     stop_generator();
     bank_meetings();
     bank_storm();
+    acks_behind_held_writes();
     check_counters("after back-pressure");
     check_log("after back-pressure", 1);
   endtask
