@@ -319,6 +319,8 @@ package rac_ref_pkg;
         end else if (busy >= 4) begin
           code = RQ_OVERFLOW;
           qp_state[qp].next_psn = psn_add(last_psn, 1);
+          if (psn_diff(qp_state[qp].next_psn, qp_state[qp].base_psn) > PSN_HALF - 1)
+            qp_state[qp].base_psn = psn_diff(qp_state[qp].next_psn, 24'(PSN_HALF - 1));
         end else begin
           code = (fence && busy >= 1) ? RQ_FENCE : RQ_OK;
           slot = qp_state[qp].issue[1:0];

@@ -1378,6 +1378,17 @@ package rac_tb_pkg;
     request(OP_READ, 9, 24'h000000, RQ_RETRY, 0, 100);
     request(OP_READ, 9, 24'h000001, RQ_OK, 0, 100);
     settle();
+
+    // an OVERFLOW far ahead moves base PSN as a recorded request would
+    for (int k = 0; k < 4; k++)
+      request(OP_READ, 10, 24'(24'h000100 + k), RQ_OK, 0, 10);
+    request(OP_READ, 10, 24'h900000, RQ_OVERFLOW, 0, 10);
+    request(OP_READ, 10, 24'h000101, RQ_OVERFLOW, 0, 10);
+    request(OP_READ, 10, 24'h100003, RQ_OVERFLOW, 0, 10);
+    settle();
+    for (int k = 0; k < 4; k++)
+      response(OP_ONLY, 10, 24'(24'h000100 + k), RS_OK, 10);
+    settle();
   endtask
 
   // Same-QP pairs at distances 1 to 5 with other QPs between
