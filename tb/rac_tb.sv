@@ -1466,7 +1466,8 @@ package rac_tb_pkg;
     for (int distance = 1; distance <= 5; distance++)
       for (int k = 0; k < 4; k++) begin
         bit [63:0] value;
-        value = {$urandom, $urandom};
+        // all zeros and all ones expose a stuck bit in the acked-value history
+        value = k == 0 ? 64'd0 : k == 1 ? '1 : {$urandom, $urandom};
         for (int step = 0; step < 6; step++) begin
           for (int n = 1; n < distance; n++)
             push(1, response_descriptor(OP_ACK, 8'(60 + n), 24'(n), 0, 8'h00), RS_IGNORED);
@@ -1768,6 +1769,7 @@ package rac_tb_pkg;
     response(OP_ONLY, 22, 104, RS_PSN, 100);
     response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
     response(OP_ATOMIC_ACK, 22, 102, RS_OK, 0, value);
+    response(OP_ONLY, 22, 101, RS_REPLAY, 100);
     response(OP_ACK, 22, 103, RS_NAK_SEQUENCE, 0, 0, 8'h60);
     response(OP_ATOMIC_ACK, 22, 102, RS_REPLAY_VALUE, 0, ~value);
     response(OP_ACK, 22, 103, RS_NAK_SEQUENCE, 0, 0, 8'h60);
@@ -1792,6 +1794,18 @@ package rac_tb_pkg;
     response(OP_LAST, 23, 203, RS_REPLAY, 100);
     response(OP_ACK, 23, 205, RS_NAK_FATAL, 0, 0, 8'h61);
     response(OP_ONLY, 23, 205, RS_UNEXPECTED, 100);
+    settle();
+
+    // and right after a First, whose E is its PSN + 1
+    request(OP_READ, 24, 300, RQ_OK, 0, 512);
+    request(OP_CMP_SWAP, 24, 302, RQ_OK);
+    settle();
+    response(OP_FIRST, 24, 300, RS_OK, 256);
+    response(OP_ONLY, 24, 305, RS_PSN, 100);
+    response(OP_FIRST, 24, 300, RS_OK, 256);
+    response(OP_LAST, 24, 301, RS_OK, 256);
+    response(OP_ATOMIC_ACK, 24, 302, RS_OK, 0, value);
+    response(OP_FIRST, 24, 300, RS_REPLAY, 256);
     settle();
   endtask
 
@@ -2174,6 +2188,11 @@ package rac_tb_pkg;
     response_classes();
     check_counters("after the class tour");
     check_log("after the class tour", 1);
+    // a read request carries no data, so set bits there must not clear anything
+    ring_issue(0, REG_CONTROL, 32'h3, tag, 1, RING_OK, 0, 32'hFFFF_FFFF, "CONTROL read with data bits set");
+    ring_wait_all();
+    check_counters("after a read of CONTROL");
+    check_log("after a read of CONTROL", 1);
 
     // a request for another node passes by and is not executed
     ring_send_queue.push_back({4'd2, 2'd1, 2'd0, 8'hEE, REG_CONTROL, 32'h3});
