@@ -573,21 +573,23 @@ module rac_rsp_checker #(
       logic [127:0] word;
       logic [23:0]  last;
       logic [23:0]  span;
+      view_t        view;
       word = rec_rd_data[slot];
       last = word[RecValue +: 24];
       span = word[RecValue + 24 +: 24];
-      slot_view[slot].valid         = word[RecValid] && s4_read && s4_mask[slot];
-      slot_view[slot].is_read       = (word[RecType +: 2] == TypeRead);
-      slot_view[slot].fence         = word[RecFence];
-      slot_view[slot].record_type   = word[RecType +: 2];
-      slot_view[slot].psn           = word[RecPsn +: 24];
-      slot_view[slot].last          = last;
-      slot_view[slot].last_next     = last + 24'd1;
-      slot_view[slot].lastpay       = last_payload(word[RecLength +: 32], s4_mtu);
-      slot_view[slot].psn_equal     = (s4_psn == word[RecPsn +: 24]);
-      slot_view[slot].in_range      = ((s4_psn - word[RecPsn +: 24]) <= span);
-      slot_view[slot].at_last       = (s4_psn == last);
-      slot_view[slot].lastpay_equal = (s4_payload == {3'd0, slot_view[slot].lastpay});
+      view.valid         = word[RecValid] && s4_read && s4_mask[slot];
+      view.is_read       = (word[RecType +: 2] == TypeRead);
+      view.fence         = word[RecFence];
+      view.record_type   = word[RecType +: 2];
+      view.psn           = word[RecPsn +: 24];
+      view.last          = last;
+      view.last_next     = last + 24'd1;
+      view.lastpay       = last_payload(word[RecLength +: 32], s4_mtu);
+      view.psn_equal     = (s4_psn == word[RecPsn +: 24]);
+      view.in_range      = ((s4_psn - word[RecPsn +: 24]) <= span);
+      view.at_last       = (s4_psn == last);
+      view.lastpay_equal = (s4_payload == {3'd0, view.lastpay});
+      slot_view[slot] = view;
     end
   end
 
