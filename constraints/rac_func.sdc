@@ -46,20 +46,25 @@ set_output_delay {*}$ring -max 2250 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # RESETS
-# Both resets assert asynchronously and are released through a synchronizer in their own domain, so only the
-# delay to the synchronizers is bounded, to one core period, and no hold check applies.
+# Both resets assert asynchronously and are released through a synchronizer in their own domain, so only their
+# delay to the synchronizers is bounded, to one core period.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A reset's release is resampled by its synchronizer, so it has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # The core and ring clocks are asynchronous and meet only in the async FIFOs' Gray pointers and held words and in
 # two-flop synchronizers. One core period bounds the skew between the bits of a pointer.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound on the way back, for the ring side's pointers and words.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold is meaningless between unrelated clocks, and the synchronizers resolve whatever arrives.
+# Hold has no meaning between unrelated clocks, and the synchronizers resolve whatever arrives.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same for crossings into the core domain.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # SCAN PORTS
-# The scan outputs carry shift data only and nobody samples them in functional mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# A scan input reaches only its chain's first scan input pin, which the flop ignores in this mode. It takes the
+# taps' budget so that the pin is timed. The scan outputs are gated with scan_en and stay low.
+set_input_delay {*}$core -max 364 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]

@@ -33,7 +33,8 @@ set_output_delay {*}$tester -max 5000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
 # RESETS
-# The tester holds both resets released while it shifts. They still assert asynchronously, so only their delay to
-# the synchronizers is bounded, to one core period, and no hold check applies.
+# The tester holds both resets released while it shifts. They still assert asynchronously, so only their delay
+# to the synchronizers is bounded, to one core period.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A reset's release is resampled by its synchronizer, so it has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -3,6 +3,11 @@ stage_start floorplan 2_floorplan.odb
 load_stage $build_dir/1_synth.odb
 set block [ord::get_db_block]
 
+# SCAN FLOPS
+# The outline is sized on the scan netlist, since every flop takes its scan twin before placement.
+source $flow_dir/scan.tcl
+scan_replace
+
 # AREAS
 set cell_area 0.0
 set macro_area 0.0
@@ -96,6 +101,7 @@ set log [lindex $logs 0]
 set log_width [um [[$log getMaster] getWidth]]
 set log_height [um [[$log getMaster] getHeight]]
 place_in_row $logs {R0} [expr {$core_right - $log_width}] [snap [expr {$core_top - $log_height}] $m4_pitch down]
+check_macros
 
 # PINS
 # Ports of a group in the order given, each bus from bit 0 up.

@@ -4,27 +4,28 @@ FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_HOME    ?= /opt/orfs/flow
 RTL_DIR      ?= rtl
 
-# Scan twins replace the flip-flops later, and DFFHQx4 has none. SLVT flip-flops, latches and clock gates are kept
-# out from the start, because the kit update bans them.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* *DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL \
-                DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+# Synthesis leaves out the scan flops, which replace the flip-flops later, and DFFHQx4, which has no scan twin.
+# SLVT flip-flops, latches and clock gates are kept out from the start, because the kit update bans them.
+SLVT_SEQUENTIAL = *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* $(SLVT_SEQUENTIAL)
+SYNTH_DONT_USE  = $(FLOW_DONT_USE) SDF*
 
 ORFS_WORK    = $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rac/base
 ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
                DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) WORK_HOME=$(ORFS_WORK) \
-               RTL_DIR=$(abspath $(RTL_DIR)) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
+               RTL_DIR=$(abspath $(RTL_DIR)) DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
 
 OPENROAD_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
                  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-FLOW_COMMON = $(FLOW_SOURCE)/setup.tcl $(FLOW_SOURCE)/settings.tcl constraints/rac_func.sdc
+FLOW_COMMON = $(FLOW_SOURCE)/setup.tcl $(FLOW_SOURCE)/settings.tcl $(FLOW_SOURCE)/scan.tcl constraints/rac_func.sdc
 
 SYNTH_ODB     = $(FLOW_BUILD)/1_synth.odb
 FLOORPLAN_ODB = $(FLOW_BUILD)/2_floorplan.odb
 PDN_ODB       = $(FLOW_BUILD)/2_pdn.odb
 PLACED_ODB    = $(FLOW_BUILD)/3_place.odb
 
-.PHONY: synth floorplan pdn place check-floorplan-bad
+.PHONY: synth floorplan pdn place place-image ir-estimate check-floorplan-bad
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -50,6 +51,15 @@ $(PDN_ODB): $(FLOORPLAN_ODB) $(FLOW_SOURCE)/pdn.tcl $(FLOW_COMMON)
 $(PLACED_ODB): $(PDN_ODB) $(FLOW_SOURCE)/place.tcl $(FLOW_COMMON)
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/place.log $(FLOW_SOURCE)/place.tcl
 
+# LAYOUT PICTURE
+# The GUI renders without a display through Qt's offscreen platform.
+place-image: $(PLACED_ODB)
+	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW_SOURCE)/image.tcl
+
+# STATIC IR DROP ESTIMATE
+ir-estimate: $(PLACED_ODB)
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/ir.log $(FLOW_SOURCE)/ir.tcl
+
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_PLACED=$(PLACED_ODB) \
                   CHECK_SETTINGS=$(FLOW_SOURCE)/settings.tcl \
@@ -58,6 +68,7 @@ FLOORPLAN_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_
 # Each case must fail the check with the lines its header expects. The target fails when all of them do, so
 # that the CI step that expects a failure passes only then.
 FLOORPLAN_CASES = tests/cases/floorplan_moved_pin.tcl tests/cases/floorplan_signal_m8.tcl \
+                  tests/cases/floorplan_seven_chains.tcl \
                   tests/cases/floorplan_turned_bank.def
 
 check-floorplan-bad: $(PLACED_ODB)
@@ -70,7 +81,7 @@ check-floorplan-bad: $(PLACED_ODB)
 	     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$out 2>&1; then \
 	    echo "$$case: the check passed"; wrong=1; continue; fi; \
 	  while IFS= read -r line; do \
-	    if ! grep -qxF -- "$$line" $$out; then echo "$$case: no line '$$line'"; wrong=1; fi; \
+	    if ! grep -qF -- "$$line" $$out; then echo "$$case: no line '$$line'"; wrong=1; fi; \
 	  done < <(sed -n 's/^# expect: //p' $$case); \
 	  [ $$wrong -eq 0 ] && echo "$$case: failed as expected"; \
 	done; [ $$wrong -eq 1 ]

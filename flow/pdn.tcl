@@ -33,30 +33,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# Every macro has its supply on horizontal M4 stripes, which the core's M5 straps take through V4.
+# Every macro has its supply on horizontal M4 stripes. M5 straps at a fifth of the core pitch take them up to
+# M6, because an 8.4 um regfile crossed by the core straps alone dropped 13 mV, nearly the whole 2% budget.
 define_pdn_grid -name macros -macro -cells [list {*}$context_masters $bank_master $log_master] \
   -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+  -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
 # CHECKS
-# The kit gives M8 and M9 no resistance, which the grid analysis needs.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $report_dir/$net.unconnected.txt
-}
-set unconnected {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-}
-if {[llength $unconnected]} {
-  error "[llength $unconnected] supply pins are on no net, first [lindex $unconnected 0]"
-}
+check_supplies $report_dir
 
 stage_finish

@@ -1,48 +1,100 @@
 source [file join [file dirname [info script]] setup.tcl]
 stage_start place 3_place.odb
 load_stage $build_dir/2_pdn.odb
+check_macros
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
 # NETLIST CLEAN-UP
-# Synthesis buffers go, since the placer sizes and buffers with real distances. Every switching port then gets a
-# buffer of its own.
+# Synthesis buffers go, since the placer sizes and buffers with real distances.
 repair_tie_fanout -separation 0.54 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0.54 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 remove_buffers
-buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
 # Timing-driven for the tracker loop and the bank convergence, routability-driven for the 256-bit taps and the
 # 512 bits of bank data that converge on the response checker.
 global_placement -timing_driven -routability_driven -density $place_density
 
+write_db $build_dir/3_1_place_gp.odb
+
+# SCAN CHAINS
+source $flow_dir/scan.tcl
+scan_stitch
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. scan_en is held by case analysis in this mode, which
+# buffer_ports skips, so it gets its buffer explicitly.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[ord::get_db_block] findBTerm scan_en] getNet] getName] \
+  -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # ELECTRICAL AND TIMING REPAIR
+# The repair sees scan_en free, so its fanout tree to every scan flop and clock gate is built. Timing goes back to
+# the functional mode afterwards.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -skip_vt_swap
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
-check_placement -verbose
+check_supplies $report_dir
+if {[catch {check_placement -verbose} message]} {
+  write_db $build_dir/3_place-failed.odb
+  error "check_placement: $message"
+}
 
-# REPORTS
+# TIMING REPORTS
+# SS libraries, 5% derates with 10% on the macros, and the setup and hold uncertainty all come from the SDC.
 estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_problems [string trim [utl::teeStringEnd]]
-
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.txt
+report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end \
+  -digits 1 > $report_dir/setup_endpoints.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/hold_paths.txt
 
-with_output_to_variable summary {
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-  report_design_area
+# SUMMARY
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach kind {cell tap macro} {
+  set count($kind) 0
+  set area($kind) 0.0
 }
-puts $summary
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[$master getName] eq $tap_master} {
+    set kind tap
+  } else {
+    set kind cell
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  incr count($kind)
+  set area($kind) [expr {$area($kind) + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set summary [open $report_dir/summary.txt w]
+puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, %d violating endpoints" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max]]
+puts $summary [format "hold WNS %.1f ps, %d violating endpoints (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::endpoint_violation_count min]]
+puts $summary [format "cells %d (%.1f um2), taps %d (%.1f um2), macros %d (%.1f um2), core %.1f um2" \
+  $count(cell) $area(cell) $count(tap) $area(tap) $count(macro) $area(macro) $core_area]
+puts $summary [format "utilization %.2f%% with taps and macros" \
+  [expr {100 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
+puts $summary [format "SLVT %d of %d cells, %.1f%%" $slvt $count(cell) [expr {100.0 * $slvt / $count(cell)}]]
+close $summary
+puts [read [open $report_dir/summary.txt]]
 
 if {$setup_problems ne ""} {
   write_db $build_dir/3_place-failed.odb

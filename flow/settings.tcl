@@ -60,3 +60,6 @@ set max_allowed_layer M7                    ;# the specification's top routing l
 # SCAN
 set scan_chains 8
 set scan_balance 0.05
+set scan_band_height 5.4                    ;# serpentine bands of 20 rows
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_sync_first_stage {*_sync.stage*}

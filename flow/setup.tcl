@@ -51,6 +51,9 @@ proc load_stage {db} {
   read_db $db
   read_constraints $::project_dir/constraints/rac_func.sdc
   source $::platform_dir/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which the grid analysis needs.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::env(FLOW_DONT_USE)
 }
 
@@ -75,4 +78,63 @@ proc um {dbu} {
 
 proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Every macro fixed, inside the core, on the manufacturing grid and clear of the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set problems {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      lappend problems "[$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "[$inst getName] is outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend problems "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {$other ne $inst && [$near xMin] < [$box xMax] && [$near xMax] > [$box xMin] &&
+          [$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]} {
+        lappend problems "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $macros] == 0} {
+    lappend problems "no macros found"
+  }
+  if {[llength $problems]} {
+    error "illegal macros:\n[join $problems \n]"
+  }
+}
+
+# Every supply pin on its net, and each net one connected grid.
+proc check_supplies {report_dir} {
+  global_connect
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $report_dir/$net.unconnected.txt
+  }
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins are on no net, first [lindex $unconnected 0]"
+  }
 }

@@ -287,6 +287,118 @@ if {[llength $locked_top] != 2} {
   expect {![llength $above]} "no signal pin or wire above $locked_top[expr {[llength $above] ? ", not [join [lrange $above 0 3] ", "]" : ""}]"
 }
 
+# SCAN CHAINS
+# Each chain runs from its scan_in port through buffers, inverters and lockup latches, and at its end through the
+# gate that holds scan_out low in functional mode, to its scan_out port. The
+# chains hold every scan flop, are balanced, pass between clock domains only through a lockup latch, and end on
+# no synchronizer's first stage.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The scan inputs and the ports reached from a net through buffers, inverters and latches: {SI-pins latches ports}.
+proc scan_loads {net} {
+  set inputs {}
+  set latches {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend inputs $inst
+      } elseif {([regexp {^(BUF|INV|HB|DLL)} $master] && $pin in {A D}) ||
+                ([string match scan_out_gate* [$inst getName]] && $pin eq "A")} {
+        if {[string match DLL* $master]} {
+          lappend latches $inst
+        }
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $inputs $latches $ports]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set chain_problems {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set previous ""
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    lassign [scan_loads $net] inputs latches ports
+    if {[llength $inputs] > 1} {
+      lappend chain_problems "chain $chain forks after $length flops"
+      break
+    }
+    if {[llength $inputs] == 0} {
+      set ended [expr {"scan_out\[$chain\]" in $ports}]
+      if {$ended && $previous ne "" && [string match $scan_sync_first_stage [$previous getName]]} {
+        lappend chain_problems "chain $chain ends on [$previous getName], a synchronizer's first stage"
+      }
+      break
+    }
+    set flop [lindex $inputs 0]
+    if {$previous ne "" && [clock_port $previous] ne [clock_port $flop] && ![llength $latches]} {
+      lappend chain_problems "chain $chain passes from [clock_port $previous] to [clock_port $flop] without a lockup latch"
+    }
+    incr length
+    set previous $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {!$ended} {
+    lappend chain_problems "chain $chain does not reach scan_out\[$chain\] ($length flops traced)"
+  }
+  lappend lengths $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+expect {$scan_flops > 0 && [tcl::mathop::+ {*}$lengths] == $scan_flops} \
+  "$scan_chains chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops"
+expect {$shortest > 0 && $longest <= $shortest * (1 + $scan_balance)} \
+  "chain lengths [join $lengths {, }] within [expr {round(100 * $scan_balance)}]%"
+expect {![llength $chain_problems]} "chains complete[expr {[llength $chain_problems] ? ": [join $chain_problems {; }]" : ""}]"
+
 # RESULT
 puts "[llength $failures] failed, $passes passed"
 if {[llength $failures]} {
