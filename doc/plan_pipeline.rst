@@ -2,6 +2,9 @@ Both pipelines take one descriptor a cycle and hold no stage on ``vd_tready``, s
 A descriptor accepted at edge 0 is in the tap register after that edge, so stage ``n`` below is the cycle after edge ``n``.
 Each tap register has one skid entry behind it, because a pipeline stall is decided from registers early in the stalled cycle and ``tready`` comes from a register.
 A stall of one cycle therefore takes ``tready`` low in the following cycle.
+While ``tready`` is high, ``tdata`` is loaded into the tap register, or into the skid entry when stage 0 holds, whether ``tvalid`` is high or not.
+Both loads depend only on registers (``tready`` and the stall), so ``tvalid`` reaches only the valid flags.
+For the same reason the sequence count advances one cycle after each acceptance, and a descriptor takes the count plus that pending increment.
 
 Request pipeline
 ~~~~~~~~~~~~~~~~
@@ -14,7 +17,7 @@ Request pipeline
    * - 0
      - tap register, opcode decode, request context read issued (QP[7] selects the macro), issue and completion pointer reads, span and next PSN of a read for each of the five MTUs
    * - 1
-     - context data, window (next PSN - base PSN) formed for each merge source, merge from the write history and stage 3, span and next PSN selected by the QP's MTU
+     - context data, window (next PSN - base PSN) formed for each merge source (each macro output, the hold register, the history and stage 3), merge from the write history and stage 3, span and next PSN selected by the QP's MTU
    * - 2
      - retry, overflow and fence checks and the new context, in a one-cycle loop with a bypass from stage 3
    * - 3
@@ -40,17 +43,17 @@ Response pipeline
    * - 0
      - tap register, opcode and syndrome decode, response context read issued, completion and issue pointer reads
    * - 1
-     - context data, merge from the write history and stage 6, behind-E test, read mask
+     - context data, merge from the write history and stage 6, behind-E test (formed at each macro output and for each merge source), read mask
    * - 2
      - record read issued with its tag (sequence number and QP), or the read waits
    * - 3
-     - bank access, bank data registered next to each bank pair at the end of the stage
+     - bank access, bank data registered next to each bank pair at the end of the stage, QP compares against stage 5 and the newer acked-value history entry for use in stage 4
    * - 4
      - acked-value merge, compares in every slot, head views (slot ``c`` and slot ``c + 1``), tracker lookup by QP with the PSN and payload compares in every entry, the two lowest free entries, compares for the stage 5 bypass
    * - 5
      - checks and the new context, completion pointer and tracker entry, in a one-cycle loop with a bypass from stage 6
    * - 6
-     - context, completion pointer and acked-value write-back, verdict to the response lane
+     - new expected PSN selected from registered candidates, context, completion pointer and acked-value write-back, verdict to the response lane
    * - 7
      - lane output register (``vd_tdata[127:64]``)
 
@@ -59,6 +62,10 @@ It reads all four banks when its PSN is behind E, or when a descriptor of the sa
 Stage 4 checks every slot from its raw bank word and prepares two head views, because the descriptor one ahead can complete the head record, and stage 5 picks one.
 A read record carries its span less one above its last PSN in the value field, so the resume test is one subtraction and one compare.
 The tracker loop in stage 5 is a 2:1 selection of precomputed compares (PSN against N, against the last PSN, payload against the Last's length) followed by the case table, so the 24-bit equalities are all computed in stage 4.
+The compares against the descriptor one ahead are taken on the head view that it uses, which is known when both enter their next stages, so the loop does not wait for that choice.
+Stage 5 registers the candidates for the new expected PSN (the PSN, the PSN plus one, the head record's last PSN plus one, or the old value) and a two-bit choice, and stage 6 selects among them.
+The wide data inputs of stage 6 therefore do not wait for the check results.
+The copies of the PSN and payload for the tracker lookup are reset, because synthesis would otherwise merge them with the stage 4 descriptor register.
 A First takes the lowest free entry found in stage 4, or the second lowest when the descriptor one ahead took the lowest, or the entry that the descriptor one ahead freed.
 
 Write histories and bypasses

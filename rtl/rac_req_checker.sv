@@ -73,7 +73,9 @@ module rac_req_checker (
 
   // TAP REGISTER AND SKID
   logic         tready_q;
-  logic [23:0]  sequence_count;
+  logic [23:0]  sequence_count;    // descriptors accepted before the last edge
+  logic         accepted_q;        // a descriptor was accepted at the last edge
+  logic [23:0]  sequence_next;
   logic         hold_q;
   logic         setup_pending;
   logic [7:0]   setup_qp_q;
@@ -99,7 +101,7 @@ module rac_req_checker (
   assign rq_tready = tready_q;
 
   assign s0_free   = !s0_valid || !stall;
-  assign s0_insert = s0_free && !skid_valid && !accept && setup_pending;
+  assign s0_insert = s0_free && !skid_valid && !tready_q && setup_pending;
 
   always_comb begin
     if (s0_free) begin
@@ -111,6 +113,11 @@ module rac_req_checker (
 
   assign hold_next = setup_valid || (hold_q && !setup_release);
 
+  // The tap data goes straight to the tap and skid registers, whose loads depend only on
+  // registered state (tready_q and the stall), so tvalid reaches a few flops only. The
+  // sequence count advances a cycle after each acceptance for the same reason.
+  assign sequence_next = sequence_count + {23'd0, accepted_q};
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       s0_valid       <= 1'b0;
@@ -118,6 +125,7 @@ module rac_req_checker (
       skid_valid     <= 1'b0;
       tready_q       <= 1'b0;
       sequence_count <= '0;
+      accepted_q     <= 1'b0;
       hold_q         <= 1'b0;
       setup_pending  <= 1'b0;
     end else begin
@@ -127,9 +135,8 @@ module rac_req_checker (
       end
       skid_valid <= skid_valid_next;
       tready_q   <= !sweep_active && rq_room && !hold_next && !skid_valid_next;
-      if (accept) begin
-        sequence_count <= sequence_count + 24'd1;
-      end
+      sequence_count <= sequence_next;
+      accepted_q     <= accept;
       hold_q        <= hold_next;
       setup_pending <= setup_valid || (setup_pending && !s0_insert);
     end
@@ -145,17 +152,17 @@ module rac_req_checker (
       if (skid_valid) begin
         s0_desc     <= skid_desc;
         s0_sequence <= skid_sequence;
-      end else if (accept) begin
+      end else if (tready_q) begin
         s0_desc     <= rq_tdata;
-        s0_sequence <= sequence_count;
+        s0_sequence <= sequence_next;
       end else if (s0_insert) begin
         s0_desc     <= {176'd0, setup_qp_q, 8'd0};
         s0_sequence <= '0;
       end
     end
-    if (accept && !(s0_free && !skid_valid)) begin
+    if (tready_q && !s0_free) begin
       skid_desc     <= rq_tdata;
-      skid_sequence <= sequence_count;
+      skid_sequence <= sequence_next;
     end
   end
 
@@ -256,6 +263,7 @@ module rac_req_checker (
   logic [52:0]  s1_context;
   logic [2:0]   s1_issue_merged;
   logic [23:0]  s1_window_raw;
+  logic [1:0][23:0] s1_macro_window;
   logic [23:0]  s1_window;
   logic [2:0]   s1_mtu;
   logic [23:0]  s1_next;
@@ -266,7 +274,12 @@ module rac_req_checker (
 
   assign s1_qp = s1_desc[15:8];
 
-  // the window (next PSN - base PSN) is formed for each source before the merge selects one
+  // the window (next PSN - base PSN) is formed for each source, each macro included,
+  // before the merge selects one
+  for (genvar half = 0; half < 2; half++) begin : g_window
+    assign s1_macro_window[half] = context_rd_data[half][CtxNext +: 24] - context_rd_data[half][CtxBase +: 24];
+  end
+
   always_comb begin
     if (s1_use_hold) begin
       s1_context_raw = s1_hold_context;
@@ -275,7 +288,7 @@ module rac_req_checker (
     end else begin
       s1_context_raw = context_rd_data[s1_qp[7]][52:0];
       s1_issue_raw   = s1_issue;
-      s1_window_raw  = s1_context_raw[CtxNext +: 24] - s1_context_raw[CtxBase +: 24];
+      s1_window_raw  = s1_macro_window[s1_qp[7]];
     end
 
     s1_context      = s1_context_raw;

@@ -104,6 +104,7 @@ module rac_rsp_checker #(
   localparam logic [1:0] ExpectPsn     = 2'd0;
   localparam logic [1:0] ExpectPsnNext = 2'd1;
   localparam logic [1:0] ExpectLast    = 2'd2;
+  localparam logic [1:0] ExpectHold    = 2'd3;
 
   localparam logic [3:0] ClassOk          = 4'd0;
   localparam logic [3:0] ClassReplay      = 4'd1;
@@ -158,7 +159,9 @@ module rac_rsp_checker #(
 
   // TAP REGISTER AND SKID
   logic         tready_q;
-  logic [23:0]  sequence_count;
+  logic [23:0]  sequence_count;    // descriptors accepted before the last edge
+  logic         accepted_q;        // a descriptor was accepted at the last edge
+  logic [23:0]  sequence_next;
   logic         hold_q;
   logic         setup_pending;
   logic [7:0]   setup_qp_q;
@@ -184,7 +187,7 @@ module rac_rsp_checker #(
   assign rs_tready = tready_q;
 
   assign s0_free   = !s0_valid || !front_stall;
-  assign s0_insert = s0_free && !skid_valid && !accept && setup_pending;
+  assign s0_insert = s0_free && !skid_valid && !tready_q && setup_pending;
 
   always_comb begin
     if (s0_free) begin
@@ -196,6 +199,11 @@ module rac_rsp_checker #(
 
   assign hold_next = setup_valid || (hold_q && !setup_release);
 
+  // The tap data goes straight to the tap and skid registers, whose loads depend only on
+  // registered state (tready_q and the stall), so tvalid reaches a few flops only. The
+  // sequence count advances a cycle after each acceptance for the same reason.
+  assign sequence_next = sequence_count + {23'd0, accepted_q};
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       s0_valid       <= 1'b0;
@@ -203,6 +211,7 @@ module rac_rsp_checker #(
       skid_valid     <= 1'b0;
       tready_q       <= 1'b0;
       sequence_count <= '0;
+      accepted_q     <= 1'b0;
       hold_q         <= 1'b0;
       setup_pending  <= 1'b0;
     end else begin
@@ -212,9 +221,8 @@ module rac_rsp_checker #(
       end
       skid_valid <= skid_valid_next;
       tready_q   <= !sweep_active && rs_room && !hold_next && !skid_valid_next;
-      if (accept) begin
-        sequence_count <= sequence_count + 24'd1;
-      end
+      sequence_count <= sequence_next;
+      accepted_q     <= accept;
       hold_q        <= hold_next;
       setup_pending <= setup_valid || (setup_pending && !s0_insert);
     end
@@ -230,17 +238,17 @@ module rac_rsp_checker #(
       if (skid_valid) begin
         s0_desc     <= skid_desc;
         s0_sequence <= skid_sequence;
-      end else if (accept) begin
+      end else if (tready_q) begin
         s0_desc     <= rs_tdata;
-        s0_sequence <= sequence_count;
+        s0_sequence <= sequence_next;
       end else if (s0_insert) begin
         s0_desc     <= {176'd0, setup_qp_q, 8'd0};
         s0_sequence <= '0;
       end
     end
-    if (accept && !(s0_free && !skid_valid)) begin
+    if (tready_q && !s0_free) begin
       skid_desc     <= rs_tdata;
-      skid_sequence <= sequence_count;
+      skid_sequence <= sequence_next;
     end
   end
 
@@ -312,6 +320,10 @@ module rac_rsp_checker #(
   logic         s6_monitored;
   logic [2:0]   s6_mtu;
   logic [23:0]  s6_expected;
+  logic [1:0]   s6_expected_source;
+  logic [23:0]  s6_expected_hold;
+  logic [23:0]  s6_psn_next;
+  logic [23:0]  s6_last_next;
   logic [1:0]   s6_segment;
   logic         s6_cpl_write;
   logic [2:0]   s6_cpl;
@@ -320,7 +332,6 @@ module rac_rsp_checker #(
   logic         s6_segment_write;
   logic [1:0]   s6_track_op;
   logic [TRACKER_ENTRIES-1:0] s6_track_onehot;
-  logic         s6_view_b;
   logic         s6_cpl_increment;
   logic         s6_ack_write;
   logic [1:0]   s6_ack_slot;
@@ -329,6 +340,17 @@ module rac_rsp_checker #(
   logic [29:0]  s6_context;
 
   assign s6_qp      = s6_desc[15:8];
+
+  // The new expected PSN is selected here from registered candidates, so the stage 5
+  // decision drives two select flops instead of 24 data inputs.
+  always_comb begin
+    case (s6_expected_source)
+      ExpectPsn:     s6_expected = s6_desc[39:16];
+      ExpectPsnNext: s6_expected = s6_psn_next;
+      ExpectLast:    s6_expected = s6_last_next;
+      default:       s6_expected = s6_expected_hold;
+    endcase
+  end
   assign s6_context = {s6_segment, s6_expected, s6_mtu, s6_monitored};
 
   // context write history: the write performed last cycle
@@ -340,7 +362,7 @@ module rac_rsp_checker #(
 
   // acked-value write history, shifted with the back stages
   logic [1:0]   ack_history_valid;
-  logic [1:0][7:0]  ack_history_qp;
+  logic [7:0]       ack_history_qp;      // newer entry only, since stage 4 compares a stage early
   logic [1:0][1:0]  ack_history_slot;
   logic [1:0][63:0] ack_history_value;
 
@@ -357,6 +379,8 @@ module rac_rsp_checker #(
   logic         s1_use_hold;
   logic [29:0]  s1_hold_context;
   logic [2:0]   s1_hold_cpl;
+  logic         s1_hold_behind;
+  logic [1:0]   s1_macro_behind;
   logic [29:0]  s1_context_raw;
   logic [2:0]   s1_cpl_raw;
   logic [29:0]  s1_context;
@@ -401,9 +425,13 @@ module rac_rsp_checker #(
   assign s1_monitored  = s1_context[CtxValid];
   assign s1_expected   = s1_context[CtxExpected +: 24];
 
-  // behind-E for each merge source, selected like the context
+  // behind-E for each merge source, selected like the context, with one subtraction
+  // straight at each macro's output
+  assign s1_macro_behind[0] = behind(context_rd_data[0][CtxExpected +: 24], s1_psn);
+  assign s1_macro_behind[1] = behind(context_rd_data[1][CtxExpected +: 24], s1_psn);
+
   always_comb begin
-    s1_behind = behind(s1_context_raw[CtxExpected +: 24], s1_psn);
+    s1_behind = s1_use_hold ? s1_hold_behind : s1_macro_behind[s1_qp[7]];
     if (history_valid && (history_qp == s1_qp)) begin
       s1_behind = behind(history_context[CtxExpected +: 24], s1_psn);
     end
@@ -502,6 +530,7 @@ module rac_rsp_checker #(
       s1_use_hold     <= 1'b1;
       s1_hold_context <= s1_context;
       s1_hold_cpl     <= s1_cpl;
+      s1_hold_behind  <= s1_behind;
       s2_expected     <= merge_expected(s2_qp, s2_expected);
       s2_segment      <= merge_segment(s2_qp, s2_segment);
       s2_cpl          <= merge_cpl(s2_qp, s2_cpl);
@@ -525,6 +554,10 @@ module rac_rsp_checker #(
   logic [2:0]   s4_cpl_merged;
   logic [1:0]   slot_a;
   logic [1:0]   slot_b;
+  logic         s4_same_s6;        // QP equalities formed a stage early
+  logic [1:0]   s4_same_ack;
+  logic         s4_context_from_s6;
+  logic         s4_cpl_from_s6;
 
   logic [3:0]        record_acked;
   logic [3:0][63:0]  record_value;
@@ -536,10 +569,13 @@ module rac_rsp_checker #(
   assign s4_payload  = s4_desc[63:48];
   assign s4_original = s4_desc[127:64];
 
+  assign s4_context_from_s6 = s6_writes_context && s4_same_s6;
+  assign s4_cpl_from_s6     = s6_writes_cpl && s4_same_s6;
+
   always_comb begin
-    s4_expected_merged = merge_expected(s4_qp, s4_expected);
-    s4_segment_merged  = merge_segment(s4_qp, s4_segment);
-    s4_cpl_merged      = merge_cpl(s4_qp, s4_cpl);
+    s4_expected_merged = s4_context_from_s6 ? s6_expected : s4_expected;
+    s4_segment_merged  = s4_context_from_s6 ? s6_segment : s4_segment;
+    s4_cpl_merged      = s4_cpl_from_s6 ? s6_cpl : s4_cpl;
   end
 
   assign slot_a = s4_cpl_merged[1:0];
@@ -601,12 +637,12 @@ module rac_rsp_checker #(
       record_acked[slot]  = word[RecAcked];
       record_value[slot]  = word[RecValue +: 64];
       for (int age = 1; age >= 0; age--) begin
-        if (ack_history_valid[age] && (ack_history_qp[age] == s4_qp) && (ack_history_slot[age] == slot[1:0])) begin
+        if (ack_history_valid[age] && s4_same_ack[age] && (ack_history_slot[age] == slot[1:0])) begin
           record_acked[slot] = 1'b1;
           record_value[slot] = ack_history_value[age];
         end
       end
-      if (s6_valid && s6_ack_write && (s6_qp == s4_qp) && (s6_ack_slot == slot[1:0])) begin
+      if (s6_valid && s6_ack_write && s4_same_s6 && (s6_ack_slot == slot[1:0])) begin
         record_acked[slot] = 1'b1;
         record_value[slot] = s6_ack_data[RecValue +: 64];
       end
@@ -652,21 +688,31 @@ module rac_rsp_checker #(
   logic         s5_last_equal;
   logic         s5_lastpay_equal;
   logic         s5_next_equal_previous;
-  logic         s5_last_equal_previous_a;
-  logic         s5_last_equal_previous_b;
-  logic         s5_lastpay_equal_previous_a;
-  logic         s5_lastpay_equal_previous_b;
+  logic         s5_last_equal_previous;
+  logic         s5_lastpay_equal_previous;
   logic         s5_behind;
   logic         s5_behind_psn;
   logic         s5_behind_psn_next;
-  logic         s5_behind_last_a;
-  logic         s5_behind_last_b;
+  logic         s5_behind_last;
+  logic         loop_view_b;     // head is slot c + 1, because the descriptor one ahead completed slot c
 
   assign s5_qp       = s5_desc[15:8];
   assign s5_psn      = s5_desc[39:16];
   assign s5_original = s5_desc[127:64];
 
   // BACK STAGES 3 TO 6
+  // The tracker copies are reset, because synthesis would otherwise merge them with
+  // s4_desc as equal registers and put the lookup's load back on the compares.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      s4_track_psn     <= '0;
+      s4_track_payload <= '0;
+    end else if (!back_stall_q) begin
+      s4_track_psn     <= s3_desc[39:16];
+      s4_track_payload <= s3_desc[63:48];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       s3_valid <= 1'b0;
@@ -700,8 +746,6 @@ module rac_rsp_checker #(
       s3_mask      <= s2_mask;
 
       s4_desc      <= s3_desc;
-      s4_track_psn     <= s3_desc[39:16];
-      s4_track_payload <= s3_desc[63:48];
       s4_sequence  <= s3_sequence;
       s4_operation <= s3_operation;
       s4_issue     <= s3_issue;
@@ -712,6 +756,9 @@ module rac_rsp_checker #(
       s4_cpl       <= merge_cpl(s3_qp, s3_cpl);
       s4_read      <= s3_read;
       s4_mask      <= s3_mask;
+      s4_same_s6     <= (s3_qp == s5_qp);
+      s4_same_ack[0] <= (s3_qp == s6_qp);
+      s4_same_ack[1] <= (s3_qp == ack_history_qp);
 
       s5_desc        <= s4_desc;
       s5_sequence    <= s4_sequence;
@@ -745,15 +792,14 @@ module rac_rsp_checker #(
       s5_free_first               <= trk_free_first;
       s5_free_second              <= trk_free_second;
       s5_next_equal_previous      <= (s4_psn == s5_psn_next);
-      s5_last_equal_previous_a    <= (s4_psn == s5_view_a.last);
-      s5_last_equal_previous_b    <= (s4_psn == s5_view_b.last);
-      s5_lastpay_equal_previous_a <= (s4_payload == {3'd0, s5_view_a.lastpay});
-      s5_lastpay_equal_previous_b <= (s4_payload == {3'd0, s5_view_b.lastpay});
+      s5_last_equal_previous      <= loop_view_b ? (s4_psn == s5_view_b.last) : (s4_psn == s5_view_a.last);
+      s5_lastpay_equal_previous   <= loop_view_b ? (s4_payload == {3'd0, s5_view_b.lastpay})
+                                                 : (s4_payload == {3'd0, s5_view_a.lastpay});
       s5_behind                   <= behind(s4_expected_merged, s4_psn);
       s5_behind_psn               <= behind(s5_psn, s4_psn);
       s5_behind_psn_next          <= behind(s5_psn_next, s4_psn);
-      s5_behind_last_a            <= behind(s5_view_a.last_next, s4_psn);
-      s5_behind_last_b            <= behind(s5_view_b.last_next, s4_psn);
+      s5_behind_last              <= loop_view_b ? behind(s5_view_b.last_next, s4_psn)
+                                                 : behind(s5_view_a.last_next, s4_psn);
     end
   end
 
@@ -771,7 +817,6 @@ module rac_rsp_checker #(
   logic        loop_lastpay_equal;
   logic [3:0]  loop_acked;
   logic [3:0]  loop_value_equal;
-  logic        loop_view_b;
   view_t       head;
   logic [1:0]  head_slot;
   logic [2:0]  outstanding;
@@ -806,7 +851,7 @@ module rac_rsp_checker #(
       case (s6_expect_kind)
         ExpectPsn:     loop_behind = s5_behind_psn;
         ExpectPsnNext: loop_behind = s5_behind_psn_next;
-        default:       loop_behind = s6_view_b ? s5_behind_last_b : s5_behind_last_a;
+        default:       loop_behind = s5_behind_last;
       endcase
     end
 
@@ -822,8 +867,8 @@ module rac_rsp_checker #(
           loop_has_entry     = 1'b1;
           loop_entry         = s6_track_onehot;
           loop_next_equal    = s5_next_equal_previous;
-          loop_last_equal    = s6_view_b ? s5_last_equal_previous_b : s5_last_equal_previous_a;
-          loop_lastpay_equal = s6_view_b ? s5_lastpay_equal_previous_b : s5_lastpay_equal_previous_a;
+          loop_last_equal    = s5_last_equal_previous;
+          loop_lastpay_equal = s5_lastpay_equal_previous;
         end
         TrackAdvance: begin
           loop_next_equal = s5_next_equal_previous;
@@ -865,7 +910,8 @@ module rac_rsp_checker #(
   logic        out_context_write;
   logic        out_monitored;
   logic [2:0]  out_mtu;
-  logic [23:0] out_expected;
+  logic [23:0] out_expected;       // when the expected PSN is kept
+  logic [1:0]  out_expected_source;
   logic [1:0]  out_segment;
   logic        out_expect_write;
   logic [1:0]  out_expect_kind;
@@ -1081,13 +1127,12 @@ module rac_rsp_checker #(
     out_context_write = out_segment_write || out_expect_write;
 
     if (s5_setup) begin
-      out_expected = 24'd0;
+      out_expected        = 24'd0;
+      out_expected_source = ExpectHold;
     end else if (out_expect_write) begin
-      case (out_expect_kind)
-        ExpectPsn:     out_expected = s5_psn;
-        ExpectPsnNext: out_expected = s5_psn_next;
-        default:       out_expected = head.last_next;
-      endcase
+      out_expected_source = out_expect_kind;
+    end else begin
+      out_expected_source = ExpectHold;
     end
   end
 
@@ -1122,7 +1167,10 @@ module rac_rsp_checker #(
       s6_context_write <= out_context_write;
       s6_monitored     <= out_monitored;
       s6_mtu           <= out_mtu;
-      s6_expected      <= out_expected;
+      s6_expected_hold   <= out_expected;
+      s6_expected_source <= out_expected_source;
+      s6_psn_next        <= s5_psn_next;
+      s6_last_next       <= head.last_next;
       s6_segment       <= out_segment;
       s6_cpl_write     <= out_cpl_write;
       s6_cpl           <= out_cpl;
@@ -1132,7 +1180,6 @@ module rac_rsp_checker #(
       s6_segment_write <= out_segment_write;
       s6_track_op      <= out_track_op;
       s6_track_onehot  <= out_track_onehot;
-      s6_view_b        <= loop_view_b;
       s6_ack_write     <= out_ack_write;
       s6_ack_slot      <= out_ack_slot;
       s6_ack_data                   <= '0;
@@ -1184,7 +1231,7 @@ module rac_rsp_checker #(
     history_context <= s6_context;
     history_cpl     <= s6_cpl;
     if (!back_stall_q) begin
-      ack_history_qp    <= {ack_history_qp[0], s6_qp};
+      ack_history_qp    <= s6_qp;
       ack_history_slot  <= {ack_history_slot[0], s6_ack_slot};
       ack_history_value <= {ack_history_value[0], s6_ack_data[RecValue +: 64]};
     end
