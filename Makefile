@@ -2,41 +2,40 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 4
+VERILATOR_MODELS = tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v \
+                   tb/models/ICGx1_ASAP7_75t_R.v
 
-.PHONY: all lint bench mutants coverage model early check-floorplan ci signoff clean
+.PHONY: all lint bench function early check-floorplan ci signoff clean
 
 all: place
 
-# RTL checks
+# RTL AND BENCH
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP -Itb/models rtl/*.sv tb/models/*.v* --top-module rac
+	verilator --lint-only -Wall $(sort $(wildcard rtl/*.sv)) $(VERILATOR_MODELS) --top-module rac
 
 bench:
-	signoff run signoff/rac.toml --only lock,design,bench
+	signoff run signoff/rac.toml -j $(THREADS) --out build/signoff/bench --only lock,design,bench
 
-mutants:
-	signoff run signoff/rac.toml --only mutants
+function:
+	signoff run signoff/rac.toml -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
-coverage:
-	signoff run signoff/rac.toml --only coverage
+-include tests/xcheck/xcheck.mk
 
-# Model checking, outside CI
+# MODEL CHECKING (outside CI)
 -include murphi/model.mk
 
-# Physical flow
+# PHYSICAL FLOW
 -include flow/flow.mk
 
-early: place
-	signoff run signoff/rac.toml --early $(PLACED_ODB)
+early: $(PLACED_ODB)
+	signoff run signoff/rac.toml -j $(THREADS) --out build/signoff/early --early $(PLACED_ODB)
 
-check-floorplan: place
+check-floorplan: $(PLACED_ODB)
 	$(FLOORPLAN_CHECK)
 
+# CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
-
-signoff:
-	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -23,13 +23,15 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/rac.toml -j "$threads" --out build/signoff/ci-function --only lock,design,bench,mutants
+step function make function THREADS="$threads"
+step xcheck make xcheck
+step xcheck-catches make xcheck-bad
 
 # FLOW THROUGH PLACEMENT
-step flow make place THREADS="$threads"
-step early signoff run signoff/rac.toml -j "$threads" --out build/signoff/ci-early --early build/flow/3_place.odb
-step floorplan make check-floorplan
-step floorplan-check-fails bash scripts/expect_fail.sh make check-floorplan-bad
+step place make place THREADS="$threads"
+step early make early THREADS="$threads"
+step floorplan make check-floorplan THREADS="$threads"
+step floorplan-catches make check-floorplan-bad THREADS="$threads"
 
 echo
 if [ "$failed" -gt 0 ]; then
