@@ -62,9 +62,3 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same for crossings into the core domain.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# SCAN PORTS
-# A scan input reaches only its chain's first scan input pin, which the flop ignores in this mode. It takes the
-# taps' budget so that the pin is timed. The scan outputs are gated with scan_en and stay low.
-set_input_delay {*}$core -max 364 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]

@@ -80,8 +80,9 @@ check-floorplan-bad: $(PLACED_ODB)
 	  if FLOW_HOME=$(FLOW_HOME) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_PLACED=$$placed CHECK_SETTINGS=$$settings \
 	     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$out 2>&1; then \
 	    echo "$$case: the check passed"; wrong=1; continue; fi; \
+	  sed -n 's/^# expect: //p' $$case > $$out.expected; \
 	  while IFS= read -r line; do \
 	    if ! grep -qF -- "$$line" $$out; then echo "$$case: no line '$$line'"; wrong=1; fi; \
-	  done < <(sed -n 's/^# expect: //p' $$case); \
+	  done < $$out.expected; \
 	  [ $$wrong -eq 0 ] && echo "$$case: failed as expected"; \
 	done; [ $$wrong -eq 1 ]

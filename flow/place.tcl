@@ -14,12 +14,13 @@ remove_buffers
 # Timing-driven for the tracker loop and the bank convergence, routability-driven for the 256-bit taps and the
 # 512 bits of bank data that converge on the response checker.
 global_placement -timing_driven -routability_driven -density $place_density
-
+step_done global_placement
 write_db $build_dir/3_1_place_gp.odb
 
 # SCAN CHAINS
 source $flow_dir/scan.tcl
 scan_stitch
+step_done scan_stitch
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own. scan_en is held by case analysis in this mode, which
@@ -35,11 +36,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+step_done repair_design
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -skip_vt_swap
+step_done repair_timing
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+step_done detailed_placement
 check_supplies $report_dir
 if {[catch {check_placement -verbose} message]} {
   write_db $build_dir/3_place-failed.odb

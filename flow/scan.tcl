@@ -114,7 +114,15 @@ proc scan_stitch {} {
   set lockups 0
   set chain 0
   foreach members $chains {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The scan input enters through an AND with scan_en, so the chain's first scan input pin is constant in
+    # functional mode.
+    set gate [odb::dbInst_create $block $gate_master "scan_in_gate_$chain"]
+    $gate setLocation {*}[scan_position [lindex $members 0]]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    [$gate findITerm B] connect $scan_en
+    set previous [odb::dbNet_create $block "scan_in_gated_$chain"]
+    [$gate findITerm Y] connect $previous
     set previous_domain clk
     foreach flop $members {
       set domain [scan_clock_port [$flop findITerm CLK]]
@@ -139,7 +147,7 @@ proc scan_stitch {} {
     }
 
     # The scan output leaves its tie and takes the chain's last flop through an AND with scan_en, so it stays
-    # low in functional mode as before stitching.
+    # low in functional mode, as before stitching.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]

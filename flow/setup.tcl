@@ -13,6 +13,10 @@ proc stage_start {name database} {
   file mkdir $::report_dir
 }
 
+proc step_done {name} {
+  puts [format "STEP %s done at %.0f s" $name [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]]
+}
+
 proc stage_finish {} {
   set seconds [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]
   write_db $::build_dir/$::stage_database

@@ -288,8 +288,8 @@ if {[llength $locked_top] != 2} {
 }
 
 # SCAN CHAINS
-# Each chain runs from its scan_in port through buffers, inverters and lockup latches, and at its end through the
-# gate that holds scan_out low in functional mode, to its scan_out port. The
+# Each chain runs from its scan_in port through buffers, inverters, lockup latches and the two gates that hold it
+# still in functional mode to its scan_out port. The
 # chains hold every scan flop, are balanced, pass between clock domains only through a lockup latch, and end on
 # no synchronizer's first stage.
 proc driver_of {net} {
@@ -336,7 +336,7 @@ proc scan_loads {net} {
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend inputs $inst
       } elseif {([regexp {^(BUF|INV|HB|DLL)} $master] && $pin in {A D}) ||
-                ([string match scan_out_gate* [$inst getName]] && $pin eq "A")} {
+                ([regexp {^scan_(in|out)_gate} [$inst getName]] && $pin eq "A")} {
         if {[string match DLL* $master]} {
           lappend latches $inst
         }
