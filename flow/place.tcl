@@ -37,7 +37,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 step_done repair_design
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -skip_vt_swap
+# Only the worst path is repaired here. Repairing every violating endpoint took five times as long for the same
+# WNS, and timing is repaired again once the clock tree exists.
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -skip_vt_swap -repair_tns 0
 step_done repair_timing
 
 # DETAILED PLACEMENT

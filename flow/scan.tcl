@@ -101,9 +101,15 @@ proc scan_stitch {} {
     set length [expr {$total / $::scan_chains + ($chain < $total % $::scan_chains)}]
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
-    while {[string match $::scan_sync_first_stage [[lindex $members end] getName]]} {
-      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match $::scan_sync_first_stage [[lindex $members $last] getName]]} {
+        break
+      }
     }
+    if {$last < 0} {
+      error "chain $chain holds only synchronizer first stages"
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     lappend chains $members
   }
 

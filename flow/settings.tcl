@@ -10,7 +10,7 @@ set frozen_core {}
 
 # MACROS
 set macro_halo 0.81                         ;# 15 sites, 3 rows
-# Read-data registers, holding entries and hold buffers of one bank pair, from the plan's first cut.
+# Read-data registers, holding entries and hold buffers of one bank pair, estimated before synthesis.
 set channel_cells_area 325.0
 set channel_utilization $target_utilization
 set context_masters fakeregfile_128x64
