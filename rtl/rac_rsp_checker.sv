@@ -121,10 +121,23 @@ module rac_rsp_checker #(
   localparam logic [3:0] ClassUnexpected  = 4'd12;
   localparam logic [3:0] ClassIncomplete  = 4'd13;
 
+  // psn is behind expected when (expected - psn) mod 2^24 lies in [1, 2^23 - 1]. The sign of
+  // the difference is taken from a prefix tree of borrow terms, because synthesis mapped the
+  // subtraction as a carry chain on the record-read path.
   function automatic logic behind(input logic [23:0] expected, input logic [23:0] psn);
-    logic [23:0] distance;
-    distance = expected - psn;
-    return (distance != 24'd0) && !distance[23];
+    logic [22:0] lower;   // expected is below psn in this span of bits
+    logic [22:0] equal;   // expected equals psn in this span of bits
+    logic        sign;
+    lower = ~expected[22:0] & psn[22:0];
+    equal = ~(expected[22:0] ^ psn[22:0]);
+    for (int span = 1; span < 23; span = span * 2) begin
+      for (int index = 22; index >= span; index--) begin
+        lower[index] = lower[index] | (equal[index] & lower[index - span]);
+        equal[index] = equal[index] & equal[index - span];
+      end
+    end
+    sign = expected[23] ^ psn[23] ^ lower[22];
+    return !(equal[22] && (expected[23] == psn[23])) && !sign;
   endfunction
 
   function automatic logic [12:0] mtu_bytes(input logic [2:0] code);
@@ -351,6 +364,17 @@ module rac_rsp_checker #(
       default:       s6_expected = s6_expected_hold;
     endcase
   end
+
+  // behind-E against each stage 6 candidate, selected like s6_expected, for the two
+  // tests that would otherwise wait for that selection
+  function automatic logic behind_stage6(input logic [23:0] psn);
+    case (s6_expected_source)
+      ExpectPsn:     return behind(s6_desc[39:16], psn);
+      ExpectPsnNext: return behind(s6_psn_next, psn);
+      ExpectLast:    return behind(s6_last_next, psn);
+      default:       return behind(s6_expected_hold, psn);
+    endcase
+  endfunction
   assign s6_context = {s6_segment, s6_expected, s6_mtu, s6_monitored};
 
   // context write history: the write performed last cycle
@@ -388,6 +412,11 @@ module rac_rsp_checker #(
   logic         s1_monitored;
   logic [23:0]  s1_expected;
   logic         s1_behind;
+  logic         s1_behind_from_macro;
+  logic         s1_behind_other;
+  logic         s1_read_base;
+  logic         s1_read_ahead;
+  logic [3:0]   s1_mask_ahead;
   logic         s1_busy;
   logic         s1_same_ahead;
   logic         s1_start;
@@ -430,14 +459,18 @@ module rac_rsp_checker #(
   assign s1_macro_behind[0] = behind(context_rd_data[0][CtxExpected +: 24], s1_psn);
   assign s1_macro_behind[1] = behind(context_rd_data[1][CtxExpected +: 24], s1_psn);
 
+  // The macro's result comes last in the selection, since it arrives last.
   always_comb begin
-    s1_behind = s1_use_hold ? s1_hold_behind : s1_macro_behind[s1_qp[7]];
+    s1_behind_from_macro = !s1_use_hold && !(history_valid && (history_qp == s1_qp))
+                        && !(s6_writes_context && (s6_qp == s1_qp));
+    s1_behind_other = s1_hold_behind;
     if (history_valid && (history_qp == s1_qp)) begin
-      s1_behind = behind(history_context[CtxExpected +: 24], s1_psn);
+      s1_behind_other = behind(history_context[CtxExpected +: 24], s1_psn);
     end
     if (s6_writes_context && (s6_qp == s1_qp)) begin
-      s1_behind = behind(s6_expected, s1_psn);
+      s1_behind_other = behind_stage6(s1_psn);
     end
+    s1_behind = s1_behind_from_macro ? s1_macro_behind[s1_qp[7]] : s1_behind_other;
   end
   assign s1_busy       = (s1_issue != s1_cpl);
   assign s1_same_ahead = (s2_valid && (s2_desc[15:8] == s1_qp))
@@ -446,16 +479,13 @@ module rac_rsp_checker #(
                       || (s5_valid && (s5_desc[15:8] == s1_qp));
   assign s1_start      = s1_operation.first || s1_operation.only || s1_operation.atomic_ack;
 
-  // one bank for the head record, all four when the PSN may be a replay or the pointers may move
-  assign s1_read = s1_valid && !s1_setup && s1_start && s1_monitored
-                && (s1_busy || s1_behind || s1_same_ahead);
-  always_comb begin
-    if (s1_behind || s1_same_ahead) begin
-      s1_mask = 4'b1111;
-    end else begin
-      s1_mask = 4'b0001 << s1_cpl[1:0];
-    end
-  end
+  // one bank for the head record, all four when the PSN may be a replay or the pointers may move,
+  // formed for both values of behind-E and selected by it last
+  assign s1_read_base  = s1_valid && !s1_setup && s1_start && s1_monitored;
+  assign s1_read_ahead = s1_read_base && (s1_busy || s1_same_ahead);
+  assign s1_mask_ahead = s1_same_ahead ? 4'b1111 : (4'b0001 << s1_cpl[1:0]);
+  assign s1_read       = s1_behind ? s1_read_base : s1_read_ahead;
+  assign s1_mask       = s1_behind ? 4'b1111 : s1_mask_ahead;
 
   // STAGE 2: RECORD READ
   logic [7:0] s2_qp;
@@ -795,7 +825,7 @@ module rac_rsp_checker #(
       s5_last_equal_previous      <= loop_view_b ? (s4_psn == s5_view_b.last) : (s4_psn == s5_view_a.last);
       s5_lastpay_equal_previous   <= loop_view_b ? (s4_payload == {3'd0, s5_view_b.lastpay})
                                                  : (s4_payload == {3'd0, s5_view_a.lastpay});
-      s5_behind                   <= behind(s4_expected_merged, s4_psn);
+      s5_behind                   <= s4_context_from_s6 ? behind_stage6(s4_psn) : behind(s4_expected, s4_psn);
       s5_behind_psn               <= behind(s5_psn, s4_psn);
       s5_behind_psn_next          <= behind(s5_psn_next, s4_psn);
       s5_behind_last              <= loop_view_b ? behind(s5_view_b.last_next, s4_psn)
@@ -1192,7 +1222,8 @@ module rac_rsp_checker #(
     end
   end
 
-  logic s6_go;
+  logic       s6_go;
+  logic [3:0] ack_mask_q;    // acked-value write presented this cycle
 
   assign s6_go = s6_valid && !back_stall_q;
 
@@ -1206,7 +1237,7 @@ module rac_rsp_checker #(
   assign cpl_wr_en         = s6_go && s6_cpl_write;
   assign cpl_wr_qp         = s6_qp;
   assign cpl_wr_data       = s6_cpl;
-  assign rec_ak_mask       = (s6_go && s6_ack_write) ? (4'b0001 << s6_ack_slot) : 4'd0;
+  assign rec_ak_mask       = ack_mask_q;
   assign rec_ak_qp         = s6_qp;
   assign rec_ak_data       = s6_ack_data;
 
@@ -1242,11 +1273,32 @@ module rac_rsp_checker #(
   // the acked-value entry of the target bank is full. That stall is predicted a cycle
   // ahead, so that no read is issued whose data would arrive while stage 4 holds.
   logic [3:0] s6_ack_bank;
+  logic [3:0] ack_bank_next;
   logic [3:0] ack_lose_next;
 
   assign s6_ack_bank   = (s6_valid && s6_ack_write) ? (4'b0001 << s6_ack_slot) : 4'd0;
   assign ack_lose_next = rec_ak_stays
                        | (s6_ack_bank & (rec_rq_held | rec_ak_held | ((s2_valid && s2_read) ? s2_mask : 4'd0)));
+
+  // The acked-value write mask comes from a register, formed from the stage 5 result and
+  // the stall prediction, so the record store's 128-bit data selects do not wait for them.
+  always_comb begin
+    if (back_stall_q) begin
+      ack_bank_next = s6_ack_bank;
+    end else if (s5_valid && out_ack_write) begin
+      ack_bank_next = 4'b0001 << out_ack_slot;
+    end else begin
+      ack_bank_next = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ack_mask_q <= 4'd0;
+    end else begin
+      ack_mask_q <= back_stall_next ? 4'd0 : ack_bank_next;
+    end
+  end
 
   assign back_stall_next = back_stall_q ? ((s6_ack_bank & rec_ak_stays) != 4'd0)
                                         : ((s5_ack_banks & ack_lose_next) != 4'd0);
@@ -1301,6 +1353,10 @@ module rac_rsp_checker #(
   // a tracked read holds a tracker entry
   assert property (@(posedge clk) disable iff (core_rst)
     !(s5_valid && !s5_setup && !back_stall_q && (loop_segment == SegTracked)) || loop_has_entry);
+
+  // the registered acked-value mask is the write that stage 6 presents
+  assert property (@(posedge clk) disable iff (core_rst)
+    rec_ak_mask == ((s6_go && s6_ack_write) ? (4'b0001 << s6_ack_slot) : 4'd0));
 
   // at most four records outstanding
   assert property (@(posedge clk) disable iff (core_rst)
