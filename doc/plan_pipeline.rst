@@ -31,6 +31,7 @@ A PSN is a retry when ``(next PSN - psn - 1) mod 2^24`` is below the window, whi
 Stage 2 takes that from one three-operand sum and a carry, for the merged state and for the stage 3 state at once, and the bypass selects one.
 The new base PSN, the clamp and the last PSN are formed beside the loop.
 The context read is issued from the tap register, a stage earlier than the architecture's table, which shortens the write-to-read distance to 3.
+The window at each macro output is a subtraction written with a prefix tree of carries, because synthesis mapped the plain subtraction as a carry chain behind the macro's access time.
 
 Response pipeline
 ~~~~~~~~~~~~~~~~~
@@ -61,6 +62,8 @@ A First, Only or Atomic Acknowledge reads the bank of the head slot.
 It reads all four banks when its PSN is behind E, or when a descriptor of the same QP is in stages 2 to 5, since that one can still move ``c`` or E.
 Stage 4 checks every slot from its raw bank word and prepares two head views, because the descriptor one ahead can complete the head record, and stage 5 picks one.
 A read record carries its span less one above its last PSN in the value field, so the resume test is one subtraction and one compare.
+Every behind-E test takes the sign of the difference from a prefix tree of borrow terms, for the same reason as the request window.
+The test against stage 6 is formed for each of its candidates and selected with them, in stage 1 and in stage 4.
 The tracker loop in stage 5 is a 2:1 selection of precomputed compares (PSN against N, against the last PSN, payload against the Last's length) followed by the case table, so the 24-bit equalities are all computed in stage 4.
 The compares against the descriptor one ahead are taken on the head view that it uses, which is known when both enter their next stages, so the loop does not wait for that choice.
 Stage 5 registers the candidates for the new expected PSN (the PSN, the PSN plus one, the head record's last PSN plus one, or the old value) and a two-bit choice, and stage 6 selects among them.
@@ -114,6 +117,7 @@ A new write is presented only when its source's entry was free at the start of t
 
 - The request pipeline stalls stages 0 to 3 while the entry of its record's bank is full.
 - The response pipeline stalls stages 3 to 6 while the acked entry of its bank is full. This back stall is predicted one cycle ahead, counting a pending read as granted, and the read is held back in that cycle, so no bank data arrives while stage 4 waits.
+- The acked-value write mask leaves the response checker from a register, formed at the end of stage 5 from the check result and the stall prediction, so the record store's data selects depend on registers alone.
 - A read waits while any of its banks holds a write. A four-bank read waits until all four are free in the same cycle. Stages 0 to 2 wait with it and the skid entry takes the next descriptor.
 
 An exhaustive search of one bank under every arrival pattern, with the rules above, gives these worst cases.

@@ -274,10 +274,34 @@ module rac_req_checker (
 
   assign s1_qp = s1_desc[15:8];
 
+  // The window at a macro output is a subtraction with a prefix tree of carries, because
+  // synthesis mapped the plain subtraction as a carry chain behind the macro's access time.
+  function automatic logic [23:0] difference(input logic [23:0] minuend, input logic [23:0] subtrahend);
+    logic [23:0] propagate;
+    logic [23:0] generate_any;   // carry out of this span of bits
+    logic [23:0] propagate_all;  // carry passes this span of bits
+    logic [23:0] result;
+    propagate     = ~(minuend ^ subtrahend);
+    generate_any  = minuend & ~subtrahend;
+    generate_any[0] = generate_any[0] | propagate[0];   // carry in of the two's complement
+    propagate_all = propagate;
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int index = 23; index >= span; index--) begin
+        generate_any[index]  = generate_any[index] | (propagate_all[index] & generate_any[index - span]);
+        propagate_all[index] = propagate_all[index] & propagate_all[index - span];
+      end
+    end
+    result[0] = ~propagate[0];
+    for (int index = 1; index < 24; index++) begin
+      result[index] = propagate[index] ^ generate_any[index - 1];
+    end
+    return result;
+  endfunction
+
   // the window (next PSN - base PSN) is formed for each source, each macro included,
   // before the merge selects one
   for (genvar half = 0; half < 2; half++) begin : g_window
-    assign s1_macro_window[half] = context_rd_data[half][CtxNext +: 24] - context_rd_data[half][CtxBase +: 24];
+    assign s1_macro_window[half] = difference(context_rd_data[half][CtxNext +: 24], context_rd_data[half][CtxBase +: 24]);
   end
 
   always_comb begin
