@@ -6,7 +6,7 @@ read_db $build_dir/3_place.odb
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement ShowLegend 0
 gui::set_heatmap Placement rebuild
 gui::fit
 
