@@ -65,8 +65,7 @@ FLOORPLAN_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_
                   CHECK_SETTINGS=$(FLOW_SOURCE)/settings.tcl \
                   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
-# Each case must fail the check with the lines its header expects. The target fails when all of them do, so
-# that the CI step that expects a failure passes only then.
+# Each case must fail the check and print every line that its header expects; the target passes only then.
 FLOORPLAN_CASES = tests/cases/floorplan_moved_pin.tcl tests/cases/floorplan_signal_m8.tcl \
                   tests/cases/floorplan_seven_chains.tcl \
                   tests/cases/floorplan_turned_bank.def
@@ -81,8 +80,10 @@ check-floorplan-bad: $(PLACED_ODB)
 	     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$out 2>&1; then \
 	    echo "$$case: the check passed"; wrong=1; continue; fi; \
 	  sed -n 's/^# expect: //p' $$case > $$out.expected; \
+	  if [ ! -s $$out.expected ]; then echo "$$case: no expected lines"; wrong=1; continue; fi; \
+	  missing=0; \
 	  while IFS= read -r line; do \
-	    if ! grep -qF -- "$$line" $$out; then echo "$$case: no line '$$line'"; wrong=1; fi; \
+	    if ! grep -qF -- "$$line" $$out; then echo "$$case: no line '$$line'"; missing=1; fi; \
 	  done < $$out.expected; \
-	  [ $$wrong -eq 0 ] && echo "$$case: failed as expected"; \
-	done; [ $$wrong -eq 1 ]
+	  if [ $$missing -eq 0 ]; then echo "$$case: failed as expected"; else wrong=1; fi; \
+	done; [ $$wrong -eq 0 ]
