@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work began, by engineers who had no part in it and worked only from the requirements and the plan.
 Each finding below was worked through as a concrete failing case, and the plan now carries the fix.
 Findings 13 to 16 were found later in this project, while the specification and the RTL were written, and were handled the same way.
+Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst``), found after the RTL had been written. They are open: the specification and the RTL still follow the rules that the models break, and the proposed rules are in the model's notes.
 Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
 
 .. list-table::
@@ -95,3 +96,58 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - minor
      - The specification leaves the order free within 16 cycles, far below any real round trip.
      - ``workload`` keeps dependent traffic 16 cycles or more apart
+   * - 17
+     - M1: read 100 fenced, its Only, read 101, then read 100 again after a time-out whose Only was lost behind the tap. Base PSN was reset by read 101 while nothing was outstanding, so the retry is FENCE, is recorded, and the QP later wedges.
+     - serious
+     - Open. Proposed: every request behind next PSN is a RETRY; this reopens finding 8 for reads after 2^23 unseen PSNs, so the specification must choose and state the limit.
+     - message model (rule switch at 0 fails)
+   * - 18
+     - M2 and M3: a replayed First or Only that starts inside a completed read, or whose record has been reused, is UNEXPECTED (and its Last OPCODE) where a replay is legal.
+     - serious
+     - Open. Proposed: a start behind E that fits no retained record is an unchecked REPLAY and puts the segment state into replay.
+     - message model
+   * - 19
+     - M4 and M6: a read whose First was lost before the tap leaves its later Last as OPCODE and the read outstanding, so the QP wedges.
+     - serious
+     - Open. Proposed: a Middle or Last inside the head read with no read in progress is INCOMPLETE, and a Last completes the head record.
+     - message model with loss before the tap
+   * - 20
+     - M5: read 500 lost before the tap, read 501, a sequence NAK at 500, then go-back-N resends 500 and 501; 500 is recorded behind 501 and 501 twice, and the QP wedges.
+     - serious
+     - Open, with finding 17.
+     - message model with loss before the tap
+   * - 21
+     - P1: two reads of one QP in consecutive cycles both recorded in slot 0 when the merge is only at stage 2.
+     - serious
+     - The RTL merges up to its check stage with a bypass from the stage ahead (plan, pipelines); the bench checks same-QP pairs at distances 1 to 5. The model's rule as the plan first stated it fails.
+     - ``requests``; pipeline model
+   * - 22
+     - P2: two atomic acknowledges of one QP in consecutive cycles; the second reads the bank of the wrong record.
+     - serious
+     - The RTL reads all four banks while a descriptor of the same QP is in stages 2 to 5 (plan, pipelines).
+     - ``responses`` (acknowledges back to back); pipeline model
+   * - 23
+     - P3: a duplicate atomic acknowledge 1 to 4 cycles after the first reads the record before the acked-value write and reports REPLAY instead of REPLAY_VALUE.
+     - serious
+     - The RTL takes in-flight and held acked-value writes of the same QP into the record data.
+     - ``responses`` and ``backpressure`` (cached values replayed at every distance); pipeline model
+   * - 24
+     - P4: Firsts of two QPs in consecutive cycles with the tracker empty both take entry 0.
+     - serious
+     - The RTL's select bypass covers every allocation and free.
+     - pipeline model; ``tracker`` interleaves segments of several QPs, but this exact case is not yet a named bench case
+   * - 25
+     - P5: an atomic acknowledge accepted one cycle before a setup of its QP writes its acked value after the setup has invalidated the record.
+     - serious
+     - Open in the bench: the ring write is hard to time to that cycle. The RTL's setup invalidates the records as request writes, after every older acked-value write (plan, pipelines).
+     - pipeline model only
+   * - 26
+     - The pipeline model's worst waits: a losing record write is performed 2 cycles after issue, a record read waits at most 1 cycle, each tap is not ready at most 1 cycle in a row, and a setup holds the taps at most 14 cycles.
+     - note
+     - These are the model's figures for the plan. The RTL's own figures differ (plan, pipelines: request write up to 4 cycles, read up to 10 in one alternating pattern) and are not yet reconciled with the model.
+     - pipeline model
+   * - 27
+     - The response direction of the 16-cycle ordering window between the taps holds only while a descriptor's stall cycles add up to 9 or fewer, which the 10-cycle read-wait pattern does not guarantee.
+     - moderate
+     - Open.
+     - none yet
