@@ -137,11 +137,11 @@ Words
    * - response context (64)
      - monitored (1), MTU code (3), expected PSN (24), segment state (2)
    * - record (128)
-     - valid (1), PSN (24), length (32), type (2), fence (1), acked (1), value (64: the cached atomic value, or the last PSN of a read)
+     - valid (1), PSN (24), length (32, 0 for an atomic), type (2: read 0, compare and swap 1, fetch and add 2), fence (1), acked (1), value (64: the cached atomic value, or for a read its last PSN in bits 23:0 and its span less one in bits 47:24)
    * - log entry (256)
      - verdict (64), descriptor bits 191:0 (192)
    * - tracker entry (flops)
-     - valid, QP (8), slot (2), next PSN (24), last PSN (24), length of the Last (13)
+     - valid, QP (8), next PSN (24), last PSN (24), payload of the Last (13)
 
 The architecture placed the issue pointer in the request context word.
 The response checker must know whether the head record is outstanding, and a fatal NAK sets the completion pointer to the issue pointer, so the issue pointer moved into a second pointer table in flops that the response checker can read.
@@ -160,6 +160,16 @@ Pipelines
 ---------
 
 .. include:: plan_pipeline.rst
+
+Model checking
+--------------
+
+Two Murphi models, ``murphi/rac_messages.m`` (requester, responder and checker of one QP, with loss, NAK, retry and replay) and ``murphi/rac_pipeline.m`` (both pipelines cycle by cycle with their tables, holding entries and bypasses), are run by ``make model`` outside CI.
+They were written from this plan and the interface while the RTL was written, not from the RTL.
+Their notes (``murphi/README.rst``) give the sizes, what each run leaves out and the rules that their writer had to choose.
+The message model finds six cases in which the checking rules as specified report a violation on a legal exchange or let a QP wedge after a packet lost before the tap (design review, findings 17 to 20).
+Those rules are not changed yet, so the specification and the RTL still behave as written there, and the proposed rules are open work.
+The pipeline model's cases (findings 21 to 25) are bypasses that the RTL has, except the setup race of finding 25, which no bench case times yet.
 
 Floorplan
 ---------
