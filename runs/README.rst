@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at the slow corner (SS) with 5% OCV, the macros' 10% derate and 27 ps of setup uncertainty, with ideal clocks before the clock tree.
+Hold is read with ideal clocks, so it says little until the tree is built.
+No run has reached global routing yet, so overflow and DRC have no figures.
+A record (``.rst``) beside this table tells what each decisive run showed and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - violating endpoints
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - utilization
+   * - synth-sizing
+     - 5350ccd
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 70,303 to 76,395
+     - 9,010 to 9,893
+     - 
+   * - place-2
+     - 44e7297
+     - detailed placement, scan stitched
+     - -115.4
+     - -18,607
+     - 513
+     - 29.8
+     - 
+     - 
+     - 72,936
+     - 10,723
+     - 57.15%
+   * - place-3
+     - 796dfb3
+     - detailed placement, scan stitched
+     - -8.9
+     - -35.5
+     - 5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-4
+     - aafb500
+     - detailed placement, scan stitched
+     - -25.7
+     - -132.7
+     - 9
+     - 30.0
+     - 
+     - 
+     - 72,348
+     - 10,648
+     - 57.03%
+   * - place-5
+     - b2e4821
+     - detailed placement, scan stitched
+     - -6.6
+     - -23.0
+     - 8
+     - 27.0
+     - 
+     - 
+     - 72,599
+     - 10,701
+     - 56.16%
+
+Records: ``synth-sizing.rst`` (the choice of ``TRACKER_ENTRIES``), ``place-2.rst`` (the tap and counter paths and the RTL fixes that followed, which place-3 to place-5 measure).
+place-3 ran on the flow of 44e7297 in a separate build folder. place-5 is the flow and RTL of commit b2e4821 from a fresh clone, and a repeat of its placement stage gave a bit-identical database.
+A trial global route of place-5 (not a committed stage) had no overflow (24.6% usage, M7 at 6.5%), and with its parasitics WNS fell to -370 ps on the bank write data and the response checker's compares, where long nets reach 300 to 600 ps of slew. Repair after global routing belongs to the next stages.
