@@ -1391,6 +1391,47 @@ package rac_tb_pkg;
     settle();
   endtask
 
+  // Retry windows read back from both context macros. Base PSN 2^k - 1 and next PSN 2^k + 1 make
+  // next PSN - base PSN borrow through bits 0 to k, which most cases never do.
+  task retry_window_borrows();
+    int unsigned positions[8] = '{1, 3, 5, 8, 12, 13, 17, 23};
+    setup_many(200, 9, 1);
+    for (int half = 0; half < 2; half++) begin
+      foreach (positions[n]) begin
+        bit [7:0]  qp;
+        bit [23:0] base;
+        qp = 8'(half == 0 ? 110 + n : 200 + n);
+        base = 24'((1 << positions[n]) - 1);
+        request(OP_READ, qp, base, RQ_OK, 0, 10);
+        request(OP_READ, qp, base + 24'd1, RQ_OK, 0, 10);
+      end
+      settle();
+      foreach (positions[n]) begin
+        bit [7:0]  qp;
+        bit [23:0] base;
+        qp = 8'(half == 0 ? 110 + n : 200 + n);
+        base = 24'((1 << positions[n]) - 1);
+        request(OP_READ, qp, base, RQ_RETRY, 0, 10, 8);
+        request(OP_READ, qp, base + 24'd1, RQ_RETRY, 0, 10, 8);
+        request(OP_READ, qp, base - 24'd1, RQ_OK, 0, 10, 8);
+      end
+      settle();
+    end
+
+    // widest window, every carry 1
+    for (int half = 0; half < 2; half++) begin
+      bit [7:0] qp;
+      qp = 8'(half == 0 ? 118 : 208);
+      request(OP_READ, qp, 24'h000001, RQ_OK, 0, 10);
+      request(OP_READ, qp, 24'h7FFFFF, RQ_OK, 0, 10);
+      settle();
+      request(OP_READ, qp, 24'h000001, RQ_RETRY, 0, 10);
+      request(OP_READ, qp, 24'h7FFFFF, RQ_RETRY, 0, 10, 8);
+      request(OP_READ, qp, 24'h000000, RQ_OK, 0, 10, 8);
+      settle();
+    end
+  endtask
+
   // Same-QP pairs at distances 1 to 5 with other QPs between
   task same_qp_distances();
     int filler;
@@ -1572,6 +1613,7 @@ package rac_tb_pkg;
     setup_many(6, 4, 5);
     request_classes();
     retry_window_cases();
+    retry_window_borrows();
     same_qp_distances();
     setup_in_traffic();
     monitor_off();
@@ -1867,6 +1909,35 @@ package rac_tb_pkg;
     settle();
   endtask
 
+  // E from the last PSN + 1 of a completed read, with bit 13 set. Each check depends on E, through
+  // a replay or a start response behind E with a request outstanding.
+  task expected_after_reads();
+    request(OP_READ, 60, 24'h001FFF, RQ_OK, 0, 100);
+    request(OP_READ, 61, 24'h002000, RQ_OK, 0, 100);
+    request(OP_READ, 62, 24'h005FFE, RQ_OK, 0, 768);
+    request(OP_READ, 63, 24'h002FFF, RQ_OK, 0, 100);
+    request(OP_READ, 64, 24'h002FFE, RQ_OK, 0, 100);
+    settle();
+    response(OP_ONLY, 60, 24'h001FFF, RS_OK, 100);
+    response(OP_ONLY, 61, 24'h002000, RS_OK, 100);
+    response(OP_ONLY, 62, 24'h006000, RS_OK, 256);
+    response(OP_FIRST, 63, 24'h002FFF, RS_LENGTH, 256);
+    response(OP_ONLY, 64, 24'h002FFE, RS_OK, 100);
+    response(OP_ONLY, 64, 24'h002FFE, RS_REPLAY, 100);
+    settle();
+    request(OP_READ, 61, 24'h002100, RQ_OK, 0, 100);
+    settle();
+    response(OP_ONLY, 60, 24'h001FFF, RS_REPLAY, 100);
+    response(OP_ONLY, 61, 24'h002000, RS_REPLAY, 100);
+    response(OP_ONLY, 61, 24'h001F00, RS_UNEXPECTED, 100);
+    response(OP_ONLY, 62, 24'h005FFE, RS_REPLAY, 768);
+    response(OP_FIRST, 63, 24'h002FFF, RS_REPLAY, 256);
+    response(OP_LAST, 63, 24'h003000, RS_REPLAY, 100);
+    settle();
+    response(OP_ONLY, 61, 24'h002100, RS_OK, 100);
+    settle();
+  endtask
+
   task run_responses();
     setup_many(0, 128, 1);
     setup_many(128, 64, 5);
@@ -1874,6 +1945,7 @@ package rac_tb_pkg;
     nak_go_back_n();
     lost_segments();
     replays_every_slot();
+    expected_after_reads();
     check_counters("after the response checks");
     check_log("after the response checks", 1);
   endtask
