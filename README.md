@@ -27,8 +27,8 @@ The design is **not signed off**. The RTL, its testbench, the reference model, t
 | static IR drop | at most 2% per rail | estimate 1.47% VDD, 1.33% VSS (default activity, ideal clocks) | `make ir-estimate` on place-5 |
 | routing layers | signals M1 to M7 | set in the flow; not routed yet | |
 | instances | about 50,000 (estimate) | 74,246 at synthesis, 72,599 placed, with 16 tracker entries | run place-5, `runs/synth-sizing.rst` |
-| bench mutants | at least 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | `make function` at d3926dc |
-| coverage | 90% of lines and branches | 100% and 100% | `make function` at d3926dc |
+| bench mutants | at least 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` at 7b33325 |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` at 7b33325 |
 | no control output unknown after reset | four-state simulation | passes (`make xcheck`) | CI at b2e4821 |
 | kit update by ECO | every target on the updated kit | open | |
 
