@@ -126,7 +126,7 @@ var
   rqStall: wait_t;             -- consecutive cycles with the tap not ready
   rsStall: wait_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function Inc(p: pointer_t): pointer_t;
 begin

@@ -837,7 +837,7 @@ package rac_tb_pkg;
     gen_stop = 0;
   endfunction
 
-  // SCENARIO HELPERS
+  // SCENARIO TASKS
   task cycles(input int count);
     repeat (count) @(tick);
   endtask
