@@ -231,7 +231,7 @@ Response classes
      - the response matches its record
    * - 1
      - REPLAY
-     - a response for a completed record; a replayed atomic returned its cached value
+     - a response behind ``E``, for a completed record or one no longer held; a replayed atomic returned its cached value
    * - 2
      - NAK_SEQUENCE
      - a PSN sequence error NAK
@@ -264,7 +264,7 @@ Response classes
      - a replayed atomic returned a value other than the cached one
    * - 12
      - UNEXPECTED
-     - the PSN matches no record
+     - nothing is outstanding and the PSN is not behind ``E``
    * - 13
      - INCOMPLETE
      - the response ended a read whose segments had not all arrived
@@ -292,9 +292,6 @@ QP state
    * - next PSN
      - request
      - one past the last PSN of the newest recorded request; 0 after setup
-   * - base PSN
-     - request
-     - start of the retry window
    * - retained
      - request
      - at least one request has been recorded since setup
@@ -327,17 +324,21 @@ A request descriptor is classed by the first rule that applies.
 
 #. An opcode other than 0x0C, 0x13 or 0x14 is IGNORED.
 #. A QP that is not monitored gives UNMONITORED.
-#. When the QP has retained records and ``psn`` lies in the retry window [base PSN, next PSN), the request is a RETRY. No state changes.
+#. When the QP has retained records and ``psn`` is behind next PSN, the request is a RETRY. No state changes.
 #. With 4 requests outstanding, the request is an OVERFLOW. It is not recorded, and next PSN moves to one past its last PSN.
 #. A fenced request with 1 or more requests outstanding is a FENCE violation. It is recorded as below.
 #. Otherwise it is OK and recorded.
 
 A recorded request writes its record into slot ``i mod 4`` (replacing the oldest record), increments ``i``, and sets next PSN to one past its last PSN.
 The verdict's slot field is that slot.
-The first request recorded after setup sets base PSN to its own PSN, and so does a request recorded while none is outstanding.
-A recorded request or an OVERFLOW that would leave next PSN more than 2^23 - 1 past base PSN moves base PSN to next PSN - (2^23 - 1).
-Base PSN therefore marks the oldest PSN that can still be a retry.
-A PSN outside the window is a new request, however far it lies from next PSN.
+The retry window is thus the 2^23 - 1 PSNs behind next PSN, and every other PSN is a new request.
+
+The tap does not see the PSNs of writes, so the window has a limit.
+A new request that lies more than 2^23 PSNs ahead of next PSN (for example after that many PSNs of writes) is taken as a RETRY and is not recorded.
+
+A request lost before the tap is a RETRY when it is resent, because its PSN is behind next PSN by then, so it is never recorded.
+Its response matches no record and gives PSN, which is the evidence of the loss, and the QP goes on in step with the requests that were seen.
+For example, read 500 is lost before the tap and read 501 is recorded. After a sequence-error NAK at 500 the resent reads 500 and 501 are both RETRY, Only 500 gives PSN and Only 501 is OK.
 
 Responses
 ~~~~~~~~~
@@ -374,7 +375,8 @@ The response is then matched by the first case that applies.
    A First or Only of a read gives REPLAY, and a First sets the segment state to replayed.
    An Atomic Acknowledge gives REPLAY when the record is not acked or ``original`` equals the cached value, and REPLAY_VALUE otherwise.
    Nothing else changes.
-#. **Behind.** ``psn`` is behind ``E`` and no record fits: UNEXPECTED.
+#. **Behind.** ``psn`` is behind ``E`` and no record fits (its record has been reused, for example, or the replay starts inside a completed read): REPLAY, unchecked.
+   A First sets the segment state to replayed. Nothing else changes.
 #. **Other.** With a request outstanding the verdict is PSN, and with none it is UNEXPECTED. Nothing changes.
 
 The verdict's slot field is the slot of the matched record in the head, resume and replay cases, else 0.
@@ -384,9 +386,13 @@ Read in progress
 ~~~~~~~~~~~~~~~~
 
 While a read is tracked, its tracker entry holds the next PSN ``N`` expected within the read, the read's last PSN and the payload that the Last must carry.
-A Middle or Last is handled by the first case that applies.
+A replayed read ends at a Middle or Last whose ``psn`` is not behind ``E``, and the segment state returns to idle before the cases below are applied.
+A Middle or Last is then handled by the first case that applies.
 
-#. Segment state idle: OPCODE.
+#. Segment state idle, at least one request outstanding, the head record a read, and ``psn`` after the head's PSN and at or before its last PSN: INCOMPLETE, because the start of the read was lost.
+   A Last completes the head record (``c`` is incremented, ``E`` becomes ``psn + 1``).
+   A Middle sets the segment state to untracked and ``E`` to ``psn + 1``, and the read goes on untracked.
+#. Segment state idle otherwise: OPCODE.
 #. Segment state untracked: UNTRACKED. A Last completes the head record (``c`` is incremented, ``E`` becomes ``psn + 1``) and returns the state to idle.
 #. Segment state replayed: REPLAY. A Last returns the state to idle.
 #. Tracked, and ``psn`` is not ``N``: PSN. Nothing changes.
@@ -396,6 +402,11 @@ A Middle or Last is handled by the first case that applies.
 #. Tracked Last: the payload must equal the length that remains, else LENGTH.
 
 A Last in the last two cases ends the read: the entry is freed, the record is completed (``c`` is incremented) and ``E`` becomes ``psn + 1``.
+
+A packet lost before the tap shows only as PSN, UNEXPECTED, OPCODE or INCOMPLETE verdicts, and only until the QP next falls quiet (nothing in flight and nothing outstanding).
+These verdicts are the evidence of the loss, and no loss leaves a QP unable to complete its later requests.
+For example, reads 400 (512 bytes at MTU 256) and 402 are outstanding, First 400 is seen and Last 401 is lost.
+Only 402 then gives PSN and ends read 400, the resent requests are RETRY, the resent First 400 is lost as well, Last 401 gives INCOMPLETE and completes read 400, and Only 402 is OK.
 
 Tracker
 ~~~~~~~
@@ -416,7 +427,7 @@ QP setup
 ~~~~~~~~
 
 A write to ``QP_SETUP`` sets a QP up afresh.
-It sets monitored and MTU on both sides, clears next PSN, base PSN, retained, ``i``, ``c``, ``E`` and the segment state, frees the QP's tracker entry and invalidates its four records.
+It sets monitored and MTU on both sides, clears next PSN, retained, ``i``, ``c``, ``E`` and the segment state, frees the QP's tracker entry and invalidates its four records.
 While the setup is applied both taps are held not ready for a few cycles (at most 16).
 Every descriptor accepted before the hold is checked against the old state, and every descriptor accepted after it against the new one.
 A setup with monitor 0 stops checking of the QP: its later descriptors are UNMONITORED.

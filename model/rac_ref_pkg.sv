@@ -72,7 +72,6 @@ package rac_ref_pkg;
     bit [2:0]    mtu_code;
     int unsigned mtu;
     bit [23:0]   next_psn;   // request side
-    bit [23:0]   base_psn;
     bit          retained;
     bit [2:0]    issue;
     bit [2:0]    completion; // response side
@@ -257,7 +256,6 @@ package rac_ref_pkg;
       qp_state[qp].mtu_code = mtu_code;
       qp_state[qp].mtu = mtu_bytes(mtu_code);
       qp_state[qp].next_psn = 0;
-      qp_state[qp].base_psn = 0;
       qp_state[qp].retained = 0;
       qp_state[qp].issue = 0;
       qp_state[qp].completion = 0;
@@ -313,14 +311,11 @@ package rac_ref_pkg;
           last_psn = psn;
         busy = outstanding(qp);
 
-        if (qp_state[qp].retained &&
-            psn_diff(psn, qp_state[qp].base_psn) < psn_diff(qp_state[qp].next_psn, qp_state[qp].base_psn)) begin
+        if (qp_state[qp].retained && psn_behind(psn, qp_state[qp].next_psn)) begin
           code = RQ_RETRY;
         end else if (busy >= 4) begin
           code = RQ_OVERFLOW;
           qp_state[qp].next_psn = psn_add(last_psn, 1);
-          if (psn_diff(qp_state[qp].next_psn, qp_state[qp].base_psn) > PSN_HALF - 1)
-            qp_state[qp].base_psn = psn_diff(qp_state[qp].next_psn, 24'(PSN_HALF - 1));
         end else begin
           code = (fence && busy >= 1) ? RQ_FENCE : RQ_OK;
           slot = qp_state[qp].issue[1:0];
@@ -328,13 +323,9 @@ package rac_ref_pkg;
                                      kind: opcode == OP_READ ? KIND_READ :
                                            opcode == OP_CMP_SWAP ? KIND_CMP_SWAP : KIND_FETCH_ADD,
                                      fence: fence, acked: 0, value: 0};
-          if (!qp_state[qp].retained || busy == 0)
-            qp_state[qp].base_psn = psn;
           qp_state[qp].retained = 1;
           qp_state[qp].issue++;
           qp_state[qp].next_psn = psn_add(last_psn, 1);
-          if (psn_diff(qp_state[qp].next_psn, qp_state[qp].base_psn) > PSN_HALF - 1)
-            qp_state[qp].base_psn = psn_diff(qp_state[qp].next_psn, 24'(PSN_HALF - 1));
         end
       end
 
@@ -482,7 +473,10 @@ package rac_ref_pkg;
               qp_state[qp].seg = SEG_REPLAYED;
           end
         end else begin
-          code = RS_UNEXPECTED;
+          // behind: a reused record or a replay from inside a read, unchecked
+          code = RS_REPLAY;
+          if (opcode == OP_FIRST)
+            qp_state[qp].seg = SEG_REPLAYED;
         end
       end else begin
         code = busy >= 1 ? RS_PSN : RS_UNEXPECTED;
@@ -495,11 +489,30 @@ package rac_ref_pkg;
 
     // Middle and Last verdicts carry slot 0
     function bit [3:0] continue_read(bit [7:0] qp, bit [7:0] opcode, bit [23:0] psn, bit [15:0] payload);
-      bit [3:0] code;
+      bit [3:0]    code;
+      record_t     head;
+      int unsigned offset;
+
+      // a segment not behind E ends a replay
+      if (qp_state[qp].seg == SEG_REPLAYED && !psn_behind(psn, qp_state[qp].expected))
+        qp_state[qp].seg = SEG_IDLE;
 
       case (qp_state[qp].seg)
         SEG_IDLE: begin
-          code = RS_OPCODE;
+          head = qp_state[qp].rec[qp_state[qp].completion[1:0]];
+          offset = psn_diff(psn, head.psn);
+          if (outstanding(qp) >= 1 && head.kind == KIND_READ && offset >= 1 &&
+              offset <= psn_diff(head.last_psn, head.psn)) begin
+            // the start of the head read was lost
+            code = RS_INCOMPLETE;
+            qp_state[qp].expected = psn_add(psn, 1);
+            if (opcode == OP_LAST)
+              qp_state[qp].completion++;
+            else
+              qp_state[qp].seg = SEG_UNTRACKED;
+          end else begin
+            code = RS_OPCODE;
+          end
         end
         SEG_UNTRACKED: begin
           code = RS_UNTRACKED;

@@ -765,13 +765,14 @@ package rac_tb_pkg;
 
   function bit [255:0] gen_filler(int tap);
     int qp;
-    int unsigned window;
+    int unsigned distance;
     if (tap == 1)
       return response_descriptor(OP_ACK, 8'($urandom_range(255)), 24'($urandom), 0, $urandom_range(1) ? 8'h00 : 8'h20);
     qp = $urandom_range(255);
-    window = psn_diff(model.qp_state[qp].next_psn, model.qp_state[qp].base_psn);
-    if (gen_enabled[qp] && model.qp_state[qp].retained && window > 0)
-      return request_descriptor(OP_READ, 8'(qp), psn_add(model.qp_state[qp].base_psn, $urandom_range(window - 1)),
+    // near the retained records mostly, anywhere in the window now and then
+    distance = $urandom_range(3) == 0 ? $urandom_range(PSN_HALF - 1, 1) : $urandom_range(16, 1);
+    if (gen_enabled[qp] && model.qp_state[qp].retained)
+      return request_descriptor(OP_READ, 8'(qp), psn_diff(model.qp_state[qp].next_psn, 24'(distance)),
                                 0, $urandom_range(4096));
     return request_descriptor(8'h04, 8'($urandom_range(255)), 24'($urandom), 0, 0);
   endfunction
@@ -1148,7 +1149,7 @@ package rac_tb_pkg;
     alone(1, response_descriptor(8'h06, a, 0), RS_IGNORED);
     alone(1, response_descriptor(OP_ONLY, 200, 0, 10), RS_UNMONITORED);
     alone(1, response_descriptor(OP_ACK, a, 100, 0, 8'h00), RS_IGNORED);
-    alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_OPCODE);
+    alone(1, response_descriptor(OP_MIDDLE, a, 99, 256), RS_OPCODE);
     alone(1, response_descriptor(OP_FIRST, a, 100, 256), RS_OK);
     alone(1, response_descriptor(OP_MIDDLE, a, 105, 256), RS_PSN);
     alone(1, response_descriptor(OP_MIDDLE, a, 101, 256), RS_OK);
@@ -1164,7 +1165,7 @@ package rac_tb_pkg;
     alone(1, response_descriptor(OP_ONLY, a, 100, 1000), RS_REPLAY);
     alone(1, response_descriptor(OP_ONLY, a, 111, 0), RS_OPCODE);
     alone(1, response_descriptor(OP_ATOMIC_ACK, a, 115, 0), RS_PSN);
-    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 50, 0), RS_UNEXPECTED);
+    alone(1, response_descriptor(OP_ATOMIC_ACK, a, 50, 0), RS_REPLAY);
     alone(1, response_descriptor(OP_ATOMIC_ACK, a, 111, 0, 0, 64'h33), RS_OK);
     alone(1, response_descriptor(OP_ONLY, a, 120, 99), RS_LENGTH);
     alone(1, response_descriptor(OP_ONLY, a, 121, 10), RS_UNEXPECTED);
@@ -1347,11 +1348,15 @@ package rac_tb_pkg;
     settle();
     request(OP_READ, 5, 1040, RQ_OK, 1, 10);
     request(OP_READ, 5, 1040, RQ_RETRY, 1, 10);
-    request(OP_READ, 5, 1034, RQ_OK, 0, 10);
+    request(OP_READ, 5, 1034, RQ_RETRY, 0, 10);
+    request(OP_READ, 5, 1041, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 5, 1040, RS_OK, 10);
+    response(OP_ONLY, 5, 1041, RS_OK, 10);
     settle();
   endtask
 
-  // Base PSN keeps the retry window to the retained records
+  // The retry window is the 2^23 - 1 PSNs behind next PSN
   task retry_window_cases();
     request(OP_READ, 6, 24'h100000, RQ_OK, 0, 100);
     request(OP_READ, 6, 24'h900001, RQ_OK, 0, 100);
@@ -1367,6 +1372,9 @@ package rac_tb_pkg;
     settle();
     request(OP_READ, 7, 24'h800011, RQ_OK, 0, 100);
     request(OP_READ, 7, 24'h800011, RQ_RETRY, 0, 100);
+    // the stated limit: more than 2^23 ahead of next PSN is a retry
+    request(OP_READ, 7, 24'h000013, RQ_RETRY, 0, 100);
+    request(OP_READ, 7, 24'h000012, RQ_OK, 0, 100);
 
     // across the wrap
     request(OP_READ, 8, 24'hFFFFF0, RQ_OK, 0, 12000);
@@ -1379,41 +1387,48 @@ package rac_tb_pkg;
     request(OP_READ, 9, 24'h000001, RQ_OK, 0, 100);
     settle();
 
-    // an OVERFLOW far ahead moves base PSN as a recorded request would
+    // an OVERFLOW is not recorded but moves next PSN past its last PSN
     for (int k = 0; k < 4; k++)
       request(OP_READ, 10, 24'(24'h000100 + k), RQ_OK, 0, 10);
-    request(OP_READ, 10, 24'h900000, RQ_OVERFLOW, 0, 10);
-    request(OP_READ, 10, 24'h000101, RQ_OVERFLOW, 0, 10);
-    request(OP_READ, 10, 24'h100003, RQ_OVERFLOW, 0, 10);
+    request(OP_READ, 10, 24'h000200, RQ_OVERFLOW, 0, 8192);
+    request(OP_READ, 10, 24'h00021F, RQ_RETRY, 0, 10);
+    request(OP_READ, 10, 24'h000104, RQ_RETRY, 0, 10);
+    request(OP_READ, 10, 24'h900000, RQ_RETRY, 0, 10);
+    request(OP_READ, 10, 24'h800202, RQ_OVERFLOW, 0, 10);
     settle();
     for (int k = 0; k < 4; k++)
       response(OP_ONLY, 10, 24'(24'h000100 + k), RS_OK, 10);
     settle();
+    request(OP_READ, 10, 24'h800202, RQ_RETRY, 0, 10);
+    request(OP_READ, 10, 24'h800203, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 10, 24'h800203, RS_OK, 10);
+    settle();
   endtask
 
-  // Retry windows read back from both context macros. Base PSN 2^k - 1 and next PSN 2^k + 1 make
-  // next PSN - base PSN borrow through bits 0 to k, which most cases never do.
+  // Retry windows read back from both context macros. With next PSN 2^k, next PSN - psn - 1 borrows
+  // through bits 0 to k - 1 for psn 2^k - 1 and through every bit for psn 2^k, which most cases never do.
   task retry_window_borrows();
     int unsigned positions[8] = '{1, 3, 5, 8, 12, 13, 17, 23};
     setup_many(200, 9, 1);
     for (int half = 0; half < 2; half++) begin
       foreach (positions[n]) begin
         bit [7:0]  qp;
-        bit [23:0] base;
+        bit [23:0] next;
         qp = 8'(half == 0 ? 110 + n : 200 + n);
-        base = 24'((1 << positions[n]) - 1);
-        request(OP_READ, qp, base, RQ_OK, 0, 10);
-        request(OP_READ, qp, base + 24'd1, RQ_OK, 0, 10);
+        next = 24'(1 << positions[n]);
+        request(OP_READ, qp, next - 24'd1, RQ_OK, 0, 10);
       end
       settle();
       foreach (positions[n]) begin
         bit [7:0]  qp;
-        bit [23:0] base;
+        bit [23:0] next;
         qp = 8'(half == 0 ? 110 + n : 200 + n);
-        base = 24'((1 << positions[n]) - 1);
-        request(OP_READ, qp, base, RQ_RETRY, 0, 10, 8);
-        request(OP_READ, qp, base + 24'd1, RQ_RETRY, 0, 10, 8);
-        request(OP_READ, qp, base - 24'd1, RQ_OK, 0, 10, 8);
+        next = 24'(1 << positions[n]);
+        request(OP_READ, qp, next - 24'd1, RQ_RETRY, 0, 10, 8);
+        request(OP_READ, qp, next - 24'd2, RQ_RETRY, 0, 10, 8);
+        request(OP_READ, qp, next - 24'h7FFFFF, RQ_RETRY, 0, 10, 8);
+        request(OP_READ, qp, n % 2 ? next - 24'h800000 : next, RQ_OK, 0, 10, 8);
       end
       settle();
     end
@@ -1422,7 +1437,6 @@ package rac_tb_pkg;
     for (int half = 0; half < 2; half++) begin
       bit [7:0] qp;
       qp = 8'(half == 0 ? 118 : 208);
-      request(OP_READ, qp, 24'h000001, RQ_OK, 0, 10);
       request(OP_READ, qp, 24'h7FFFFF, RQ_OK, 0, 10);
       settle();
       request(OP_READ, qp, 24'h000001, RQ_RETRY, 0, 10);
@@ -1664,7 +1678,7 @@ package rac_tb_pkg;
     response(OP_ATOMIC_ACK, 2, 14, RS_REPLAY, 0, value);
     response(OP_ATOMIC_ACK, 2, 14, RS_REPLAY_VALUE, 0, value + 1);
     response(OP_ATOMIC_ACK, 2, 16, RS_REPLAY, 0, ~value);
-    response(OP_ATOMIC_ACK, 2, 15, RS_UNEXPECTED, 0, value);
+    response(OP_ATOMIC_ACK, 2, 15, RS_REPLAY, 0, value);
     response(OP_LAST, 2, 13, RS_OPCODE, 256);
     response(OP_ONLY, 2, 30, RS_UNEXPECTED, 10);
     settle();
@@ -1703,8 +1717,8 @@ package rac_tb_pkg;
     response(OP_FIRST, 3, 20, RS_OK, 256);
     response(OP_FIRST, 3, 20, RS_INCOMPLETE, 256);
     response(OP_ATOMIC_ACK, 3, 20, RS_OPCODE, 0, value);
-    response(OP_MIDDLE, 3, 21, RS_OPCODE, 256);
-    response(OP_FIRST, 3, 20, RS_OK, 256);
+    response(OP_MIDDLE, 3, 21, RS_INCOMPLETE, 256);
+    response(OP_FIRST, 3, 20, RS_INCOMPLETE, 256);
     response(OP_MIDDLE, 3, 21, RS_OK, 256);
     response(OP_MIDDLE, 3, 22, RS_OK, 256);
     response(OP_LAST, 3, 23, RS_OK, 232);
@@ -1806,7 +1820,7 @@ package rac_tb_pkg;
     response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
     response(OP_ONLY, 22, 101, RS_REPLAY, 100);
     response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
-    response(OP_ONLY, 22, 99, RS_UNEXPECTED, 100);
+    response(OP_ONLY, 22, 99, RS_REPLAY, 100);
     response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
     response(OP_ONLY, 22, 104, RS_PSN, 100);
     response(OP_ACK, 22, 102, RS_NAK_SEQUENCE, 0, 0, 8'h60);
@@ -1876,9 +1890,13 @@ package rac_tb_pkg;
     settle();
     request(OP_READ, 30, 110, RQ_OK, 0, 512);
     settle();
-    response(OP_LAST, 30, 111, RS_OPCODE, 256);
-    response(OP_FIRST, 30, 110, RS_OK, 256);
-    response(OP_LAST, 30, 111, RS_OK, 256);
+    response(OP_LAST, 30, 111, RS_INCOMPLETE, 256);
+    response(OP_FIRST, 30, 110, RS_REPLAY, 256);
+    response(OP_LAST, 30, 111, RS_REPLAY, 256);
+    settle();
+    request(OP_READ, 30, 112, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 30, 112, RS_OK, 10);
     settle();
   endtask
 
@@ -1901,16 +1919,17 @@ package rac_tb_pkg;
       response(OP_ATOMIC_ACK, 40, 24'(500 + k), RS_REPLAY_VALUE, 0, ~value[k]);
       settle();
     end
-    response(OP_ATOMIC_ACK, 40, 500, RS_UNEXPECTED, 0, value[0]);
-    response(OP_ONLY, 40, 501, RS_UNEXPECTED, 10);
-    response(OP_FIRST, 40, 499, RS_UNEXPECTED, 256);
+    response(OP_ATOMIC_ACK, 40, 500, RS_REPLAY, 0, ~value[0]);
+    response(OP_ONLY, 40, 501, RS_REPLAY, 10);
+    response(OP_FIRST, 40, 499, RS_REPLAY, 256);
+    response(OP_MIDDLE, 40, 500, RS_REPLAY, 256);
     response(OP_ATOMIC_ACK, 40, 505, RS_PSN, 0, value[0]);
     response(OP_ONLY, 40, 510, RS_OK, 10);
     settle();
   endtask
 
   // E from the last PSN + 1 of a completed read, with bit 13 set. Each check depends on E, through
-  // a replay or a start response behind E with a request outstanding.
+  // a replay, or a start response behind E with a request outstanding, which is a REPLAY and not PSN.
   task expected_after_reads();
     request(OP_READ, 60, 24'h001FFF, RQ_OK, 0, 100);
     request(OP_READ, 61, 24'h002000, RQ_OK, 0, 100);
@@ -1929,7 +1948,7 @@ package rac_tb_pkg;
     settle();
     response(OP_ONLY, 60, 24'h001FFF, RS_REPLAY, 100);
     response(OP_ONLY, 61, 24'h002000, RS_REPLAY, 100);
-    response(OP_ONLY, 61, 24'h001F00, RS_UNEXPECTED, 100);
+    response(OP_ONLY, 61, 24'h001F00, RS_REPLAY, 100);
     response(OP_ONLY, 62, 24'h005FFE, RS_REPLAY, 768);
     response(OP_FIRST, 63, 24'h002FFF, RS_REPLAY, 256);
     response(OP_LAST, 63, 24'h003000, RS_REPLAY, 100);
