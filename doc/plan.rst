@@ -113,7 +113,7 @@ Memories
      - ``fakeram_256x128`` (single port)
      - 4
      - 16.72 x 84.0
-     - QP; bank = slot
+     - QP; bank by slot and QP (below)
    * - violation log
      - ``fakeram7_64x256`` (single port)
      - 1
@@ -146,6 +146,22 @@ Words
 The architecture placed the issue pointer in the request context word.
 The response checker must know whether the head record is outstanding, and a fatal NAK sets the completion pointer to the issue pointer, so the issue pointer moved into a second pointer table in flops that the response checker can read.
 Each table has exactly one writer.
+
+Slot-to-bank mapping
+~~~~~~~~~~~~~~~~~~~~
+
+Slot ``k`` of QP ``q`` is kept at address ``q`` of bank ``(k + h(q)) mod 4``, where ``h(q)`` is the sum of the four 2-bit fields of ``q``, modulo 4.
+With the bank equal to the slot, QPs that move in step put all their accesses on one bank.
+After a setup of many QPs every QP starts at slot 0, and when they then issue atomics or reads in turn, every request write, head read and acked-value write of a round lands on the same bank.
+The per-bank arbitration then serves one access a cycle for both taps together, and each tap falls to about half rate or less.
+
+The offset ``h(q)`` takes each of its four values for 64 of the 256 QPs, and QPs with neighbouring numbers mostly differ in it, so such a round is spread over the four banks.
+Traffic that meets on one bank is still possible, but it needs QPs whose slots and offsets add up to the same bank, which in-step traffic no longer gives.
+The bank budget is unchanged: a request writes one bank, a head read and an acked-value write use one bank, a possible replay reads all four, and the arbitration, its holding entries and its worst waits stay as derived in the pipeline section.
+
+Every access that picks a bank applies the mapping: the request write and its holding entry, the head read, the acked-value write and its holding entry, and the slot-to-bank rotation of a four-bank read.
+A setup's invalidation and the init sweep write all four banks, so they need no mapping.
+The offset is a small adder on the QP, formed a stage before its first use and carried along each pipeline in registers.
 
 Retry window
 ~~~~~~~~~~~~

@@ -50,7 +50,7 @@ Response pipeline
    * - 3
      - bank access, bank data registered next to each bank pair at the end of the stage, QP compares against stage 5 and the newer acked-value history entry for use in stage 4
    * - 4
-     - acked-value merge, compares in every slot, head views (slot ``c`` and slot ``c + 1``), tracker lookup by QP with the PSN and payload compares in every entry, the two lowest free entries, compares for the stage 5 bypass
+     - acked-value merge, compares in every bank, head views (the banks of slot ``c`` and slot ``c + 1``), tracker lookup by QP with the PSN and payload compares in every entry, the two lowest free entries, compares for the stage 5 bypass
    * - 5
      - checks and the new context, completion pointer and tracker entry, in a one-cycle loop with a bypass from stage 6
    * - 6
@@ -58,9 +58,12 @@ Response pipeline
    * - 7
      - lane output register (``vd_tdata[127:64]``)
 
-A First, Only or Atomic Acknowledge reads the bank of the head slot.
+A First, Only or Atomic Acknowledge reads the bank of the head slot, ``(c + h(q)) mod 4`` as given under slot-to-bank mapping.
 It reads all four banks when its PSN is behind E, or when a descriptor of the same QP is in stages 2 to 5, since that one can still move ``c`` or E.
-Stage 4 checks every slot from its raw bank word and prepares two head views, because the descriptor one ahead can complete the head record, and stage 5 picks one.
+Stage 4 checks every bank from its raw word and prepares two head views, because the descriptor one ahead can complete the head record, and stage 5 picks one.
+Stage 4 works by bank, so the rotation from slot to bank is only the 2-bit head bank that selects the views, formed from the merged ``c`` and the QP's offset.
+Stage 5 works by slot, since its outstanding test and its replay choice (the lowest slot that fits) count from ``c``.
+It takes the registered per-bank replay, acked and value results back to slot order through a 4:1 selection by the offset, a register, so that selection runs beside the loop's choice of ``c``.
 A read record carries its span less one above its last PSN in the value field, so the resume test is one subtraction and one compare.
 Every behind-E test takes the sign of the difference from a prefix tree of borrow terms, for the same reason as the request window.
 The test against stage 6 is formed for each of its candidates and selected with them, in stage 1 and in stage 4.
@@ -96,7 +99,7 @@ For an older descriptor of the same QP at distance ``d`` we therefore need the f
    * - acked value of a record
      - 6 (write), 2 (read)
      - 5 and more
-     - 4 and 3 from a two-entry acked-value history that shifts with stages 3 to 6, 2 from stage 6, merged in stage 4; 1 bypassed in the stage 5 loop
+     - 4 and 3 from a two-entry acked-value history that shifts with stages 3 to 6, 2 from stage 6, merged by bank in stage 4; 1 bypassed by slot in the stage 5 loop
    * - tracker entry
      - 5 (flops)
      - 2 and more

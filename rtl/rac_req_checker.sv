@@ -68,6 +68,12 @@ module rac_req_checker (
 
   localparam logic [23:0] WindowMax = 24'h7F_FFFF;
 
+  // Slot k of a QP lives in bank (k + offset) mod 4, so QPs that move in step spread their
+  // accesses over the four banks instead of meeting on one.
+  function automatic logic [1:0] bank_offset(input logic [7:0] qp);
+    return qp[1:0] + qp[3:2] + qp[5:4] + qp[7:6];
+  endfunction
+
   logic stall;
   logic s3_go;
 
@@ -241,6 +247,7 @@ module rac_req_checker (
   logic [23:0]  s3_sequence;
   logic [3:0]   s3_class;
   logic [1:0]   s3_slot;
+  logic [1:0]   s3_bank;
   logic         s3_record;
   logic         s3_context_write;
   logic         s3_monitored;
@@ -368,6 +375,7 @@ module rac_req_checker (
   logic [2:0]   s2_issue;
   logic [23:0]  s2_next_new;
   logic [23:0]  s2_span;
+  logic [1:0]   s2_bank_offset;
 
   assign s1_stall_hold = s1_valid && stall;
 
@@ -416,6 +424,7 @@ module rac_req_checker (
       s2_issue         <= s1_issue_merged;
       s2_next_new      <= s1_next_new;
       s2_span          <= s1_span;
+      s2_bank_offset   <= bank_offset(s1_qp);
     end else if (s1_stall_hold) begin
       // keep the merged context, since the macro output moves on
       s1_use_hold     <= 1'b1;
@@ -565,6 +574,7 @@ module rac_req_checker (
       if (s2_setup) begin
         s3_class         <= ClassOk;
         s3_slot          <= 2'd0;
+        s3_bank          <= 2'd0;
         s3_record        <= 1'b0;
         s3_context_write <= 1'b1;
         s3_monitored     <= setup_monitor_q;
@@ -577,6 +587,7 @@ module rac_req_checker (
       end else begin
         s3_class         <= new_class;
         s3_slot          <= record ? loop_issue[1:0] : 2'd0;
+        s3_bank          <= loop_issue[1:0] + s2_bank_offset;
         s3_record        <= record;
         s3_context_write <= move_next;
         s3_monitored     <= s2_monitored;
@@ -596,7 +607,7 @@ module rac_req_checker (
 
   // wait for the registered flag, which keeps the response stall off the request enables
   assign setup_may_finish = rsp_written_q && (rec_wr_held == 4'd0);
-  assign stall = s3_valid && ((s3_record && rec_wr_held[s3_slot]) || (s3_setup && !setup_may_finish));
+  assign stall = s3_valid && ((s3_record && rec_wr_held[s3_bank]) || (s3_setup && !setup_may_finish));
   assign s3_go = s3_valid && !stall;
 
   assign setup_release = s3_go && s3_setup;
@@ -638,7 +649,7 @@ module rac_req_checker (
     rec_wr_qp   = s3_qp;
     rec_wr_data = '0;
     if (s3_go && s3_record) begin
-      rec_wr_mask[s3_slot]            = 1'b1;
+      rec_wr_mask[s3_bank]            = 1'b1;
       rec_wr_data[RecValid]           = 1'b1;
       rec_wr_data[RecPsn +: 24]       = s3_desc[39:16];
       rec_wr_data[RecLength +: 32]    = s3_span_length;

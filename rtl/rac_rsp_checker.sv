@@ -140,6 +140,12 @@ module rac_rsp_checker #(
     return !(equal[22] && (expected[23] == psn[23])) && !sign;
   endfunction
 
+  // Slot k of a QP lives in bank (k + offset) mod 4, so QPs that move in step spread their
+  // accesses over the four banks instead of meeting on one.
+  function automatic logic [1:0] bank_offset(input logic [7:0] qp);
+    return qp[1:0] + qp[3:2] + qp[5:4] + qp[7:6];
+  endfunction
+
   function automatic logic [12:0] mtu_bytes(input logic [2:0] code);
     case (code)
       3'd1:    return 13'd256;
@@ -324,6 +330,7 @@ module rac_rsp_checker #(
   logic [2:0]                s2_cpl,       s3_cpl,       s4_cpl,       s5_cpl;
   logic                      s2_read,      s3_read,      s4_read;
   logic [3:0]                s2_mask,      s3_mask,      s4_mask;
+  logic [1:0]   s1_offset, s2_offset, s3_offset, s4_offset, s5_offset;   // bank of slot 0
 
   // stage 6 results: verdict, write-back, bypass and merge source
   logic         s6_verdict;
@@ -348,6 +355,7 @@ module rac_rsp_checker #(
   logic         s6_cpl_increment;
   logic         s6_ack_write;
   logic [1:0]   s6_ack_slot;
+  logic [1:0]   s6_ack_bank;
   logic [127:0] s6_ack_data;
   logic [7:0]   s6_qp;
   logic [29:0]  s6_context;
@@ -387,7 +395,7 @@ module rac_rsp_checker #(
   // acked-value write history, shifted with the back stages
   logic [1:0]   ack_history_valid;
   logic [7:0]       ack_history_qp;      // newer entry only, since stage 4 compares a stage early
-  logic [1:0][1:0]  ack_history_slot;
+  logic [1:0][1:0]  ack_history_bank;
   logic [1:0][63:0] ack_history_value;
 
   // forward the stage 6 result into a younger descriptor of the same QP
@@ -417,6 +425,7 @@ module rac_rsp_checker #(
   logic         s1_read_base;
   logic         s1_read_ahead;
   logic [3:0]   s1_mask_ahead;
+  logic [1:0]   s1_head_bank;
   logic         s1_busy;
   logic         s1_same_ahead;
   logic         s1_start;
@@ -483,7 +492,8 @@ module rac_rsp_checker #(
   // formed for both values of behind-E and selected by it last
   assign s1_read_base  = s1_valid && !s1_setup && s1_start && s1_monitored;
   assign s1_read_ahead = s1_read_base && (s1_busy || s1_same_ahead);
-  assign s1_mask_ahead = s1_same_ahead ? 4'b1111 : (4'b0001 << s1_cpl[1:0]);
+  assign s1_head_bank  = s1_cpl[1:0] + s1_offset;
+  assign s1_mask_ahead = s1_same_ahead ? 4'b1111 : (4'b0001 << s1_head_bank);
   assign s1_read       = s1_behind ? s1_read_base : s1_read_ahead;
   assign s1_mask       = s1_behind ? 4'b1111 : s1_mask_ahead;
 
@@ -540,6 +550,7 @@ module rac_rsp_checker #(
       s1_desc       <= s0_desc;
       s1_sequence   <= s0_sequence;
       s1_operation  <= s0_operation;
+      s1_offset     <= bank_offset(s0_qp);
       s1_issue      <= issue_rd_data;
       s1_completion <= cpl_rd_data;
       s1_use_hold   <= 1'b0;
@@ -547,6 +558,7 @@ module rac_rsp_checker #(
       s2_desc      <= s1_desc;
       s2_sequence  <= s1_sequence;
       s2_operation <= s1_operation;
+      s2_offset    <= s1_offset;
       s2_issue     <= s1_issue;
       s2_monitored <= s1_monitored;
       s2_mtu       <= s1_context[CtxMtu +: 3];
@@ -582,8 +594,8 @@ module rac_rsp_checker #(
   logic [23:0]  s4_expected_merged;
   logic [1:0]   s4_segment_merged;
   logic [2:0]   s4_cpl_merged;
-  logic [1:0]   slot_a;
-  logic [1:0]   slot_b;
+  logic [1:0]   bank_a;            // bank of the slot at the completion pointer
+  logic [1:0]   bank_b;            // bank of the slot after it
   logic         s4_same_s6;        // QP equalities formed a stage early
   logic [1:0]   s4_same_ack;
   logic         s4_context_from_s6;
@@ -608,8 +620,8 @@ module rac_rsp_checker #(
     s4_cpl_merged      = s4_cpl_from_s6 ? s6_cpl : s4_cpl;
   end
 
-  assign slot_a = s4_cpl_merged[1:0];
-  assign slot_b = s4_cpl_merged[1:0] + 2'd1;
+  assign bank_a = s4_cpl_merged[1:0] + s4_offset;
+  assign bank_b = bank_a + 2'd1;
 
   // head views: slot at the completion pointer, and the next slot in case the
   // descriptor ahead completes a record
@@ -628,22 +640,23 @@ module rac_rsp_checker #(
     logic        lastpay_equal; // payload is what the Last must carry
   } view_t;
 
-  // Every slot is checked from its raw bank word in parallel, and the head views only
-  // select results, so the slot select stays off the compare paths. An acked-value
-  // write changes only atomic records, whose last PSN, span and length the views do not
-  // use. A read record carries its span less one above its last PSN.
-  view_t [3:0] slot_view;
+  // Every bank is checked from its raw word in parallel, and the head views only select
+  // results, so the slot-to-bank rotation stays off the compare paths. Stage 4 indexes
+  // records by bank and stage 5 by slot. An acked-value write changes only atomic
+  // records, whose last PSN, span and length the views do not use. A read record carries
+  // its span less one above its last PSN.
+  view_t [3:0] bank_view;
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int bank = 0; bank < 4; bank++) begin
       logic [127:0] word;
       logic [23:0]  last;
       logic [23:0]  span;
       view_t        view;
-      word = rec_rd_data[slot];
+      word = rec_rd_data[bank];
       last = word[RecValue +: 24];
       span = word[RecValue + 24 +: 24];
-      view.valid         = word[RecValid] && s4_read && s4_mask[slot];
+      view.valid         = word[RecValid] && s4_read && s4_mask[bank];
       view.is_read       = (word[RecType +: 2] == TypeRead);
       view.fence         = word[RecFence];
       view.record_type   = word[RecType +: 2];
@@ -655,39 +668,39 @@ module rac_rsp_checker #(
       view.in_range      = ((s4_psn - word[RecPsn +: 24]) <= span);
       view.at_last       = (s4_psn == last);
       view.lastpay_equal = (s4_payload == {3'd0, view.lastpay});
-      slot_view[slot] = view;
+      bank_view[bank] = view;
     end
   end
 
   // acked values written by the descriptors two to four ahead are not in the bank data yet
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int bank = 0; bank < 4; bank++) begin
       logic [127:0] word;
-      word                = rec_rd_data[slot];
-      record_acked[slot]  = word[RecAcked];
-      record_value[slot]  = word[RecValue +: 64];
+      word                = rec_rd_data[bank];
+      record_acked[bank]  = word[RecAcked];
+      record_value[bank]  = word[RecValue +: 64];
       for (int age = 1; age >= 0; age--) begin
-        if (ack_history_valid[age] && s4_same_ack[age] && (ack_history_slot[age] == slot[1:0])) begin
-          record_acked[slot] = 1'b1;
-          record_value[slot] = ack_history_value[age];
+        if (ack_history_valid[age] && s4_same_ack[age] && (ack_history_bank[age] == bank[1:0])) begin
+          record_acked[bank] = 1'b1;
+          record_value[bank] = ack_history_value[age];
         end
       end
-      if (s6_valid && s6_ack_write && s4_same_s6 && (s6_ack_slot == slot[1:0])) begin
-        record_acked[slot] = 1'b1;
-        record_value[slot] = s6_ack_data[RecValue +: 64];
+      if (s6_valid && s6_ack_write && s4_same_s6 && (s6_ack_bank == bank[1:0])) begin
+        record_acked[bank] = 1'b1;
+        record_value[bank] = s6_ack_data[RecValue +: 64];
       end
 
-      record_replay_fit[slot]  = slot_view[slot].valid && slot_view[slot].psn_equal
-                              && (slot_view[slot].is_read != s4_operation.atomic_ack);
-      record_value_equal[slot] = (record_value[slot] == s4_original);
+      record_replay_fit[bank]  = bank_view[bank].valid && bank_view[bank].psn_equal
+                              && (bank_view[bank].is_read != s4_operation.atomic_ack);
+      record_value_equal[bank] = (record_value[bank] == s4_original);
     end
   end
 
   view_t s4_view_a;
   view_t s4_view_b;
 
-  assign s4_view_a = slot_view[slot_a];
-  assign s4_view_b = slot_view[slot_b];
+  assign s4_view_a = bank_view[bank_a];
+  assign s4_view_b = bank_view[bank_b];
 
   // tracker lookup a stage ahead of the loop
   assign trk_look_qp      = s4_qp;
@@ -702,9 +715,9 @@ module rac_rsp_checker #(
   view_t        s5_view_a;
   view_t        s5_view_b;
   logic [3:0]   s5_ack_banks;   // banks that an Atomic Acknowledge here may write
-  logic [3:0]   s5_replay_fit;
-  logic [3:0]   s5_acked;
-  logic [3:0]   s5_value_equal;
+  logic [3:0]   s5_replay_fit;  // by bank
+  logic [3:0]   s5_acked;       // by bank
+  logic [3:0]   s5_value_equal; // by bank
   logic         s5_pay_mtu;
   logic         s5_same_previous;
   logic         s5_original_equal_previous;
@@ -766,6 +779,7 @@ module rac_rsp_checker #(
       s3_desc      <= s2_desc;
       s3_sequence  <= s2_sequence;
       s3_operation <= s2_operation;
+      s3_offset    <= s2_offset;
       s3_issue     <= s2_issue;
       s3_monitored <= s2_monitored;
       s3_mtu       <= s2_mtu;
@@ -778,6 +792,7 @@ module rac_rsp_checker #(
       s4_desc      <= s3_desc;
       s4_sequence  <= s3_sequence;
       s4_operation <= s3_operation;
+      s4_offset    <= s3_offset;
       s4_issue     <= s3_issue;
       s4_monitored <= s3_monitored;
       s4_mtu       <= s3_mtu;
@@ -793,6 +808,7 @@ module rac_rsp_checker #(
       s5_desc        <= s4_desc;
       s5_sequence    <= s4_sequence;
       s5_operation   <= s4_operation;
+      s5_offset      <= s4_offset;
       s5_issue       <= s4_issue;
       s5_monitored   <= s4_monitored;
       s5_mtu         <= s4_mtu;
@@ -802,7 +818,7 @@ module rac_rsp_checker #(
       s5_view_a      <= s4_view_a;
       s5_view_b      <= s4_view_b;
       s5_ack_banks   <= (s4_valid && !s4_setup && s4_operation.atomic_ack && s4_monitored)
-                        ? ((4'b0001 << slot_a) | (4'b0001 << slot_b)) : 4'd0;
+                        ? ((4'b0001 << bank_a) | (4'b0001 << bank_b)) : 4'd0;
       s5_replay_fit  <= record_replay_fit;
       s5_acked       <= record_acked;
       s5_value_equal <= record_value_equal;
@@ -845,6 +861,9 @@ module rac_rsp_checker #(
   logic        loop_next_equal;
   logic        loop_last_equal;
   logic        loop_lastpay_equal;
+  logic [3:0]  slot_replay_fit;
+  logic [3:0]  slot_acked;
+  logic [3:0]  slot_value_equal;
   logic [3:0]  loop_acked;
   logic [3:0]  loop_value_equal;
   view_t       head;
@@ -854,6 +873,17 @@ module rac_rsp_checker #(
   logic [3:0]  slot_outstanding;
 
   assign previous = s5_same_previous && s6_valid;
+
+  // bank results back to slot order, selected by a register beside the loop
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [1:0] bank;
+      bank = slot[1:0] + s5_offset;
+      slot_replay_fit[slot]  = s5_replay_fit[bank];
+      slot_acked[slot]       = s5_acked[bank];
+      slot_value_equal[slot] = s5_value_equal[bank];
+    end
+  end
 
   always_comb begin
     loop_cpl      = s5_cpl;
@@ -912,8 +942,8 @@ module rac_rsp_checker #(
     end
 
     // acked value of the descriptor one ahead
-    loop_acked       = s5_acked;
-    loop_value_equal = s5_value_equal;
+    loop_acked       = slot_acked;
+    loop_value_equal = slot_value_equal;
     if (previous && s6_ack_write) begin
       loop_acked[s6_ack_slot]       = 1'b1;
       loop_value_equal[s6_ack_slot] = s5_original_equal_previous;
@@ -953,6 +983,7 @@ module rac_rsp_checker #(
   logic [TRACKER_ENTRIES-1:0] out_track_onehot;
   logic        out_ack_write;
   logic [1:0]  out_ack_slot;
+  logic [1:0]  out_ack_bank;
 
   always_comb begin
     logic        end_read;
@@ -984,6 +1015,7 @@ module rac_rsp_checker #(
     out_track_onehot  = loop_entry;
     out_ack_write     = 1'b0;
     out_ack_slot      = head_slot;
+    out_ack_bank      = head_slot + s5_offset;
 
     end_read          = 1'b0;
     incomplete        = (loop_segment == SegTracked) || (loop_segment == SegUntracked);
@@ -1005,7 +1037,7 @@ module rac_rsp_checker #(
     end
     entry_available = entry_available || loop_has_entry;
 
-    replay_candidates = s5_replay_fit & ~slot_outstanding;
+    replay_candidates = slot_replay_fit & ~slot_outstanding;
     replay_any        = (replay_candidates != 4'd0);
     replay_slot       = 2'd0;
     for (int slot = 3; slot >= 0; slot--) begin
@@ -1212,6 +1244,7 @@ module rac_rsp_checker #(
       s6_track_onehot  <= out_track_onehot;
       s6_ack_write     <= out_ack_write;
       s6_ack_slot      <= out_ack_slot;
+      s6_ack_bank      <= out_ack_bank;
       s6_ack_data                   <= '0;
       s6_ack_data[RecValid]         <= 1'b1;
       s6_ack_data[RecPsn +: 24]     <= head.psn;
@@ -1263,7 +1296,7 @@ module rac_rsp_checker #(
     history_cpl     <= s6_cpl;
     if (!back_stall_q) begin
       ack_history_qp    <= s6_qp;
-      ack_history_slot  <= {ack_history_slot[0], s6_ack_slot};
+      ack_history_bank  <= {ack_history_bank[0], s6_ack_bank};
       ack_history_value <= {ack_history_value[0], s6_ack_data[RecValue +: 64]};
     end
   end
@@ -1272,21 +1305,21 @@ module rac_rsp_checker #(
   // A read that finds a held write in one of its banks waits. The back stages stall when
   // the acked-value entry of the target bank is full. That stall is predicted a cycle
   // ahead, so that no read is issued whose data would arrive while stage 4 holds.
-  logic [3:0] s6_ack_bank;
+  logic [3:0] s6_ack_mask;
   logic [3:0] ack_bank_next;
   logic [3:0] ack_lose_next;
 
-  assign s6_ack_bank   = (s6_valid && s6_ack_write) ? (4'b0001 << s6_ack_slot) : 4'd0;
+  assign s6_ack_mask   = (s6_valid && s6_ack_write) ? (4'b0001 << s6_ack_bank) : 4'd0;
   assign ack_lose_next = rec_ak_stays
-                       | (s6_ack_bank & (rec_rq_held | rec_ak_held | ((s2_valid && s2_read) ? s2_mask : 4'd0)));
+                       | (s6_ack_mask & (rec_rq_held | rec_ak_held | ((s2_valid && s2_read) ? s2_mask : 4'd0)));
 
   // The acked-value write mask comes from a register, formed from the stage 5 result and
   // the stall prediction, so the record store's 128-bit data selects do not wait for them.
   always_comb begin
     if (back_stall_q) begin
-      ack_bank_next = s6_ack_bank;
+      ack_bank_next = s6_ack_mask;
     end else if (s5_valid && out_ack_write) begin
-      ack_bank_next = 4'b0001 << out_ack_slot;
+      ack_bank_next = 4'b0001 << out_ack_bank;
     end else begin
       ack_bank_next = 4'd0;
     end
@@ -1300,7 +1333,7 @@ module rac_rsp_checker #(
     end
   end
 
-  assign back_stall_next = back_stall_q ? ((s6_ack_bank & rec_ak_stays) != 4'd0)
+  assign back_stall_next = back_stall_q ? ((s6_ack_mask & rec_ak_stays) != 4'd0)
                                         : ((s5_ack_banks & ack_lose_next) != 4'd0);
 
   assign front_stall = back_stall_q || (s2_valid && s2_read && (read_lose || back_stall_next));
@@ -1356,7 +1389,7 @@ module rac_rsp_checker #(
 
   // the registered acked-value mask is the write that stage 6 presents
   assert property (@(posedge clk) disable iff (core_rst)
-    rec_ak_mask == ((s6_go && s6_ack_write) ? (4'b0001 << s6_ack_slot) : 4'd0));
+    rec_ak_mask == ((s6_go && s6_ack_write) ? (4'b0001 << s6_ack_bank) : 4'd0));
 
   // at most four records outstanding
   assert property (@(posedge clk) disable iff (core_rst)
