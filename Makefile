@@ -33,6 +33,29 @@ early: $(PLACED_ODB)
 check-floorplan: $(PLACED_ODB)
 	$(FLOORPLAN_CHECK)
 
+# LAYOUT TARGETS
+.PHONY: check-layout check-layout-bad
+
+# Any database from placement on; the starting utilization is read from the floorplan database.
+DB ?= $(PLACED_ODB)
+CHECK_BUILD = build/checks
+LAYOUT_CHECK = CHECK_DB=$(DB) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_SETTINGS=flow/settings.tcl \
+               openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_layout.tcl
+LAYOUT_CASES = $(sort $(wildcard tests/cases/layout_*.tcl))
+
+check-layout:
+	@mkdir -p $(CHECK_BUILD)/layout
+	$(LAYOUT_CHECK) 2>&1 | tee $(CHECK_BUILD)/layout/check.txt; exit $${PIPESTATUS[0]}
+
+# Each case must fail the check and print every line that its header expects.
+check-layout-bad:
+	@mkdir -p $(CHECK_BUILD)/layout
+	@wrong=0; for case in $(LAYOUT_CASES); do \
+	  out=$(CHECK_BUILD)/layout/$$(basename $$case .tcl).txt; \
+	  if CHECK_CASE=$$case $(LAYOUT_CHECK) > $$out 2>&1; then echo "$$case: the check passed"; wrong=1; continue; fi; \
+	  bash scripts/expect_lines.sh $$case $$out || wrong=1; \
+	done; [ $$wrong -eq 0 ]
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
