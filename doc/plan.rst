@@ -133,7 +133,7 @@ Words
    * - word
      - fields (bits)
    * - request context (64)
-     - monitored (1), MTU code (3), next PSN (24), base PSN (24), retained (1)
+     - monitored (1), MTU code (3), next PSN (24), retained (1), 35 bits unused
    * - response context (64)
      - monitored (1), MTU code (3), expected PSN (24), segment state (2)
    * - record (128)
@@ -166,11 +166,10 @@ The offset is a small adder on the QP, formed a stage before its first use and c
 Retry window
 ~~~~~~~~~~~~
 
-The request context keeps a base PSN, and a request whose PSN lies in [base PSN, next PSN) is a retry.
-Base PSN is set by the first request recorded after a setup or while nothing is outstanding, and it is moved up so that it never trails next PSN by more than 2^23 - 1.
-A 64-bit context word cannot hold the PSNs of all four retained records, so base PSN is not the PSN of the oldest retained record in every case.
-It stays at or behind that PSN while the retained records span less than 2^23 PSNs, so every retry of a retained record is still seen as a retry, and the window never covers half the PSN space, so a new request far ahead of next PSN is never taken for a retry.
-A retry of a completed record after the QP has drained is taken for a new request.
+Once a QP has recorded a request since its setup (the retained flag), a request whose PSN is 1 to 2^23 - 1 behind next PSN is a retry, and every other PSN is a new request.
+The window is fixed relative to next PSN, so the context keeps no base PSN and the test is one compare of the PSN against next PSN.
+A retry of a completed record is still seen as a retry after the QP has drained, and a request lost before the tap is a retry when it is resent, so it takes no slot and its response gives PSN, which shows the loss.
+The cost is the limit that the specification states: the tap does not see writes, so a new request more than 2^23 PSNs ahead of next PSN is taken for a retry.
 
 Pipelines
 ---------

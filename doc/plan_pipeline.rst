@@ -17,7 +17,7 @@ Request pipeline
    * - 0
      - tap register, opcode decode, request context read issued (QP[7] selects the macro), issue and completion pointer reads, span and next PSN of a read for each of the five MTUs
    * - 1
-     - context data, window (next PSN - base PSN) formed for each merge source (each macro output, the hold register, the history and stage 3), merge from the write history and stage 3, span and next PSN selected by the QP's MTU
+     - context data, merge from the write history and stage 3, span and next PSN selected by the QP's MTU
    * - 2
      - retry, overflow and fence checks and the new context, in a one-cycle loop with a bypass from stage 3
    * - 3
@@ -27,11 +27,10 @@ Request pipeline
    * - 5
      - lane output register (``vd_tdata[63:0]``)
 
-A PSN is a retry when ``(next PSN - psn - 1) mod 2^24`` is below the window, which needs no base PSN.
-Stage 2 takes that from one three-operand sum and a carry, for the merged state and for the stage 3 state at once, and the bypass selects one.
-The new base PSN, the clamp and the last PSN are formed beside the loop.
+A PSN is a retry when the QP has retained a record and ``(next PSN - psn) mod 2^24`` lies between 1 and 2^23 - 1, a test against a constant window.
+Stage 2 forms it from registers for the merged state and for the stage 3 state at once, each as the sign of a prefix tree of borrow terms, and the bypass selects one.
+The last PSN is formed beside the loop.
 The context read is issued from the tap register, a stage earlier than the architecture's table, which shortens the write-to-read distance to 3.
-The window at each macro output is a subtraction written with a prefix tree of carries, because synthesis mapped the plain subtraction as a carry chain behind the macro's access time.
 
 Response pipeline
 ~~~~~~~~~~~~~~~~~
@@ -65,7 +64,7 @@ Stage 4 works by bank, so the rotation from slot to bank is only the 2-bit head 
 Stage 5 works by slot, since its outstanding test and its replay choice (the lowest slot that fits) count from ``c``.
 It takes the registered per-bank replay, acked and value results back to slot order through a 4:1 selection by the offset, a register, so that selection runs beside the loop's choice of ``c``.
 A read record carries its span less one above its last PSN in the value field, so the resume test is one subtraction and one compare.
-Every behind-E test takes the sign of the difference from a prefix tree of borrow terms, for the same reason as the request window.
+Every behind-E test takes the sign of the difference from a prefix tree of borrow terms, because synthesis mapped the plain subtraction as a carry chain on the record-read path.
 The test against stage 6 is formed for each of its candidates and selected with them, in stage 1 and in stage 4.
 The tracker loop in stage 5 is a 2:1 selection of precomputed compares (PSN against N, against the last PSN, payload against the Last's length) followed by the case table, so the 24-bit equalities are all computed in stage 4.
 The compares against the descriptor one ahead are taken on the head view that it uses, which is known when both enter their next stages, so the loop does not wait for that choice.

@@ -56,8 +56,7 @@ module rac_req_checker (
   localparam int CtxValid    = 0;
   localparam int CtxMtu      = 1;
   localparam int CtxNext     = 4;
-  localparam int CtxBase     = 28;
-  localparam int CtxRetained = 52;
+  localparam int CtxRetained = 28;
 
   localparam logic [3:0] ClassOk          = 4'd0;
   localparam logic [3:0] ClassRetry       = 4'd1;
@@ -65,8 +64,6 @@ module rac_req_checker (
   localparam logic [3:0] ClassUnmonitored = 4'd3;
   localparam logic [3:0] ClassFence       = 4'd8;
   localparam logic [3:0] ClassOverflow    = 4'd9;
-
-  localparam logic [23:0] WindowMax = 24'h7F_FFFF;
 
   // Slot k of a QP lives in bank (k + offset) mod 4, so QPs that move in step spread their
   // accesses over the four banks instead of meeting on one.
@@ -229,16 +226,14 @@ module rac_req_checker (
   logic [2:0]   s1_issue;
   logic [2:0]   s1_completion;
   logic         s1_use_hold;
-  logic [52:0]  s1_hold_context;
+  logic [28:0]  s1_hold_context;
   logic [2:0]   s1_hold_issue;
-  logic [23:0]  s1_hold_window;
 
   // write history: the write performed last cycle
   logic         history_valid;
   logic [7:0]   history_qp;
-  logic [52:0]  history_context;
+  logic [28:0]  history_context;
   logic [2:0]   history_issue;
-  logic [23:0]  history_window;
 
   // stage 3 results, used by the merge and the bypass
   logic         s3_valid;
@@ -253,8 +248,6 @@ module rac_req_checker (
   logic         s3_monitored;
   logic [2:0]   s3_mtu;
   logic [23:0]  s3_next;
-  logic [23:0]  s3_base;
-  logic [23:0]  s3_window;
   logic         s3_retained;
   logic [2:0]   s3_issue;
   logic [1:0]   s3_type;
@@ -262,84 +255,44 @@ module rac_req_checker (
   logic [23:0]  s3_last;
   logic [23:0]  s3_span_less_one;
   logic [7:0]   s3_qp;
-  logic [52:0]  s3_context;
+  logic [28:0]  s3_context;
 
   logic [7:0]   s1_qp;
-  logic [52:0]  s1_context_raw;
+  logic [28:0]  s1_context_raw;
   logic [2:0]   s1_issue_raw;
-  logic [52:0]  s1_context;
+  logic [28:0]  s1_context;
   logic [2:0]   s1_issue_merged;
-  logic [23:0]  s1_window_raw;
-  logic [1:0][23:0] s1_macro_window;
-  logic [23:0]  s1_window;
   logic [2:0]   s1_mtu;
   logic [23:0]  s1_next;
-  logic [23:0]  s1_base;
   logic [23:0]  s1_span;
   logic [23:0]  s1_next_new;
   logic         s1_stall_hold;
 
   assign s1_qp = s1_desc[15:8];
 
-  // The window at a macro output is a subtraction with a prefix tree of carries, because
-  // synthesis mapped the plain subtraction as a carry chain behind the macro's access time.
-  function automatic logic [23:0] difference(input logic [23:0] minuend, input logic [23:0] subtrahend);
-    logic [23:0] propagate;
-    logic [23:0] generate_any;   // carry out of this span of bits
-    logic [23:0] propagate_all;  // carry passes this span of bits
-    logic [23:0] result;
-    propagate     = ~(minuend ^ subtrahend);
-    generate_any  = minuend & ~subtrahend;
-    generate_any[0] = generate_any[0] | propagate[0];   // carry in of the two's complement
-    propagate_all = propagate;
-    for (int span = 1; span < 24; span = span * 2) begin
-      for (int index = 23; index >= span; index--) begin
-        generate_any[index]  = generate_any[index] | (propagate_all[index] & generate_any[index - span]);
-        propagate_all[index] = propagate_all[index] & propagate_all[index - span];
-      end
-    end
-    result[0] = ~propagate[0];
-    for (int index = 1; index < 24; index++) begin
-      result[index] = propagate[index] ^ generate_any[index - 1];
-    end
-    return result;
-  endfunction
-
-  // the window (next PSN - base PSN) is formed for each source, each macro included,
-  // before the merge selects one
-  for (genvar half = 0; half < 2; half++) begin : g_window
-    assign s1_macro_window[half] = difference(context_rd_data[half][CtxNext +: 24], context_rd_data[half][CtxBase +: 24]);
-  end
-
   always_comb begin
     if (s1_use_hold) begin
       s1_context_raw = s1_hold_context;
       s1_issue_raw   = s1_hold_issue;
-      s1_window_raw  = s1_hold_window;
     end else begin
-      s1_context_raw = context_rd_data[s1_qp[7]][52:0];
+      s1_context_raw = context_rd_data[s1_qp[7]][28:0];
       s1_issue_raw   = s1_issue;
-      s1_window_raw  = s1_macro_window[s1_qp[7]];
     end
 
     s1_context      = s1_context_raw;
     s1_issue_merged = s1_issue_raw;
-    s1_window       = s1_window_raw;
     if (history_valid && (history_qp == s1_qp)) begin
       s1_context      = history_context;
       s1_issue_merged = history_issue;
-      s1_window       = history_window;
     end
     if (s3_valid && s3_context_write && (s3_qp == s1_qp)) begin
       s1_context      = s3_context;
       s1_issue_merged = s3_issue;
-      s1_window       = s3_window;
     end
   end
 
   assign s1_mtu  = s1_context[CtxMtu +: 3];
   assign s1_next = s1_context[CtxNext +: 24];
-  assign s1_base = s1_context[CtxBase +: 24];
 
   // span and next PSN for the QP's MTU
   always_comb begin
@@ -369,8 +322,6 @@ module rac_req_checker (
   logic         s2_monitored;
   logic [2:0]   s2_mtu;
   logic [23:0]  s2_next;
-  logic [23:0]  s2_base;
-  logic [23:0]  s2_window;
   logic         s2_retained;
   logic [2:0]   s2_issue;
   logic [23:0]  s2_next_new;
@@ -418,8 +369,6 @@ module rac_req_checker (
       s2_monitored     <= s1_context[CtxValid];
       s2_mtu           <= s1_mtu;
       s2_next          <= s1_next;
-      s2_base          <= s1_base;
-      s2_window        <= s1_window;
       s2_retained      <= s1_context[CtxRetained];
       s2_issue         <= s1_issue_merged;
       s2_next_new      <= s1_next_new;
@@ -430,37 +379,26 @@ module rac_req_checker (
       s1_use_hold     <= 1'b1;
       s1_hold_context <= s1_context;
       s1_hold_issue   <= s1_issue_merged;
-      s1_hold_window  <= s1_window;
     end
   end
 
   logic [23:0] s2_psn;
   logic        s2_fence;
-  logic [23:0] s2_base_clamped;
   logic        own_retry;
   logic        previous_retry;
-  logic [23:0] own_gap;
-  logic [23:0] previous_gap;
 
   logic [23:0] loop_next;
-  logic [23:0] loop_base;
-  logic [23:0] loop_window;
   logic        loop_retained;
   logic [2:0]  loop_issue;
   logic        loop_retry;
-  logic [23:0] loop_gap;
   logic [2:0]  outstanding;
   logic        busy;
   logic        full;
   logic        active;
   logic        record;
   logic        move_next;
-  logic        reset_base;
-  logic        clamp;
 
   logic [23:0] new_next;
-  logic [23:0] new_base;
-  logic [23:0] new_window;
   logic        new_retained;
   logic [2:0]  new_issue;
   logic [3:0]  new_class;
@@ -468,44 +406,40 @@ module rac_req_checker (
   assign s2_psn   = s2_desc[39:16];
   assign s2_fence = s2_desc[40];
 
-  // psn lies in [next - window, next) when (next - psn - 1) mod 2^24 < window. That is
-  // taken from one three-operand sum and the carry of next - psn - 1, which is shallower
-  // than a subtraction followed by a compare.
-  // only bit 24 of each sum is used
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic in_window(input logic [23:0] next, input logic [23:0] window, input logic [23:0] psn);
-    logic [24:0] pair;
-    logic [25:0] triple;
-    pair   = {1'b0, next} + {1'b0, ~psn};
-    triple = {2'b0, next} + {2'b0, ~psn} + {2'b0, ~window} + 26'd1;
-    return !(triple[24] ^ pair[24]);
+  // psn is a retry when it is 1 to 2^23 - 1 behind next PSN. The sign of next - psn is
+  // taken from a prefix tree of borrow terms, which is shallower than a subtraction
+  // followed by a compare.
+  function automatic logic behind(input logic [23:0] next, input logic [23:0] psn);
+    logic [22:0] lower;   // next is below psn in this span of bits
+    logic [22:0] equal;   // next equals psn in this span of bits
+    logic        sign;
+    lower = ~next[22:0] & psn[22:0];
+    equal = ~(next[22:0] ^ psn[22:0]);
+    for (int span = 1; span < 23; span = span * 2) begin
+      for (int index = 22; index >= span; index--) begin
+        lower[index] = lower[index] | (equal[index] & lower[index - span]);
+        equal[index] = equal[index] & equal[index - span];
+      end
+    end
+    sign = next[23] ^ psn[23] ^ lower[22];
+    return !(equal[22] && (next[23] == psn[23])) && !sign;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // retry test against both candidate states, selected late
-  assign own_retry       = s2_retained && in_window(s2_next, s2_window, s2_psn);
-  assign previous_retry  = s3_retained && in_window(s3_next, s3_window, s2_psn);
-  assign own_gap         = s2_next_new - s2_base;
-  assign previous_gap    = s2_next_new - s3_base;
-  assign s2_base_clamped = s2_next_new + 24'h80_0001;
+  assign own_retry      = s2_retained && behind(s2_next, s2_psn);
+  assign previous_retry = s3_retained && behind(s3_next, s2_psn);
 
   always_comb begin
     if (s2_same_previous) begin
       loop_next     = s3_next;
-      loop_base     = s3_base;
-      loop_window   = s3_window;
       loop_retained = s3_retained;
       loop_issue    = s3_issue;
       loop_retry    = previous_retry;
-      loop_gap      = previous_gap;
     end else begin
       loop_next     = s2_next;
-      loop_base     = s2_base;
-      loop_window   = s2_window;
       loop_retained = s2_retained;
       loop_issue    = s2_issue;
       loop_retry    = own_retry;
-      loop_gap      = own_gap;
     end
   end
 
@@ -515,24 +449,11 @@ module rac_req_checker (
   assign active      = s2_valid && !s2_setup && s2_op_valid && s2_monitored;
   assign move_next   = active && !loop_retry;
   assign record      = move_next && !full;
-  assign reset_base  = !loop_retained || !busy;
-  assign clamp       = reset_base ? s2_span[23] : loop_gap[23];
 
   always_comb begin
     new_next     = move_next ? s2_next_new : loop_next;
-    new_base     = loop_base;
-    new_window   = loop_window;
     new_retained = loop_retained || record;
     new_issue    = loop_issue + {2'd0, record};
-    if (record ? clamp : move_next && loop_gap[23]) begin
-      new_base   = s2_base_clamped;
-      new_window = WindowMax;
-    end else if (record && reset_base) begin
-      new_base   = s2_psn;
-      new_window = s2_span;
-    end else if (move_next) begin
-      new_window = loop_gap;
-    end
 
     if (!s2_op_valid) begin
       new_class = ClassIgnored;
@@ -551,7 +472,7 @@ module rac_req_checker (
 
   // STAGE 3: WRITE-BACK, RECORD WRITE AND VERDICT
   assign s3_qp = s3_desc[15:8];
-  assign s3_context = {s3_retained, s3_base, s3_next, s3_mtu, s3_monitored};
+  assign s3_context = {s3_retained, s3_next, s3_mtu, s3_monitored};
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -580,8 +501,6 @@ module rac_req_checker (
         s3_monitored     <= setup_monitor_q;
         s3_mtu           <= setup_mtu_q;
         s3_next          <= '0;
-        s3_base          <= '0;
-        s3_window        <= '0;
         s3_retained      <= 1'b0;
         s3_issue         <= 3'd0;
       end else begin
@@ -593,8 +512,6 @@ module rac_req_checker (
         s3_monitored     <= s2_monitored;
         s3_mtu           <= s2_mtu;
         s3_next          <= new_next;
-        s3_base          <= new_base;
-        s3_window        <= new_window;
         s3_retained      <= new_retained;
         s3_issue         <= new_issue;
       end
@@ -676,7 +593,6 @@ module rac_req_checker (
     history_qp      <= s3_qp;
     history_context <= s3_context;
     history_issue   <= s3_issue;
-    history_window  <= s3_window;
   end
 
   // CONTEXT MACROS (QP[7] selects the macro)
@@ -696,7 +612,7 @@ module rac_req_checker (
       end else begin
         write_enable  = s3_go && s3_context_write && (s3_qp[7] == half[0]);
         write_address = s3_qp[6:0];
-        write_data    = {11'd0, s3_context};
+        write_data    = {35'd0, s3_context};
       end
     end
 
@@ -710,10 +626,6 @@ module rac_req_checker (
       .wr_data (write_data)
     );
   end
-
-  // window never exceeds 2^23 - 1 after a record
-  assert property (@(posedge clk) disable iff (core_rst)
-    !(s3_go && s3_record && s3_window[23]));
 
   // at most four requests outstanding
   assert property (@(posedge clk) disable iff (core_rst)
