@@ -67,7 +67,8 @@
       "+test=storm",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,6 +98,7 @@ package rac_tb_pkg;
   longint  cycle;
   longint  ring_cycle;
   int      errors;
+  int      error_limit = 25;
   event    tick;                       // after every core edge has been handled
   event    ring_tick;                  // after every ring edge has been handled
   rac_ref  model;
@@ -107,7 +108,7 @@ package rac_tb_pkg;
   function void fail(string text);
     errors++;
     $display("BENCH FAIL %s: cycle %0d (%0.3f ns): %s", test_name, cycle, $realtime, text);
-    if (errors >= 25) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
       $finish;
     end
@@ -167,6 +168,9 @@ package rac_tb_pkg;
   longint     hold_end;
   bit         hold_push_requests;
   tap_item_t  hold_requests[$];
+  bit [63:0]  last_response_verdict;
+  bit [7:0]   last_response_opcode;
+  bit         ack_before_hold;         // a head acknowledge of the QP was taken in the cycle before the hold
 
   function void accept_descriptor(int tap, tap_item_t item);
     expect_t entry;
@@ -183,6 +187,10 @@ package rac_tb_pkg;
     expect_queue[tap].push_back(entry);
     accepted_total[tap]++;
     last_accept[tap] = cycle;
+    if (tap == 1) begin
+      last_response_verdict = entry.verdict;
+      last_response_opcode = item.data[7:0];
+    end
     if (item.generated)
       gen_accepted(tap, item.data);
   endfunction
@@ -255,6 +263,8 @@ package rac_tb_pkg;
           fail($sformatf("a QP setup held the taps for %0d cycles", hold_length));
       end
     end else if (setup_watch && !ready_request && !ready_response) begin
+      ack_before_hold = last_accept[1] == cycle - 1 && last_response_opcode == OP_ATOMIC_ACK &&
+                        last_response_verdict[15:8] == setup_watch_qp && last_response_verdict[3:0] == RS_OK;
       model.setup(setup_watch_qp, setup_watch_mtu, setup_watch_monitor);
       setup_watch = 0;
       hold_open = 1;
@@ -289,6 +299,8 @@ package rac_tb_pkg;
 
   function void next_offer(int tap);
     bit [255:0] data;
+    bit         stepped;
+    offer_step[tap] = 0;
     if (idle_left[tap] > 0) begin
       idle_left[tap]--;
       return;
@@ -301,6 +313,15 @@ package rac_tb_pkg;
       end
       offer_item[tap] = tap_queue[tap].pop_front();
       offer[tap] = 1;
+      return;
+    end
+    if (step_on) begin
+      if (step_next(tap, data, stepped)) begin
+        offer_item[tap] = '{data: data, idle: 0, want: stepped ? 0 : tap == 1 ? RS_IGNORED : RQ_IGNORED,
+                            generated: 0, ambiguous: 0};
+        offer_step[tap] = stepped;
+        offer[tap] = 1;
+      end
       return;
     end
     if (gen_on && gen_next(tap, data)) begin
@@ -370,6 +391,10 @@ package rac_tb_pkg;
       for (int tap = 0; tap < 2; tap++)
         if (accept[tap]) begin
           accept_descriptor(tap, offer_item[tap]);
+          if (offer_step[tap] && tap == 0)
+            step_accepted_at.push_back(cycle);
+          if (offer_step[tap] && tap == 1)
+            step_answered_at.push_back(cycle);
           offer[tap] = 0;
         end
       check_verdict_beat();
@@ -641,6 +666,66 @@ package rac_tb_pkg;
     bit [7:0] tag;
     ring_issue(write, address, data, tag, 1, status, 0, 0, text);
   endtask
+
+  // QPS IN STEP
+  // Every QP starts at slot 0 after its setup, and each round gives every QP one request in turn, so that
+  // all QPs use the same slot at once. Responses follow in the same order, each at least SETTLE_CYCLES after
+  // its request, and a request waits as long for the response three rounds before it. A tap that has to
+  // wait is offered a filler that touches no state (a positive acknowledge, or an unknown request opcode).
+
+  bit         step_on;
+  bit         offer_step[2];
+  bit         step_atomic;
+  int         step_first_round;
+  int         step_total;
+  int         step_issued[2];
+  longint     step_accepted_at[$];
+  longint     step_answered_at[$];
+  longint     step_fillers[2];
+
+  function bit [23:0] step_psn(int index);
+    return 24'(1000 * (index % 256) + step_first_round + index / 256);
+  endfunction
+
+  function bit step_next(int tap, output bit [255:0] data, output bit stepped);
+    int       index;
+    bit [7:0] qp;
+    bit       atomic;
+
+    index = step_issued[tap];
+    stepped = 0;
+    if (index >= step_total)
+      return 0;
+    qp = 8'(index % 256);
+    atomic = step_atomic;
+    if (tap == 0) begin
+      if (index >= 768 && (index - 768 >= step_answered_at.size() ||
+                           cycle - step_answered_at[index - 768] < SETTLE_CYCLES)) begin
+        data = request_descriptor(8'h04, 8'($urandom_range(255)), 24'($urandom), 0, 0);
+        step_fillers[0]++;
+        return 1;
+      end
+      if (atomic)
+        data = request_descriptor((index / 256) % 2 ? OP_FETCH_ADD : OP_CMP_SWAP, qp, step_psn(index), 0, 0,
+                                  {$urandom, $urandom}, {$urandom, $urandom});
+      else
+        data = request_descriptor(OP_READ, qp, step_psn(index), 0, 200);
+    end else begin
+      if (step_accepted_at.size() < 48 && step_accepted_at.size() < step_total ||
+          index >= step_accepted_at.size() || cycle - step_accepted_at[index] < SETTLE_CYCLES) begin
+        data = response_descriptor(OP_ACK, 8'($urandom_range(255)), 24'($urandom), 0, 8'h00);
+        step_fillers[1]++;
+        return 1;
+      end
+      if (atomic)
+        data = response_descriptor(OP_ATOMIC_ACK, qp, step_psn(index), 0, 0, {$urandom, $urandom});
+      else
+        data = response_descriptor(OP_ONLY, qp, step_psn(index), 200);
+    end
+    step_issued[tap]++;
+    stepped = 1;
+    return 1;
+  endfunction
 
   // TRAFFIC GENERATOR
   // Each QP runs rounds: one to four requests, then their responses. A response follows the last request of
@@ -1255,14 +1340,47 @@ package rac_tb_pkg;
     settle();
   endtask
 
+  // Eight rounds of atomics or reads of all 256 QPs in step, with both taps offered every cycle
+  task in_step(input bit atomic, input string name, output real rate);
+    longint start;
+
+    step_atomic = atomic;
+    step_total = 256 * 8;
+    step_issued = '{0, 0};
+    step_accepted_at.delete();
+    step_answered_at.delete();
+    step_fillers = '{0, 0};
+    step_on = 1;
+    start = cycle;
+    while (step_issued[1] < 64)
+      @(tick);
+    measure_window(name, 1200, rate);
+    while (step_issued[1] < step_total && cycle - start < 30000)
+      @(tick);
+    if (step_issued[1] < step_total)
+      fail($sformatf("%s: the stream did not finish", name));
+    step_on = 0;
+    note($sformatf("%s: %0d requests and responses, %0d request and %0d response fillers", name, step_total,
+                   step_fillers[0], step_fillers[1]));
+    settle();
+    step_first_round += 8;
+  endtask
+
   task run_workload();
     real rate;
     real lowest;
 
     setup_many(0, 256);
+    step_first_round = 0;
+    in_step(1, "in step, atomics", lowest);
+    in_step(0, "in step, reads", rate);
+    if (rate < lowest)
+      lowest = rate;
     start_generator(MIX_MIXED);
     cycles(300);
-    measure_window("mixed", 4000, lowest);
+    measure_window("mixed", 4000, rate);
+    if (rate < lowest)
+      lowest = rate;
     gen_mix = MIX_ONLY;
     cycles(200);
     measure_window("all Only", 1500, rate);
@@ -1951,7 +2069,7 @@ package rac_tb_pkg;
     response(OP_ONLY, 61, 24'h001F00, RS_REPLAY, 100);
     response(OP_ONLY, 62, 24'h005FFE, RS_REPLAY, 768);
     response(OP_FIRST, 63, 24'h002FFF, RS_REPLAY, 256);
-    response(OP_LAST, 63, 24'h003000, RS_REPLAY, 100);
+    response(OP_LAST, 63, 24'h003000, RS_OPCODE, 100);
     settle();
     response(OP_ONLY, 61, 24'h002100, RS_OK, 100);
     settle();
@@ -2597,6 +2715,7 @@ package rac_tb_pkg;
   task bank_meetings();
     int n;
     setup_many(0, 256, 1);
+    aim_at_bank0(0, 125);
     n = 0;
     for (int offset = 0; offset <= 6; offset++)
       for (int gap = 1; gap <= 6; gap++) begin
@@ -2629,6 +2748,7 @@ package rac_tb_pkg;
   task bank_storm();
     bit [63:0] value[48];
     setup_many(0, 256, 1);
+    aim_at_bank0(0, 171);
     for (int q = 0; q < 48; q++)
       if (q % 2 == 0)
         request(OP_CMP_SWAP, 8'(q), 0, RQ_OK);
@@ -2679,6 +2799,7 @@ package rac_tb_pkg;
   task acks_behind_held_writes();
     bit [63:0] value[64];
     setup_many(0, 128, 1);
+    aim_at_bank0(0, 111);
     for (int q = 0; q < 64; q++)
       request(q % 2 ? OP_FETCH_ADD : OP_CMP_SWAP, 8'(q), 0, RQ_OK);
     settle();
@@ -2721,9 +2842,509 @@ package rac_tb_pkg;
     check_log("after back-pressure", 1);
   endtask
 
+  // REVIEW CASES
+  string case_name;                    // +case=NAME runs one case of the review run
+
+  function bit case_on(string name);
+    return case_name == "" || case_name == name;
+  endfunction
+
+  // Slot k of a QP is kept in record bank (k + bank_hash) mod 4. QPs with a hash of 0 keep bank = slot,
+  // as a design without the hash does.
+  function int bank_hash(bit [7:0] qp);
+    return (int'(qp[1:0]) + int'(qp[3:2]) + int'(qp[5:4]) + int'(qp[7:6])) % 4;
+  endfunction
+
+  task setup_list(input bit [7:0] qps[$], input bit [2:0] mtu_code);
+    foreach (qps[k]) begin
+      bit [7:0] tag;
+      ring_issue(1, REG_QP_SETUP, setup_word(qps[k], mtu_code, 1), tag, 1, RING_OK, 0, 0,
+                 $sformatf("setup of QP %0d", qps[k]));
+      model.setup(qps[k], mtu_code, 1);
+    end
+    ring_wait_all();
+    cycles(SETTLE_CYCLES);
+  endtask
+
+  // Completed reads far behind PSN 0, so that each QP's next request lands on record bank 0
+  task aim_at_bank0(input int first, input int last);
+    for (int qp = first; qp <= last; qp++)
+      for (int k = 0; k < (4 - bank_hash(8'(qp))) % 4; k++)
+        request(OP_READ, 8'(qp), 24'(24'hFFFFF0 + k), RQ_OK, 0, 10);
+    settle();
+    for (int qp = first; qp <= last; qp++)
+      for (int k = 0; k < (4 - bank_hash(8'(qp))) % 4; k++)
+        response(OP_ONLY, 8'(qp), 24'(24'hFFFFF0 + k), RS_OK, 10);
+    settle();
+  endtask
+
+  // M1: a fenced read retried after its Only, with a newer read recorded in between
+  task murphi_m1();
+    request(OP_READ, 1, 100, RQ_OK, 1, 10);
+    settle();
+    response(OP_ONLY, 1, 100, RS_OK, 10);
+    settle();
+    request(OP_READ, 1, 101, RQ_OK, 0, 10);
+    settle();
+    request(OP_READ, 1, 100, RQ_RETRY, 1, 10);
+    settle();
+    response(OP_ONLY, 1, 101, RS_OK, 10);
+    settle();
+    request(OP_READ, 1, 102, RQ_OK, 1, 10);
+    settle();
+    response(OP_ONLY, 1, 102, RS_OK, 10);
+    settle();
+  endtask
+
+  // M2: a read resent from its second PSN, answered after the original completed
+  task murphi_m2();
+    request(OP_READ, 2, 200, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 2, 200, RS_OK, 256);
+    settle();
+    request(OP_READ, 2, 201, RQ_RETRY, 0, 256);
+    settle();
+    response(OP_LAST, 2, 201, RS_OK, 256);
+    response(OP_ONLY, 2, 201, RS_REPLAY, 256);
+    settle();
+    request(OP_READ, 2, 202, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 2, 202, RS_OK, 10);
+    settle();
+  endtask
+
+  // M3: a duplicate response whose record slot has been reused, for a one- and a two-segment read
+  task murphi_m3();
+    request(OP_READ, 3, 300, RQ_OK, 0, 10);
+    request(OP_READ, 3, 300, RQ_RETRY, 0, 10);
+    settle();
+    response(OP_ONLY, 3, 300, RS_OK, 10);
+    settle();
+    for (int k = 1; k <= 4; k++)
+      request(OP_READ, 3, 24'(300 + k), RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 3, 300, RS_REPLAY, 10);
+    for (int k = 1; k <= 4; k++)
+      response(OP_ONLY, 3, 24'(300 + k), RS_OK, 10);
+    settle();
+
+    request(OP_READ, 4, 300, RQ_OK, 0, 512);
+    request(OP_READ, 4, 300, RQ_RETRY, 0, 512);
+    settle();
+    response(OP_FIRST, 4, 300, RS_OK, 256);
+    response(OP_LAST, 4, 301, RS_OK, 256);
+    settle();
+    for (int k = 2; k <= 5; k++)
+      request(OP_READ, 4, 24'(300 + k), RQ_OK, 0, 10);
+    settle();
+    response(OP_FIRST, 4, 300, RS_REPLAY, 256);
+    response(OP_LAST, 4, 301, RS_REPLAY, 256);
+    for (int k = 2; k <= 5; k++)
+      response(OP_ONLY, 4, 24'(300 + k), RS_OK, 10);
+    settle();
+  endtask
+
+  // M4: the Last of a read and later its resent First are lost before the tap
+  task murphi_m4();
+    request(OP_READ, 5, 400, RQ_OK, 0, 512);
+    request(OP_READ, 5, 402, RQ_OK, 0, 10);
+    settle();
+    response(OP_FIRST, 5, 400, RS_OK, 256);
+    response(OP_ONLY, 5, 402, RS_PSN, 10);
+    settle();
+    request(OP_READ, 5, 400, RQ_RETRY, 0, 512);
+    request(OP_READ, 5, 402, RQ_RETRY, 0, 10);
+    settle();
+    response(OP_LAST, 5, 401, RS_INCOMPLETE, 256);
+    response(OP_ONLY, 5, 402, RS_OK, 10);
+    settle();
+    request(OP_READ, 5, 403, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 5, 403, RS_OK, 10);
+    settle();
+  endtask
+
+  // M5: read 500 lost before the tap, read 501 seen, go-back-N after a NAK at 500
+  task murphi_m5();
+    request(OP_READ, 6, 501, RQ_OK, 0, 10);
+    settle();
+    response(OP_ACK, 6, 500, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    settle();
+    request(OP_READ, 6, 500, RQ_RETRY, 0, 10);
+    request(OP_READ, 6, 501, RQ_RETRY, 0, 10);
+    settle();
+    response(OP_ONLY, 6, 500, RS_PSN, 10);
+    response(OP_ONLY, 6, 501, RS_OK, 10);
+    settle();
+    request(OP_READ, 6, 502, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 6, 502, RS_OK, 10);
+    settle();
+  endtask
+
+  // M6: an early replay of read 0 cuts into read 2, whose Last then arrives alone
+  task murphi_m6();
+    request(OP_READ, 7, 0, RQ_OK, 0, 512);
+    request(OP_READ, 7, 2, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 7, 0, RS_OK, 256);
+    response(OP_LAST, 7, 1, RS_OK, 256);
+    settle();
+    request(OP_READ, 7, 0, RQ_RETRY, 0, 512);
+    settle();
+    response(OP_FIRST, 7, 2, RS_OK, 256);
+    // the replayed First ends tracked read 2, so it reports INCOMPLETE and leaves the state replayed
+    response(OP_FIRST, 7, 0, RS_INCOMPLETE, 256);
+    response(OP_LAST, 7, 3, RS_INCOMPLETE, 256);
+    settle();
+    request(OP_READ, 7, 4, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 7, 4, RS_OK, 10);
+    settle();
+  endtask
+
+  // Replayed reads that end at a segment ahead of E, inside the head read or outside it
+  task replay_then_head();
+    request(OP_READ, 28, 10, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 28, 10, RS_OK, 256);
+    response(OP_LAST, 28, 11, RS_OK, 256);
+    settle();
+    request(OP_READ, 28, 12, RQ_OK, 0, 768);
+    settle();
+    response(OP_FIRST, 28, 10, RS_REPLAY, 256);
+    response(OP_MIDDLE, 28, 13, RS_INCOMPLETE, 256);
+    response(OP_LAST, 28, 14, RS_UNTRACKED, 256);
+    settle();
+    request(OP_READ, 28, 15, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 28, 10, RS_REPLAY, 256);
+    response(OP_MIDDLE, 28, 30, RS_OPCODE, 256);
+    response(OP_MIDDLE, 28, 11, RS_OPCODE, 256);
+    response(OP_LAST, 28, 16, RS_INCOMPLETE, 256);
+    settle();
+    request(OP_READ, 28, 17, RQ_OK, 0, 10);
+    settle();
+    response(OP_FIRST, 28, 12, RS_REPLAY, 256);
+    response(OP_LAST, 28, 14, RS_REPLAY, 256);
+    response(OP_ONLY, 28, 17, RS_OK, 10);
+    settle();
+  endtask
+
+  // P5: head acknowledges taken across the cycle in which a setup of their QP takes effect. No record of
+  // the QP may be valid afterwards, so a replay with a wrong value is an unchecked REPLAY with slot 0.
+  task murphi_p5();
+    bit [7:0] tag;
+    longint   arrival;
+    longint   delay;
+    int       hits;
+
+    ring_issue(1, REG_QP_SETUP, setup_word(59, 1, 1), tag);
+    setup_watch_qp = 59;
+    setup_watch_mtu = 1;
+    setup_watch_monitor = 1;
+    setup_watch = 1;
+    while (!ring_access[tag].sent)
+      @(tick);
+    arrival = cycle + longint'(5.0 / clk_period_ns);
+    while (setup_watch || hold_open)
+      @(tick);
+    delay = hold_start - arrival;
+    cycles(SETTLE_CYCLES);
+
+    hits = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      bit [7:0]  x;
+      bit [63:0] value[4];
+      x = 8'(60 + trial);
+      for (int k = 0; k < 4; k++)
+        request(k % 2 ? OP_FETCH_ADD : OP_CMP_SWAP, x, 24'(10 + k), RQ_OK);
+      settle();
+      ring_issue(1, REG_QP_SETUP, setup_word(x, 1, 1), tag);
+      setup_watch_qp = x;
+      setup_watch_mtu = 1;
+      setup_watch_monitor = 1;
+      setup_watch = 1;
+      ack_before_hold = 0;
+      while (!ring_access[tag].sent)
+        @(tick);
+      arrival = cycle + longint'(5.0 / clk_period_ns);
+      while (cycle < arrival + delay - 7 + trial)
+        @(tick);
+      for (int k = 0; k < 4; k++) begin
+        value[k] = {$urandom, $urandom};
+        response(OP_ATOMIC_ACK, x, 24'(10 + k), -1, 0, value[k]);
+      end
+      while (setup_watch || hold_open)
+        @(tick);
+      if (ack_before_hold)
+        hits++;
+      settle();
+      request(OP_CMP_SWAP, x, 20, RQ_OK);
+      settle();
+      response(OP_ATOMIC_ACK, x, 20, RS_OK, 0, value[0]);
+      settle();
+      for (int k = 0; k < 4; k++)
+        response(OP_ATOMIC_ACK, x, 24'(10 + k), RS_REPLAY, 0, ~value[k]);
+      settle();
+      for (int k = 1; k < 4; k++)
+        request(OP_FETCH_ADD, x, 24'(20 + k), RQ_OK);
+      settle();
+      for (int k = 1; k < 4; k++)
+        response(OP_ATOMIC_ACK, x, 24'(20 + k), RS_OK, 0, value[k]);
+      settle();
+    end
+    note($sformatf("P5: %0d of 10 setups took effect in the cycle after a head acknowledge of their QP", hits));
+    if (hits == 0)
+      fail("no head acknowledge was taken in the cycle before a setup of its QP");
+    ring_wait_all();
+  endtask
+
+  // Two acknowledges of one QP in consecutive cycles or two cycles apart, from every slot pair and right
+  // after a read's Last, each followed at once by replays
+  task ack_pairs();
+    for (int gap = 1; gap <= 2; gap++)
+      for (int first = 0; first < 4; first++) begin
+        bit [7:0]  a;
+        bit [7:0]  b;
+        bit [23:0] p;
+        bit [63:0] value[2];
+        a = 8'(11 + 4 * (gap - 1) + first);
+        b = 8'(a + 8);
+        p = 24'(first);
+        for (int k = 0; k < first; k++) begin
+          request(OP_READ, a, 24'(k), RQ_OK, 0, 10);
+          request(OP_READ, b, 24'(k), RQ_OK, 0, 10);
+        end
+        settle();
+        for (int k = 0; k < first; k++) begin
+          response(OP_ONLY, a, 24'(k), RS_OK, 10);
+          response(OP_ONLY, b, 24'(k), RS_OK, 10);
+        end
+        settle();
+        request(OP_CMP_SWAP, a, p, RQ_OK);
+        request(OP_FETCH_ADD, a, p + 1, RQ_OK);
+        request(OP_READ, b, p, RQ_OK, 0, 512);
+        request(OP_FETCH_ADD, b, p + 2, RQ_OK);
+        settle();
+        value[0] = {$urandom, $urandom};
+        value[1] = {$urandom, $urandom};
+        response(OP_ATOMIC_ACK, a, p, RS_OK, 0, value[0]);
+        response(OP_ATOMIC_ACK, a, p + 1, RS_OK, 0, value[1], 0, gap - 1);
+        response(OP_ATOMIC_ACK, a, p, RS_REPLAY_VALUE, 0, ~value[0], 0, gap - 1);
+        response(OP_ATOMIC_ACK, a, p + 1, RS_REPLAY, 0, value[1], 0, gap - 1);
+        response(OP_ATOMIC_ACK, a, p + 1, RS_REPLAY_VALUE, 0, ~value[1], 0, gap - 1);
+        response(OP_ATOMIC_ACK, a, p, RS_REPLAY, 0, value[0], 0, gap - 1);
+        settle();
+        response(OP_FIRST, b, p, RS_OK, 256);
+        response(OP_LAST, b, p + 1, RS_OK, 256, 0, 0, gap - 1);
+        response(OP_ATOMIC_ACK, b, p + 2, RS_OK, 0, value[1], 0, gap - 1);
+        response(OP_ATOMIC_ACK, b, p + 2, RS_REPLAY_VALUE, 0, ~value[1], 0, gap - 1);
+        response(OP_FIRST, b, p, RS_REPLAY, 256, 0, 0, gap - 1);
+        response(OP_LAST, b, p + 1, RS_REPLAY, 256, 0, 0, gap - 1);
+        response(OP_ATOMIC_ACK, b, p + 2, RS_REPLAY, 0, value[1], 0, gap - 1);
+        settle();
+      end
+  endtask
+
+  // Requests lost before the tap: resent as retries, their responses give PSN, later requests go on
+  task lost_requests();
+    request(OP_READ, 8, 20, RQ_OK, 0, 10);
+    settle();
+    response(OP_ACK, 8, 10, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    settle();
+    request(OP_READ, 8, 10, RQ_RETRY, 0, 10);
+    request(OP_READ, 8, 20, RQ_RETRY, 0, 10);
+    settle();
+    response(OP_ONLY, 8, 10, RS_PSN, 10);
+    response(OP_ONLY, 8, 20, RS_OK, 10);
+    settle();
+    request(OP_READ, 8, 21, RQ_OK, 0, 512);
+    request(OP_CMP_SWAP, 8, 23, RQ_OK);
+    request(OP_READ, 8, 24, RQ_OK, 0, 10);
+    request(OP_READ, 8, 25, RQ_OK, 0, 10);
+    settle();
+    response(OP_FIRST, 8, 21, RS_OK, 256);
+    response(OP_LAST, 8, 22, RS_OK, 256);
+    response(OP_ATOMIC_ACK, 8, 23, RS_OK, 0, 64'h1234);
+    response(OP_ONLY, 8, 24, RS_OK, 10);
+    response(OP_ONLY, 8, 25, RS_OK, 10);
+    settle();
+
+    request(OP_READ, 9, 30, RQ_OK, 0, 10);
+    request(OP_READ, 9, 32, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 9, 30, RS_OK, 10);
+    response(OP_ACK, 9, 31, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    settle();
+    request(OP_READ, 9, 31, RQ_RETRY, 0, 10);
+    request(OP_READ, 9, 32, RQ_RETRY, 0, 10);
+    settle();
+    response(OP_ONLY, 9, 31, RS_PSN, 10);
+    response(OP_ONLY, 9, 32, RS_OK, 10);
+    settle();
+    request(OP_READ, 9, 33, RQ_OK, 1, 10);
+    settle();
+    response(OP_ONLY, 9, 33, RS_OK, 10);
+    settle();
+
+    request(OP_READ, 10, 41, RQ_OK, 0, 10);
+    settle();
+    response(OP_ACK, 10, 40, RS_NAK_SEQUENCE, 0, 0, 8'h60);
+    settle();
+    request(OP_FETCH_ADD, 10, 40, RQ_RETRY);
+    request(OP_READ, 10, 41, RQ_RETRY, 0, 10);
+    settle();
+    response(OP_ATOMIC_ACK, 10, 40, RS_PSN, 0, 64'h55);
+    response(OP_ONLY, 10, 41, RS_OK, 10);
+    response(OP_ATOMIC_ACK, 10, 40, RS_REPLAY, 0, 64'h55);
+    settle();
+    request(OP_FETCH_ADD, 10, 42, RQ_OK);
+    settle();
+    response(OP_ATOMIC_ACK, 10, 42, RS_OK, 0, 64'h66);
+    settle();
+  endtask
+
+  // Four reads complete, the fifth reuses slot 0, long reads carry next PSN across the wrap to 50, writes
+  // take PSNs 50 to 149 unseen, and read 150 is new
+  task psn_wrap();
+    for (int k = 1; k <= 4; k++)
+      request(OP_READ, 27, 24'(100 * k), RQ_OK, 0, 10);
+    settle();
+    for (int k = 1; k <= 4; k++)
+      response(OP_ONLY, 27, 24'(100 * k), RS_OK, 10);
+    settle();
+    request(OP_READ, 27, 500, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 27, 500, RS_OK, 10);
+    settle();
+    request(OP_READ, 27, 501, RQ_OK, 0, 32'h7FFF_FF00);
+    settle();
+    response(OP_ONLY, 27, 24'h8001F3, RS_OK, 256);
+    settle();
+    request(OP_READ, 27, 24'h8001F4, RQ_OK, 0, 32'h7FFE_3E00);
+    settle();
+    response(OP_ONLY, 27, 24'h000031, RS_OK, 256);
+    settle();
+    request(OP_READ, 27, 24'h000031, RQ_RETRY, 0, 10);
+    request(OP_READ, 27, 24'h8001F4, RQ_RETRY, 0, 10);
+    request(OP_READ, 27, 150, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 27, 150, RS_OK, 10);
+    settle();
+    response(OP_ONLY, 27, 150, RS_REPLAY, 10);
+    request(OP_READ, 27, 151, RQ_OK, 0, 10);
+    settle();
+    response(OP_ONLY, 27, 151, RS_OK, 10);
+    settle();
+  endtask
+
+  // Every tracker entry in use: a read of another QP runs untracked to its Last, which completes it
+  task tracker_full_read();
+    int unsigned entries;
+    entries = tracker_entries;
+    for (int k = 0; k < entries; k++)
+      request(OP_READ, 8'(100 + k), 0, RQ_OK, 0, 768);
+    request(OP_READ, 140, 0, RQ_OK, 0, 1024);
+    request(OP_READ, 140, 4, RQ_OK, 0, 10);
+    request(OP_CMP_SWAP, 140, 5, RQ_OK);
+    request(OP_READ, 140, 6, RQ_OK, 0, 512);
+    settle();
+    for (int k = 0; k < entries; k++)
+      response(OP_FIRST, 8'(100 + k), 0, RS_OK, 256);
+    response(OP_FIRST, 140, 0, RS_TRACKER_FULL, 256);
+    response(OP_MIDDLE, 140, 1, RS_UNTRACKED, 256);
+    response(OP_MIDDLE, 140, 2, RS_UNTRACKED, 256);
+    response(OP_LAST, 140, 3, RS_UNTRACKED, 256);
+    response(OP_ONLY, 140, 4, RS_OK, 10);
+    response(OP_ATOMIC_ACK, 140, 5, RS_OK, 0, 64'h77);
+    settle();
+    request(OP_READ, 140, 8, RQ_OK, 0, 10);
+    request(OP_READ, 140, 9, RQ_OK, 0, 10);
+    request(OP_READ, 140, 10, RQ_OK, 0, 10);
+    request(OP_READ, 140, 11, RQ_OVERFLOW, 0, 10);
+    settle();
+    response(OP_FIRST, 140, 6, RS_TRACKER_FULL, 256);
+    response(OP_LAST, 140, 7, RS_UNTRACKED, 256);
+    for (int k = 0; k < entries; k++) begin
+      response(OP_MIDDLE, 8'(100 + k), 1, RS_OK, 256);
+      response(OP_LAST, 8'(100 + k), 2, RS_OK, 256);
+    end
+    for (int k = 8; k <= 10; k++)
+      response(OP_ONLY, 140, 24'(k), RS_OK, 10);
+    settle();
+    request(OP_READ, 140, 12, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 140, 12, RS_OK, 256);
+    response(OP_LAST, 140, 13, RS_OK, 256);
+    settle();
+  endtask
+
+  // Cached-value replays 1 to 6 cycles behind their acknowledge, alone and while request writes to the
+  // same bank are held
+  task replay_gaps();
+    bit [7:0] group[$];
+    for (int qp = 160; qp < 256 && group.size() < 9; qp++)
+      if (bank_hash(8'(qp)) == 0)
+        group.push_back(8'(qp));
+    for (int held = 0; held < 2; held++)
+      for (int gap = 1; gap <= 6; gap++) begin
+        bit [63:0] value;
+        setup_list(group, 1);
+        request(OP_CMP_SWAP, group[0], 0, RQ_OK);
+        settle();
+        value = {$urandom, $urandom};
+        response(OP_ATOMIC_ACK, group[0], 0, RS_OK, 0, value);
+        response(OP_ATOMIC_ACK, group[0], 0, RS_REPLAY_VALUE, 0, ~value, 0, gap - 1);
+        response(OP_ATOMIC_ACK, group[0], 0, RS_REPLAY, 0, value, 0, gap - 1);
+        response(OP_ATOMIC_ACK, group[0], 0, RS_REPLAY_VALUE, 0, value ^ 64'h1, 0, gap - 1);
+        if (held)
+          for (int n = 1; n < group.size(); n++)
+            request(n % 2 ? OP_READ : OP_FETCH_ADD, group[n], 0, RQ_OK, 0, 10, n == 1 ? gap % 3 : 0);
+        settle();
+        response(OP_ATOMIC_ACK, group[0], 0, RS_REPLAY_VALUE, 0, ~value);
+        settle();
+      end
+  endtask
+
+  task run_review();
+    setup_many(0, 160, 1);
+    if (case_on("m1"))
+      murphi_m1();
+    if (case_on("m2"))
+      murphi_m2();
+    if (case_on("m3"))
+      murphi_m3();
+    if (case_on("m4"))
+      murphi_m4();
+    if (case_on("m5"))
+      murphi_m5();
+    if (case_on("m6"))
+      murphi_m6();
+    if (case_on("replay_then_head"))
+      replay_then_head();
+    if (case_on("p5"))
+      murphi_p5();
+    if (case_on("ack_pairs"))
+      ack_pairs();
+    if (case_on("lost_requests"))
+      lost_requests();
+    if (case_on("psn_wrap"))
+      psn_wrap();
+    if (case_on("tracker_full_read"))
+      tracker_full_read();
+    if (case_on("replay_gaps"))
+      replay_gaps();
+    check_counters("after the review cases");
+    check_log("after the review cases", 1);
+  endtask
+
   task main();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "latency";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "";
+    void'($value$plusargs("error_limit=%d", error_limit));
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed))
@@ -2743,6 +3364,7 @@ package rac_tb_pkg;
       "core_reset":   run_core_reset();
       "ring_reset":   run_ring_reset();
       "backpressure": run_backpressure();
+      "review":       run_review();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
