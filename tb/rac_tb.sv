@@ -3031,6 +3031,34 @@ package rac_tb_pkg;
     settle();
   endtask
 
+  // P4: Firsts of two QPs in consecutive cycles, with the tracker empty and with one entry left
+  task murphi_p4();
+    int unsigned entries;
+    entries = tracker_entries;
+    request(OP_READ, 141, 0, RQ_OK, 0, 512);
+    request(OP_READ, 142, 0, RQ_OK, 0, 512);
+    settle();
+    response(OP_FIRST, 141, 0, RS_OK, 256);
+    response(OP_FIRST, 142, 0, RS_OK, 256);
+    response(OP_LAST, 141, 1, RS_OK, 256);
+    response(OP_LAST, 142, 1, RS_OK, 256);
+    settle();
+    for (int k = 0; k < entries - 1; k++)
+      request(OP_READ, 8'(170 + k), 0, RQ_OK, 0, 512);
+    request(OP_READ, 141, 2, RQ_OK, 0, 512);
+    request(OP_READ, 142, 2, RQ_OK, 0, 512);
+    settle();
+    for (int k = 0; k < entries - 1; k++)
+      response(OP_FIRST, 8'(170 + k), 0, RS_OK, 256);
+    response(OP_FIRST, 141, 2, RS_OK, 256);
+    response(OP_FIRST, 142, 2, RS_TRACKER_FULL, 256);
+    response(OP_LAST, 141, 3, RS_OK, 256);
+    response(OP_LAST, 142, 3, RS_UNTRACKED, 256);
+    for (int k = 0; k < entries - 1; k++)
+      response(OP_LAST, 8'(170 + k), 1, RS_OK, 256);
+    settle();
+  endtask
+
   // P5: head acknowledges taken across the cycle in which a setup of their QP takes effect. No record of
   // the QP may be valid afterwards, so a replay with a wrong value is an unchecked REPLAY with slot 0.
   task murphi_p5();
@@ -3308,7 +3336,7 @@ package rac_tb_pkg;
   endtask
 
   task run_review();
-    setup_many(0, 160, 1);
+    setup_many(0, 256, 1);
     if (case_on("m1"))
       murphi_m1();
     if (case_on("m2"))
@@ -3323,6 +3351,8 @@ package rac_tb_pkg;
       murphi_m6();
     if (case_on("replay_then_head"))
       replay_then_head();
+    if (case_on("p4"))
+      murphi_p4();
     if (case_on("p5"))
       murphi_p5();
     if (case_on("ack_pairs"))
