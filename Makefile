@@ -56,6 +56,24 @@ check-layout-bad:
 	  bash scripts/expect_lines.sh $$case $$out || wrong=1; \
 	done; [ $$wrong -eq 0 ]
 
+# SCAN SHIFT
+# Random bits shifted through every chain of the database's netlist with the kit's cell models in Icarus.
+.PHONY: scan-shift scan-shift-bad
+SCAN_CASES = $(sort $(wildcard tests/cases/scan_*.tcl))
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run.sh $(DB) $(CHECK_BUILD)/scan
+
+# Each case edits the netlist copy after the chains are traced, and the simulation must fail as its header expects.
+scan-shift-bad:
+	@mkdir -p $(CHECK_BUILD)/scan
+	@wrong=0; for case in $(SCAN_CASES); do \
+	  out=$(CHECK_BUILD)/scan/$$(basename $$case .tcl); \
+	  if FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run.sh $(DB) $$out $$case > $$out.txt 2>&1; then \
+	    echo "$$case: the simulation passed"; wrong=1; continue; fi; \
+	  bash scripts/expect_lines.sh $$case $$out.txt || wrong=1; \
+	done; [ $$wrong -eq 0 ]
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
