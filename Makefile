@@ -26,6 +26,7 @@ function:
 
 # PHYSICAL FLOW
 -include flow/flow.mk
+include flow/views.mk
 
 early: $(PLACED_ODB)
 	signoff run signoff/rac.toml -j $(THREADS) --out build/signoff/early --early $(PLACED_ODB)

@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] setup.tcl]
+foreach name {VIEW VIEWS_DB VIEWS_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set view $::env(VIEW)
+set database $::env(VIEWS_DB)
+set out_dir $::env(VIEWS_OUT)
+if {![file exists $database]} {
+  error "no database $database"
+}
+file mkdir $out_dir
+set clock_tree_built [expr {[info exists ::env(VIEWS_CLOCK_TREE)] && $::env(VIEWS_CLOCK_TREE)}]
+
+# The views leave out cells without a function, which have no timing view and no simulation model.
+proc remove_physical_cells {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "VIEWS left out $removed taps, fillers and decaps"
+}
+
+proc routed_nets {} {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  return $routed
+}
+
+# The functional constraints without set_driving_cell, because write_timing_model would count the driver of the
+# clock ports into every arc of the model.
+proc view_constraints {} {
+  set source [open $::project_dir/constraints/rac_func.sdc]
+  set lines [split [read $source] \n]
+  close $source
+  set copy $::out_dir/rac_func_views.sdc
+  set out [open $copy w]
+  puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+  close $out
+  return $copy
+}
+
+switch -glob $view {
+  lef {
+    read_db $database
+    write_abstract_lef -bloat_occupied_layers $out_dir/rac.lef
+  }
+
+  netlist {
+    read_db $database
+    remove_physical_cells
+    write_verilog $out_dir/rac.v
+  }
+
+  sdc {
+    read_libraries SS
+    read_db $database
+    read_constraints $project_dir/constraints/rac_func.sdc
+    if {$clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    write_sdc -no_timestamp $out_dir/rac_func.sdc
+  }
+
+  spef {
+    read_db $database
+    set routed [routed_nets]
+    if {$routed == 0} {
+      error "$database has no routed signal net, so there is nothing to extract"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/rac.spef
+    puts "VIEWS extracted $routed routed nets"
+  }
+
+  lib-* {
+    # One corner a session, with that corner's Liberty alone.
+    set corner [string toupper [string range $view 4 end]]
+    if {$corner ni {SS TT FF}} {
+      error "no corner $corner"
+    }
+    read_libraries $corner
+    read_db $database
+    remove_physical_cells
+    read_constraints [view_constraints]
+    if {$clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
+    if {$spef ne "" && [file exists $spef]} {
+      read_spef $spef
+      puts "VIEWS parasitics from $spef"
+    } else {
+      source $platform_dir/setRC.tcl
+      estimate_parasitics -placement
+      puts "VIEWS parasitics estimated from placement, since there is no [expr {$spef eq "" ? "SPEF" : $spef}]"
+    }
+    write_timing_model -library_name rac_[string tolower $corner] -cell_name rac $out_dir/rac_[string tolower $corner].lib
+  }
+
+  default {
+    error "no view $view"
+  }
+}
+puts "VIEWS $view written to $out_dir"
