@@ -3175,6 +3175,52 @@ package rac_tb_pkg;
       end
   endtask
 
+  // A Middle or Last with no read in progress, 1 to 5 cycles after a response of its QP that moved the head
+  // record or ended a replay, is checked against the new head
+  task segments_after_start();
+    for (int distance = 1; distance <= 5; distance++)
+      for (int variant = 0; variant < 6; variant++) begin
+        bit [7:0] q;
+        q = 8'(70 + 6 * (distance - 1) + variant);
+        case (variant)
+          0, 2: request(OP_READ, q, 10, RQ_OK, 0, 10);
+          1: request(OP_CMP_SWAP, q, 10, RQ_OK);
+          default: request(OP_READ, q, 10, RQ_OK, 0, 512);
+        endcase
+        request(OP_READ, q, variant >= 3 ? 12 : 11, RQ_OK, 0, 768);
+        settle();
+        case (variant)
+          0, 2: response(OP_ONLY, q, 10, RS_OK, 10);
+          1: response(OP_ATOMIC_ACK, q, 10, RS_OK, 0, 64'h5A);
+          3: response(OP_FIRST, q, 10, RS_OK, 256);
+          default: begin
+            response(OP_FIRST, q, 10, RS_OK, 256);
+            response(OP_LAST, q, 11, RS_OK, 256);
+            settle();
+            response(OP_FIRST, q, 10, RS_REPLAY, 256);
+            if (variant == 4)
+              response(OP_MIDDLE, q, 30, RS_OPCODE, 256);
+          end
+        endcase
+        if (variant == 3)
+          response(OP_LAST, q, 11, RS_OK, 256);
+        for (int k = 1; k < distance; k++)
+          push(1, response_descriptor(OP_ACK, 8'(250 - k), 24'(k), 0, 8'h00), RS_IGNORED);
+        case (variant)
+          0, 1, 3, 4: response(OP_LAST, q, variant >= 3 ? 14 : 13, RS_INCOMPLETE, 256);
+          default: begin
+            response(OP_MIDDLE, q, variant >= 3 ? 13 : 12, RS_INCOMPLETE, 256);
+            response(OP_LAST, q, variant >= 3 ? 14 : 13, RS_UNTRACKED, 256);
+          end
+        endcase
+        settle();
+        request(OP_READ, q, variant >= 3 ? 15 : 14, RQ_OK, 0, 10);
+        settle();
+        response(OP_ONLY, q, variant >= 3 ? 15 : 14, RS_OK, 10);
+        settle();
+      end
+  endtask
+
   // Requests lost before the tap: resent as retries, their responses give PSN, later requests go on
   task lost_requests();
     request(OP_READ, 8, 20, RQ_OK, 0, 10);
@@ -3359,6 +3405,8 @@ package rac_tb_pkg;
       ack_pairs();
     if (case_on("lost_requests"))
       lost_requests();
+    if (case_on("segments_after_start"))
+      segments_after_start();
     if (case_on("psn_wrap"))
       psn_wrap();
     if (case_on("tracker_full_read"))
