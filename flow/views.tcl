@@ -25,6 +25,12 @@ proc remove_physical_cells {} {
   puts "VIEWS left out $removed taps, fillers and decaps"
 }
 
+# An old file is removed first, so that a writer that fails leaves nothing behind.
+proc fresh {path} {
+  file delete $path
+  return $path
+}
+
 proc routed_nets {} {
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -51,13 +57,15 @@ proc view_constraints {} {
 switch -glob $view {
   lef {
     read_db $database
-    write_abstract_lef -bloat_occupied_layers $out_dir/rac.lef
+    set written [fresh $out_dir/rac.lef]
+    write_abstract_lef -bloat_occupied_layers $written
   }
 
   netlist {
     read_db $database
     remove_physical_cells
-    write_verilog $out_dir/rac.v
+    set written [fresh $out_dir/rac.v]
+    write_verilog $written
   }
 
   sdc {
@@ -67,7 +75,8 @@ switch -glob $view {
     if {$clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
-    write_sdc -no_timestamp $out_dir/rac_func.sdc
+    set written [fresh $out_dir/rac_func.sdc]
+    write_sdc -no_timestamp $written
   }
 
   spef {
@@ -78,7 +87,8 @@ switch -glob $view {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/rac.spef
+    set written [fresh $out_dir/rac.spef]
+    write_spef $written
     puts "VIEWS extracted $routed routed nets"
   }
 
@@ -104,11 +114,16 @@ switch -glob $view {
       estimate_parasitics -placement
       puts "VIEWS parasitics estimated from placement, since there is no [expr {$spef eq "" ? "SPEF" : $spef}]"
     }
-    write_timing_model -library_name rac_[string tolower $corner] -cell_name rac $out_dir/rac_[string tolower $corner].lib
+    set written [fresh $out_dir/rac_[string tolower $corner].lib]
+    write_timing_model -library_name rac_[string tolower $corner] -cell_name rac $written
   }
 
   default {
     error "no view $view"
   }
 }
-puts "VIEWS $view written to $out_dir"
+# Some writers only report a failure as information, so the file itself is checked.
+if {![file exists $written] || [file size $written] == 0} {
+  error "$view: nothing written to $written"
+}
+puts "VIEWS $view written to $written"

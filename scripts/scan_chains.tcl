@@ -114,10 +114,8 @@ proc scan_reach {net enable_nets} {
 }
 
 # CHAIN TRACE
-# Each chain is followed from scan_in[k] to scan_out[k], one SI pin and one QN at a time. The result holds, for
-# each chain, its flops in shift order, its inversions from port to port and its lockup latches, and the problems
-# found: forks, breaks, loops, a flop whose SE is not on scan_en, a clock change without a lockup latch, a
-# synchronizer first stage at the chain's end, and scan flops on no chain or on two.
+# Each chain is followed from scan_in[k] to scan_out[k], one SI pin and one QN at a time. The result gives each
+# chain's flops in shift order, its inversions from port to port and its lockup latches, and a list of problems.
 proc trace_scan_chains {block chains sync_first_stage} {
   set enable_nets [scan_enable_nets $block]
   set problems {}
