@@ -11,8 +11,8 @@ mkdir -p "$out" "$out/models"
 # CELL MODELS
 # The kit ships Verilog models for its RVT cells only, and the LVT and SLVT cells have the same function, so each
 # file is copied once per threshold voltage with the cell names changed. The models have no delays: the flops and
-# latches get 20 ps on their outputs, so that a flop behind a deeper clock branch still samples the old state of
-# its neighbour. The sequential cells lose their timing checks and the gates that only feed them, which takes 40%
+# latches get 20 ps on their outputs, so that a flop behind a deeper clock branch samples its neighbour's old
+# state in whatever order the simulator evaluates the two. The sequential cells lose their timing checks and the gates that only feed them, which takes 40%
 # off the run, and their delayed inputs become the inputs themselves.
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for group in AO INVBUF OA SEQ SIMPLE; do
