@@ -3221,6 +3221,45 @@ package rac_tb_pkg;
       end
   endtask
 
+  // Atomics completed by a fatal NAK are never acked, so any value replays as REPLAY, also 1 to 5 cycles
+  // behind the acknowledge of another QP or of another record of the same QP
+  task unacked_replays();
+    for (int distance = 1; distance <= 5; distance++) begin
+      bit [7:0] a;
+      bit [7:0] b;
+      a = 8'(30 + 2 * distance);
+      b = 8'(31 + 2 * distance);
+      request(OP_CMP_SWAP, a, 10, RQ_OK);
+      request(OP_FETCH_ADD, a, 11, RQ_OK);
+      request(OP_READ, a, 12, RQ_OK, 0, 10);
+      request(OP_CMP_SWAP, b, 10, RQ_OK);
+      request(OP_FETCH_ADD, b, 11, RQ_OK);
+      settle();
+      response(OP_ACK, a, 13, RS_NAK_FATAL, 0, 0, 8'h61);
+      for (int k = 1; k < distance; k++)
+        push(1, response_descriptor(OP_ACK, 8'(250 - k), 24'(k), 0, 8'h00), RS_IGNORED);
+      response(OP_ATOMIC_ACK, a, 10, RS_REPLAY, 0, {$urandom, $urandom});
+      settle();
+      response(OP_ATOMIC_ACK, b, 10, RS_OK, 0, {$urandom, $urandom});
+      for (int k = 1; k < distance; k++)
+        push(1, response_descriptor(OP_ACK, 8'(250 - k), 24'(k), 0, 8'h00), RS_IGNORED);
+      response(OP_ATOMIC_ACK, a, 11, RS_REPLAY, 0, {$urandom, $urandom});
+      response(OP_ATOMIC_ACK, b, 11, RS_OK, 0, {$urandom, $urandom});
+      for (int k = 1; k < distance; k++)
+        push(1, response_descriptor(OP_ACK, 8'(250 - k), 24'(k), 0, 8'h00), RS_IGNORED);
+      response(OP_ATOMIC_ACK, a, 10, RS_REPLAY, 0, {$urandom, $urandom});
+      settle();
+      request(OP_FETCH_ADD, a, 20, RQ_OK);
+      settle();
+      response(OP_ATOMIC_ACK, a, 20, RS_OK, 0, 64'h20);
+      for (int k = 1; k < distance; k++)
+        push(1, response_descriptor(OP_ACK, 8'(250 - k), 24'(k), 0, 8'h00), RS_IGNORED);
+      response(OP_ATOMIC_ACK, a, 11, RS_REPLAY, 0, 64'h21);
+      response(OP_ATOMIC_ACK, a, 20, RS_REPLAY_VALUE, 0, 64'h21);
+      settle();
+    end
+  endtask
+
   // Requests lost before the tap: resent as retries, their responses give PSN, later requests go on
   task lost_requests();
     request(OP_READ, 8, 20, RQ_OK, 0, 10);
@@ -3381,6 +3420,39 @@ package rac_tb_pkg;
       end
   endtask
 
+  // An acknowledge whose cached-value write meets a flood of bank 0 traffic, then a read that reuses its
+  // slot 20 cycles later. A late cached-value write would land in the read's record.
+  task ack_then_reuse();
+    bit [7:0] group[$];
+    bit [7:0] target;
+    for (int qp = 0; qp < 256; qp++)
+      if (bank_hash(8'(qp)) == 0)
+        group.push_back(8'(qp));
+    target = group[0];
+    for (int trial = 0; trial < 4; trial++) begin
+      setup_list(group, 1);
+      request(OP_CMP_SWAP, target, 0, RQ_OK);
+      for (int k = 1; k < 4; k++)
+        request(OP_READ, target, 24'(k), RQ_OK, 0, 10);
+      for (int n = 1; n <= 20; n++)
+        request(OP_CMP_SWAP, group[n], 0, RQ_OK);
+      settle();
+      response(OP_ATOMIC_ACK, target, 0, RS_OK, 0, '1, 0, trial);
+      for (int n = 1; n <= 20; n++)
+        response(OP_ATOMIC_ACK, group[n], 0, RS_OK, 0, {$urandom, $urandom});
+      for (int n = 21; n < 41; n++)
+        request(n % 2 ? OP_READ : OP_FETCH_ADD, group[n], 0, RQ_OK, 0, 10);
+      request(OP_READ, target, 4, RQ_OK, 0, 200);
+      settle();
+      for (int k = 1; k < 4; k++)
+        response(OP_ONLY, target, 24'(k), RS_OK, 10);
+      response(OP_ONLY, target, 4, RS_OK, 200);
+      response(OP_ONLY, target, 4, RS_REPLAY, 200);
+      response(OP_ATOMIC_ACK, target, 0, RS_REPLAY, 0, '1);
+      settle();
+    end
+  endtask
+
   task run_review();
     setup_many(0, 256, 1);
     if (case_on("m1"))
@@ -3407,12 +3479,16 @@ package rac_tb_pkg;
       lost_requests();
     if (case_on("segments_after_start"))
       segments_after_start();
+    if (case_on("unacked_replays"))
+      unacked_replays();
     if (case_on("psn_wrap"))
       psn_wrap();
     if (case_on("tracker_full_read"))
       tracker_full_read();
     if (case_on("replay_gaps"))
       replay_gaps();
+    if (case_on("ack_then_reuse"))
+      ack_then_reuse();
     check_counters("after the review cases");
     check_log("after the review cases", 1);
   endtask
