@@ -182,8 +182,8 @@ Model checking
 Two Murphi models, ``murphi/rac_messages.m`` (requester, responder and checker of one QP, with loss, NAK, retry and replay) and ``murphi/rac_pipeline.m`` (both pipelines cycle by cycle with their tables, holding entries and bypasses), are run by ``make model`` outside CI.
 They were written from this plan and the interface while the RTL was written, not from the RTL.
 Their notes (``murphi/README.rst``) give the sizes, what each run leaves out and the rules that their writer had to choose.
-The message model finds six cases in which the checking rules as specified report a violation on a legal exchange or let a QP wedge after a packet lost before the tap (design review, findings 17 to 20).
-Those rules are not changed yet, so the specification and the RTL still behave as written there, and the proposed rules are open work.
+The message model finds six cases in which the checking rules as first specified report a violation on a legal exchange or let a QP wedge after a packet lost before the tap (design review, findings 17 to 20).
+The specification and the RTL now follow the rules proposed in the model's notes: a retry is a PSN behind next PSN, a start response behind E that fits no record is an unchecked replay, and a Middle or Last inside the head read with no read in progress is INCOMPLETE.
 The pipeline model's cases (findings 21 to 25) are bypasses that the RTL has, except the setup race of finding 25, which no bench case times yet.
 
 Floorplan

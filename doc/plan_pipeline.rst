@@ -64,6 +64,27 @@ Stage 4 works by bank, so the rotation from slot to bank is only the 2-bit head 
 Stage 5 works by slot, since its outstanding test and its replay choice (the lowest slot that fits) count from ``c``.
 It takes the registered per-bank replay, acked and value results back to slot order through a 4:1 selection by the offset, a register, so that selection runs beside the loop's choice of ``c``.
 A read record carries its span less one above its last PSN in the value field, so the resume test is one subtraction and one compare.
+
+A Middle or Last reads no bank while its read is tracked or untracked.
+It is checked against the head record only when it finds no read in progress (segment state idle, or replayed with its PSN not behind E) and a request is outstanding, and it reads the head slot's bank in that case.
+Stage 1 also looks at the descriptors of the same QP in stages 2 to 5, since they can still change that state:
+
+- A First, Only, Atomic Acknowledge or Last ahead can end the read in progress and move ``c`` by one, so the segment reads the banks of slots ``c`` and ``c + 1``.
+- Two or more of them, or a fatal NAK, can move ``c`` further, so it reads all four banks.
+- A sequence-error NAK ahead ends the read without moving ``c``, so it reads the head bank.
+- With the state replayed, any descriptor of the QP ahead (a Middle too) can end the replay, so it reads the head bank even when its own PSN is behind E.
+
+A Middle never moves ``c``, so the segments of a tracked read read no bank once its First has passed stage 5.
+Only the segments that follow their First within four cycles read two banks, and they wait for a bank where a start response would.
+In the bench's mixed workload, with back-to-back segments of one QP three times in four, the response tap takes 0.83 descriptors per ns, against 0.91 for an RTL that gives segments no bank read and so misses these cases, and the all-atomic figure that sets the line rate does not change.
+
+Stage 5 tests such a segment on the head view that a start uses.
+Its PSN must lie after the head's PSN and at or before its last PSN, which is the resume range without the PSN equality, and both terms come registered from stage 4.
+The segment then gives INCOMPLETE. A Last completes the record and a Middle sets the state to untracked, and both set E to the PSN plus one.
+These are the updates of an untracked Last and of a tracked Middle, so the bypasses and write histories below need no new source.
+A QP holds a tracker entry exactly while its read is tracked (an assertion checks this), so these cases leave the tracker operation alone, and the loop's tracker update does not wait for the head compares or behind-E.
+A start response behind E that fits no record gives REPLAY with slot 0, and a First sets the state to replayed, as for a record that fits, so the replay choice only picks the slot and the cached value to check.
+
 Every behind-E test takes the sign of the difference from a prefix tree of borrow terms, because synthesis mapped the plain subtraction as a carry chain on the record-read path.
 The test against stage 6 is formed for each of its candidates and selected with them, in stage 1 and in stage 4.
 The tracker loop in stage 5 is a 2:1 selection of precomputed compares (PSN against N, against the last PSN, payload against the Last's length) followed by the case table, so the 24-bit equalities are all computed in stage 4.

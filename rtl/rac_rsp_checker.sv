@@ -428,7 +428,22 @@ module rac_rsp_checker #(
   logic [1:0]   s1_head_bank;
   logic         s1_busy;
   logic         s1_same_ahead;
+  logic [3:0]   s1_step_ahead;    // descriptors of the QP in stages 2 to 5 that can move c by one
+  logic         s1_jump_ahead;    // one ahead can move c anywhere (fatal NAK)
+  logic         s1_ends_ahead;    // one ahead can end the read in progress
+  logic         s1_moves_ahead;
+  logic         s1_moves_many;
   logic         s1_start;
+  logic         s1_continue;
+  logic [1:0]   s1_segment;
+  logic         s1_continue_base;
+  logic         s1_continue_idle;
+  logic         s1_continue_replayed;
+  logic [3:0]   s1_mask_continue;
+  logic         s1_read_behind;
+  logic         s1_read_ahead_all;
+  logic [3:0]   s1_mask_behind;
+  logic [3:0]   s1_mask_ahead_all;
   logic         s1_read;
   logic [3:0]   s1_mask;
 
@@ -486,16 +501,65 @@ module rac_rsp_checker #(
                       || (s3_valid && (s3_desc[15:8] == s1_qp))
                       || (s4_valid && (s4_desc[15:8] == s1_qp))
                       || (s5_valid && (s5_desc[15:8] == s1_qp));
-  assign s1_start      = s1_operation.first || s1_operation.only || s1_operation.atomic_ack;
 
-  // one bank for the head record, all four when the PSN may be a replay or the pointers may move,
-  // formed for both values of behind-E and selected by it last
+  // what each descriptor of the QP in stages 2 to 5 can do to c and to the read in progress
+  always_comb begin
+    logic       [3:0] same;
+    logic       [3:0] setup;
+    operation_t [3:0] operation;
+    same      = {s5_valid && (s5_desc[15:8] == s1_qp), s4_valid && (s4_desc[15:8] == s1_qp),
+                 s3_valid && (s3_desc[15:8] == s1_qp), s2_valid && (s2_desc[15:8] == s1_qp)};
+    setup     = {s5_setup, s4_setup, s3_setup, s2_setup};
+    operation = {s5_operation, s4_operation, s3_operation, s2_operation};
+    s1_jump_ahead = 1'b0;
+    s1_ends_ahead = 1'b0;
+    for (int stage = 0; stage < 4; stage++) begin
+      s1_step_ahead[stage] = same[stage] && (operation[stage].first || operation[stage].only
+                                             || operation[stage].atomic_ack || operation[stage].last);
+      s1_jump_ahead = s1_jump_ahead || (same[stage] && (setup[stage] || operation[stage].nak_fatal));
+      s1_ends_ahead = s1_ends_ahead || (same[stage] && !operation[stage].middle && !operation[stage].ignored);
+    end
+  end
+
+  assign s1_moves_ahead   = (s1_step_ahead != 4'd0) || s1_jump_ahead;
+  assign s1_moves_many    = s1_jump_ahead || ((s1_step_ahead & (s1_step_ahead - 4'd1)) != 4'd0);
+  assign s1_start      = s1_operation.first || s1_operation.only || s1_operation.atomic_ack;
+  assign s1_continue   = s1_operation.middle || s1_operation.last;
+  assign s1_segment    = s1_context[CtxSegment +: 2];
+
+  // A start reads one bank for the head record, all four when the PSN may be a replay or the
+  // pointers may move.
   assign s1_read_base  = s1_valid && !s1_setup && s1_start && s1_monitored;
   assign s1_read_ahead = s1_read_base && (s1_busy || s1_same_ahead);
   assign s1_head_bank  = s1_cpl[1:0] + s1_offset;
   assign s1_mask_ahead = s1_same_ahead ? 4'b1111 : (4'b0001 << s1_head_bank);
-  assign s1_read       = s1_behind ? s1_read_base : s1_read_ahead;
-  assign s1_mask       = s1_behind ? 4'b1111 : s1_mask_ahead;
+
+  // A Middle or Last reads the head record only when it may find no read in progress and be
+  // checked against the head: with the segment state idle or replayed, or behind a descriptor
+  // of the QP that can end the read. Middles ahead never move c, so a tracked read's segments
+  // read no bank once its First has passed. One start or Last ahead moves c by one at most,
+  // so the banks of slots c and c + 1 are enough. A replayed read may end at a Middle ahead,
+  // and this segment is then checked against the head even when it is behind E.
+  assign s1_continue_base     = s1_valid && !s1_setup && s1_continue && s1_monitored;
+  assign s1_continue_idle     = s1_ends_ahead
+                             || (s1_busy && ((s1_segment == SegIdle) || ((s1_segment == SegReplayed) && s1_same_ahead)));
+  assign s1_continue_replayed = s1_continue_idle || (s1_busy && (s1_segment == SegReplayed));
+  always_comb begin
+    s1_mask_continue = 4'b0001 << s1_head_bank;
+    if (s1_moves_many) begin
+      s1_mask_continue = 4'b1111;
+    end else if (s1_moves_ahead) begin
+      s1_mask_continue = s1_mask_continue | (4'b0001 << (s1_head_bank + 2'd1));
+    end
+  end
+
+  // formed for both values of behind-E and selected by it last
+  assign s1_read_behind    = s1_read_base || (s1_continue_base && s1_continue_idle);
+  assign s1_read_ahead_all = s1_read_ahead || (s1_continue_base && s1_continue_replayed);
+  assign s1_mask_behind    = s1_start ? 4'b1111 : s1_mask_continue;
+  assign s1_mask_ahead_all = s1_start ? s1_mask_ahead : s1_mask_continue;
+  assign s1_read           = s1_behind ? s1_read_behind : s1_read_ahead_all;
+  assign s1_mask           = s1_behind ? s1_mask_behind : s1_mask_ahead_all;
 
   // STAGE 2: RECORD READ
   logic [7:0] s2_qp;
@@ -990,6 +1054,8 @@ module rac_rsp_checker #(
     logic        incomplete;
     logic        head_match;
     logic        read_match;
+    logic        inside_head;
+    logic        resync;
     logic        type_mismatch;
     logic        single;
     logic        replay_any;
@@ -1022,6 +1088,9 @@ module rac_rsp_checker #(
     head_match        = busy && head.valid && head.psn_equal;
     read_match        = busy && head.valid && head.is_read && head.in_range
                         && (s5_operation.first || s5_operation.only);
+    inside_head       = busy && head.valid && head.is_read && head.in_range && !head.psn_equal;
+    // a replayed read ends at a segment that is not behind E
+    resync            = (loop_segment == SegIdle) || ((loop_segment == SegReplayed) && !loop_behind);
     type_mismatch     = head.is_read == s5_operation.atomic_ack;
     single            = head.at_last;
     // free entries as seen in stage 4, corrected by the descriptor one ahead
@@ -1072,8 +1141,29 @@ module rac_rsp_checker #(
       end
     end else if (s5_operation.middle || s5_operation.last) begin
       case (loop_segment)
-        SegIdle: begin
-          out_class = ClassOpcode;
+        // No tracker entry exists in these two states, so their cases leave the tracker
+        // operation alone and keep it off the head compares and behind-E.
+        SegIdle, SegReplayed: begin
+          out_segment       = SegIdle;
+          out_segment_write = (loop_segment == SegReplayed) && (s5_operation.last || resync);
+          if (!resync) begin
+            out_class = ClassReplay;
+          end else if (inside_head) begin
+            // the start of the head read was lost
+            out_class        = ClassIncomplete;
+            out_expect_write = 1'b1;
+            out_expect_kind  = ExpectPsnNext;
+            if (s5_operation.last) begin
+              out_cpl_write     = 1'b1;
+              out_cpl_increment = 1'b1;
+              out_cpl           = loop_cpl + 3'd1;
+            end else begin
+              out_segment       = SegUntracked;
+              out_segment_write = 1'b1;
+            end
+          end else begin
+            out_class = ClassOpcode;
+          end
         end
         SegUntracked: begin
           out_class = ClassUntracked;
@@ -1084,12 +1174,6 @@ module rac_rsp_checker #(
             out_cpl_write     = busy;
             out_cpl_increment = busy;
             out_cpl           = loop_cpl + 3'd1;
-          end
-        end
-        SegReplayed: begin
-          out_class = ClassReplay;
-          if (s5_operation.last) begin
-            end_read = 1'b1;
           end
         end
         default: begin
@@ -1153,10 +1237,12 @@ module rac_rsp_checker #(
             out_segment = SegUntracked;
           end
         end
-      end else if (loop_behind && replay_any) begin
+      end else if (loop_behind) begin
+        // Behind E with no fitting record (reused, or a replay from inside a completed read)
+        // is a replay too, left unchecked and given slot 0.
         out_slot = replay_slot;
         if (s5_operation.atomic_ack) begin
-          out_class = (!loop_acked[replay_slot] || loop_value_equal[replay_slot]) ? ClassReplay : ClassReplayValue;
+          out_class = (replay_any && loop_acked[replay_slot] && !loop_value_equal[replay_slot]) ? ClassReplayValue : ClassReplay;
         end else begin
           out_class = ClassReplay;
           if (s5_operation.first) begin
@@ -1164,7 +1250,7 @@ module rac_rsp_checker #(
             out_segment_write = 1'b1;
           end
         end
-      end else if (loop_behind || !busy) begin
+      end else if (!busy) begin
         out_class = ClassUnexpected;
       end else begin
         out_class = ClassPsn;
@@ -1383,9 +1469,9 @@ module rac_rsp_checker #(
   assert property (@(posedge clk) disable iff (core_rst)
     !(s4_valid && s4_read) || (rec_rd_data_tag == {s4_sequence, s4_qp}));
 
-  // a tracked read holds a tracker entry
+  // a QP holds a tracker entry exactly while its read is tracked
   assert property (@(posedge clk) disable iff (core_rst)
-    !(s5_valid && !s5_setup && !back_stall_q && (loop_segment == SegTracked)) || loop_has_entry);
+    !(s5_valid && !s5_setup && !back_stall_q && s5_monitored) || ((loop_segment == SegTracked) == loop_has_entry));
 
   // the registered acked-value mask is the write that stage 6 presents
   assert property (@(posedge clk) disable iff (core_rst)
