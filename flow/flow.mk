@@ -20,20 +20,46 @@ OPENROAD_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="
                  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_COMMON = $(FLOW_SOURCE)/setup.tcl $(FLOW_SOURCE)/settings.tcl $(FLOW_SOURCE)/scan.tcl constraints/rac_func.sdc
 
+# A stage runs again when the content of its inputs changes, not their dates. Each stage has a stamp that holds
+# the hashes of its inputs, and the stamp is rewritten only when they differ, so make sees it as newer only then.
+STAMPS = $(FLOW_BUILD)/stamps
+define update_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 SYNTH_ODB     = $(FLOW_BUILD)/1_synth.odb
 FLOORPLAN_ODB = $(FLOW_BUILD)/2_floorplan.odb
 PDN_ODB       = $(FLOW_BUILD)/2_pdn.odb
 PLACED_ODB    = $(FLOW_BUILD)/3_place.odb
+CTS_ODB       = $(FLOW_BUILD)/4_cts.odb
+GRT_ODB       = $(FLOW_BUILD)/5_1_grt.odb
+ROUTE_ODB     = $(FLOW_BUILD)/5_route.odb
+FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
+FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
 
-.PHONY: synth floorplan pdn place place-image ir-estimate check-floorplan-bad
+
+.PHONY: synth floorplan pdn place cts grt route finish gds place-image ir-estimate check-floorplan-bad
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 pdn: $(PDN_ODB)
 place: $(PLACED_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+finish: $(FINAL_ODB)
+gds: $(FINAL_GDS)
 
 # SYNTHESIS
-$(SYNTH_ODB): $(wildcard $(RTL_DIR)/*.sv) $(FLOW_SOURCE)/config.mk constraints/rac_func.sdc
+$(STAMPS)/synth.sha: $(wildcard $(RTL_DIR)/*.sv) $(FLOW_SOURCE)/config.mk constraints/rac_func.sdc FORCE
+	$(update_stamp)
+
+$(SYNTH_ODB): $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW_BUILD)/reports/synth $(FLOW_BUILD)/logs
 	/usr/bin/time -f 'synth %e s' -o $(FLOW_BUILD)/logs/synth.time $(ORFS_MAKE) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
@@ -42,14 +68,71 @@ $(SYNTH_ODB): $(wildcard $(RTL_DIR)/*.sv) $(FLOW_SOURCE)/config.mk constraints/r
 	@cat $(FLOW_BUILD)/logs/synth.time
 
 # FLOORPLAN, POWER GRID, PLACEMENT
-$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_SOURCE)/floorplan.tcl $(FLOW_COMMON)
+$(STAMPS)/floorplan.sha: $(SYNTH_ODB) $(FLOW_SOURCE)/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/floorplan.log $(FLOW_SOURCE)/floorplan.tcl
 
-$(PDN_ODB): $(FLOORPLAN_ODB) $(FLOW_SOURCE)/pdn.tcl $(FLOW_COMMON)
+$(STAMPS)/pdn.sha: $(FLOORPLAN_ODB) $(FLOW_SOURCE)/pdn.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PDN_ODB): $(STAMPS)/pdn.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/pdn.log $(FLOW_SOURCE)/pdn.tcl
 
-$(PLACED_ODB): $(PDN_ODB) $(FLOW_SOURCE)/place.tcl $(FLOW_COMMON)
+$(STAMPS)/place.sha: $(PDN_ODB) $(FLOW_SOURCE)/place.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PLACED_ODB): $(STAMPS)/place.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/place.log $(FLOW_SOURCE)/place.tcl
+
+# CLOCK TREE
+$(STAMPS)/cts.sha: $(PLACED_ODB) $(FLOW_SOURCE)/cts.tcl $(FLOW_SOURCE)/clock_report.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(CTS_ODB): $(STAMPS)/cts.sha
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/cts.log $(FLOW_SOURCE)/cts.tcl
+
+# ROUTING AND FINISHING
+$(STAMPS)/grt.sha: $(CTS_ODB) $(FLOW_SOURCE)/grt.tcl $(FLOW_SOURCE)/clock_report.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(GRT_ODB): $(STAMPS)/grt.sha
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/grt.log $(FLOW_SOURCE)/grt.tcl
+
+$(STAMPS)/route.sha: $(GRT_ODB) $(FLOW_SOURCE)/route.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(ROUTE_ODB): $(STAMPS)/route.sha
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/route.log $(FLOW_SOURCE)/route.tcl
+
+$(STAMPS)/finish.sha: $(ROUTE_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(FINAL_ODB): $(STAMPS)/finish.sha
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/finish.log $(FLOW_SOURCE)/finish.tcl
+
+# GDS
+# KLayout reads the final DEF with the kit's LEFs and merges the cells' GDS, mapping layers by the platform's
+# technology file. The tech file is generated next to the DEF, because its LEF paths count from the DEF's folder.
+# The fakeram and fakeregfile macros have no layout, so their cells stay empty.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(STAMPS)/gds.sha: $(FINAL_ODB) FORCE
+	$(update_stamp)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(FLOW_BUILD))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rac -rd in_def=$(abspath $(FLOW_BUILD))/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(FLOW_BUILD))/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1)
+	@grep -E "ERROR|error" $(FLOW_BUILD)/logs/gds.log && exit 1 || true
 
 # LAYOUT PICTURE
 # The GUI renders without a display through Qt's offscreen platform.

@@ -52,58 +52,7 @@ if {[catch {check_placement -verbose} message]} {
   error "check_placement: $message"
 }
 
-# TIMING REPORTS
-# SS libraries, 5% derates with 10% on the macros, and the setup and hold uncertainty all come from the SDC.
+# REPORTS
 estimate_parasitics -placement
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set setup_problems [string trim [utl::teeStringEnd]]
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/setup_paths.txt
-report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end \
-  -digits 1 > $report_dir/setup_endpoints.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/hold_paths.txt
-
-# SUMMARY
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-foreach kind {cell tap macro} {
-  set count($kind) 0
-  set area($kind) 0.0
-}
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set kind macro
-  } elseif {[$master getName] eq $tap_master} {
-    set kind tap
-  } else {
-    set kind cell
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  incr count($kind)
-  set area($kind) [expr {$area($kind) + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-
-set summary [open $report_dir/summary.txt w]
-puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, %d violating endpoints" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max]]
-puts $summary [format "hold WNS %.1f ps, %d violating endpoints (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-  [sta::endpoint_violation_count min]]
-puts $summary [format "cells %d (%.1f um2), taps %d (%.1f um2), macros %d (%.1f um2), core %.1f um2" \
-  $count(cell) $area(cell) $count(tap) $area(tap) $count(macro) $area(macro) $core_area]
-puts $summary [format "utilization %.2f%% with taps and macros" \
-  [expr {100 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
-puts $summary [format "SLVT %d of %d cells, %.1f%%" $slvt $count(cell) [expr {100.0 * $slvt / $count(cell)}]]
-close $summary
-puts [read [open $report_dir/summary.txt]]
-
-if {$setup_problems ne ""} {
-  write_db $build_dir/3_place-failed.odb
-  error "check_setup found problems:\n$setup_problems"
-}
+report_stage_timing $report_dir
 stage_finish

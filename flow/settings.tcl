@@ -5,8 +5,8 @@ set aspect_ratio 1.5                        ;# width over height
 set outline_step_x 0.432                    ;# site width and M5 track pitch
 set outline_step_y 2.16                     ;# row height and M4 track pitch
 set core_margin 0.54                        ;# two rows, 10 sites
-# Empty until RTL freeze, then the core as {width height} in um.
-set frozen_core {}
+# Frozen with the RTL at 56.15% starting utilization (synthesis of cf8f068), as {width height} in um.
+set frozen_core {223.776 149.040}
 
 # MACROS
 set macro_halo 0.81                         ;# 15 sites, 3 rows
@@ -63,3 +63,24 @@ set scan_balance 0.05
 set scan_band_height 5.4                    ;# serpentine bands of 20 rows
 set scan_lockup_master DLLx1_ASAP7_75t_L
 set scan_sync_first_stage {*_sync.stage*}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 10
+set clock_cluster_diameter 20               ;# um, short leaves: 50 um gave leaf nets of 40 fF and 270 ps of slew on routed wires
+set macro_clock_pins 13                     ;# two on each context macro, one on each bank and on the log
+set hold_margin 5                           ;# ps, beyond the SDC's 10 ps of hold uncertainty
+set setup_margin 20                         ;# ps, for the later kit update's added wire capacitance
+
+# GLOBAL ROUTE
+# Resources held back on each layer, more on the lower layers that the cells' pins crowd. With 0.3 on M4 to M7
+# the clock nets, which are held to those layers, took detours of two to five times their length.
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+
+# DETAILED ROUTE
+set route_iterations 64
+
+# FILLERS
+set filler_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

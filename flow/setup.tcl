@@ -26,16 +26,27 @@ proc stage_finish {} {
   puts [format "STAGE %s done in %.1f s" $::stage_name $seconds]
 }
 
-# Liberty of every threshold voltage in use and of the macros, at one corner (SS, TT or FF).
-proc read_libraries {corner} {
+# Liberty of every threshold voltage in use and of the macros, at one corner (SS, TT or FF). The kit holds a
+# second, newer release of one library at FF whose arcs differ from the other corners, so each family takes the
+# release that every corner has.
+proc library_files {corner} {
   set nldm $::platform_dir/lib/NLDM
+  set files {}
   foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $nldm/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-      read_liberty $lib
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      set found [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib*]]
+      lappend files [lindex $found 0]
     }
   }
   foreach master [list {*}$::context_masters $::bank_master $::log_master] {
-    read_liberty $nldm/$master.lib
+    lappend files $nldm/$master.lib
+  }
+  return $files
+}
+
+proc read_libraries {corner} {
+  foreach lib [library_files $corner] {
+    read_liberty $lib
   }
 }
 
@@ -50,8 +61,25 @@ proc read_constraints {sdc} {
   }
 }
 
-proc load_stage {db} {
-  read_libraries SS
+# Repair after the clock tree sees the slow corner for setup and the fast one for hold, each with its own
+# Liberty. Earlier stages load the slow corner alone.
+proc read_corner_libraries {corners} {
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    foreach lib [library_files $corner] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+}
+
+# Stages after the clock tree set ::clock_tree_built first, so that the SDC's port budgets count from the
+# tree's mean arrival.
+proc load_stage {db {corners SS}} {
+  if {$corners eq "SS"} {
+    read_libraries SS
+  } else {
+    read_corner_libraries $corners
+  }
   read_db $db
   read_constraints $::project_dir/constraints/rac_func.sdc
   source $::platform_dir/setRC.tcl
@@ -59,6 +87,64 @@ proc load_stage {db} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# TIMING AND AREA SUMMARY
+# SS libraries, 5% derates with 10% on the macros, and the setup and hold uncertainty all come from the SDC. A
+# problem found by check_setup stops the stage after the reports are written.
+proc report_stage_timing {report_dir} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set setup_problems [string trim [utl::teeStringEnd]]
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/setup_paths.txt
+  report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end \
+    -digits 1 > $report_dir/setup_endpoints.txt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/hold_paths.txt
+
+  # SUMMARY
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  foreach kind {cell tap macro} {
+    set count($kind) 0
+    set area($kind) 0.0
+  }
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[$master getName] eq $::tap_master} {
+      set kind tap
+    } else {
+      set kind cell
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+    incr count($kind)
+    set area($kind) [expr {$area($kind) + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+
+  set summary [open $report_dir/summary.txt w]
+  puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, %d violating endpoints" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max]]
+  set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+  puts $summary [format "hold WNS %.1f ps, %d violating endpoints (%s)" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count min] $clocks]
+  puts $summary [format "cells %d (%.1f um2), taps %d (%.1f um2), macros %d (%.1f um2), core %.1f um2" \
+    $count(cell) $area(cell) $count(tap) $area(tap) $count(macro) $area(macro) $core_area]
+  puts $summary [format "utilization %.2f%% with taps and macros" \
+    [expr {100 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
+  puts $summary [format "SLVT %d of %d cells, %.1f%%" $slvt $count(cell) [expr {100.0 * $slvt / $count(cell)}]]
+  close $summary
+  puts [read [open $report_dir/summary.txt]]
+
+  if {$setup_problems ne ""} {
+    write_db $::build_dir/$::stage_name-failed.odb
+    error "check_setup found problems:\n$setup_problems"
+  }
 }
 
 # Instances of the given masters whose names match the pattern, in dictionary order of their names.

@@ -32,6 +32,10 @@ step place make place THREADS="$threads"
 step early make early THREADS="$threads"
 step floorplan make check-floorplan THREADS="$threads"
 step floorplan-catches make check-floorplan-bad THREADS="$threads"
+step layout make check-layout DB=build/flow/3_place.odb
+step layout-catches make check-layout-bad DB=build/flow/3_place.odb
+step scan-shift make scan-shift DB=build/flow/3_place.odb
+step scan-shift-catches make scan-shift-bad DB=build/flow/3_place.odb
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clock_report.tcl
+stage_start finish 6_final.odb
+set ::clock_tree_built 1
+load_stage $build_dir/5_route.odb {SS FF}
+
+# FILLERS
+# Decaps go first, so that the space beside the cells carries capacitance between the rails.
+filler_placement $filler_masters
+check_placement -verbose
+check_supplies $report_dir
+step_done fillers
+
+# FINAL VIEWS
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
+
+# REPORTS
+# Parasitics come from the platform's extraction rules, one pass for each corner loaded.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_stage_timing $report_dir
+report_clock_tree $report_dir/clock_tree.txt
+stage_finish
