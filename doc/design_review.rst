@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began, by engineers who had no part in it and worked only from the requirements and the plan.
 Each finding below was worked through as a concrete failing case, and the plan now carries the fix.
 Findings 13 to 16 were found later in this project, while the specification and the RTL were written, and were handled the same way.
-Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst``), found after the RTL had been written. They are open: the specification and the RTL still follow the rules that the models break, and the proposed rules are in the model's notes.
+Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst``), found after the RTL had been written. The specification, the reference model and the RTL now follow the rules that the models proposed for 17 to 20, and each counterexample is a case of the ``review`` run.
+Findings 28 to 33 are cases from a second reading of the plan, each written as a directed case and run on the RTL before any change. Cases 28, 31, 32 and 33 passed on that RTL and the design was left alone. Cases 29 and 30 failed and were fixed.
 Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
 
 .. list-table::
@@ -99,23 +100,23 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
    * - 17
      - M1: read 100 fenced, its Only, read 101, then read 100 again after a time-out whose Only was lost behind the tap. Base PSN was reset by read 101 while nothing was outstanding, so the retry is FENCE, is recorded, and the QP later wedges.
      - serious
-     - Open. Proposed: every request behind next PSN is a RETRY; this reopens finding 8 for reads after 2^23 unseen PSNs, so the specification must choose and state the limit.
-     - message model (rule switch at 0 fails)
+     - Base PSN is gone. Once a QP has recorded a request, a PSN 1 to 2^23 - 1 behind next PSN is a RETRY. The specification states the cost: a new request more than 2^23 PSNs ahead of next PSN is taken as a retry (finding 8).
+     - ``review`` (``murphi_m1``); message model (rule switch at 0 fails)
    * - 18
      - M2 and M3: a replayed First or Only that starts inside a completed read, or whose record has been reused, is UNEXPECTED (and its Last OPCODE) where a replay is legal.
      - serious
-     - Open. Proposed: a start behind E that fits no retained record is an unchecked REPLAY and puts the segment state into replay.
-     - message model
+     - A start behind E that fits no retained record is an unchecked REPLAY with slot 0, and a First puts the segment state into replay.
+     - ``review`` (``murphi_m2``, ``murphi_m3``); message model
    * - 19
      - M4 and M6: a read whose First was lost before the tap leaves its later Last as OPCODE and the read outstanding, so the QP wedges.
      - serious
-     - Open. Proposed: a Middle or Last inside the head read with no read in progress is INCOMPLETE, and a Last completes the head record.
-     - message model with loss before the tap
+     - A Middle or Last with no read in progress, or ending a replay, that lies inside the head read after its first PSN is INCOMPLETE. A Last completes the head record and a Middle continues the read untracked. Segments therefore read the head bank when they can find no read in progress.
+     - ``review`` (``murphi_m4``, ``murphi_m6``, segments behind a start or Last of their QP); message model with loss before the tap
    * - 20
      - M5: read 500 lost before the tap, read 501, a sequence NAK at 500, then go-back-N resends 500 and 501; 500 is recorded behind 501 and 501 twice, and the QP wedges.
      - serious
-     - Open, with finding 17.
-     - message model with loss before the tap
+     - Fixed with finding 17: both resent requests are RETRY, the response to the request that the tap never saw is PSN, the evidence of the loss, and the next response is OK.
+     - ``review`` (``murphi_m5``); message model with loss before the tap
    * - 21
      - P1: two reads of one QP in consecutive cycles both recorded in slot 0 when the merge is only at stage 2.
      - serious
@@ -135,12 +136,12 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - P4: Firsts of two QPs in consecutive cycles with the tracker empty both take entry 0.
      - serious
      - The RTL's select bypass covers every allocation and free.
-     - pipeline model; ``tracker`` interleaves segments of several QPs, but this exact case is not yet a named bench case
+     - ``review`` (``murphi_p4``); pipeline model
    * - 25
      - P5: an atomic acknowledge accepted one cycle before a setup of its QP writes its acked value after the setup has invalidated the record.
      - serious
-     - Open in the bench: the ring write is hard to time to that cycle. The RTL's setup invalidates the records as request writes, after every older acked-value write (plan, pipelines).
-     - pipeline model only
+     - The RTL's setup invalidates the records as request writes, after every older acked-value write (plan, pipelines). The bench times the ring write to land the acknowledge in the cycle before the hold in 4 or 5 of 10 trials, and no record of the QP is valid afterwards.
+     - ``review`` (``murphi_p5``); pipeline model
    * - 26
      - The pipeline model's worst waits: a losing record write is performed 2 cycles after issue, a record read waits at most 1 cycle, each tap is not ready at most 1 cycle in a row, and a setup holds the taps at most 14 cycles.
      - note
@@ -151,3 +152,33 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - moderate
      - Open.
      - none yet
+   * - 28
+     - One QP with atomics in slots 0 and 1 whose acknowledges arrive back to back: the second issues its record read before the first has decided whether it completes slot 0, so it could read the wrong record. The same two cycles apart, after a read's Last, and for a replay decision right behind.
+     - serious
+     - Already handled: a start response reads all four banks while a descriptor of its QP is in stages 2 to 5, and stage 5 picks between the two head views (finding 22). Passed on the RTL before any change.
+     - ``review`` (``ack_pairs``)
+   * - 29
+     - QPs in step: after setup every QP starts at slot 0, so round-robin atomics over all QPs put every request write, record read and acked-value write on bank 0. The taps fell to 0.41 G/s, below the 0.6 G/s line rate, while the other banks idled.
+     - serious
+     - Slot ``k`` of QP ``q`` is stored in bank ``(k + h(q)) mod 4``, where ``h(q)`` is the sum of the QP's four 2-bit fields (plan, memories). In-step traffic now runs at 1.10 G/s on both taps.
+     - ``workload`` (in-step phase, inside ``line_gdps``)
+   * - 30
+     - A request lost before the tap: read 20 recorded, read 10 lost, a NAK at 10, then 10 and 20 resent. With base PSN at 5, 10 was a retry and its response met record 20. With 20 the first request after setup, 10 counted as new, moved next PSN back to 11 and opened a window over almost every PSN, so later requests were never recorded.
+     - serious
+     - Fixed with finding 17: every PSN up to 2^23 - 1 behind next PSN is a RETRY, so 10 is a retry in both orders and the QP never wedges. The response to 10 is PSN, stated in the specification as the evidence of the loss. Recording the lost request at its resend would need the records' PSNs in the request pipeline, which has no bank read, so it is not done.
+     - ``review`` (``lost_requests``)
+   * - 31
+     - Base PSN was not moved when a request reused a slot, so after the PSN space wrapped a new read could fall into a stale window and be taken as a retry.
+     - moderate
+     - Already handled by the 2^23 clamp of the first specification, and now by finding 17's rule, which needs no base PSN. Passed on the RTL before any change.
+     - ``review`` (``psn_wrap``)
+   * - 32
+     - A read whose First found no free tracker entry had no stated rule that completes its record, so the QP could stay blocked.
+     - serious
+     - Already handled: the specification has the untracked Last complete the head record, and the RTL does so. Passed on the RTL before any change.
+     - ``review`` (``tracker_full_read``)
+   * - 33
+     - A replayed atomic acknowledge one to six cycles behind its original could read the record before the cached value was written, missing a wrong value or flagging a right one.
+     - serious
+     - Already handled: the acked-value history, the stage 6 bypass and the holding entries reach the replay check, and a record read waits for a held write of its bank (finding 23). Passed on the RTL before any change, also with request writes held on the same bank.
+     - ``review`` (``replay_gaps``)
