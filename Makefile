@@ -75,6 +75,16 @@ scan-shift-bad:
 	  bash scripts/expect_lines.sh $$case $$out.txt || wrong=1; \
 	done; [ $$wrong -eq 0 ]
 
+# SIGN-OFF (outside CI)
+# From a clean checkout this rebuilds the flow to GDS, runs the sign-off command on the routed design, and then the
+# project's own checks of what the command does not measure. RECORD=--record renews runs/signoff.csv.
+signoff: $(FINAL_GDS)
+	signoff run signoff/rac.toml -j $(THREADS) --out build/signoff/rac $(RECORD); status=$$?; \
+	$(MAKE) --no-print-directory check-layout DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory scan-shift DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
