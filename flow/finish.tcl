@@ -5,8 +5,15 @@ set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb {SS FF}
 
 # FILLERS
-# Decaps go first, so that the space beside the cells carries capacitance between the rails.
-filler_placement $filler_masters
+# Decaps go first, so that the space beside the cells carries capacitance between the rails. Each threshold
+# voltage has its own implant, and a gap beside a cell takes fillers of that cell's flavour.
+set fillers {}
+foreach vt {L R SL} {
+  foreach master $filler_masters {
+    lappend fillers [regsub {_L$} $master _$vt]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 check_supplies $report_dir
 step_done fillers

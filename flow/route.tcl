@@ -11,8 +11,7 @@ check_antennas -report_file $report_dir/antennas_global.txt
 step_done antennas_global
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -output_drc $report_dir/drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter $route_iterations -verbose 1
 step_done detailed_route
 check_antennas -report_file $report_dir/antennas.txt
 set violations [detailed_route_num_drvs]
