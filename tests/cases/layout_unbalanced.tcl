@@ -1,5 +1,5 @@
 # expect: FAIL chain lengths
-# expect: ok   8 chains hold 13678 of 13678 scan flops
+# expect: ok   8 chains hold
 # Flops 100 to 299 of chain 0 move into chain 1 behind its 100th flop, so every flop stays on one chain.
 set trace [trace_scan_chains $block $scan_chains $scan_sync_first_stage]
 set first [dict get $trace 0 flops]

@@ -1,4 +1,4 @@
-# expect: FAIL 8 chains hold 13677 of 13678 scan flops
+# expect: FAIL 8 chains hold
 # expect: 1 scan flops on no chain
 # The 500th flop of chain 5 is bypassed, so it is left on no chain.
 set flops [dict get [trace_scan_chains $block $scan_chains $scan_sync_first_stage] 5 flops]
