@@ -184,14 +184,38 @@ They were written from this plan and the interface while the RTL was written, no
 Their notes (``murphi/README.rst``) give the sizes, what each run leaves out and the rules that their writer had to choose.
 The message model finds six cases in which the checking rules as first specified report a violation on a legal exchange or let a QP wedge after a packet lost before the tap (design review, findings 17 to 20).
 The specification and the RTL now follow the rules proposed in the model's notes: a retry is a PSN behind next PSN, a start response behind E that fits no record is an unchecked replay, and a Middle or Last inside the head read with no read in progress is INCOMPLETE.
-The pipeline model's cases (findings 21 to 25) are bypasses that the RTL has, except the setup race of finding 25, which no bench case times yet.
+The pipeline model's cases (findings 21 to 25) are bypasses that the RTL has, and each is a case of the bench's ``review`` run.
 
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle whose area is the standard-cell area at synthesis plus the macro area, divided by the starting utilization of 0.56.
-With about 7,500 um2 of cells and 8,298 um2 of macros the die is near 205 x 137 um.
-The outline is fixed in numbers at RTL freeze.
+With about 7,500 um2 of cells and 8,298 um2 of macros the die was first estimated near 205 x 137 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cf8f068, after the second reading of the plan (design review, findings 28 to 33) and the protocol rules of findings 17 to 20.
+Later RTL changes need a reason from a report, a review or a failing test.
+Its synthesis gives 10,428.2 um2 of cells, and with the macros the outline is fixed at these figures (``frozen_core`` in ``flow/settings.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 223.776
+     - 149.040
+     - 33,351.6
+   * - die (core plus a margin of 0.54 um)
+     - 224.856
+     - 150.120
+     - 33,755.4
+
+The starting utilization is 56.15% and the aspect ratio 1.50.
 
 Data flows from west to east.
 Both taps enter on the west edge, requests on the north half and responses on the south half, and only decoded fields travel east from the tap registers.
