@@ -18,11 +18,26 @@ check_placement -verbose
 check_supplies $report_dir
 step_done fillers
 
+# NET NAMES
+# buffer_ports can leave the port's old net name on the driver side when several ports share one driver
+# (vd_tkeep), and a Verilog netlist then shorts that net to the port. Such a net takes a new name.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne "NULL" && [$net getId] != [[$bterm getNet] getId]} {
+    puts "FINISH net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
+    $net rename "[$bterm getName]_driver"
+  }
+}
+
 # FINAL VIEWS
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 write_sdc -no_timestamp $build_dir/6_final.sdc
+
+# Extraction drops the router's patches from the wires, so the database is written before it.
+stage_finish
 
 # REPORTS
 # Parasitics come from the platform's extraction rules, one pass for each corner loaded.
@@ -32,4 +47,3 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 report_stage_timing $report_dir
 report_clock_tree $report_dir/clock_tree.txt
-stage_finish

@@ -43,7 +43,7 @@ FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
 
 
-.PHONY: synth floorplan pdn place cts grt route finish gds place-image ir-estimate check-floorplan-bad
+.PHONY: synth floorplan pdn place cts grt route finish gds place-image final-image ir-estimate check-floorplan-bad
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -137,7 +137,12 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 # LAYOUT PICTURE
 # The GUI renders without a display through Qt's offscreen platform.
 place-image: $(PLACED_ODB)
-	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW_SOURCE)/image.tcl
+	FLOW_BUILD=$(FLOW_BUILD) IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW_SOURCE)/image.tcl
+
+# The routed picture is cut to 32 colours (ImageMagick) for doc/images/route.png.
+final-image: $(FINAL_ODB)
+	FLOW_BUILD=$(FLOW_BUILD) IMAGE_STAGE=finish QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW_SOURCE)/image.tcl
+	convert $(FLOW_BUILD)/reports/finish/layout.png -colors 32 -strip PNG8:doc/images/route.png
 
 # STATIC IR DROP ESTIMATE
 ir-estimate: $(PLACED_ODB)

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the slow corner (SS) with 5% OCV, the macros' 10% derate and 27 ps of setup uncertainty, with ideal clocks before the clock tree.
-Hold is read with ideal clocks, so it says little until the tree is built.
-No run has reached global routing yet, so overflow and DRC have no figures.
+Hold is read with ideal clocks until the tree is built, and at FF after it.
+Figures after global routing use its parasitic estimates, and the routed figures the platform's extraction.
 A record (``.rst``) beside this table tells what each decisive run showed and what followed.
 
 .. list-table::
@@ -81,7 +81,55 @@ A record (``.rst``) beside this table tells what each decisive run showed and wh
      - 72,599
      - 10,701
      - 56.16%
+   * - clock-route
+     - d3926dc (RTL), flow before 2c09e71
+     - global route after repair
+     - -196.0
+     - -4,366
+     - 88
+     - -79.2
+     - 0
+     - 
+     - 83,290
+     - 11,762
+     - 59.27%
+   * - route-1, tree
+     - cf8f068 (RTL), 3211540
+     - clock tree, repaired
+     - +17.2
+     - 0
+     - 0
+     - +2.0
+     - 
+     - 
+     - 79,056
+     - 11,341
+     - 59.33%
+   * - route-1, global route
+     - cf8f068, 3211540
+     - global route after repair
+     - -21.2
+     - -61.3
+     - 3
+     - +4.9
+     - 0
+     - 
+     - 81,628
+     - 11,548
+     - 59.95%
+   * - route-1, routed
+     - cf8f068, 3211540
+     - detailed route, fillers, GDS
+     - -27.5
+     - -129.1
+     - 14
+     - -2.5
+     - 0
+     - 0 (router)
+     - 81,628
+     - 11,548
+     - 59.95% (97.70% with fillers)
 
-Records: ``synth-sizing.rst`` (the choice of ``TRACKER_ENTRIES``), ``place-2.rst`` (the tap and counter paths and the RTL fixes that followed, which place-3 to place-5 measure).
+Records: ``synth-sizing.rst`` (the choice of ``TRACKER_ENTRIES``), ``clock-route.rst`` (clock nets detoured at global routing, and the route-1 stages), ``signoff-1.rst`` (the whole sign-off run on route-1), ``place-2.rst`` (the tap and counter paths and the RTL fixes that followed, which place-3 to place-5 measure).
 place-3 ran on the flow of 44e7297 in a separate build folder. place-5 is the flow and RTL of commit b2e4821 from a fresh clone, and a repeat of its placement stage gave a bit-identical database.
 A trial global route of place-5 (not a committed stage) had no overflow (24.6% usage, M7 at 6.5%), and with its parasitics WNS fell to -370 ps on the bank write data and the response checker's compares, where long nets reach 300 to 600 ps of slew. Repair after global routing belongs to the next stages.
