@@ -118,7 +118,7 @@ A record (``.rst``) beside this table tells what each decisive run showed and wh
      - 11,548
      - 59.95%
    * - route-1, routed
-     - cf8f068, 3211540
+     - cf8f068, 3211540 (finishing b5507b4)
      - detailed route, fillers, GDS
      - -27.5
      - -129.1
