@@ -44,7 +44,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants through `signoff`, the four-state reset check and its failing input, synthesis and the flow through placement, the early sign-off run on the placed database, the floorplan and layout checks and the scan shift simulation with their failing inputs (about 30 minutes on 4 threads) |
+| `make ci` | lock, design, bench, coverage and mutants through `signoff`, the four-state reset check and its failing input, synthesis and the flow through placement, the early sign-off run on the placed database, the floorplan and layout checks and the scan shift simulation with their failing inputs (about 21 minutes on 4 threads from a clean checkout) |
 | `make bench` | the testbench through `signoff` |
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stages; each saves a database under `build/flow/` and runs again only when the content of its inputs changes |
