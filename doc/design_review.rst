@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by engineers who had no part in it and worked only from the requirements and the plan.
+Findings 1 to 12 come from the review of the plan that preceded design work, made from the requirements and the plan alone.
 Each finding below was worked through as a concrete failing case, and the plan now carries the fix.
 Findings 13 to 16 were found later in this project, while the specification and the RTL were written, and were handled the same way.
 Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst``), found after the RTL had been written. The specification, the reference model and the RTL now follow the rules that the models proposed for 17 to 20, and each counterexample is a case of the ``review`` run.
