@@ -286,9 +286,9 @@ The frozen set took about 4 minutes on four threads.
      - ``views-spef``
      - extracted with the kit's rules (one rule set serves every corner)
    * - constraints
-     - ``rac_func.sdc``
-     - ``views-sdc``
-     - the functional constraints as read on the database, with propagated clocks
+     - ``rac_func.sdc``, ``rac_shift.sdc``
+     - ``views-sdc-func``, ``views-sdc-shift``
+     - each mode's constraints as read on the database, with propagated clocks, one mode a session
    * - pin order
      - ``rac_pins.csv``
      - ``views-pins``

@@ -311,6 +311,32 @@ Three steps after it bring the tree to this budget:
 The placement estimate is the one to balance on: on route-1 the extracted arrivals lay within 6 ps of it for half of the registers, while global-route estimates put the free registers 38 ps later.
 Every routed run reports these figures (``report_clock_tree``) after the tree, after global routing, after the post-route repair and after extraction in the finishing stage.
 
+Post-route repair
+~~~~~~~~~~~~~~~~~
+
+Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so three stages follow the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - what it does
+   * - ``flow/repair_shift.tcl``
+     - ``5_2_shift.odb``
+     - on the extracted routed design and the shift constraints: ``ring_clk``'s root trimmed to ``clk``'s mean arrival, then hold at SS and FF repaired in shift mode, where the scan inputs, the scan links and ``clk``'s registers into the first stage of ``ring_clk``'s synchronizers are timed in phase
+   * - ``flow/repair.tcl``
+     - ``5_3_repair.odb``
+     - on a new extraction and the functional constraints: slew and capacitance 10% inside their limits, setup at SS with 40 ps of margin (the kit update's measured loss, ``runs/kit-update.rst``), hold at FF with 5 ps beyond the uncertainty
+   * - ``flow/repair_route.tcl``
+     - ``5_4_reroute.odb``
+     - every net routed again in detail on its guides, which the finishing stage takes
+
+Each repair stage places only the cells that it added or changed, with the rest locked, takes the wires off every net that reaches them and gives those nets new guides by incremental global routing.
+A session holds the constraints of one mode, so the two modes have a stage each.
+In the shift stage the case analysis holds the scan flops' SE pins rather than the ``scan_en`` port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 and would leave the gated registers untimed.
+The last stage routes every net again rather than only the changed ones, because the detailed route of the changed nets beside the old wires stopped twice in route-3 on pins without access points (DRT-1231), on nets that the repair had not touched.
+
 Known risks
 -----------
 

@@ -56,6 +56,9 @@ A stage runs again only when the content of its inputs changes, so a restart aft
    * - repair
      - ``repair.tcl``
      - ``7_1_repair.odb``: fillers removed, banned cells replaced, ``repair_design``, setup repair at SS and hold repair at FF, changed cells placed, changed nets given new guides
+   * - shift hold
+     - ``repair_shift.tcl``
+     - ``7_1_shift.odb``: hold at SS and FF repaired in shift mode at the raised capacitance (the case on the scan flops' SE pins, as in the flow's shift stage), changed cells placed, changed nets given new guides
    * - route
      - ``route.tcl``
      - ``7_2_route.odb``: detailed routing of the nets without wires
@@ -81,7 +84,7 @@ Hazards
 -------
 
 - Extraction drops the router's patches from the wires, so no session that extracts writes a database, and the finishing stage writes its own before extracting.
-- The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The make rule collects such pins from the log, and the next attempt destroys their nets' wires and routes them again on the guides that they kept from the flow, three attempts at most.
+- The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The make rule keeps such pins from the log, and the second and last attempt takes the wires off every net and routes them all again on their guides (the flow's for the nets that the ECO left alone). Removing the wires of the named nets alone did not serve: the flow's post-route repair in route-3 stopped again on another pin.
 
 Checks
 ------

@@ -103,6 +103,7 @@ ECO_STAMPS     = $(ECO_BUILD)/stamps
 ECO_FROZEN     = $(ECO_BUILD)/6_final.odb
 ECO_SPEF       = $(ECO_BUILD)/loss/updated.spef
 ECO_REPAIR_ODB = $(ECO_BUILD)/7_1_repair.odb
+ECO_SHIFT_ODB  = $(ECO_BUILD)/7_1_shift.odb
 ECO_ROUTE_ODB  = $(ECO_BUILD)/7_2_route.odb
 ECO_ODB        = $(ECO_BUILD)/7_eco.odb
 ECO_GDS        = $(ECO_BUILD)/7_eco.gds
@@ -139,14 +140,22 @@ $(ECO_REPAIR_ODB): $(ECO_STAMPS)/repair.sha
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_repair.log eco/repair.tcl
 
-$(ECO_STAMPS)/route.sha: $(ECO_REPAIR_ODB) eco/route.tcl $(SETTINGS)/route.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/shift.sha: $(ECO_REPAIR_ODB) eco/repair_shift.tcl $(FLOW_SOURCE)/repair_common.tcl \
+                         constraints/rac_shift.sdc $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl \
+                         $(ECO_COMMON) FORCE
 	$(update_stamp)
 
-# An attempt that stops on pins without access (DRT-1231) passes them to the next, which routes their nets again.
+$(ECO_SHIFT_ODB): $(ECO_STAMPS)/shift.sha
+	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_shift.log eco/repair_shift.tcl
+
+$(ECO_STAMPS)/route.sha: $(ECO_SHIFT_ODB) eco/route.tcl $(SETTINGS)/route.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+# An attempt that stops on pins without access (DRT-1231) is followed by one that routes every net again.
 $(ECO_ROUTE_ODB): $(ECO_STAMPS)/route.sha
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports/eco_route
 	@rm -f $(ECO_BUILD)/reports/eco_route/no_access.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2; do \
 	  log=$(ECO_BUILD)/logs/eco_route_$$attempt.log; \
 	  echo "detailed route, attempt $$attempt, log $$log"; \
 	  $(ECO_SESSION) -threads $(ECO_ROUTE_THREADS) -log $$log eco/route.tcl > /dev/null && exit 0; \

@@ -3,31 +3,25 @@ source [file join [file dirname $eco_dir] flow setup.tcl]
 source $eco_dir/common.tcl
 source $flow_dir/settings/route.tcl
 stage_start eco_route 7_2_route.odb
-read_db $build_dir/7_1_repair.odb
+read_db $build_dir/7_1_shift.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
 
 # PINS WITHOUT ACCESS
-# The router can stop on a pin without an access point on a net that the ECO did not touch (DRT-1231). The make
-# rule collects such pins from the failed attempt, and their nets lose their wires here and are routed again on
-# the guides that they kept from the flow.
-set no_access $report_dir/no_access.txt
-if {[file exists $no_access]} {
-  set channel [open $no_access]
-  set pins [lsort -unique [split [string trim [read $channel]] \n]]
-  close $channel
+# The router can stop on a pin without an access point on a net that the ECO did not touch (DRT-1231). In route-3
+# the flow's post-route repair stopped so twice, the second time after the first pin's net had lost its wires, so
+# an attempt after such a stop routes every net again on its guides: the flow's global route for the nets that
+# the ECO left alone and the ECO's incremental one for the rest. The make rule keeps the pins of the stop.
+if {[file exists $report_dir/no_access.txt]} {
   set cleared 0
-  foreach pin $pins {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
-      error "cannot find pin $pin of $no_access"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
     }
-    set net [[$inst findITerm $term_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  puts "ECO $cleared nets of [llength $pins] pins without access lost their wires"
+  puts "ECO after a stop on pins without access, $cleared nets lost their wires and are routed on their guides"
 }
 
 # DETAILED ROUTE

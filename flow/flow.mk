@@ -46,8 +46,9 @@ PLACED_ODB    = $(FLOW_BUILD)/3_place.odb
 CTS_ODB       = $(FLOW_BUILD)/4_cts.odb
 GRT_ODB       = $(FLOW_BUILD)/5_1_grt.odb
 ROUTE_ODB     = $(FLOW_BUILD)/5_route.odb
-REPAIR_PLACED_ODB = $(FLOW_BUILD)/5_2_repair.odb
-REPAIR_ODB    = $(FLOW_BUILD)/5_3_repair.odb
+SHIFT_ODB     = $(FLOW_BUILD)/5_2_shift.odb
+REPAIR_PLACED_ODB = $(FLOW_BUILD)/5_3_repair.odb
+REPAIR_ODB    = $(FLOW_BUILD)/5_4_reroute.odb
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
 
@@ -119,34 +120,33 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/route.log $(FLOW_SOURCE)/route.tcl
 
 # POST-ROUTE REPAIR
-# Not yet in the chain to the finished database: its detailed route stopped twice on pins without access
-# (DRT-1231) in route-3, so the finishing stage takes the routed database as it is (runs/route-3.rst).
-$(STAMPS)/repair.sha: $(ROUTE_ODB) $(FLOW_SOURCE)/repair.tcl $(FLOW_SOURCE)/extract.tcl $(FLOW_SOURCE)/clock_report.tcl \
-                      $(FLOW_SOURCE)/clock_balance.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl \
-                      $(FLOW_COMMON) FORCE
+# Three stages on the routed design: hold in shift mode, with ring_clk's root trimmed (5_2_shift.odb); slew,
+# capacitance, setup and hold in functional mode (5_3_repair.odb); and the detailed route of every net again on its
+# guides (5_4_reroute.odb), which the finishing stage takes.
+REPAIR_COMMON = $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/extract.tcl $(FLOW_SOURCE)/clock_report.tcl \
+                $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(FLOW_COMMON)
+
+$(STAMPS)/repair_shift.sha: $(ROUTE_ODB) $(FLOW_SOURCE)/repair_shift.tcl $(FLOW_SOURCE)/clock_balance.tcl \
+                            constraints/rac_shift.sdc $(REPAIR_COMMON) FORCE
+	$(update_stamp)
+
+$(SHIFT_ODB): $(STAMPS)/repair_shift.sha
+	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_shift.log $(FLOW_SOURCE)/repair_shift.tcl
+
+$(STAMPS)/repair.sha: $(SHIFT_ODB) $(FLOW_SOURCE)/repair.tcl $(SETTINGS)/route.tcl $(REPAIR_COMMON) FORCE
 	$(update_stamp)
 
 $(REPAIR_PLACED_ODB): $(STAMPS)/repair.sha
 	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair.log $(FLOW_SOURCE)/repair.tcl
 
 $(STAMPS)/repair_route.sha: $(REPAIR_PLACED_ODB) $(FLOW_SOURCE)/repair_route.tcl $(FLOW_SOURCE)/extract.tcl \
-                            $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
+                            $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
-# An attempt that stops on pins without access (DRT-1231) passes them to the next, which routes their nets again.
 $(REPAIR_ODB): $(STAMPS)/repair_route.sha
-	@mkdir -p $(FLOW_BUILD)/reports/repair_route
-	@rm -f $(FLOW_BUILD)/reports/repair_route/no_access.txt
-	@for attempt in 1 2 3; do \
-	  log=$(FLOW_BUILD)/logs/repair_route_$$attempt.log; \
-	  echo "detailed route, attempt $$attempt, log $$log"; \
-	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $$log $(FLOW_SOURCE)/repair_route.tcl > /dev/null && exit 0; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $$log | cut -d' ' -f3 >> $(FLOW_BUILD)/reports/repair_route/no_access.txt || \
-	    { tail -20 $$log; exit 1; }; \
-	  echo "attempt $$attempt stopped on pins without access: $$(tail -1 $(FLOW_BUILD)/reports/repair_route/no_access.txt)"; \
-	done; exit 1
+	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_route.log $(FLOW_SOURCE)/repair_route.tcl
 
-$(STAMPS)/finish.sha: $(ROUTE_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
+$(STAMPS)/finish.sha: $(REPAIR_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
                       $(FLOW_COMMON) FORCE
 	$(update_stamp)
 

@@ -7,7 +7,7 @@
 # from beside the database.
 VIEWS_CLOCK_TREE ?= 1
 PIN_ORDER = openroad -no_init -no_splash -exit scripts/pin_order.tcl
-VIEWS_PARTS = gds lef lib-ss lib-tt lib-ff netlist spef sdc pins
+VIEWS_PARTS = gds lef lib-ss lib-tt lib-ff netlist spef sdc-func sdc-shift pins
 
 define hand_off_views
 .PHONY: $(1) $(foreach part,$(VIEWS_PARTS),$(1)-$(part))
@@ -20,7 +20,7 @@ $(1)-gds:
 	@mkdir -p $(5)
 	cp $(basename $(2)).gds $(5)/rac.gds
 
-$(foreach part,lef lib-ss lib-tt lib-ff netlist spef sdc,$(1)-$(part)):
+$(foreach part,lef lib-ss lib-tt lib-ff netlist spef sdc-func sdc-shift,$(1)-$(part)):
 	@mkdir -p $(5)/logs
 	VIEW=$$(patsubst $(1)-%,%,$$@) FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(2) VIEWS_LIBERTY=$(3) VIEWS_RC=$(4) \
 	  VIEWS_OUT=$(5) VIEWS_SPEF=$(basename $(2)).spef VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) \

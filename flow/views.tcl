@@ -84,14 +84,19 @@ switch -glob $view {
     write_verilog $written
   }
 
-  sdc {
+  sdc-* {
+    # One mode a session, since a session holds the constraints of one mode.
+    set mode [string range $view 4 end]
+    if {$mode ni {func shift}} {
+      error "no mode $mode: the modes are func and shift"
+    }
     view_libraries SS
     read_db $database
-    read_constraints $project_dir/constraints/rac_func.sdc
+    read_constraints $project_dir/constraints/rac_$mode.sdc
     if {$clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
-    set written [fresh $out_dir/rac_func.sdc]
+    set written [fresh $out_dir/rac_$mode.sdc]
     write_sdc -no_timestamp $written
   }
 
