@@ -146,12 +146,12 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - The pipeline model's worst waits: a losing record write is performed 2 cycles after issue, a record read waits at most 1 cycle, each tap is not ready at most 1 cycle in a row, and a setup holds the taps at most 14 cycles. The plan gives longer waits for the RTL (request write up to 4 cycles, read up to 10).
      - note
      - No conflict. The model keeps slot k in bank k and runs one or two QPs, so it never has acknowledges of four or more QPs completing records in one bank, which the longer waits need, and a run with that many QPs is far past its time limit. The Murphi notes now give the model's bounds as those of its runs, next to the plan's figures for the design and the bench case that covers each. The five model runs were repeated and pass with the stated bounds.
-     - pipeline model (five runs), ``burst``, ``review`` (``order_after_waits``)
+     - pipeline model (five runs), ``burst``, ``review`` (``order_after_waits`` on each of the four banks)
    * - 27
      - The response direction of the 16-cycle ordering window between the taps holds only while a descriptor's stall cycles add up to 9 or fewer, which the 10-cycle read-wait pattern does not guarantee. Run on the RTL: five acknowledges complete records in bank 0 just ahead of an Only whose QP has four requests outstanding, with request writes to bank 0 between them. The Only stalls 10 cycles (14 behind seven acknowledges), and a request of its QP accepted 16 cycles after the Only reads the completion pointer in the cycle in which the Only writes it, so it is OVERFLOW where the interface requires OK. With four acknowledges ahead the stall stays at 9 or fewer and the request is OK.
      - moderate
      - Open. The failure is confirmed and no fix is chosen yet: a bound on the stalls that a response can collect, or a wider window in the interface.
-     - ``review`` (``order_after_waits`` passes, ``order_after_long_waits`` fails and runs only when named)
+     - ``review`` (``order_after_waits`` passes on each of the four banks, ``order_after_long_waits`` fails and runs only when named)
    * - 28
      - One QP with atomics in slots 0 and 1 whose acknowledges arrive back to back: the second issues its record read before the first has decided whether it completes slot 0, so it could read the wrong record. The same two cycles apart, after a read's Last, and for a replay decision right behind.
      - serious

@@ -1483,7 +1483,7 @@ package rac_tb_pkg;
 
   task fill_pool();
     setup_many(64, 192, 1);
-    aim_at_bank0(64, 255);
+    aim_at_bank(64, 255);
     pool_next = 64;
   endtask
 
@@ -2679,9 +2679,11 @@ package rac_tb_pkg;
 
     ring_fill_percent = 30;
     for (int p = 0; p < 3; p++) begin
-      bit [7:0] tag[2];
-      int       first_done;
-      bit [7:0] qp;
+      bit [7:0]  tag[2];
+      int        first_done;
+      bit [7:0]  qp;
+      int        status;
+      bit [31:0] value;
 
       setup_many(0, 256);
       start_generator(MIX_MIXED);
@@ -2691,9 +2693,20 @@ package rac_tb_pkg;
       @(ring_tick);
       #(phase[p]);
       set_core_reset(0);
+
+      // ID reaches the node at the first ring edge after the fall and STATUS at the second. Only an access
+      // that arrived before the fall may vanish, and every later one is refused at once.
       foreach (ring_access[t])
-        if (ring_access[t].pending)
-          ring_access[t].may_vanish = 1;
+        if (ring_access[t].pending) begin
+          if (ring_access[t].sent && ring_access[t].arrival_time < $realtime) begin
+            ring_access[t].may_vanish = 1;
+          end else begin
+            ring_access[t].check = 1;
+            ring_access[t].expect_status = RING_NOT_READY;
+            ring_access[t].text = $sformatf("read of 0x%04h that reached the node after the core reset fell",
+                                            ring_access[t].address);
+          end
+        end
       push(0, request_descriptor(OP_READ, 5, 0, 0, 10), RQ_UNMONITORED);
       push(0, request_descriptor(OP_READ, 6, 0, 0, 10), RQ_UNMONITORED);
       push(1, response_descriptor(OP_ONLY, 5, 0, 10), RS_UNMONITORED);
@@ -2706,6 +2719,8 @@ package rac_tb_pkg;
         end
         probe_after_core_reset(first_done);
       join
+      for (int k = 0; k < 2; k++)
+        ring_wait(tag[k], status, value);
       wait_taps_ready();
       note($sformatf("reset of %0.1f ns: taps ready %0d cycles after release, %0d descriptors lost", pulse[p],
                      taps_ready_cycle - core_release_cycle, lost_total[0] + lost_total[1]));
@@ -2840,7 +2855,7 @@ package rac_tb_pkg;
   task bank_meetings();
     int n;
     setup_many(0, 256, 1);
-    aim_at_bank0(0, 125);
+    aim_at_bank(0, 125);
     n = 0;
     for (int offset = 0; offset <= 6; offset++)
       for (int gap = 1; gap <= 6; gap++) begin
@@ -2873,7 +2888,7 @@ package rac_tb_pkg;
   task bank_storm();
     bit [63:0] value[48];
     setup_many(0, 256, 1);
-    aim_at_bank0(0, 171);
+    aim_at_bank(0, 171);
     for (int q = 0; q < 48; q++)
       if (q % 2 == 0)
         request(OP_CMP_SWAP, 8'(q), 0, RQ_OK);
@@ -2924,7 +2939,7 @@ package rac_tb_pkg;
   task acks_behind_held_writes();
     bit [63:0] value[64];
     setup_many(0, 128, 1);
-    aim_at_bank0(0, 111);
+    aim_at_bank(0, 111);
     for (int q = 0; q < 64; q++)
       request(q % 2 ? OP_FETCH_ADD : OP_CMP_SWAP, 8'(q), 0, RQ_OK);
     settle();
@@ -2991,14 +3006,14 @@ package rac_tb_pkg;
     cycles(SETTLE_CYCLES);
   endtask
 
-  // Completed reads far behind PSN 0, so that each QP's next request lands on record bank 0
-  task aim_at_bank0(input int first, input int last);
+  // Completed reads far behind PSN 0, so that each QP's next request lands on the given record bank
+  task aim_at_bank(input int first, input int last, input int bank = 0);
     for (int qp = first; qp <= last; qp++)
-      for (int k = 0; k < (4 - bank_hash(8'(qp))) % 4; k++)
+      for (int k = 0; k < (4 + bank - bank_hash(8'(qp))) % 4; k++)
         request(OP_READ, 8'(qp), 24'(24'hFFFFF0 + k), RQ_OK, 0, 10);
     settle();
     for (int qp = first; qp <= last; qp++)
-      for (int k = 0; k < (4 - bank_hash(8'(qp))) % 4; k++)
+      for (int k = 0; k < (4 + bank - bank_hash(8'(qp))) % 4; k++)
         response(OP_ONLY, 8'(qp), 24'(24'hFFFFF0 + k), RS_OK, 10);
     settle();
   endtask
@@ -3646,13 +3661,14 @@ package rac_tb_pkg;
 
   // A request accepted 16 cycles after a response of its QP must see the response's completion, also when the
   // response's record read waits behind acknowledges and request writes on its bank. Acknowledges complete
-  // records in bank 0 just ahead of an Only whose QP has four requests outstanding, twelve requests write bank 0,
-  // and a fifth request of the Only's QP follows the Only by exactly 16 cycles. It is OK when it sees the
+  // records in one bank just ahead of an Only whose QP has four requests outstanding, twelve requests write that
+  // bank, and a fifth request of the Only's QP follows the Only by exactly 16 cycles. It is OK when it sees the
   // completion and OVERFLOW when it does not. The idle cycles ahead of each descriptor set the pattern.
   int         worst_latency;
   int         widest_gap;
   int         trials;
   int         pool_left;
+  int         order_bank;
 
   task order_after_wait(input int ack_idle[$], input int only_idle, input int write_idle[12]);
     bit [7:0] x;
@@ -3661,7 +3677,7 @@ package rac_tb_pkg;
 
     if (pool_left < 13 + ack_idle.size()) begin
       setup_many(0, 256, 1);
-      aim_at_bank0(0, 255);
+      aim_at_bank(0, 255, order_bank);
       pool_left = 256;
     end
     x = 8'(256 - pool_left);
@@ -3710,11 +3726,12 @@ package rac_tb_pkg;
 
   // The counters are class members, reset and read in functions of their own, because Verilator 5.046 gives a
   // read right after nested loops that wait the value assigned before the loops
-  function void order_counts_reset();
+  function void order_counts_reset(int bank = 0);
     worst_latency = 0;
     widest_gap = 0;
     trials = 0;
     pool_left = 0;
+    order_bank = bank;
   endfunction
 
   function void order_counts_report(string name);
@@ -3722,20 +3739,23 @@ package rac_tb_pkg;
                    worst_latency, widest_gap));
   endfunction
 
-  // Four acknowledges back to back and the Only right behind them, with writes to bank 0 every cycle or every
-  // second cycle from 13 cycles before the first acknowledge to 2 cycles after it
+  // Four acknowledges back to back and the Only right behind them, with writes to their bank every cycle or every
+  // second cycle from 13 cycles before the first acknowledge to 2 cycles after it. Each bank has its own
+  // arbitration, so every bank takes the pattern in turn.
   task order_after_waits();
-    order_counts_reset();
-    for (int period = 1; period <= 2; period++)
-      for (int offset = -13; offset <= 2; offset++) begin
-        int ack_idle[$];
-        int write_idle[12];
-        ack_idle = '{offset < 0 ? -offset : 0, 0, 0, 0};
-        foreach (write_idle[n])
-          write_idle[n] = n == 0 ? (offset > 0 ? offset : 0) : period - 1;
-        order_after_wait(ack_idle, 0, write_idle);
-      end
-    order_counts_report("four acknowledges");
+    for (int bank = 0; bank < 4; bank++) begin
+      order_counts_reset(bank);
+      for (int period = 1; period <= 2; period++)
+        for (int offset = -13; offset <= 2; offset++) begin
+          int ack_idle[$];
+          int write_idle[12];
+          ack_idle = '{offset < 0 ? -offset : 0, 0, 0, 0};
+          foreach (write_idle[n])
+            write_idle[n] = n == 0 ? (offset > 0 ? offset : 0) : period - 1;
+          order_after_wait(ack_idle, 0, write_idle);
+        end
+      order_counts_report($sformatf("four acknowledges on bank %0d", bank));
+    end
   endtask
 
   // Five and seven acknowledges ahead of the Only stall it for 10 and 14 cycles in this design, so the request
