@@ -423,6 +423,11 @@ A response sees a request of the same QP when the request was accepted 16 or mor
 Within 16 cycles the order is free: the outcome is that of either order.
 On a real link a response follows its request by far more than 16 cycles.
 
+The response direction holds only while a response's stall cycles add up to 9 or fewer.
+When five or more acknowledges complete records in one bank just ahead of it, with request writes to that bank between them, a response can stall 10 cycles, and a request of its QP accepted exactly 16 cycles after it then reads the completion pointer in the cycle in which the response writes it.
+That request is judged OVERFLOW where this section requires OK.
+This is an open fault of the RTL (design review, finding 27), shown by the bench case ``order_after_long_waits``, which is kept as a listed miss.
+
 QP setup
 ~~~~~~~~
 
