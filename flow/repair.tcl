@@ -27,6 +27,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 step_done repair
+report_stage_timing $report_dir
 
 place_and_guide_changes $before
 stage_finish

@@ -18,11 +18,15 @@ proc load_repair_stage {db corners sdc} {
 }
 
 # Extraction drops the router's patches from the wires, so it runs in a session of its own on a written copy.
+# Every net takes a placement estimate first, which the SPEF replaces on the nets that it holds: the nets that a
+# repair makes or changes are estimated again, where without it they had no wire at all (route-4's first trial
+# buffered long nets as if they had none, and the routed result missed setup by 110.8 ps).
 proc extract {name} {
   write_db $::build_dir/$name.odb
   exec env EXTRACT_DB=$::build_dir/$name.odb EXTRACT_SPEF=$::build_dir/$name.spef \
     openroad -no_init -no_splash -threads [sta::thread_count] -exit $::flow_dir/extract.tcl \
     > $::build_dir/logs/extract_$name.log 2>@1
+  estimate_parasitics -placement
   read_spef $::build_dir/$name.spef
   file delete $::build_dir/$name.odb
 }
