@@ -213,7 +213,31 @@ A record (``.rst``) beside this table tells what each decisive run showed and wh
      - 80,401
      - 11,489
      - 59.77% (97.70% with fillers)
+   * - route-4, first trial
+     - route-3's routed database, 3664ff0
+     - post-route repair without estimates for the repaired nets, every net routed again
+     - -110.8
+     - -528.4
+     - 17
+     - -1.1
+     - 0
+     - 0 (router)
+     - 80,938
+     - 11,530
+     - 59.89%
+   * - route-4, routed
+     - route-3's routed database, 9c11303
+     - shift and functional post-route repair, every net routed again, fillers, GDS
+     - -15.1
+     - -29.6
+     - 3
+     - +0.6
+     - 0
+     - 0 (router)
+     - 80,847
+     - 11,529
+     - 59.89% (97.70% with fillers)
 
-Records: ``route-2.rst`` and ``route-3.rst`` (the balanced tree, the post-route repair and the closure run), ``signoff-2.rst`` (the whole sign-off run on route-3), ``clock-tree.rst`` (why route-1's routed tree missed its estimate), ``kit-update.rst`` (the kit update's loss and the ECO), ``synth-sizing.rst`` (the choice of ``TRACKER_ENTRIES``), ``clock-route.rst`` (clock nets detoured at global routing, and the route-1 stages), ``signoff-1.rst`` (the whole sign-off run on route-1), ``place-2.rst`` (the tap and counter paths and the RTL fixes that followed, which place-3 to place-5 measure).
+Records: ``route-4.rst`` (the post-route repair stages, shift mode among them), ``route-2.rst`` and ``route-3.rst`` (the balanced tree, the post-route repair and the closure run), ``signoff-2.rst`` (the whole sign-off run on route-3), ``clock-tree.rst`` (why route-1's routed tree missed its estimate), ``kit-update.rst`` (the kit update's loss and the ECO), ``synth-sizing.rst`` (the choice of ``TRACKER_ENTRIES``), ``clock-route.rst`` (clock nets detoured at global routing, and the route-1 stages), ``signoff-1.rst`` (the whole sign-off run on route-1), ``place-2.rst`` (the tap and counter paths and the RTL fixes that followed, which place-3 to place-5 measure).
 place-3 ran on the flow of 44e7297 in a separate build folder. place-5 is the flow and RTL of commit b2e4821 from a fresh clone, and a repeat of its placement stage gave a bit-identical database.
 A trial global route of place-5 (not a committed stage) had no overflow (24.6% usage, M7 at 6.5%), and with its parasitics WNS fell to -370 ps on the bank write data and the response checker's compares, where long nets reach 300 to 600 ps of slew. Repair after global routing belongs to the next stages.
