@@ -7,7 +7,7 @@ The eight copies share one register ring, which passes through each of them in t
 What is seen at the ports is specified in the interface document (Kenyaite-RAC interface), and the block's structure and budgets in the plan (Kenyaite-RAC plan).
 
 The block is not signed off.
-The figures below come from run route-3 and its sign-off run signoff-2, which leave setup, hold and slew misses open, and the ECO's figures are missing because the ECO has not reached a routed database.
+The figures below come from run route-4 and its sign-off run signoff-3, which leave a setup miss of 15.1 ps at SS and 53 slews over the limit open; every hold check passes.
 
 Pins
 ----
@@ -84,7 +84,7 @@ The chip may therefore take the two clocks from unrelated sources.
 In ``shift`` the tester drives both clocks at 100 MHz, and they must reach the block's pins in phase.
 
 Both modes take 27 ps of setup and 10 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the macros.
-Each clock has its own tree inside the block, so the chip sees its insertion delay.
+Each clock has its own tree inside the block, so the chip sees its insertion delay (signoff-3, extracted).
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +94,13 @@ Each clock has its own tree inside the block, so the chip sees its insertion del
      - TT
      - FF
    * - mean arrival of ``clk`` at the registers
-     - 357.0 ps (route-3, extracted)
-     - 269.6 ps (signoff-2)
-     - 216.2 ps (route-3, extracted)
+     - 357.2 ps
+     - 269.7 ps
+     - 221.5 ps
    * - mean arrival of ``ring_clk`` at the registers
-     - 347.5 ps
-     - 256.3 ps (signoff-2)
-     - 199.7 ps
+     - 365.6 ps
+     - 269.3 ps
+     - 214.2 ps
 
 Resets
 ------
@@ -207,7 +207,7 @@ The scan flops (``SDFH``) have only an inverting output, so a chain with an odd 
      - inversions, port to port
      - lockup latches
    * - 0 to 7
-     - 1,690 in chains 0 to 5, 1,689 in chains 6 and 7 (route-3)
+     - 1,690 in chains 0 to 5, 1,689 in chains 6 and 7 (route-4)
      - one for each flop, so each chain returns its input inverted when the count is odd
      - one, in chain 7, where it passes to the ``ring_clk`` flops
 
@@ -234,10 +234,10 @@ The chip's own drop down to the M9 stripes adds to it, so the chip's grid must k
      - frozen design
      - ECO
    * - static IR drop, worst rail
-     - 1.71% (VDD, signoff-2)
+     - 1.71% (VDD, signoff-3)
      - not run: the ECO has no routed database yet
    * - power at TT, sustained workload
-     - 89.9 mW (signoff-2)
+     - 89.9 mW (signoff-3)
      - not run
 
 Macros
@@ -305,18 +305,25 @@ Every arc of a model is referred to the clock pin, so the block's clock insertio
      - SS
      - TT
      - FF
-   * - ``clk`` to ``vd_tvalid``
-     - not yet written from route-3
-     - not yet written from route-3
-     - not yet written from route-3
-   * - setup of ``rq_tdata`` to ``clk``
-     - not yet written from route-3
-     - not yet written from route-3
-     - not yet written from route-3
-   * - ``ring_clk`` to ``ring_out_valid``
-     - not yet written from route-3
-     - not yet written from route-3
-     - not yet written from route-3
+   * - ``clk`` to ``vd_tvalid``, at 5.76 fF
+     - 540.2 ps
+     - 403.8 ps
+     - 326.5 ps
+   * - setup of ``rq_tdata`` to ``clk``, worst bit
+     - -41.1 ps
+     - -60.5 ps
+     - -66.7 ps
+   * - hold of ``rq_tdata`` to ``clk``, worst bit
+     - 224.5 ps
+     - 185.3 ps
+     - 163.9 ps
+   * - ``ring_clk`` to ``ring_out_valid``, at 5.76 fF
+     - 455.8 ps
+     - 335.1 ps
+     - 264.9 ps
+
+These figures are read from the models of route-4 (``make views`` on the frozen database), the larger of rise and fall.
+The hold figures are large because the tap registers see the whole clock insertion, so the chip must deliver the taps' data that long after its own clock edge at the block's pin, or balance its clock to the block's.
 
 Kit update
 ----------
