@@ -314,7 +314,7 @@ Every routed run reports these figures (``report_clock_tree``) after the tree, a
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so three stages follow the detailed route:
+Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so four stages follow the detailed route:
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,10 @@ Routing adds delay and slew that the estimates before it do not see, and shift m
      - on a new extraction and the functional constraints: slew and capacitance 10% inside their limits, setup at SS with 40 ps of margin (the kit update's measured loss, ``runs/kit-update.rst``), hold at FF with 5 ps beyond the uncertainty
    * - ``flow/repair_route.tcl``
      - ``5_4_reroute.odb``
-     - every net routed again in detail on its guides, which the finishing stage takes
+     - every net routed again in detail on its guides
+   * - ``flow/swap.tcl``
+     - ``5_5_swap.odb``
+     - threshold swaps only, timed on the extraction of the rerouted design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it
 
 Each repair stage places only the cells that it added or changed, with the rest locked, takes the wires off every net that reaches them and gives those nets new guides by incremental global routing.
 A session holds the constraints of one mode, so the two modes have a stage each.

@@ -62,6 +62,9 @@ A stage runs again only when the content of its inputs changes, so a restart aft
    * - route
      - ``route.tcl``
      - ``7_2_route.odb``: detailed routing of the nets without wires
+   * - swap
+     - ``swap.tcl``
+     - ``7_3_swap.odb``: threshold swaps timed on the extraction of the routed ECO with the raised capacitance, applied to a fresh copy of the routed database so that every wire stays
    * - finish
      - ``finish.tcl``, then ``timing.tcl`` at SS and FF
      - ``7_eco.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, the counts in ``reports/eco_finish/counts.txt`` and the timing in ``timing/``

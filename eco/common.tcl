@@ -122,15 +122,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set box [$wire getBBox]
-  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
 # Two masters with the same size and the same pin shapes, as the flavours of one cell are, keep their wires.
 proc same_footprint {first second} {
   set key "[$first getName] [$second getName]"

@@ -6,7 +6,7 @@ source $flow_dir/clock_report.tcl
 use_kit $::env(ECO_KIT)
 stage_start eco_finish 7_eco.odb
 set ::clock_tree_built 1
-load_stage $build_dir/7_2_route.odb {SS FF}
+load_stage $build_dir/7_3_swap.odb {SS FF}
 set block [ord::get_db_block]
 
 # FILLERS
@@ -75,6 +75,16 @@ set removed 0
 foreach name [dict keys $before] {
   incr removed [expr {![dict exists $after $name]}]
 }
+# A wire's bounding box comes back as an optional that Tcl cannot read, so a net's wire is known by its length and
+# its number of shapes and vias.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return [list [$wire length] [$wire count]]
+}
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {

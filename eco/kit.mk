@@ -105,6 +105,7 @@ ECO_SPEF       = $(ECO_BUILD)/loss/updated.spef
 ECO_REPAIR_ODB = $(ECO_BUILD)/7_1_repair.odb
 ECO_SHIFT_ODB  = $(ECO_BUILD)/7_1_shift.odb
 ECO_ROUTE_ODB  = $(ECO_BUILD)/7_2_route.odb
+ECO_SWAP_ODB   = $(ECO_BUILD)/7_3_swap.odb
 ECO_ODB        = $(ECO_BUILD)/7_eco.odb
 ECO_GDS        = $(ECO_BUILD)/7_eco.gds
 ECO_COMMON     = eco/common.tcl $(FLOW_COMMON) $(KIT_LIST) $(KIT_MANIFEST)
@@ -165,7 +166,13 @@ $(ECO_ROUTE_ODB): $(ECO_STAMPS)/route.sha
 	  echo "attempt $$attempt stopped on pins without access: $$pins"; \
 	done; exit 1
 
-$(ECO_STAMPS)/finish.sha: $(ECO_ROUTE_ODB) eco/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
+$(ECO_STAMPS)/swap.sha: $(ECO_ROUTE_ODB) eco/swap.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_SWAP_ODB): $(ECO_STAMPS)/swap.sha
+	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_swap.log eco/swap.tcl
+
+$(ECO_STAMPS)/finish.sha: $(ECO_SWAP_ODB) eco/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
                           $(ECO_COMMON) FORCE
 	$(update_stamp)
 

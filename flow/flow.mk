@@ -49,6 +49,7 @@ ROUTE_ODB     = $(FLOW_BUILD)/5_route.odb
 SHIFT_ODB     = $(FLOW_BUILD)/5_2_shift.odb
 REPAIR_PLACED_ODB = $(FLOW_BUILD)/5_3_repair.odb
 REPAIR_ODB    = $(FLOW_BUILD)/5_4_reroute.odb
+SWAP_ODB      = $(FLOW_BUILD)/5_5_swap.odb
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
 
@@ -146,7 +147,14 @@ $(STAMPS)/repair_route.sha: $(REPAIR_PLACED_ODB) $(FLOW_SOURCE)/repair_route.tcl
 $(REPAIR_ODB): $(STAMPS)/repair_route.sha
 	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_route.log $(FLOW_SOURCE)/repair_route.tcl
 
-$(STAMPS)/finish.sha: $(REPAIR_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
+# Threshold swaps timed on the extraction of the rerouted design, which keep every wire (5_5_swap.odb).
+$(STAMPS)/swap.sha: $(REPAIR_ODB) $(FLOW_SOURCE)/swap.tcl eco/common.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(SWAP_ODB): $(STAMPS)/swap.sha
+	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/swap.log $(FLOW_SOURCE)/swap.tcl
+
+$(STAMPS)/finish.sha: $(SWAP_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
                       $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
