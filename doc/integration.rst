@@ -7,7 +7,7 @@ The eight copies share one register ring, which passes through each of them in t
 What is seen at the ports is specified in the interface document (Kenyaite-RAC interface), and the block's structure and budgets in the plan (Kenyaite-RAC plan).
 
 The block is not signed off.
-The figures below come from run route-4 and its sign-off run signoff-3, which leave a setup miss of 15.1 ps at SS and 53 slews over the limit open; every hold check passes.
+The figures below come from run route-4 and its sign-off runs signoff-3 and signoff-4, and the ECO's from signoff-4. Both databases meet setup and hold at every corner in both modes, and both leave slews over the limit open (53 pins of the frozen design and 51 of the ECO at SS).
 
 Pins
 ----
@@ -340,10 +340,18 @@ The ECO's timing models are written from the updated kit's Liberty, and its SPEF
    * - ECO figure
      - value
    * - banned instances in the frozen design
-     - none of any kind (route-3)
+     - none of any kind (route-4)
    * - setup loss of the frozen design on the updated kit, before the ECO
-     - 30.4 ps at SS (-5.9 to -36.3 ps, route-3)
-   * - instances added, removed and resized, nets rerouted
-     - not yet counted: the ECO's repair placed 383 cells and gave 809 nets new guides, and its detailed route has not finished
+     - 41.3 ps at SS (-15.1 to -56.4 ps, route-4 before its threshold swaps)
+   * - instances added, removed, resized and moved, nets rerouted
+     - 82, 0, 64 and 3; 531 nets (the ECO's sign-off run)
    * - setup and hold slack on the updated kit
-     - not yet measured on a routed ECO database
+     - setup SS +10.1 ps, TT +141.4 ps, FF +192.6 ps; hold +15.8, +8.2 and +2.5 ps in both modes
+   * - slews over the limit on the updated kit
+     - 51 pins at SS (worst 469.7 ps), 38 at TT, 37 at FF; open
+   * - ``clk`` to ``vd_tvalid`` at 5.76 fF, SS, TT, FF
+     - 556.9, 416.5, 336.8 ps (16.7, 12.7 and 10.3 ps more than the frozen design's)
+   * - hold of ``rq_tdata`` to ``clk``, SS, TT, FF
+     - 231.6, 191.5, 170.2 ps
+   * - mean arrival of ``clk``, SS, TT, FF
+     - 370.0, 279.3, 229.3 ps

@@ -101,3 +101,62 @@ Its loss stage gave, in the same way:
 The update costs 30.4 ps of setup on route-3 (36.1 ps on route-1), which the post-route repair's setup margin of 40 ps covers.
 The ECO's repair stage ended at setup +20.0 ps and hold +5.0 ps on its estimates (80,752 cells).
 Its first detailed route attempt was killed while the sign-off run loaded the machine, and the second had not finished when this session ended, so the ECO has no routed database and ``rac_eco`` has not been signed off.
+
+The ECO on route-4
+------------------
+
+``make eco`` ran on route-4's finished database before its threshold swaps (``5_4_reroute.odb`` with fillers, 9c11303), with the stages of 1ac3728.
+The frozen database that ``make`` now builds carries three more threshold swaps (``runs/route-4.rst``), so a rebuild from a clean checkout starts the ECO from that one; this run's ``[frozen]`` reference is the copy in ``build/eco/6_final.odb``.
+
+Loss on this database:
+
+::
+
+    stock:   setup SS WNS -15.1 ps, TNS -29.6 ps, 3 violating endpoints
+    stock:   hold FF WNS 2.7 ps, 0 violating endpoints
+    updated: setup SS WNS -56.4 ps, TNS -368.9 ps, 21 violating endpoints
+    updated: hold FF WNS 2.0 ps, 0 violating endpoints
+    updated: slew 95 pins over the limit at SS
+    updated: no banned instance: 0 found (flip-flop 0, latch 0, clock gate 0, XOR 0, XNOR 0, majority 0)
+
+The update costs 41.3 ps of setup here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - repair
+     - 78 slew violations, 33 buffers; setup +20.4 ps on its estimates (39 resized, 34 of them a threshold swap); 39 hold buffers; 89 cells placed, 196 nets to route again
+     - 275 s
+   * - shift hold
+     - +2.8 ps before, +5.1 ps after, no cell added
+     - 149 s
+   * - route
+     - the changed nets only, 0 violations in the first attempt (no DRT-1231)
+     - 1,622 s
+   * - swap
+     - setup -36.0 ps (7 endpoints, bank 0's write data behind ``rec_ak_select[0]``) to +10.1 ps with 22 threshold swaps
+     - 143 s
+   * - finish
+     - fillers, counts, views; setup SS +10.1 ps, hold FF +2.5 ps, 51 slews over the limit at SS
+     - 110 s
+
+The first finishing attempt stopped on ``invalid command name "_..._p_std__optionalT_odb__Rect_t"``: this OpenROAD returns a wire's bounding box as an optional, which Tcl cannot read, so the net signature that counts rerouted nets now uses the wire's length and its number of shapes and vias.
+
+Its sign-off run (``signoff run signoff/rac_eco.toml -j 8 --record``) gave SIGNOFF OPEN, with only electrical open and 28 checks passed, ``frozen`` among them:
+
+::
+
+    pass frozen: logic 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+    figures: cells_added 82, cells_removed 0, cells_resized 64, cells_moved 3, nets_rerouted 531
+    setup slack, func: SS +10.1 ps, TT +141.4 ps, FF +192.6 ps
+    hold slack, func and shift: SS +15.8 ps, TT +8.2 ps, FF +2.5 ps
+    pass port_skew/func/SS/clk: 0.027404 ns (at most 0.04545)
+    fail slew/func/SS: 51 pins over; worst _084699_/C 0.4697 ns (at most 0.32)
+    pass drop/VDD: 1.71 %
+
+The ECO's own count of rerouted nets is 478, the command's 531; the command's is the one recorded.
+No banned instance was in the frozen design, so none was replaced.
+``make pin-order`` found the 815 pins of the two databases equal.

@@ -75,7 +75,22 @@ Clock tree after the second trial, extracted:
     ring_clk   ff          321    192.3    209.5    211.7     19.4
     ring_clk   ss          321    335.1    365.6    368.7     33.6
 
-What is left open, and what would be tried next:
+Threshold swaps on the routed wires
+-----------------------------------
 
-- The last setup misses need a repair on the routed wires themselves, with only the changed nets routed again. That is the ECO's repair stage, and the kit update's ECO runs on this database.
+A last stage (``flow/swap.tcl``, 1ac3728) extracts the rerouted design, lets ``repair_timing -sequence vt_swap`` change only threshold flavours with 10 ps of setup margin, and applies the swaps by ``swapMaster`` to a fresh copy of the routed database, so every wire stays.
+Three swaps were enough:
+
+::
+
+    setup WNS -15.1 ps, TNS -29.6 ps, 3 violating endpoints     (before)
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    setup WNS 10.3 ps, TNS 0.0 ps, 0 violating endpoints        (after)
+    hold WNS 0.6 ps, 0 violating endpoints                      (finished, FF)
+
+The sign-off run of the swapped database is signoff-4.
+
+What is left open:
+
+- The slews over the limit are on long nets that a swap of the driver's flavour does not bring under 320 ps. They need buffers, and so a placement and a route of the changed nets.
 - The bank-channel registers still arrive up to 95 ps after the mean, against the plan's 60 ps of skew.

@@ -11,38 +11,41 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of the frozen design (signoff-3, on run route-4) leaves slack and electrical open: setup at SS misses by 15.1 ps on three endpoints and 53 pins are over the slew limit. Every other check passes, every hold check in both modes included. The kit-update ECO on route-4 is recorded in `runs/kit-update.rst` as far as it has gone, and release 1.0 has not been made.
+Release 1.0 is the commit tagged `v1.0`, whose figures come from runs route-4 and signoff-4 on the flow and ECO scripts of 1ac3728.
+**Neither database is signed off.** The whole sign-off runs of the frozen design and of the kit-update ECO (signoff-4) both end SIGNOFF OPEN with only electrical open: 53 pins of the frozen design and 51 of the ECO are over the 320 ps slew limit at SS. Every other check passes on both, setup and hold in both modes at every corner included, and the ECO keeps the frozen design's logic, pins, pin order and outline. The release runs (`signoff run --release`) are recorded in `runs/release-1.0.rst` as they came out.
+The ECO ran on route-4 before its three threshold swaps, so a rebuild from a clean checkout starts it from a database that differs by those swaps (`runs/kit-update.rst`). `make signoff` has not been run from a clean checkout: it rebuilds both levels in about four hours, and each stage here was run on its own.
 The RTL is frozen at cf8f068, with two changes since, each with its reason in its commit: the banks' write-data selects take copies of the acked-value mask (signoff-1's setup miss), and that select is written so that Icarus reads it (8c74552).
 The outline is the frozen one (`doc/plan.rst`, RTL freeze).
 
-| target | specification | measured (frozen design) | from |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 after routing | WNS -15.1 ps, TNS -29.7 ps, 3 endpoints (bank 0's write data); open | signoff-3 on route-4 |
-| setup at TT and FF, shift setup | slack >= 0 | func TT +153.9 ps, FF +210.0 ps; shift +4.8 ns at every corner | signoff-3 |
-| hold | slack >= 0 in func and shift | func and shift alike: SS +16.2 ps, TT +8.5 ps, FF +2.7 ps | signoff-3 |
-| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period of the mean | slew 23.2 ps; port registers at most 27.5 ps from the mean at SS (19.4 TT, 16.7 FF), none over; `clk` registers 310.9 to 452.8 ps at SS (mean 357.2), `ring_clk` mean 365.6 ps | signoff-3, `runs/route-4.rst` |
-| slew and capacitance | 320 ps, the Liberty's capacitance | 53 pins over the slew limit at SS (worst 387.1 ps), 32 at TT, 32 at FF; capacitance passes; open | signoff-3 |
-| clock uncertainty, derates, port budgets | 27 ps setup, 10 ps hold, 5% OCV; taps 364 ps, verdict 455 ps, ring 2.25 ns | in the SDCs through `at_mean_arrival`, shift ports against their own clock; `sdc`, `constrained` and `exceptions` pass | signoff-3 |
-| scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,689 to 1,690 flops, one lockup latch; shift simulation passes through all chains (1,754 cycles) | `make scan-shift` and `make check-layout` on route-4 |
-| latency | at most 9 cycles | 8 cycles (requests 6) | bench run `latency`, signoff-3 |
-| peak throughput | at least 1.1 G descriptors/s per tap | 1.1001 | bench run `burst`, signoff-3 |
-| sustained throughput | at least 0.6 G/s per tap | 0.6901 | bench run `workload`, signoff-3 |
-| starting utilization | 56% at 3:2 | 56.14%; core 223.776 x 149.040 um, die 224.856 x 150.120 um | `make check-layout` on route-4 |
-| die area (goal) | at most 33,755.4 um2 | 33,755.4 um2 | signoff-3 (`goals`) |
-| SLVT share | at most 25% of instances | 5.49% (4,438 of 80,847 cells) | `make check-layout` on route-4 |
-| static IR drop | at most 2% per rail | VDD 1.71%, VSS 1.07% (M9 pin shapes as ideal sources) | signoff-3 |
-| routing layers | signals M1 to M7 | M2 to M7 for signals, M8 and M9 power only; detailed routing ends with 0 violations | route-4, signoff-3 (`routing`) |
-| DRC, LVS | no class of error beyond a stock block's | pass (`drc` on the command's default sample of windows, `lvs` traced to the cells' pins) | signoff-3 |
-| power | reported | 89.9 mW at TT from the workload run | signoff-3 |
-| instances | about 50,000 (estimate) | 72,182 at synthesis, 80,847 routed without fillers | signoff-3, route-4 |
-| bench mutants | at least 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (seed 2: 29 of 30, 19 of 20, the two survivors change no port, `tests/cases/README.rst`) | signoff-3, `make function` at 728b410 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-3, and in CI |
-| no control output unknown after reset | four-state simulation | passes (`make xcheck`) | CI |
-| kit update by ECO | every target on the updated kit | open: the update costs 30.4 ps of setup on route-3 (-5.9 to -36.3 ps), no banned instance; the ECO's detailed route has not finished | `runs/kit-update.rst` |
+| target | specification | frozen design | ECO, updated kit | from |
+|---|---|---|---|---|
+| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 after routing | +10.3 ps | +10.1 ps | signoff-4 |
+| setup at TT and FF, shift setup | slack >= 0 | TT +153.9 ps, FF +210.0 ps; shift at SS: setup +4.83 ns, outputs +4.63 ns, reset recovery +694.6 ps | TT +141.4 ps, FF +192.6 ps; shift at SS: +4.83 ns, +4.61 ns, +696.1 ps | signoff-4 |
+| hold | slack >= 0 in func and shift | SS +16.2 ps, TT +8.5 ps, FF +2.7 ps in both modes | SS +15.8 ps, TT +8.2 ps, FF +2.5 ps in both modes | signoff-4 |
+| slew and capacitance | 320 ps, the Liberty's capacitance | 53 pins over the slew limit at SS (worst 387.1 ps), 32 at TT and at FF; open | 51 at SS (worst 469.7 ps), 38 at TT, 37 at FF; open | signoff-4 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period of the mean | slew 23.2 ps; port registers at most 27.5 ps from the mean at SS; `clk` mean 357.2 ps, skew 141.9 ps | slew 23.6 ps; 27.4 ps; mean 370.0 ps, skew 152.2 ps | signoff-4 |
+| clock uncertainty, derates, port budgets | 27 ps setup, 10 ps hold, 5% OCV; taps 364 ps, verdict 455 ps, ring 2.25 ns | in the SDCs through `at_mean_arrival`; `sdc`, `constrained` and `exceptions` pass | the same SDCs; pass | signoff-4 |
+| scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,689 to 1,690 flops, one lockup latch; shift simulation passes (1,754 cycles) | not run on the ECO | `make scan-shift` and `make check-layout` on route-4 before its swaps |
+| latency | at most 9 cycles | 8 cycles (requests 6) | the same RTL | bench run `latency`, signoff-4 |
+| peak throughput | at least 1.1 G descriptors/s per tap | 1.1001 | the same RTL | bench run `burst`, signoff-4 |
+| sustained throughput | at least 0.6 G/s per tap | 0.6901 | the same RTL | bench run `workload`, signoff-4 |
+| starting utilization | 56% at 3:2 | 56.14%; core 223.776 x 149.040 um, die 224.856 x 150.120 um | the same outline (`frozen` passes) | `make check-layout` on route-4, signoff-4 |
+| die area (goal) | at most 33,755.4 um2 | 33,755.4 um2 | 33,755.4 um2 | signoff-4 (`goals`) |
+| SLVT share | at most 25% of instances | 5.49% (4,438 of 80,847 cells, before the 3 swaps) | 5.6% (4,494 of 80,929, the ECO's report) | `make check-layout` on route-4, `build/eco/reports/eco_swap` |
+| banned cells of the kit update | none in the ECO | none in the frozen design (0 of each kind) | none; none to replace | `runs/kit-update.rst` |
+| static IR drop | at most 2% per rail | VDD 1.71%, VSS 1.07% (M9 pin shapes as ideal sources) | VDD 1.71% | signoff-4 |
+| routing layers | signals M1 to M7 | M2 to M7 for signals, M8 and M9 power only; 0 router violations | the same; 0 router violations | route-4, ECO, signoff-4 (`routing`) |
+| DRC, LVS | no class of error beyond a stock block's | pass (`drc` on the command's default sample of windows, `lvs` traced to the cells' pins) | pass | signoff-4 |
+| power | reported | 89.9 mW at TT from the workload run | 90.4 mW | signoff-4 |
+| instances | about 50,000 (estimate) | 72,182 at synthesis, 80,847 routed without fillers | 80,929 | signoff-4 |
+| ECO changes | reported | | 82 cells added, 0 removed, 64 resized, 3 moved, 531 nets rerouted | signoff-4 (`frozen`) |
+| bench mutants | at least 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (seed 2: 29 of 30, 19 of 20, the two survivors change no port, `tests/cases/README.rst`) | the same RTL | signoff-4, `make function` at 728b410 |
+| coverage | 90% of lines and branches | 100% and 100% | the same RTL | signoff-4, and in CI |
+| no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | CI |
 
 What is still open, in `signoff/pending`:
 
-- Setup at SS misses by 15.1 ps on three of bank 0's write-data pins, and 53 pins are over the slew limit. The post-route repair met both on estimates (setup +40.1 ps), but its last stage routes every net again from its guides, and the nets that it had buffered came out longer (`runs/route-4.rst`). Routing only the changed nets had stopped twice on pins without access (DRT-1231) in route-3.
+- The slews over the limit on both databases, on long nets that came out of route-4's reroute of every net (`runs/route-4.rst`, `runs/signoff-4.rst`). They need buffers and a route of the changed nets, one more round of the ECO's stages.
 - Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 141.9 ps at SS, against the plan's 60 ps). The specification's port-register limit passes with 27.5 ps against 45.5.
 - Design review 27 (the 16-cycle ordering window behind long bank waits) fails on the RTL in the bench case `order_after_long_waits`, which runs only when named, and has no fix yet. `doc/interface.rst` says what the ports show.
 
