@@ -49,7 +49,7 @@ What is still open, in `signoff/pending`:
 - Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 141.9 ps at SS, against the plan's 60 ps). The specification's port-register limit passes with 27.5 ps against 45.5.
 - Design review 27 (the 16-cycle ordering window behind long bank waits) fails on the RTL in the bench case `order_after_long_waits`, which runs only when named, and has no fix yet. `doc/interface.rst` says what the ports show.
 
-CI took 13.6 minutes (15 steps passed) from a clean checkout of b7fd633, and 16.5 minutes from 2e15242 while an ECO route ran beside it.
+CI took 12.4 minutes (15 steps passed) from a clean checkout of 420ddf2, beside no other run.
 
 ## Using the repository
 
@@ -61,7 +61,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make ci` | in lanes side by side (about 14 minutes from a clean checkout): lock, design, bench, coverage and mutants through `signoff`, the bench with assertions, the four-state reset check; synthesis and the flow through placement, the early sign-off runs of the frozen design and of the ECO (updated kit) on the placed database, the layout, banned-cell and scan shift checks; each check with its failing inputs |
 | `make bench`, `bench-assert` | the testbench through `signoff`, and the same runs built with Verilator `--assert` |
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages, and `finish` first runs the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`) |
 | `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; about four hours on 12 threads) |
 | `make views`, `views-eco`, `pin-order` | the hand-off views of each database under `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF, SDC of each mode, pin order), and the comparison of the two pin orders |
