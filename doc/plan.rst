@@ -314,7 +314,7 @@ Every routed run reports these figures (``report_clock_tree``) after the tree, a
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so four stages follow the detailed route:
+Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so six stages follow the detailed route:
 
 .. list-table::
    :header-rows: 1
@@ -331,14 +331,24 @@ Routing adds delay and slew that the estimates before it do not see, and shift m
    * - ``flow/repair_route.tcl``
      - ``5_4_reroute.odb``
      - every net routed again in detail on its guides
+   * - ``flow/repair_slew.tcl``
+     - ``5_5_slew.odb``
+     - on the extraction of the rerouted design: every load whose slew at SS lies within 20% of the 320 ps limit, or over it, split off its net behind a buffer (``flow/slew_split.tcl``), then hold at FF repaired again
+   * - ``flow/route_changed.tcl``
+     - ``5_6_slew_route.odb``
+     - the changed nets routed in detail beside the old wires, with a second attempt that routes every net on its guides if the first stops on a pin without access
    * - ``flow/swap.tcl``
-     - ``5_5_swap.odb``
-     - threshold swaps only, timed on the extraction of the rerouted design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it
+     - ``5_7_swap.odb``
+     - threshold swaps only, timed on the extraction of the routed design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it
 
 Each repair stage places only the cells that it added or changed, with the rest locked, takes the wires off every net that reaches them and gives those nets new guides by incremental global routing.
 A session holds the constraints of one mode, so the two modes have a stage each.
 In the shift stage the case analysis holds the scan flops' SE pins rather than the ``scan_en`` port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 and would leave the gated registers untimed.
-The last stage routes every net again rather than only the changed ones, because the detailed route of the changed nets beside the old wires stopped twice in route-3 on pins without access points (DRT-1231), on nets that the repair had not touched.
+The third stage routes every net again rather than only the changed ones, because the detailed route of the changed nets beside the old wires stopped twice in route-3 on pins without access points (DRT-1231), on nets that the repair had not touched.
+That reroute took some nets round the macros on the lower metals, and route-4 ended with 53 pins over the slew limit at SS.
+``repair_design`` finds such a net on the extraction but rebuffers it on its Steiner estimate, which lies under the limit, and so leaves it as it was (36 nets found, 4 buffers, none on those pins).
+The slow-load stage therefore works on the extracted slews themselves: it sorts a net's slow loads along the longer side of their spread, cuts them into groups no wider than 20 um and of at most 12 loads, and puts a buffer at each group's centre, or halfway from the driver to it when the group lies further than 20 um from the driver.
+Its 20% margin covers the kit update's added wire capacitance (up to 12%) and the change that routing the new nets brings.
 
 Known risks
 -----------

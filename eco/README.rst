@@ -55,15 +55,15 @@ A stage runs again only when the content of its inputs changes, so a restart aft
      - ``loss/loss.txt``: SS setup and FF hold of the frozen database with the installed kit and with the updated one, and the extraction with the raised capacitance
    * - repair
      - ``repair.tcl``
-     - ``7_1_repair.odb``: fillers removed, banned cells replaced, ``repair_design``, setup repair at SS and hold repair at FF, changed cells placed, changed nets given new guides
+     - ``7_1_repair.odb``: fillers removed, banned cells replaced, ``repair_design``, the loads within 20% of the slew limit split off behind buffers (the flow's ``slew_split.tcl``), setup repair at SS and hold repair at FF, changed cells placed, changed nets given new guides
    * - shift hold
      - ``repair_shift.tcl``
      - ``7_1_shift.odb``: hold at SS and FF repaired in shift mode at the raised capacitance (the case on the scan flops' SE pins, as in the flow's shift stage), changed cells placed, changed nets given new guides
    * - route
-     - ``route.tcl``
+     - the flow's ``route_changed.tcl``
      - ``7_2_route.odb``: detailed routing of the nets without wires
    * - swap
-     - ``swap.tcl``
+     - the flow's ``swap.tcl``, on the updated kit
      - ``7_3_swap.odb``: threshold swaps timed on the extraction of the routed ECO with the raised capacitance, applied to a fresh copy of the routed database so that every wire stays
    * - finish
      - ``finish.tcl``, then ``timing.tcl`` at SS and FF

@@ -1,3 +1,6 @@
+# Database procedures that the flow's stages use as well.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow db_util.tcl]
+
 # KIT
 # The updated kit mirrors the platform's folders, so the flow's library_files and load_stage read it once
 # platform_dir points there.
@@ -122,36 +125,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Two masters with the same size and the same pin shapes, as the flavours of one cell are, keep their wires.
-proc same_footprint {first second} {
-  set key "[$first getName] [$second getName]"
-  if {[info exists ::footprint_cache($key)]} {
-    return $::footprint_cache($key)
-  }
-  set same [expr {[$first getWidth] == [$second getWidth] && [$first getHeight] == [$second getHeight]}]
-  foreach mterm [$first getMTerms] {
-    if {!$same} break
-    set other [$second findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      set same 0
-      break
-    }
-    set shapes {}
-    foreach term [list $mterm $other] {
-      set boxes {}
-      foreach mpin [$term getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      lappend shapes [lsort $boxes]
-    }
-    set same [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
-  }
-  set ::footprint_cache($key) $same
-  return $same
-}
-
 # OUTLINE, PINS AND MACROS
 proc layout_frame {block} {
   set frame {}
@@ -185,12 +158,6 @@ proc frame_changes {before after} {
     }
   }
   return $changes
-}
-
-proc load_block {path} {
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  return [[$db getChip] getBlock]
 }
 
 # TIMING SUMMARY

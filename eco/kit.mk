@@ -108,7 +108,7 @@ ECO_ROUTE_ODB  = $(ECO_BUILD)/7_2_route.odb
 ECO_SWAP_ODB   = $(ECO_BUILD)/7_3_swap.odb
 ECO_ODB        = $(ECO_BUILD)/7_eco.odb
 ECO_GDS        = $(ECO_BUILD)/7_eco.gds
-ECO_COMMON     = eco/common.tcl $(FLOW_COMMON) $(KIT_LIST) $(KIT_MANIFEST)
+ECO_COMMON     = eco/common.tcl $(FLOW_SOURCE)/db_util.tcl $(FLOW_COMMON) $(KIT_LIST) $(KIT_MANIFEST)
 ECO_SESSION    = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" ECO_KIT=$(KIT_BUILD) \
                  ECO_SPEF=$(ECO_SPEF) $(HEAVY) openroad -no_init -no_splash -exit
 
@@ -133,8 +133,8 @@ $(ECO_SPEF): $(ECO_STAMPS)/loss.sha
 	$(MAKE) --no-print-directory kit-loss LOSS_DB=$(ECO_FROZEN) LOSS_BUILD=$(ECO_BUILD)/loss
 
 # REPAIR, ROUTE, FINISH
-$(ECO_STAMPS)/repair.sha: $(ECO_FROZEN) $(ECO_SPEF) eco/repair.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
-                          $(SETTINGS)/repair.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/repair.sha: $(ECO_FROZEN) $(ECO_SPEF) eco/repair.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/cts.tcl \
+                          $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(SETTINGS)/slew.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_REPAIR_ODB): $(ECO_STAMPS)/repair.sha
@@ -149,28 +149,18 @@ $(ECO_STAMPS)/shift.sha: $(ECO_REPAIR_ODB) eco/repair_shift.tcl $(FLOW_SOURCE)/r
 $(ECO_SHIFT_ODB): $(ECO_STAMPS)/shift.sha
 	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_shift.log eco/repair_shift.tcl
 
-$(ECO_STAMPS)/route.sha: $(ECO_SHIFT_ODB) eco/route.tcl $(SETTINGS)/route.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/route.sha: $(ECO_SHIFT_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 
-# An attempt that stops on pins without access (DRT-1231) is followed by one that routes every net again.
 $(ECO_ROUTE_ODB): $(ECO_STAMPS)/route.sha
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports/eco_route
-	@rm -f $(ECO_BUILD)/reports/eco_route/no_access.txt
-	@for attempt in 1 2; do \
-	  log=$(ECO_BUILD)/logs/eco_route_$$attempt.log; \
-	  echo "detailed route, attempt $$attempt, log $$log"; \
-	  $(ECO_SESSION) -threads $(ECO_ROUTE_THREADS) -log $$log eco/route.tcl > /dev/null && exit 0; \
-	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | cut -d' ' -f3); \
-	  if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
-	  echo "$$pins" >> $(ECO_BUILD)/reports/eco_route/no_access.txt; \
-	  echo "attempt $$attempt stopped on pins without access: $$pins"; \
-	done; exit 1
+	$(call route_changed,$(ECO_SESSION),$(ECO_BUILD),eco_route,$(ECO_ROUTE_THREADS),7_1_shift.odb,7_2_route.odb)
 
-$(ECO_STAMPS)/swap.sha: $(ECO_ROUTE_ODB) eco/swap.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/swap.sha: $(ECO_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_SWAP_ODB): $(ECO_STAMPS)/swap.sha
-	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_swap.log eco/swap.tcl
+	SWAP_STAGE=eco_swap SWAP_IN=7_2_route.odb SWAP_OUT=7_3_swap.odb \
+	  $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_swap.log $(FLOW_SOURCE)/swap.tcl
 
 $(ECO_STAMPS)/finish.sha: $(ECO_SWAP_ODB) eco/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
                           $(ECO_COMMON) FORCE

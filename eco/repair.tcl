@@ -4,6 +4,8 @@ source $eco_dir/common.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/repair.tcl
+source $flow_dir/settings/slew.tcl
+source $flow_dir/slew_split.tcl
 use_kit $::env(ECO_KIT)
 stage_start eco_repair 7_1_repair.odb
 set ::clock_tree_built 1
@@ -68,8 +70,14 @@ file rename -force $report_dir/setup_paths.txt $report_dir/setup_paths_before.tx
 step_done parasitics
 
 # REPAIR
-# As in the flow's post-route repair, with scan_en left free for hold so the shift paths are mended.
+# As in the flow's post-route repair, with scan_en left free for hold so the shift paths are mended. repair_design
+# rebuffers a slow net on its estimate, which leaves a long routed net over the limit (signoff-4: 51 pins at SS),
+# so the loads within the flow's margin of the limit on the raised extraction are split off as in the flow's
+# slow-load stage.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+lassign [split_slow_loads $slew_limit $slew_split_margin $slew_split_span $slew_split_size $slew_split_cell 1 \
+           $report_dir/splits.txt] nets buffers drivers
+puts "ECO $buffers buffers split slow loads off $nets nets, $drivers drivers sized"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

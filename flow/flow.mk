@@ -39,6 +39,24 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Detailed route of the changed nets of a database (flow/route_changed.tcl): session, build folder, stage,
+# threads, database in and out. An attempt that stops on pins without access (DRT-1231) is followed by one that
+# routes every net again.
+define route_changed
+	@mkdir -p $(2)/logs $(2)/reports/$(3)
+	@rm -f $(2)/reports/$(3)/no_access.txt
+	@for attempt in 1 2; do \
+	  log=$(2)/logs/$(3)_$$attempt.log; \
+	  echo "detailed route, attempt $$attempt, log $$log"; \
+	  ROUTE_STAGE=$(3) ROUTE_IN=$(5) ROUTE_OUT=$(6) $(1) -threads $(4) -log $$log $(FLOW_SOURCE)/route_changed.tcl \
+	    > /dev/null && exit 0; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | cut -d' ' -f3); \
+	  if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "$$pins" >> $(2)/reports/$(3)/no_access.txt; \
+	  echo "attempt $$attempt stopped on pins without access: $$pins"; \
+	done; exit 1
+endef
+
 SYNTH_ODB     = $(FLOW_BUILD)/1_synth.odb
 FLOORPLAN_ODB = $(FLOW_BUILD)/2_floorplan.odb
 PDN_ODB       = $(FLOW_BUILD)/2_pdn.odb
@@ -49,7 +67,11 @@ ROUTE_ODB     = $(FLOW_BUILD)/5_route.odb
 SHIFT_ODB     = $(FLOW_BUILD)/5_2_shift.odb
 REPAIR_PLACED_ODB = $(FLOW_BUILD)/5_3_repair.odb
 REPAIR_ODB    = $(FLOW_BUILD)/5_4_reroute.odb
-SWAP_ODB      = $(FLOW_BUILD)/5_5_swap.odb
+SLEW_ODB      = $(FLOW_BUILD)/5_5_slew.odb
+SLEW_ROUTE_ODB = $(FLOW_BUILD)/5_6_slew_route.odb
+SLEW2_ODB     = $(FLOW_BUILD)/5_7_slew.odb
+SLEW2_ROUTE_ODB = $(FLOW_BUILD)/5_8_slew_route.odb
+SWAP_ODB      = $(FLOW_BUILD)/5_9_swap.odb
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
 
@@ -147,12 +169,44 @@ $(STAMPS)/repair_route.sha: $(REPAIR_PLACED_ODB) $(FLOW_SOURCE)/repair_route.tcl
 $(REPAIR_ODB): $(STAMPS)/repair_route.sha
 	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_route.log $(FLOW_SOURCE)/repair_route.tcl
 
-# Threshold swaps timed on the extraction of the rerouted design, which keep every wire (5_5_swap.odb).
-$(STAMPS)/swap.sha: $(REPAIR_ODB) $(FLOW_SOURCE)/swap.tcl eco/common.tcl $(FLOW_COMMON) FORCE
+# Two rounds on the routed wires: loads within a margin of the slew limit split off behind buffers, and in the
+# second round slow drivers sized up (5_5_slew.odb, 5_7_slew.odb), each followed by the detailed route of the
+# changed nets (5_6_slew_route.odb, 5_8_slew_route.odb).
+SLEW_INPUTS = $(FLOW_SOURCE)/repair_slew.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl $(REPAIR_COMMON)
+SLEW_STAGE  = $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(FLOW_SOURCE)/repair_slew.tcl
+
+$(STAMPS)/repair_slew.sha: $(REPAIR_ODB) $(SLEW_INPUTS) FORCE
+	$(update_stamp)
+
+$(SLEW_ODB): $(STAMPS)/repair_slew.sha
+	SLEW_STAGE=repair_slew SLEW_IN=5_4_reroute.odb SLEW_OUT=5_5_slew.odb SLEW_SIZE_DRIVERS=0 $(call SLEW_STAGE,repair_slew)
+
+$(STAMPS)/slew_route.sha: $(SLEW_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(SLEW_ROUTE_ODB): $(STAMPS)/slew_route.sha
+	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route,$(ROUTE_THREADS),5_5_slew.odb,5_6_slew_route.odb)
+
+$(STAMPS)/repair_slew_2.sha: $(SLEW_ROUTE_ODB) $(SLEW_INPUTS) FORCE
+	$(update_stamp)
+
+$(SLEW2_ODB): $(STAMPS)/repair_slew_2.sha
+	SLEW_STAGE=repair_slew_2 SLEW_IN=5_6_slew_route.odb SLEW_OUT=5_7_slew.odb SLEW_SIZE_DRIVERS=1 \
+	  $(call SLEW_STAGE,repair_slew_2)
+
+$(STAMPS)/slew_route_2.sha: $(SLEW2_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(SLEW2_ROUTE_ODB): $(STAMPS)/slew_route_2.sha
+	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route_2,$(ROUTE_THREADS),5_7_slew.odb,5_8_slew_route.odb)
+
+# Threshold swaps timed on the extraction of the routed design, which keep every wire (5_9_swap.odb).
+$(STAMPS)/swap.sha: $(SLEW2_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(SWAP_ODB): $(STAMPS)/swap.sha
-	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/swap.log $(FLOW_SOURCE)/swap.tcl
+	SWAP_STAGE=swap SWAP_IN=5_8_slew_route.odb SWAP_OUT=5_9_swap.odb \
+	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/swap.log $(FLOW_SOURCE)/swap.tcl
 
 $(STAMPS)/finish.sha: $(SWAP_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
                       $(FLOW_COMMON) FORCE

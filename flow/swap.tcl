@@ -1,21 +1,29 @@
+# Threshold swaps on a routed database: the flow's last stage before finishing, and the kit-update ECO's, on the
+# updated kit (ECO_KIT). SWAP_STAGE names the stage, SWAP_IN and SWAP_OUT the databases in the build folder.
 source [file join [file dirname [info script]] setup.tcl]
-source $project_dir/eco/common.tcl
-stage_start swap 5_5_swap.odb
+source $flow_dir/db_util.tcl
+if {[info exists ::env(ECO_KIT)]} {
+  source $project_dir/eco/common.tcl
+  use_kit $::env(ECO_KIT)
+}
+set routed_db $build_dir/$::env(SWAP_IN)
+set routed_spef [file rootname $routed_db].spef
+stage_start $::env(SWAP_STAGE) $::env(SWAP_OUT)
 set ::clock_tree_built 1
-load_stage $build_dir/5_4_reroute.odb {SS FF}
+load_stage $routed_db {SS FF}
 set block [ord::get_db_block]
 
 # THRESHOLD SWAPS ON THE ROUTED WIRES
-# The repair before routing works on estimates, and some nets came out of the router much longer, above all the
-# bank write data in the channels (route-4). The last misses are taken by threshold
-# swaps timed on the extraction of the routed design: a swap keeps the footprint, the pins and every wire. The
+# The repair before routing works on estimates for the nets that it changes, and some nets came out of the
+# router much longer, above all the bank write data in the channels (route-4). The last misses are taken by
+# threshold swaps timed on the extraction of the routed design: a swap keeps the footprint, the pins and every wire. The
 # extraction drops the router's patches from this session's database, so the swaps are applied to a fresh copy
 # of the routed database, which is the one written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_reroute.spef
+write_spef $routed_spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_4_reroute.spef
+  read_spef -corner $corner $routed_spef
 }
 read_constraints $project_dir/constraints/rac_func.sdc
 report_stage_timing $report_dir
@@ -31,12 +39,45 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set swap_setup_margin 10                    ;# ps
 repair_timing -setup -sequence vt_swap -setup_margin $swap_setup_margin -repair_tns 100
+
+# The last pass of the repair may also size a cell up (route-5: one buffer from BUFx3 to BUFx4f), which would
+# need new wires. Such a cell goes back to its own size in the flavour that the repair chose, is held, and the
+# swaps run again.
+set database [$block getDataBase]
+for {set round 1} {1} {incr round} {
+  set resized {}
+  foreach inst [$block getInsts] {
+    set was [$database findMaster [dict get $masters [$inst getName]]]
+    if {![same_footprint $was [$inst getMaster]]} {
+      lappend resized $inst
+    }
+  }
+  if {![llength $resized]} {
+    break
+  }
+  if {$round > 3} {
+    error "threshold swaps still resize [llength $resized] cells after three rounds"
+  }
+  foreach inst $resized {
+    set was [[$database findMaster [dict get $masters [$inst getName]]] getName]
+    set flavour [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]
+    set back [regsub {_ASAP7_75t_[A-Z]+$} $was _ASAP7_75t_$flavour]
+    if {[$database findMaster $back] eq "NULL" || ![same_footprint [$database findMaster $was] [$database findMaster $back]]} {
+      set back $was
+    }
+    set cell [get_cells [$inst getName]]
+    puts "SWAP [$inst getName] sized to [[$inst getMaster] getName], set to $back and held"
+    replace_cell $cell $back
+    set_dont_touch $cell
+  }
+  repair_timing -setup -sequence vt_swap -setup_margin $swap_setup_margin -repair_tns 100
+}
 step_done swap
 report_stage_timing $report_dir
 
 # APPLY TO THE ROUTED COPY
-set routed [load_block $build_dir/5_4_reroute.odb]
-set database [$routed getDataBase]
+set routed [load_block $routed_db]
+set routed_database [$routed getDataBase]
 set swaps [open $report_dir/swaps.txt w]
 set count 0
 foreach inst [$block getInsts] {
@@ -50,7 +91,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set target [$routed findInst $name]
-  set master [$database findMaster $now]
+  set master [$routed_database findMaster $now]
   if {$target eq "NULL" || $master eq "NULL" || ![same_footprint [$target getMaster] $master]} {
     error "cannot swap $name from $was to $now on the routed database"
   }
@@ -62,7 +103,7 @@ foreach inst [$block getInsts] {
 }
 close $swaps
 puts "SWAP $count threshold swaps on the routed wires"
-odb::write_db $database $build_dir/$stage_database
+odb::write_db $routed_database $build_dir/$stage_database
 set out [open $build_dir/logs/$stage_name.time w]
 puts $out [format "%s %.1f s" $stage_name [expr {([clock milliseconds] - $stage_clock) / 1000.0}]]
 close $out
