@@ -314,7 +314,7 @@ Every routed run reports these figures (``report_clock_tree``) after the tree, a
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so six stages follow the detailed route:
+Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so eight stages follow the detailed route:
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +337,14 @@ Routing adds delay and slew that the estimates before it do not see, and shift m
    * - ``flow/route_changed.tcl``
      - ``5_6_slew_route.odb``
      - the changed nets routed in detail beside the old wires, with a second attempt that routes every net on its guides if the first stops on a pin without access
+   * - ``flow/repair_slew.tcl``, second round
+     - ``5_7_slew.odb``
+     - the same split on the routed result of the first round, where a driver whose own output is that slow also takes the next drive of its cell
+   * - ``flow/route_changed.tcl``
+     - ``5_8_slew_route.odb``
+     - as after the first round
    * - ``flow/swap.tcl``
-     - ``5_7_swap.odb``
+     - ``5_9_swap.odb``
      - threshold swaps only, timed on the extraction of the routed design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it
 
 Each repair stage places only the cells that it added or changed, with the rest locked, takes the wires off every net that reaches them and gives those nets new guides by incremental global routing.

@@ -73,6 +73,55 @@ for {set round 1} {1} {incr round} {
   repair_timing -setup -sequence vt_swap -setup_margin $swap_setup_margin -repair_tns 100
 }
 step_done swap
+
+# HOLD BY SLOWER FLAVOURS
+# A short path that the slow-load rounds made faster can miss hold at FF by a few ps (route-5: -1.2 ps on two
+# paths through a sized driver and two split buffers into the bank-channel registers). A cell on such a path takes
+# the next slower flavour of its footprint, SLVT to LVT or LVT to RVT, while the setup slack through it stays
+# above the margin by the step's allowance; the wires stay as they are.
+set hold_swap_allowance 15                  ;# ps of setup slack beyond the margin that a slower cell may take
+set slower {SL L L R}
+set held_paths 0
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || ![dict exists $slower $flavour]} {
+        continue
+      }
+      set target $stem[dict get $slower $flavour]
+      set inst [$block findInst [get_full_name $cell]]
+      if {[$database findMaster $target] eq "NULL" || [$inst isDoNotTouch] ||
+          ![same_footprint [$inst getMaster] [$database findMaster $target]]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $swap_setup_margin + $hold_swap_allowance} {
+        continue
+      }
+      replace_cell $cell $target
+      puts "SWAP [get_full_name $cell] from $master to $target for hold"
+      incr changed
+      break
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  incr held_paths $changed
+}
+puts "SWAP $held_paths slower flavours for hold, [llength [find_timing_paths -path_delay min -slack_max 0 \
+  -group_path_count 1000 -endpoint_path_count 1]] hold paths left"
+step_done hold
 report_stage_timing $report_dir
 
 # APPLY TO THE ROUTED COPY
