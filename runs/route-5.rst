@@ -53,3 +53,42 @@ Second round
 ------------
 
 The second round runs the same split on the first round's routed database and also gives a driver whose own output is that slow the next drive of its cell and flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - pins within 20% of the limit at SS, extraction of ``5_6_slew_route.odb``
+     - 46
+   * - split and sizing
+     - 24 buffers on 21 nets; ``NOR2x1`` to ``NOR2x2``, ``SDFHx2`` to ``SDFHx3``, ``AND2x2`` to ``AND2x4``
+   * - hold repair
+     - 30 endpoints, 27 hold buffers; 54 cells new, resized or moved, 108 nets to route again
+   * - detailed route of the changed nets
+     - stopped again in its third iteration, after about 25 minutes: ``[ERROR DRT-1231] Pin u_verdict.g_counter\[25\].g_used.value\[17\]$_SDFF_PP0_/SE does not have access point``; no new cell stands beside that flop
+   * - second attempt, every net on its guides
+     - 0 violations, 46 minutes (29.4 GB peak)
+   * - threshold swaps
+     - setup at SS from -91.5 ps (17 endpoints) to +10.7 ps, 37 swaps; hold at FF -1.2 ps on two paths from ``u_req_checker.s3_span_length[14]`` through the sized ``NOR2x2`` and two split buffers into bank-channel registers, whose clock arrives about 100 ps after the launch
+   * - slower flavours for hold (new step of ``flow/swap.tcl``)
+     - the two split buffers from LVT to RVT: hold +2.5 ps at FF, no hold path left, setup still +10.7 ps
+   * - finished, flow's extraction (``6_final.spef``)
+     - no pin over the slew limit at SS, one within 10% of it; setup +10.7 ps at SS, hold +2.5 ps at FF
+
+Clock tree after the second round, extracted (finishing stage):
+
+::
+
+    clock      corner    sinks   min_ps  mean_ps   max_ps  skew_ps
+    clk        ff        13206    192.0    215.6    292.3    100.3
+    clk        ss        13206    311.4    356.4    452.1    140.7
+    ring_clk   ff          321    191.8    208.9    211.7     19.9
+    ring_clk   ss          321    334.2    364.5    368.4     34.2
+
+The project's own checks on the finished database: ``make check-layout`` 69 of 69 (SLVT share 5.52%, 4,474 of 81,089 cells; chains of 1,689 to 1,690 flops), and ``make scan-shift`` passes (8 chains over 1,754 cycles).
+
+What this run leaves:
+
+- Each round's route of the changed nets stopped on a scan-enable pin without access and had to route every net again; each full reroute moved wires that the round had been timed on, and took setup at SS from about +10 ps to about -90 ps before the swaps brought it back. Why the router loses access to a pin beside which nothing changed was not found.
+- The bank-channel registers still arrive up to about 95 ps after the mean (skew 140.7 ps at SS against the plan's 60 ps).
