@@ -3,11 +3,13 @@
 # the limit while its Steiner estimate stays under it. repair_design finds such a net on the extraction but
 # rebuffers it on the estimate, and so leaves it as it was: on route-4 it found 36 nets and inserted 4 buffers,
 # none of them on the 53 pins over the limit. Here the loads whose slew at SS is within margin (percent) of the
-# limit (ps), or over it, are taken off their net in groups along the group's longer side, no wider than span (um) and of at most size loads, each
-# group behind a buffer of the given cell. The buffer sits at the group's centre, or halfway from the driver to it
-# when the group lies further than span from the driver. With size_drivers, a driver whose own pin is that slow
-# takes the next stronger drive of its cell. Returns the numbers of nets split, buffers inserted and drivers sized, and writes
-# each buffer, its net, loads and place, and each sized driver to file.
+# limit (ps), or over it, are taken off their net in groups along the group's longer side, no wider than span
+# (um) and of at most size loads, each group behind a buffer of the given cell. The buffer sits at the group's
+# centre, or halfway from the driver to it when the group lies further than span from the driver. With
+# size_drivers, a driver whose own pin is that slow takes the next stronger drive of its cell. Returns the numbers
+# of nets split, buffers inserted and drivers sized, and writes each buffer, its net, loads and place, and each
+# sized driver to file.
+
 # A master that the flow keeps out (FLOW_DONT_USE).
 proc dont_use_master {name} {
   foreach pattern $::env(FLOW_DONT_USE) {

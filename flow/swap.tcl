@@ -16,9 +16,9 @@ set block [ord::get_db_block]
 # THRESHOLD SWAPS ON THE ROUTED WIRES
 # The repair before routing works on estimates for the nets that it changes, and some nets came out of the
 # router much longer, above all the bank write data in the channels (route-4). The last misses are taken by
-# threshold swaps timed on the extraction of the routed design: a swap keeps the footprint, the pins and every wire. The
-# extraction drops the router's patches from this session's database, so the swaps are applied to a fresh copy
-# of the routed database, which is the one written.
+# threshold swaps timed on the extraction of the routed design: a swap keeps the footprint, the pins and every
+# wire. The extraction drops the router's patches from this session's database, so the swaps are applied to a
+# fresh copy of the routed database, which is the one written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $routed_spef

@@ -3,7 +3,7 @@ route-5: slow loads split off on the routed wires
 
 Run route-5 takes route-4's rerouted database (``5_4_reroute.odb``, stages of 9c11303) through two rounds of the slow-load stage and its detailed route, then the threshold swaps and the finishing stage.
 Threads were 12, as ``flow/flow.mk`` pins them.
-The scripts are those of 5808c34 and the commit after it; the first round's stamp was rewritten by hand when its script took the round's name, database and driver sizing from the make rule, which leaves the first round's result as it was run (driver sizing off).
+The scripts are those of 5808c34 and the commit after it; the first round's stamp was rewritten by hand when its script took the round's name, database and driver sizing from the make rule, which leaves the first round's result as it was run (driver sizing off); the stamps of both rounds and of the swap stage were rewritten by hand once more after edits to comments alone.
 
 Why a stage of its own
 ----------------------
