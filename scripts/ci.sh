@@ -76,9 +76,14 @@ run_lanes function flow
 passed=0
 failed=0
 failures=()
+# A lane without its results file could not run, and fails; so does a run in which no step passed.
 for lane in function flow checks scan scan-catches; do
-  touch "$results/$lane"
-  passed=$((passed + $(grep -c '^pass ' "$results/$lane")))
+  if [ ! -f "$results/$lane" ]; then
+    failed=$((failed + 1))
+    failures+=("$lane lane (no results)")
+    continue
+  fi
+  passed=$((passed + $(grep -c '^pass ' "$results/$lane" || true)))
   while read -r name; do
     failed=$((failed + 1))
     failures+=("$name")
@@ -94,4 +99,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
 echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
