@@ -54,7 +54,7 @@ Open but not a pending row:
 - Each slow-load round's route of the changed nets stopped on a scan-enable pin without an access point, beside which nothing had changed, and had to route every net again; why was not found (`runs/route-5.rst`).
 - Design review 27 (the 16-cycle ordering window behind long bank waits) fails on the RTL in the bench case `order_after_long_waits`, which runs only when named, and has no fix yet. `doc/interface.rst` says what the ports show.
 
-CI took 12.4 minutes (15 steps passed) from a clean checkout of 420ddf2, beside no other run.
+CI took 14.0 minutes (15 steps passed) from a clean checkout of e743b05, beside no other run.
 
 ## Using the repository
 
