@@ -173,13 +173,13 @@ $(REPAIR_ODB): $(STAMPS)/repair_route.sha
 # second round slow drivers sized up (5_5_slew.odb, 5_7_slew.odb), each followed by the detailed route of the
 # changed nets (5_6_slew_route.odb, 5_8_slew_route.odb).
 SLEW_INPUTS = $(FLOW_SOURCE)/repair_slew.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl $(REPAIR_COMMON)
-SLEW_STAGE  = $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(FLOW_SOURCE)/repair_slew.tcl
+SLEW_SESSION = $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(FLOW_SOURCE)/repair_slew.tcl
 
 $(STAMPS)/repair_slew.sha: $(REPAIR_ODB) $(SLEW_INPUTS) FORCE
 	$(update_stamp)
 
 $(SLEW_ODB): $(STAMPS)/repair_slew.sha
-	SLEW_STAGE=repair_slew SLEW_IN=5_4_reroute.odb SLEW_OUT=5_5_slew.odb SLEW_SIZE_DRIVERS=0 $(call SLEW_STAGE,repair_slew)
+	SLEW_STAGE=repair_slew SLEW_IN=5_4_reroute.odb SLEW_OUT=5_5_slew.odb SLEW_SIZE_DRIVERS=0 $(call SLEW_SESSION,repair_slew)
 
 $(STAMPS)/slew_route.sha: $(SLEW_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
@@ -192,7 +192,7 @@ $(STAMPS)/repair_slew_2.sha: $(SLEW_ROUTE_ODB) $(SLEW_INPUTS) FORCE
 
 $(SLEW2_ODB): $(STAMPS)/repair_slew_2.sha
 	SLEW_STAGE=repair_slew_2 SLEW_IN=5_6_slew_route.odb SLEW_OUT=5_7_slew.odb SLEW_SIZE_DRIVERS=1 \
-	  $(call SLEW_STAGE,repair_slew_2)
+	  $(call SLEW_SESSION,repair_slew_2)
 
 $(STAMPS)/slew_route_2.sha: $(SLEW2_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
