@@ -12,7 +12,10 @@ set block [ord::get_db_block]
 # route-3 the flow's post-route repair stopped so twice, the second time after the first pin's net had lost its
 # wires, so an attempt after such a stop routes every net again on its guides: the flow's global route for the
 # nets that were left alone and the incremental one for the rest. The make rule keeps the pins of the stop.
-if {[file exists $report_dir/no_access.txt]} {
+# The flow's two slow-load rounds go to that full route at once: in route-5 each of their first attempts stopped
+# so, after about 25 minutes, and the second attempt reads the same database.
+set route_all [expr {[file exists $report_dir/no_access.txt] || $::env(ROUTE_STAGE) in {slew_route slew_route_2}}]
+if {$route_all} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -21,7 +24,7 @@ if {[file exists $report_dir/no_access.txt]} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "ROUTE after a stop on pins without access, $cleared nets lost their wires and are routed on their guides"
+  puts "ROUTE every net: $cleared nets lost their wires and are routed on their guides"
 }
 
 # DETAILED ROUTE
