@@ -6,8 +6,8 @@ Each copy is one flat hard block of 224.856 x 150.120 um (33,755.4 um2, 270,043 
 The eight copies share one register ring, which passes through each of them in turn.
 What is seen at the ports is specified in the interface document (Kenyaite-RAC interface), and the block's structure and budgets in the plan (Kenyaite-RAC plan).
 
-The block is not signed off.
-The figures below come from run route-4 and its sign-off runs signoff-3 and signoff-4, and the ECO's from signoff-4. Both databases meet setup and hold at every corner in both modes, and both leave slews over the limit open (53 pins of the frozen design and 51 of the ECO at SS).
+The frozen design is signed off (SIGNOFF PASS in runs signoff-5 and signoff-6, on route-5 and its rebuild route-6 from a clean checkout); the kit-update ECO is not, and its last whole sign-off run (signoff-4, on route-4) left 51 pins over the slew limit at SS.
+Unless a figure names another run, the figures below still come from run route-4 and its sign-off runs signoff-3 and signoff-4; route-5 changed the frozen design only by its slow-load split buffers and threshold swaps, and its own figures are in the README's target table. The notes were not yet rewritten from route-5's views.
 
 Pins
 ----

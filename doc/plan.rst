@@ -336,7 +336,7 @@ Routing adds delay and slew that the estimates before it do not see, and shift m
      - on the extraction of the rerouted design: every load whose slew at SS lies within 20% of the 320 ps limit, or over it, split off its net behind a buffer (``flow/slew_split.tcl``), then hold at FF repaired again
    * - ``flow/route_changed.tcl``
      - ``5_6_slew_route.odb``
-     - the changed nets routed in detail beside the old wires, with a second attempt that routes every net on its guides if the first stops on a pin without access
+     - every net routed again in detail on its guides: in route-5 the route of the changed nets beside the old wires stopped on a pin without access in both rounds, and the route of every net was its second attempt (the kit-update ECO still routes its changed nets first, with that second attempt behind it)
    * - ``flow/repair_slew.tcl``, second round
      - ``5_7_slew.odb``
      - the same split on the routed result of the first round, where a driver whose own output is that slow also takes the next drive of its cell
