@@ -49,7 +49,7 @@ Route of the changed nets
 
 In route-5 the detailed route of each slow-load round first tried the changed nets alone and stopped after about 25 minutes on a scan-enable pin without an access point (``DRT-1231``), and its second attempt took the wires off every net and routed them all again from the same input database.
 02dbadd sends the two rounds to that second attempt at once (``ROUTE every net: 81452 nets lost their wires and are routed on their guides``).
-The rounds' split, hold and swap figures above are route-5's, which shows that the full route reads what it read before; it saved about 50 minutes here.
+The rounds' split, hold and swap figures above are route-5's, which shows that the full route reads what it read before; against route-5's two stops of about 25 minutes each, it saved about 50 minutes.
 The ECO's route still tries its changed nets first, since in signoff-4 it routed so without a stop.
 
 Make and the ECO

@@ -10,9 +10,9 @@ signoff-6: the rebuilt frozen design, and the ECO stopped again
     pass setup/func/SS: 0.0107 ns        pass hold/func/FF: 0.002358 ns
     pass port_skew/func/SS/clk: 0.028132 ns (at most 0.04545), 0 of 940 port registers over
 
-The run took 33 minutes, 4 of them beside the ECO's router and the rest beside the hand-off views and the project's checks.
+The run took about 35 minutes, its first 3 beside the ECO's router and the rest beside the hand-off views of ``make views`` and the project's checks.
 
-Every figure in its report equals signoff-5's: setup at SS, TT and FF +10.7, +154.1 and +210.0 ps; shift setup at SS +697.5 ps; hold +16.3, +8.2 and +2.4 ps in both modes; no pin over the slew limit (worst 291.4 ps at SS); port registers at most 28.1 ps from the mean at SS; ``clk`` skew 140.7 ps and mean arrival 356.4 ps at SS; clock pin slew 22.6 ps at TT; IR drop 1.71% on VDD; 89.9 mW at TT; 81,089 placed cells, 11,553 um2 of cells, 59.96%.
+These figures of its report equal signoff-5's: setup at SS, TT and FF +10.7, +154.1 and +210.0 ps; shift setup at SS +697.5 ps; hold +16.3, +8.2 and +2.4 ps in both modes; no pin over the slew limit (worst 291.4 ps at SS); port registers at most 28.1 ps from the mean at SS; ``clk`` skew 140.7 ps and mean arrival 356.4 ps at SS; clock pin slew 22.6 ps at TT; IR drop 1.71% on VDD; 89.9 mW at TT; 81,089 placed cells, 11,553 um2 of cells, 59.96%.
 ``--record`` left ``runs/signoff.csv`` unchanged, which is the command's own comparison of the recorded figures with these.
 
 The project's own checks on the same database, each run on its own: ``make check-layout DB=build/flow/6_final.odb`` passed 69 of 69 (starting utilization 56.14%, SLVT share 5.52%, 4,474 of 81,089 cells, chains of 1,689 to 1,690 flops), and ``make scan-shift DB=build/flow/6_final.odb`` passed (8 chains, netlist of 81,098 instances, 240 s of simulation).
