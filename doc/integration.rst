@@ -6,8 +6,9 @@ Each copy is one flat hard block of 224.856 x 150.120 um (33,755.4 um2, 270,043 
 The eight copies share one register ring, which passes through each of them in turn.
 What is seen at the ports is specified in the interface document (Kenyaite-RAC interface), and the block's structure and budgets in the plan (Kenyaite-RAC plan).
 
-The frozen design is signed off (SIGNOFF PASS in runs signoff-5 and signoff-6, on route-5 and its rebuild route-6 from a clean checkout); the kit-update ECO is not, and its last whole sign-off run (signoff-4, on route-4) left 51 pins over the slew limit at SS.
-Unless a figure names another run, the figures below still come from run route-4 and its sign-off runs signoff-3 and signoff-4; route-5 changed the frozen design only by its slow-load split buffers and threshold swaps, and its own figures are in the README's target table. The notes were not yet rewritten from route-5's views.
+Both databases are signed off: the frozen design of run route-6 (SIGNOFF PASS rac in signoff-6 and signoff-7) and its kit-update ECO (SIGNOFF PASS rac_eco in signoff-7), and both pass the release bars (release 1.0, signoff-7).
+Each figure below names its run: route-6 and signoff-6 for the frozen design, signoff-7 and the ECO's views for the ECO.
+The pin spans were read from route-6's pin order file, which equals the ECO's, and the port budgets from the two SDCs.
 
 Pins
 ----
@@ -84,7 +85,7 @@ The chip may therefore take the two clocks from unrelated sources.
 In ``shift`` the tester drives both clocks at 100 MHz, and they must reach the block's pins in phase.
 
 Both modes take 27 ps of setup and 10 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the macros.
-Each clock has its own tree inside the block, so the chip sees its insertion delay (signoff-3, extracted).
+Each clock has its own tree inside the block, so the chip sees its insertion delay (signoff-6, extracted).
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +95,13 @@ Each clock has its own tree inside the block, so the chip sees its insertion del
      - TT
      - FF
    * - mean arrival of ``clk`` at the registers
-     - 357.2 ps
-     - 269.7 ps
-     - 221.5 ps
+     - 356.4 ps
+     - 269.0 ps
+     - 220.8 ps
    * - mean arrival of ``ring_clk`` at the registers
-     - 365.6 ps
-     - 269.3 ps
-     - 214.2 ps
+     - 364.5 ps
+     - 268.5 ps
+     - 213.5 ps
 
 Resets
 ------
@@ -207,7 +208,7 @@ The scan flops (``SDFH``) have only an inverting output, so a chain with an odd 
      - inversions, port to port
      - lockup latches
    * - 0 to 7
-     - 1,690 in chains 0 to 5, 1,689 in chains 6 and 7 (route-4)
+     - 1,690 in chains 0 to 5, 1,689 in chains 6 and 7 (route-6)
      - one for each flop, so each chain returns its input inverted when the count is odd
      - one, in chain 7, where it passes to the ``ring_clk`` flops
 
@@ -234,11 +235,11 @@ The chip's own drop down to the M9 stripes adds to it, so the chip's grid must k
      - frozen design
      - ECO
    * - static IR drop, worst rail
-     - 1.71% (VDD, signoff-3)
-     - not run: the ECO has no routed database yet
+     - 1.71% (VDD, signoff-6)
+     - 1.71% (VDD, signoff-7)
    * - power at TT, sustained workload
-     - 89.9 mW (signoff-3)
-     - not run
+     - 89.9 mW (signoff-6)
+     - 90.4 mW (signoff-7)
 
 Macros
 ------
@@ -256,7 +257,7 @@ Hand-off views
 
 Every view is written from one database, in an OpenROAD session of its own, into ``build/views`` for the frozen design (``build/flow/6_final.odb``) and ``build/views/eco`` for the ECO (``build/eco/7_eco.odb``).
 ``make views`` writes the whole set for the frozen design and ``make views-eco`` for the ECO.
-The frozen set took about 4 minutes on four threads.
+The frozen set took about 4 minutes (route-6) and the ECO's about 5 minutes (signoff-7, beside a sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -306,23 +307,23 @@ Every arc of a model is referred to the clock pin, so the block's clock insertio
      - TT
      - FF
    * - ``clk`` to ``vd_tvalid``, at 5.76 fF
-     - 540.2 ps
-     - 403.8 ps
-     - 326.5 ps
+     - 539.8 ps
+     - 403.3 ps
+     - 325.9 ps
    * - setup of ``rq_tdata`` to ``clk``, worst bit
-     - -41.1 ps
-     - -60.5 ps
-     - -66.7 ps
+     - -39.1 ps
+     - -58.9 ps
+     - -65.7 ps
    * - hold of ``rq_tdata`` to ``clk``, worst bit
-     - 224.5 ps
-     - 185.3 ps
-     - 163.9 ps
+     - 222.5 ps
+     - 183.7 ps
+     - 163.2 ps
    * - ``ring_clk`` to ``ring_out_valid``, at 5.76 fF
-     - 455.8 ps
-     - 335.1 ps
-     - 264.9 ps
+     - 455.5 ps
+     - 334.9 ps
+     - 264.7 ps
 
-These figures are read from the models of route-4 (``make views`` on the frozen database), the larger of rise and fall.
+These figures are read from the models of route-6 (``make views`` on the frozen database) by ``scripts/model_figures.py build/views``, the larger of rise and fall.
 The hold figures are large because the tap registers see the whole clock insertion, so the chip must deliver the taps' data that long after its own clock edge at the block's pin, or balance its clock to the block's.
 
 Kit update
@@ -340,18 +341,18 @@ The ECO's timing models are written from the updated kit's Liberty, and its SPEF
    * - ECO figure
      - value
    * - banned instances in the frozen design
-     - none of any kind (route-4)
+     - none of any kind (route-6)
    * - setup loss of the frozen design on the updated kit, before the ECO
-     - 41.3 ps at SS (-15.1 to -56.4 ps, route-4 before its threshold swaps)
+     - 42.6 ps at SS (+10.7 to -31.9 ps, route-6)
    * - instances added, removed, resized and moved, nets rerouted
-     - 82, 0, 64 and 3; 531 nets (the ECO's sign-off run)
+     - 103, 0, 71 and 5; 31,645 nets (signoff-7): the ECO's route took the wires off every net after a stop in its route of the changed nets, so most nets have new wires
    * - setup and hold slack on the updated kit
-     - setup SS +10.1 ps, TT +141.4 ps, FF +192.6 ps; hold +15.8, +8.2 and +2.5 ps in both modes
+     - setup SS +10.4 ps, TT +146.0 ps, FF +199.1 ps; hold +16.0, +8.6 and +2.6 ps in both modes (signoff-7)
    * - slews over the limit on the updated kit
-     - 51 pins at SS (worst 469.7 ps), 38 at TT, 37 at FF; open
+     - none (worst 273.3 ps at SS, 261.9 ps at TT, 275.9 ps at FF; signoff-7)
    * - ``clk`` to ``vd_tvalid`` at 5.76 fF, SS, TT, FF
-     - 556.9, 416.5, 336.8 ps (16.7, 12.7 and 10.3 ps more than the frozen design's)
+     - 554.1, 414.6, 335.2 ps (14.3, 11.3 and 9.3 ps more than the frozen design's; ``scripts/model_figures.py build/views/eco``)
    * - hold of ``rq_tdata`` to ``clk``, SS, TT, FF
-     - 231.6, 191.5, 170.2 ps
+     - 232.8, 192.4, 170.9 ps
    * - mean arrival of ``clk``, SS, TT, FF
-     - 370.0, 279.3, 229.3 ps
+     - 370.1, 279.4, 229.4 ps (signoff-7)

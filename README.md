@@ -11,48 +11,50 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
 
-**The frozen design is signed off: `signoff run signoff/rac.toml` gives SIGNOFF PASS** (run signoff-6, 28 checks passed) on route-6, which is route-5's flow rebuilt by `make signoff` from a clean checkout on a machine with an empty build folder: every stage figure equals route-5's, and the project's layout and scan shift checks pass on it (`runs/route-6.rst`, `runs/signoff-6.rst`). signoff-5 had signed off route-5 before it.
-**The kit-update ECO is not signed off.** On route-6 its loss, repair and shift stages ran (the same figures as on route-5), and its detailed route was stopped twice: by a watcher meant to keep it from meeting the sign-off run, and then by the machine's out-of-memory killer, beside that run, three minutes in. Its figures below are still those of signoff-4 on route-4.
-`make signoff` as one command has not run to its end: from the clean checkout it rebuilt the frozen design in 4.6 hours and the ECO's first three stages, and its sign-off runs and checks were then run one by one.
-Release 1.0 (`runs/release-1.0.rst`, figures of route-4 and signoff-4 on the scripts of 1ac3728) was made with both databases SIGNOFF OPEN; the checkout here came without its `v1.0` tag, and no tag was made anew.
+**Both databases are signed off, and release 1.0 passes the release bars on both.**
+
+- The frozen design: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac** on route-6 (signoff-6, and again in signoff-7 as the first step of `make signoff`), and `signoff run --release` gives SIGNOFF PASS rac, 29 passed (signoff-7). Route-6 is route-5's flow rebuilt by `make signoff` from a clean checkout on a machine with an empty build folder; every stage figure equals route-5's (`runs/route-6.rst`).
+- The kit-update ECO on route-6: `signoff run signoff/rac_eco.toml` gives **SIGNOFF PASS rac_eco**, 29 passed, at the raised capacitance with the banned cells out of the Liberty, and `--release` gives SIGNOFF PASS rac_eco, 30 passed (signoff-7, `runs/signoff-7.rst`). `signoff/pending` is empty.
+- `make signoff` ran as one command to its end on this machine's build folder (signoff-7): it found every stage of both databases up to date, ran both sign-off runs and the project's own checks (SIGNOFF PASS on both, 69 of 69 layout checks on each database, scan shift passing on both, no banned instance, the two pin orders equal, the four-state reset check passing; 60 minutes). The build folder itself was made by `make signoff` from a clean checkout (route-6), whose ECO route was stopped there and finished later by `make eco` (signoff-7), so no single command has yet run from a clean checkout to both verdicts.
+- Release 1.0 is the commit named in `runs/release-1.0.rst`, tagged `v1.0`; its figures are those of route-6, its ECO and signoff-7. An earlier release attempt on route-4 failed the release bars on slews and is kept in the same record.
+
 The RTL is frozen at cf8f068, with two changes since, each with its reason in its commit: the banks' write-data selects take copies of the acked-value mask (signoff-1's setup miss), and that select is written so that Icarus reads it (8c74552).
 The outline is the frozen one (`doc/plan.rst`, RTL freeze).
 
 | target | specification | frozen design | ECO, updated kit | from |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 after routing | +10.7 ps | +10.1 ps | signoff-5 and signoff-6; ECO signoff-4 |
-| setup at TT and FF, shift setup | slack >= 0 | TT +154.1 ps, FF +210.0 ps; shift at SS: worst item +697.5 ps | TT +141.4 ps, FF +192.6 ps; shift at SS: +4.83 ns, +4.61 ns, +696.1 ps | signoff-5 and signoff-6; ECO signoff-4 |
-| hold | slack >= 0 in func and shift | SS +16.3 ps, TT +8.2 ps, FF +2.4 ps in both modes | SS +15.8 ps, TT +8.2 ps, FF +2.5 ps in both modes | signoff-5 and signoff-6; ECO signoff-4 |
-| slew and capacitance | 320 ps, the Liberty's capacitance | 0 pins over at SS, TT and FF (worst 291.4 ps at SS); pass | 51 at SS (worst 469.7 ps), 38 at TT, 37 at FF; open | signoff-5 and signoff-6; ECO signoff-4 |
-| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period of the mean | slew 22.6 ps; port registers at most 28.1 ps from the mean at SS; `clk` mean 356.4 ps, skew 140.7 ps | slew 23.6 ps; 27.4 ps; mean 370.0 ps, skew 152.2 ps | signoff-5 and signoff-6; ECO signoff-4 |
-| clock uncertainty, derates, port budgets | 27 ps setup, 10 ps hold, 5% OCV; taps 364 ps, verdict 455 ps, ring 2.25 ns | in the SDCs through `at_mean_arrival`; `sdc`, `constrained` and `exceptions` pass | the same SDCs; pass | signoff-5 and signoff-6; ECO signoff-4 |
-| scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,689 to 1,690 flops, one lockup latch; shift simulation passes (1,754 cycles) | not run on the ECO | `make scan-shift` and `make check-layout` on route-5 and route-6 |
-| latency | at most 9 cycles | 8 cycles (requests 6) | the same RTL | bench run `latency`, signoff-5 and signoff-6 |
-| peak throughput | at least 1.1 G descriptors/s per tap | 1.1001 | the same RTL | bench run `burst`, signoff-5 and signoff-6 |
-| sustained throughput | at least 0.6 G/s per tap | 0.6901 | the same RTL | bench run `workload`, signoff-5 and signoff-6 |
-| starting utilization | 56% at 3:2 | 56.14%; core 223.776 x 149.040 um, die 224.856 x 150.120 um | the same outline (`frozen` passes) | `make check-layout` on route-5 and route-6; ECO signoff-4 |
-| die area (goal) | at most 33,755.4 um2 | 33,755.4 um2 | 33,755.4 um2 | signoff-5 and signoff-6 (`goals`); ECO signoff-4 |
-| SLVT share | at most 25% of instances | 5.52% (4,474 of 81,089 cells) | 5.6% (4,494 of 80,929, the ECO's report) | `make check-layout` on route-5 and route-6; ECO `build/eco/reports/eco_swap` of signoff-4 |
-| banned cells of the kit update | none in the ECO | none in the frozen design (0 of each kind) | none; none to replace | `runs/kit-update.rst` |
-| static IR drop | at most 2% per rail | VDD 1.71% (M9 pin shapes as ideal sources) | VDD 1.71% | signoff-5 and signoff-6; ECO signoff-4 |
-| routing layers | signals M1 to M7 | M2 to M7 for signals, M8 and M9 power only; 0 router violations | the same; 0 router violations | route-5, signoff-5 (`routing`); ECO signoff-4 |
-| DRC, LVS | no class of error beyond a stock block's | pass (`drc` on the command's default sample of windows, `lvs` traced to the cells' pins) | pass | signoff-5 and signoff-6; ECO signoff-4 |
-| power | reported | 89.9 mW at TT from the workload run | 90.4 mW | signoff-5 and signoff-6; ECO signoff-4 |
-| instances | about 50,000 (estimate) | 72,182 at synthesis, 81,089 routed without fillers | 80,929 | signoff-5 and signoff-6; ECO signoff-4 |
-| ECO changes | reported | | 82 cells added, 0 removed, 64 resized, 3 moved, 531 nets rerouted | signoff-4 (`frozen`) |
-| bench mutants | at least 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (seed 2: 29 of 30, 19 of 20, the two survivors change no port, `tests/cases/README.rst`) | the same RTL | signoff-4, `make function` at 728b410 |
-| coverage | 90% of lines and branches | 100% and 100% | the same RTL | signoff-4, and in CI |
-| no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | CI |
+| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 after routing | +10.7 ps | +10.4 ps | signoff-6 and signoff-7; ECO signoff-7 |
+| setup at TT and FF, shift setup | slack >= 0 | TT +154.1 ps, FF +210.0 ps; shift at SS: worst item +697.5 ps | TT +146.0 ps, FF +199.1 ps; shift at SS: worst item +687.9 ps | signoff-6 and signoff-7; ECO signoff-7 |
+| hold | slack >= 0 in func and shift | SS +16.3 ps, TT +8.2 ps, FF +2.4 ps in both modes | SS +16.0 ps, TT +8.6 ps, FF +2.6 ps in both modes | signoff-6 and signoff-7; ECO signoff-7 |
+| slew and capacitance | 320 ps, the Liberty's capacitance | 0 pins over at SS, TT and FF (worst 291.4 ps at SS); pass | 0 pins over at SS, TT and FF (worst 275.9 ps at FF); pass | signoff-6 and signoff-7; ECO signoff-7 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period of the mean | slew 22.6 ps; port registers at most 28.1 ps from the mean at SS; `clk` mean 356.4 ps, skew 140.7 ps | slew 23.6 ps; port registers at most 26.7 ps from the mean at SS; `clk` mean 370.1 ps, skew 152.5 ps | signoff-6 and signoff-7; ECO signoff-7 |
+| clock uncertainty, derates, port budgets | 27 ps setup, 10 ps hold, 5% OCV; taps 364 ps, verdict 455 ps, ring 2.25 ns | in the SDCs through `at_mean_arrival`; `sdc`, `constrained` and `exceptions` pass | the same SDCs; pass | signoff-6 and signoff-7; ECO signoff-7 |
+| scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,689 to 1,690 flops, one lockup latch; shift simulation passes (1,754 cycles) | 8 chains of 1,689 to 1,690 flops, one lockup latch; shift simulation passes (1,754 cycles) | `make scan-shift` and `make check-layout` on route-6 and its ECO, in `make signoff` (signoff-7) |
+| latency | at most 9 cycles | 8 cycles (requests 6) | the same RTL | bench run `latency`, signoff-6 and signoff-7 |
+| peak throughput | at least 1.1 G descriptors/s per tap | 1.1001 | the same RTL | bench run `burst`, signoff-6 and signoff-7 |
+| sustained throughput | at least 0.6 G/s per tap | 0.6901 | the same RTL | bench run `workload`, signoff-6 and signoff-7 |
+| starting utilization | 56% at 3:2 | 56.14%; core 223.776 x 149.040 um, die 224.856 x 150.120 um | the same outline (`frozen` passes) | `make check-layout` on route-6 (signoff-7); ECO signoff-7 |
+| die area (goal) | at most 33,755.4 um2 | 33,755.4 um2 | 33,755.4 um2 | signoff-6 and signoff-7 (`goals`); ECO signoff-7 |
+| SLVT share | at most 25% of instances | 5.52% (4,474 of 81,089 cells) | 5.57% (4,525 of 81,192 cells) | `make check-layout` on route-6 and its ECO (signoff-7) |
+| banned cells of the kit update | none in the ECO | none in the frozen design (0 of each kind, the ECO's repair stage on route-6) | none: 0 of each kind replaced, and `make check-banned` finds 0 in the ECO database | signoff-7 |
+| static IR drop | at most 2% per rail | VDD 1.71% (M9 pin shapes as ideal sources) | VDD 1.71% | signoff-6 and signoff-7; ECO signoff-7 |
+| routing layers | signals M1 to M7 | M2 to M7 for signals, M8 and M9 power only; 0 router violations | the same; 0 router violations | route-5, signoff-5 and signoff-7 (`routing`); ECO signoff-7 |
+| DRC, LVS | no class of error beyond a stock block's | pass (`drc` on the command's default sample of windows, `lvs` traced to the cells' pins) | pass | signoff-6 and signoff-7; ECO signoff-7 |
+| power | reported | 89.9 mW at TT from the workload run | 90.4 mW | signoff-6 and signoff-7; ECO signoff-7 |
+| instances | about 50,000 (estimate) | 72,182 at synthesis, 81,089 routed without fillers | 81,192 routed without fillers | signoff-6 and signoff-7; ECO signoff-7 |
+| ECO changes | reported |  | 103 cells added, 0 removed, 71 resized, 5 moved; 31,645 nets rerouted (the route took every net's wires off after a stop, `runs/signoff-7.rst`) | signoff-7 (`frozen`) |
+| bench mutants | at least 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (seed 2: 29 of 30, 19 of 20, the two survivors change no port, `tests/cases/README.rst`) | the same RTL | signoff-7 (30 of 30, 20 of 20), `make function` at 728b410 (seed 2) |
+| coverage | 90% of lines and branches | 100% and 100% (1,237 lines, 432 branches) | the same RTL | signoff-7, and in CI |
+| no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | `make xcheck` in CI and in `make signoff` (signoff-7) |
 
-What is still open, in `signoff/pending`:
+`signoff/pending` is empty: nothing that the command checks is open on either database.
 
-- The ECO on route-6 (route-5 rebuilt): its loss, repair and shift stages ran with route-5's figures (64 slow loads split, setup loss at SS 42.6 ps measured), and its detailed route was killed for lack of memory three minutes in, beside the frozen design's sign-off run (`runs/signoff-6.rst`). Until it is routed and signed off, its figures are those of signoff-4 on route-4.
+Open, and not a pending row:
 
-Open but not a pending row:
-
-- Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps against 45.5.
-- Each slow-load round's route of the changed nets stopped on a scan-enable pin without an access point, beside which nothing had changed, and had to route every net again; why was not found (`runs/route-5.rst`). The flow now routes every net in those rounds at once (`runs/route-6.rst`).
+- Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on the frozen design and 152.5 ps on the ECO, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps) against 45.5.
+- The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5 and in the ECO's route on route-5 and route-6. Why was not found. The flow now routes every net in those rounds at once (`runs/route-6.rst`); the ECO still tries the changed nets first and then routes every net, so its route took 74 minutes and its `[frozen]` count of rerouted nets (31,645) is far above what its 248 changed nets need (`runs/signoff-7.rst`).
 - Design review 27 (the 16-cycle ordering window behind long bank waits) fails on the RTL in the bench case `order_after_long_waits`, which runs only when named, and has no fix yet. `doc/interface.rst` says what the ports show.
+- No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
 CI took 14.0 minutes (15 steps passed) from a clean checkout of e743b05, beside no other run.
 
@@ -68,8 +70,8 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages; `finish` first runs the two slow-load rounds with their routes of the changed nets and the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`) |
-| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; the frozen design alone took 4.6 hours on 12 threads from a clean checkout in route-6, and the ECO's detailed route needs about 29 GB, so nothing heavy may run beside it) |
-| `make views`, `views-eco`, `pin-order` | the hand-off views of each database under `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF, SDC of each mode, pin order), and the comparison of the two pin orders |
+| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; the frozen design alone took 4.6 hours on 12 threads from a clean checkout in route-6 and the ECO about 1.5 hours more in signoff-7, and the ECO's detailed route needs about 30 GB, so nothing heavy may run beside it) |
+| `make views`, `views-eco`, `pin-order` | the hand-off views of each database under `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF, SDC of each mode, pin order), and the comparison of the two pin orders; `scripts/model_figures.py build/views` (or `build/views/eco`) prints the timing-model figures that `doc/integration.rst` quotes |
 | `make xcheck`, `check-floorplan`, `check-layout DB=...`, `check-banned`, `scan-shift DB=...`, `ir-estimate` | the project's own checks (each has a `-bad` target that must see its failing inputs fail) |
 | `make place-image`, `final-image` | the layout pictures |
 
