@@ -345,7 +345,7 @@ The ECO's timing models are written from the updated kit's Liberty, and its SPEF
    * - setup loss of the frozen design on the updated kit, before the ECO
      - 42.6 ps at SS (+10.7 to -31.9 ps, route-6)
    * - instances added, removed, resized and moved, nets rerouted
-     - 103, 0, 71 and 5; 31,645 nets (signoff-7): the ECO's route took the wires off every net after a stop in its route of the changed nets, so most nets have new wires
+     - 103, 0, 71 and 5; 31,645 nets (signoff-7): the ECO's route took the wires off every net after a stop in its route of the changed nets, so 31,645 of its 82,236 signal nets (38%) have new wires
    * - setup and hold slack on the updated kit
      - setup SS +10.4 ps, TT +146.0 ps, FF +199.1 ps; hold +16.0, +8.6 and +2.6 ps in both modes (signoff-7)
    * - slews over the limit on the updated kit

@@ -88,7 +88,7 @@ Hazards
 
 - Extraction drops the router's patches from the wires, so no session that extracts writes a database, and the finishing stage writes its own before extracting.
 - The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The make rule keeps such pins from the log, and the second and last attempt takes the wires off every net and routes them all again on their guides (the flow's for the nets that the ECO left alone). Removing the wires of the named nets alone did not serve: the flow's post-route repair in route-3 stopped again on another pin.
-  On route-5 and on route-6 the first attempt stopped so each time, so the ECO of signoff-7 has new wires on most nets (31,645 nets rerouted against the frozen database, where the changed cells touch 248), though its cells changed little (103 added, 71 resized, 5 moved). The cause of the stop was not found.
+  On route-5 and on route-6 the first attempt stopped so each time, so the ECO of signoff-7 has new wires on 38% of its signal nets (31,645 of 82,236 rerouted against the frozen database, where the changed cells touch 248), though its cells changed little (103 added, 71 resized, 5 moved). The cause of the stop was not found.
 
 Checks
 ------

@@ -10,7 +10,7 @@ The ECO's route
 ``make eco THREADS=8`` ran alone on the machine from 03:30, so that its router's memory (about 29 GB, ``runs/signoff-6.rst``) met no other run.
 It started at the detailed route, since the loss, repair and shift stages of route-6 were up to date.
 
-- Attempt 1 routed the changed nets and stopped after about 29 minutes on ``[ERROR DRT-1231] Pin u_verdict.g_slot\[1\].word\[207\]$_DFF_P_/D does not have access point``, as the slow-load rounds of route-5 had on another pin. No cell next to that flop had changed.
+- Attempt 1 routed the changed nets and stopped after about 28 minutes on ``[ERROR DRT-1231] Pin u_verdict.g_slot\[1\].word\[207\]$_DFF_P_/D does not have access point``, as the slow-load rounds of route-5 had on another pin. No cell next to that flop had changed.
 - Attempt 2 took the wires off every net and routed them all again (``ROUTE every net: 81659 nets lost their wires and are routed on their guides``): 45 minutes, peak 30.4 GB, ``ROUTE 0 violations after detailed routing``.
 - The threshold swaps on the routed wires read the extraction with the raised capacitance. They started from setup -36.5 ps at SS on 6 endpoints (bank write data behind ``u_rec_store.rq_held``), where the repair stage's estimate had been +21.2 ps, and ended at +10.4 ps after 39 swaps, with hold +2.6 ps at FF and no slower flavour needed for hold.
 - The finishing stage added fillers, wrote the GDS, netlist and SPEF, and printed:
@@ -80,7 +80,7 @@ Its report's figures on the updated kit:
 Further: ``clk`` skew 152.5 ps at SS; clock pin slew 23.6 ps at TT; static IR drop 1.71% on VDD and 1.07% on VSS; 90.4 mW at TT in the workload run; 81,192 placed cells, 11,564 um2 of cells, 60.00%; 564,664 um of wire, 0 router violations, 0 opens and shorts; ``drc`` and ``lvs`` pass.
 The ``[frozen]`` figures against the frozen database: 103 cells added, 0 removed, 71 resized, 5 moved, 31,645 nets rerouted.
 The finishing stage's own count of rerouted nets (23,636) is lower than the command's; the two count differently, and the command's figure is the one reported.
-Either way, most of the block's nets have new wires: that comes from attempt 2, which routed every net again, not from the 248 nets that the repair stage changed.
+Either way, 38% of the 82,236 signal nets have new wires: that comes from attempt 2, which routed every net again, not from the 248 nets that the repair stage changed.
 ``--record`` renewed the ECO's rows of ``runs/signoff.csv`` (setup 0.010389 ns, hold 0.002645 ns, 90.402 mW, 11,564.3 um2, 564,664 um).
 
 Release runs
