@@ -142,3 +142,8 @@ Hand-off views of the ECO
     FF                      335.2           -66.4          170.9                           269.0
 
 The script was seen to fail (exit 1) on a copy of the SS model cut short after 20,000 characters.
+
+CI
+--
+
+``.ci/run`` from a clean clone of ac0234d, with an empty ``HOME`` and beside no other run: ``ci: 15 passed, 0 failed in 1106 s`` (18.4 minutes).
