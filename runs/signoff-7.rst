@@ -10,7 +10,7 @@ The ECO's route
 ``make eco THREADS=8`` ran alone on the machine from 03:30, so that its router's memory (about 29 GB, ``runs/signoff-6.rst``) met no other run.
 It started at the detailed route, since the loss, repair and shift stages of route-6 were up to date.
 
-- Attempt 1 routed the changed nets and stopped after about 28 minutes on ``[ERROR DRT-1231] Pin u_verdict.g_slot\[1\].word\[207\]$_DFF_P_/D does not have access point``, as the slow-load rounds of route-5 had on another pin. No cell next to that flop had changed.
+- Attempt 1 routed the changed nets and stopped after about 28 minutes on ``[ERROR DRT-1231] Pin u_verdict.g_slot\[1\].word\[207\]$_DFF_P_/D does not have access point``, as the slow-load rounds of route-5 had on another pin. None of the flop's five nets (D, QN, SE, SI and its clock leaf) is among the 248 that the repair stage gave to the route (``build/eco/reports/eco_repair/rerouted_nets.txt``); whether a changed cell stands next to it was not looked at.
 - Attempt 2 took the wires off every net and routed them all again (``ROUTE every net: 81659 nets lost their wires and are routed on their guides``): 45 minutes, peak 30.4 GB, ``ROUTE 0 violations after detailed routing``.
 - The threshold swaps on the routed wires read the extraction with the raised capacitance. They started from setup -36.5 ps at SS on 6 endpoints (bank write data behind ``u_rec_store.rq_held``), where the repair stage's estimate had been +21.2 ps, and ended at +10.4 ps after 39 swaps, with hold +2.6 ps at FF and no slower flavour needed for hold.
 - The finishing stage added fillers, wrote the GDS, netlist and SPEF, and printed:

@@ -12,35 +12,39 @@ A file, pin, arc or load index that is not found is an error (exit 1), never a b
 """
 import re
 import sys
+from pathlib import Path
+
+# The Liberty group reader of the kit update (comments and strings skipped, every brace matched).
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / 'eco'))
+from kit import KitError, child_groups  # noqa: E402
 
 LOAD = 5.76
 
 
+def groups(text, start, end, keyword):
+    """(name, body) of every group of that keyword directly inside text[start:end]."""
+    return [(name, text[body:close - 1])
+            for kind, name, _, body, close in child_groups(text, start, end) if kind == keyword]
+
+
 def pin_blocks(text):
-    """Yield (pin name, body) for every pin(...) group, matched by braces."""
-    for m in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
-        depth, i = 1, m.end()
-        while depth and i < len(text):
-            if text[i] == '{':
-                depth += 1
-            elif text[i] == '}':
-                depth -= 1
-            i += 1
-        if depth:
-            raise ValueError(f'unbalanced braces in pin {m.group(1)}')
-        yield m.group(1), text[m.end():i - 1]
+    """(pin name, body) of every pin of the model's cell, those inside a bus among them."""
+    library = child_groups(text, 0, len(text))
+    if len(library) != 1 or library[0][0] != 'library':
+        raise ValueError('not one library group')
+    cells = [g for g in child_groups(text, library[0][3], library[0][4] - 1) if g[0] == 'cell']
+    if len(cells) != 1:
+        raise ValueError(f'{len(cells)} cells in the library, one expected')
+    _, _, _, body, close = cells[0]
+    for kind, name, _, inner, inner_close in child_groups(text, body, close - 1):
+        if kind == 'pin':
+            yield name, text[inner:inner_close - 1]
+        elif kind == 'bus':
+            yield from groups(text, inner, inner_close - 1, 'pin')
 
 
 def timing_groups(body):
-    for m in re.finditer(r'timing\(\)\s*\{', body):
-        depth, i = 1, m.end()
-        while depth:
-            if body[i] == '{':
-                depth += 1
-            elif body[i] == '}':
-                depth -= 1
-            i += 1
-        yield body[m.end():i - 1]
+    return [b for _, b in groups(body, 0, len(body), 'timing')]
 
 
 def attr(group, name):
@@ -122,5 +126,5 @@ def main():
 if __name__ == '__main__':
     try:
         main()
-    except (OSError, ValueError) as e:
+    except (OSError, ValueError, KitError) as e:
         sys.exit(f'model_figures: {e}')

@@ -21,6 +21,8 @@ The placement density of run place-5 is in `doc/images/place.png`.
 The RTL is frozen at cf8f068, with two changes since, each with its reason in its commit: the banks' write-data selects take copies of the acked-value mask (signoff-1's setup miss), and that select is written so that Icarus reads it (8c74552).
 The outline is the frozen one (`doc/plan.rst`, RTL freeze).
 
+The runs that the table names: signoff-6 is the frozen design of route-6 (built from a clean checkout of 4eb168c with 02dbadd's route change, `runs/route-6.rst`); signoff-7 is the same database and its ECO, finished and signed off with the scripts of 59332cf, which are those of release 1.0 (`v1.0`, `runs/signoff-7.rst`). Figures from older runs name their commit in the cell.
+
 | target | specification | frozen design | ECO, updated kit | from |
 |---|---|---|---|---|
 | core clock, setup at SS with OCV | 0.909 ns, slack >= 0 after routing | +10.7 ps | +10.4 ps | signoff-6 and signoff-7; ECO signoff-7 |
@@ -38,7 +40,7 @@ The outline is the frozen one (`doc/plan.rst`, RTL freeze).
 | SLVT share | at most 25% of instances | 5.52% (4,474 of 81,089 cells) | 5.57% (4,525 of 81,192 cells) | `make check-layout` on route-6 and its ECO (signoff-7) |
 | banned cells of the kit update | none in the ECO | none in the frozen design (0 of each kind, the ECO's repair stage on route-6) | none: 0 of each kind replaced, and `make check-banned` finds 0 in the ECO database | signoff-7 |
 | static IR drop | at most 2% per rail | VDD 1.71% (M9 pin shapes as ideal sources) | VDD 1.71% | signoff-6 and signoff-7; ECO signoff-7 |
-| routing layers | signals M1 to M7 | M2 to M7 for signals, M8 and M9 power only; 0 router violations | the same; 0 router violations | route-5, signoff-5 and signoff-7 (`routing`); ECO signoff-7 |
+| routing layers | signals M1 to M7 | M2 to M7 for signals, M8 and M9 power only; 0 router violations | the same; 0 router violations | signoff-6 and signoff-7 (`routing`); ECO signoff-7 |
 | DRC, LVS | no class of error beyond a stock block's | pass (`drc` on the command's default sample of windows, `lvs` traced to the cells' pins) | pass | signoff-6 and signoff-7; ECO signoff-7 |
 | power | reported | 89.9 mW at TT from the workload run | 90.4 mW | signoff-6 and signoff-7; ECO signoff-7 |
 | instances | about 50,000 (estimate) | 72,182 at synthesis, 81,089 routed without fillers | 81,192 routed without fillers | signoff-6 and signoff-7; ECO signoff-7 |
