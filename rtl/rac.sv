@@ -54,6 +54,7 @@ module rac #(
   logic       setup_release;
   logic       setup_done;
   logic       rsp_setup_written;
+  logic       rsp_late;
   logic       sweep_active;
   logic [7:0] sweep_index;
   logic       sweep_done;
@@ -211,6 +212,7 @@ module rac #(
     .setup_mtu         (setup_mtu),
     .setup_monitor     (setup_monitor),
     .rsp_setup_written (rsp_setup_written),
+    .rsp_late          (rsp_late),
     .setup_release     (setup_release),
     .setup_done        (setup_done),
     .sweep_active      (sweep_active),
@@ -254,6 +256,7 @@ module rac #(
     .setup_monitor          (setup_monitor),
     .setup_release          (setup_release),
     .rsp_setup_written      (rsp_setup_written),
+    .rsp_late               (rsp_late),
     .sweep_active           (sweep_active),
     .sweep_index            (sweep_index),
     .cpl_wr_en              (cpl_wr_en),

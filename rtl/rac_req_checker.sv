@@ -21,6 +21,7 @@ module rac_req_checker (
   input  logic [2:0]   setup_mtu,
   input  logic         setup_monitor,
   input  logic         rsp_setup_written,   // response side has written the setup back
+  input  logic         rsp_late,            // a response accepted 14 or more cycles ago is still in its pipeline
   output logic         setup_release,       // both taps may take descriptors again
   output logic         setup_done,
 
@@ -137,7 +138,7 @@ module rac_req_checker (
         s0_setup <= s0_insert;
       end
       skid_valid <= skid_valid_next;
-      tready_q   <= !sweep_active && rq_room && !hold_next && !skid_valid_next;
+      tready_q   <= !sweep_active && rq_room && !hold_next && !skid_valid_next && !rsp_late;
       sequence_count <= sequence_next;
       accepted_q     <= accept;
       hold_q        <= hold_next;

@@ -24,6 +24,7 @@ module rac_rsp_checker #(
   input  logic                       setup_monitor,
   input  logic                       setup_release,
   output logic                       rsp_setup_written,
+  output logic                       rsp_late,          // a response accepted 14 or more cycles ago is still in the pipeline
 
   // init sweep
   input  logic                       sweep_active,
@@ -1449,6 +1450,66 @@ module rac_rsp_checker #(
       back_stall_q <= back_stall_next;
     end
   end
+
+  // RESPONSE AGES
+  // A request reads the completion pointer in the cycle after its acceptance edge. Every response accepted
+  // 16 or more cycles before that edge must have written the pointer by then, however long its record read
+  // waited (design review 27), so the request tap is held not ready for a cycle after any cycle in which a
+  // response of age 14 or more is still in stages 0 to 6. Ages count from 0 in the first cycle after the
+  // acceptance edge and stop at 15.
+  function automatic logic [3:0] older(input logic [3:0] age);
+    return (age == 4'd15) ? age : age + 4'd1;
+  endfunction
+
+  logic [3:0] skid_age;
+  logic [3:0] s0_age, s1_age, s2_age, s3_age, s4_age, s5_age, s6_age;
+  logic [7:0] stage_late;
+
+  always_ff @(posedge clk) begin
+    if (tready_q && !s0_free) begin
+      skid_age <= 4'd0;
+    end else begin
+      skid_age <= older(skid_age);
+    end
+
+    if (!s0_free) begin
+      s0_age <= older(s0_age);
+    end else if (skid_valid) begin
+      s0_age <= older(skid_age);
+    end else begin
+      s0_age <= 4'd0;
+    end
+
+    if (front_stall) begin
+      s1_age <= older(s1_age);
+      s2_age <= older(s2_age);
+    end else begin
+      s1_age <= older(s0_age);
+      s2_age <= older(s1_age);
+    end
+
+    if (back_stall_q) begin
+      s3_age <= older(s3_age);
+      s4_age <= older(s4_age);
+      s5_age <= older(s5_age);
+      s6_age <= older(s6_age);
+    end else begin
+      s3_age <= older(s2_age);
+      s4_age <= older(s3_age);
+      s5_age <= older(s4_age);
+      s6_age <= older(s5_age);
+    end
+  end
+
+  assign stage_late[0] = skid_valid && (skid_age >= 4'd14);
+  assign stage_late[1] = s0_valid && !s0_setup && (s0_age >= 4'd14);
+  assign stage_late[2] = s1_valid && !s1_setup && (s1_age >= 4'd14);
+  assign stage_late[3] = s2_valid && !s2_setup && (s2_age >= 4'd14);
+  assign stage_late[4] = s3_valid && !s3_setup && (s3_age >= 4'd14);
+  assign stage_late[5] = s4_valid && !s4_setup && (s4_age >= 4'd14);
+  assign stage_late[6] = s5_valid && !s5_setup && (s5_age >= 4'd14);
+  assign stage_late[7] = s6_valid && !s6_setup && (s6_age >= 4'd14);
+  assign rsp_late      = stage_late != 8'd0;
 
   // CONTEXT MACROS (QP[7] selects the macro)
   for (genvar half = 0; half < 2; half++) begin : g_context
