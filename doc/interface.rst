@@ -423,10 +423,12 @@ A response sees a request of the same QP when the request was accepted 16 or mor
 Within 16 cycles the order is free: the outcome is that of either order.
 On a real link a response follows its request by far more than 16 cycles.
 
-The response direction holds only while a response's stall cycles add up to 9 or fewer.
-When five or more acknowledges complete records in one bank just ahead of it, with request writes to that bank between them, a response can stall 10 cycles, and a request of its QP accepted exactly 16 cycles after it then reads the completion pointer in the cycle in which the response writes it.
-That request is judged OVERFLOW where this section requires OK.
-This is an open fault of the RTL (design review, finding 27), shown by the bench case ``order_after_long_waits``, which is kept as a listed miss.
+A response's record read can wait behind writes to its bank for many cycles (five or more acknowledges that complete records in that bank just ahead of it, with request writes between them, make it wait 10 cycles or more).
+So that the request direction holds through such waits, the request tap is held not ready while an old response is still being checked.
+Take a response accepted at the edge that ends cycle ``a``, which writes its completion in cycle ``w``, the cycle in which its verdict enters the lane.
+Without waits ``w`` is ``a + 7``, and a response that waited ``L`` cycles in all has ``w = a + 7 + L``.
+When ``w`` is ``a + 15`` or later (``L`` of 8 or more), ``rq_tready`` is low in cycles ``a + 16`` to ``w + 1``, which is ``L - 7`` cycles.
+A request accepted 16 or more cycles after the response therefore always sees its completion, and a request of any QP may be held.
 
 QP setup
 ~~~~~~~~
