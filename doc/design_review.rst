@@ -150,8 +150,8 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
    * - 27
      - The response direction of the 16-cycle ordering window between the taps holds only while a descriptor's stall cycles add up to 9 or fewer, which the 10-cycle read-wait pattern does not guarantee. Run on the RTL: five acknowledges complete records in bank 0 just ahead of an Only whose QP has four requests outstanding, with request writes to bank 0 between them. The Only stalls 10 cycles (14 behind seven acknowledges), and a request of its QP accepted 16 cycles after the Only reads the completion pointer in the cycle in which the Only writes it, so it is OVERFLOW where the interface requires OK. With four acknowledges ahead the stall stays at 9 or fewer and the request is OK.
      - moderate
-     - Open. The failure is confirmed and no fix is chosen yet: a bound on the stalls that a response can collect, or a wider window in the interface.
-     - ``review`` (``order_after_waits`` passes on each of the four banks, ``order_after_long_waits`` fails and runs only when named)
+     - Fixed in the RTL. Every stage of the response pipeline keeps its descriptor's age, and a response of age 14 or more holds the request tap not ready in the next cycle, so no request is accepted until every response accepted 16 or more cycles before it has written its completion pointer (plan, request tap hold). The interface states the hold at the ports. The requests of ``order_after_long_waits``, OVERFLOW before, are OK and follow their Only by 19 and 23 cycles.
+     - ``review`` (``order_after_waits`` on each of the four banks, ``order_after_long_waits``, ``order_after_random_waits``)
    * - 28
      - One QP with atomics in slots 0 and 1 whose acknowledges arrive back to back: the second issues its record read before the first has decided whether it completes slot 0, so it could read the wrong record. The same two cycles apart, after a read's Last, and for a replay decision right behind.
      - serious

@@ -177,15 +177,30 @@ Every input was closed with a ``BUFx4_ASAP7_75t_R`` as its driver, and each outp
      - not timed
      - 2 fF
    * - ``shift``
-     - ``scan_in``, both taps, ``vd_tready``, ``ring_in_valid``, ``ring_in_data`` (inputs)
+     - ``scan_in``, both taps, ``vd_tready`` (inputs)
      - ``clk``
      - 4.0 ns, 0
      -
    * - ``shift``
-     - every output
+     - ``ring_in_valid``, ``ring_in_data`` (inputs)
+     - ``ring_clk``
+     - 4.0 ns, 0
+     -
+   * - ``shift``
+     - both tap readies, the verdict outputs, ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
      - 5.0 ns, 0
      - 5 fF
+   * - ``shift``
+     - ``ring_out_valid``, ``ring_out_data``, ``scan_out[7]``
+     - ``ring_clk``
+     - 5.0 ns, 0
+     - 5 fF
+   * - ``shift``
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 909 ps to the synchronizers, no hold
+     -
 
 Tap ready, the verdict outputs and the ring outputs come straight from registers, and every tap input is registered in the cycle that it arrives.
 
