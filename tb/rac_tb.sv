@@ -181,7 +181,14 @@ package rac_tb_pkg;
   bit         timed_offered;
   tap_item_t  timed_item;
   int         timed_after;
+  longint     timed_from;              // first edge at which the timed request is offered
   longint     timed_accepted;
+
+  // Request tap while a timed request is owed
+  longint     tap_open_edges[$];       // rq_tready high
+  longint     tap_shut_edges[$];       // rq_tready low with no request in flight
+  longint     response_hold_from[$];   // hold behind each response that waited 8 or more cycles
+  longint     response_hold_to[$];
 
   function void accept_descriptor(int tap, tap_item_t item);
     expect_t entry;
@@ -237,6 +244,10 @@ package rac_tb_pkg;
     latency = int'(cycle - entry.accepted);
     if (lane == 1 && mark_armed && entry.descriptor == mark_data)
       mark_latency = latency;
+    if (lane == 1 && mark_armed && latency >= 16) begin
+      response_hold_from.push_back(entry.accepted + 16);
+      response_hold_to.push_back(cycle);
+    end
     if (latency > max_latency)
       max_latency = latency;
     if (latency > class_latency[lane][got[3:0]])
@@ -325,6 +336,7 @@ package rac_tb_pkg;
       offer[0] = 1;
       timed_pending = 0;
       timed_offered = 1;
+      timed_from = cycle + 1;
       return;
     end
     if (idle_left[tap] > 0) begin
@@ -395,6 +407,12 @@ package rac_tb_pkg;
         end
       awaiting_ready = 1;
     end else begin
+      if (mark_armed && (timed_pending || timed_offered)) begin
+        if (ready[0])
+          tap_open_edges.push_back(cycle);
+        else if (expect_queue[0].size() == 0)
+          tap_shut_edges.push_back(cycle);
+      end
       if (reset_edges > 0)
         core_release_cycle = cycle;
       reset_edges = 0;
@@ -3659,11 +3677,12 @@ package rac_tb_pkg;
     end
   endtask
 
-  // A request accepted 16 cycles after a response of its QP must see the response's completion, also when the
-  // response's record read waits behind acknowledges and request writes on its bank. Acknowledges complete
-  // records in one bank just ahead of an Only whose QP has four requests outstanding, twelve requests write that
-  // bank, and a fifth request of the Only's QP follows the Only by exactly 16 cycles. It is OK when it sees the
-  // completion and OVERFLOW when it does not. The idle cycles ahead of each descriptor set the pattern.
+  // A request accepted 16 or more cycles after a response of its QP must see the response's completion, also
+  // when the response's record read waits behind acknowledges and request writes on its bank. Acknowledges
+  // complete records in one bank just ahead of an Only whose QP has four requests outstanding, twelve requests
+  // write that bank, and a fifth request of the Only's QP is offered from 16 cycles after the Only. It is OK when
+  // it sees the completion and OVERFLOW when it does not. The idle cycles ahead of each descriptor set the
+  // pattern.
   int         worst_latency;
   int         widest_gap;
   int         trials;
@@ -3697,6 +3716,10 @@ package rac_tb_pkg;
     mark_armed = 1;
     mark_accepted = 0;
     mark_latency = -1;
+    tap_open_edges.delete();
+    tap_shut_edges.delete();
+    response_hold_from.delete();
+    response_hold_to.delete();
     timed_item = '{data: with_noise(0, request_descriptor(OP_READ, x, 4, 0, 10)), idle: 0, want: RQ_OK,
                    generated: 0, ambiguous: 0};
     timed_after = 16;
@@ -3719,10 +3742,53 @@ package rac_tb_pkg;
     note($sformatf("%0d acknowledges: the Only of QP %0d waited %0d cycles, the request followed it by %0d cycles",
                    acks.size(), x, mark_latency - 8, timed_accepted - mark_accepted));
 
+    check_request_holds(x);
+
     for (int k = 1; k < 5; k++)
       response(OP_ONLY, x, 24'(k), RS_OK, 10);
     settle();
   endtask
+
+  // A response that waited 8 or more cycles holds the request tap from 16 cycles after it to the cycle after its
+  // verdict entered the lane. Outside such holds the tap may be not ready only while a request is in flight,
+  // since its record write can wait for the bank. Each wait is taken from the verdict latency, which is exact only
+  // while vd_tready stays high.
+  function void check_request_holds(bit [7:0] qp);
+    int     wait_cycles;
+    longint release_edge;
+    longint latest_accept;
+
+    // Ready inside a hold
+    foreach (tap_open_edges[e])
+      foreach (response_hold_from[h])
+        if (tap_open_edges[e] >= response_hold_from[h] && tap_open_edges[e] <= response_hold_to[h])
+          fail($sformatf("rq_tready was high %0d cycles after a response that waited %0d cycles, inside its hold",
+                         tap_open_edges[e] - response_hold_from[h] + 16,
+                         response_hold_to[h] - response_hold_from[h] + 8));
+
+    // Not ready outside the holds
+    foreach (tap_shut_edges[e]) begin
+      bit held;
+      held = 0;
+      foreach (response_hold_from[h])
+        if (tap_shut_edges[e] >= response_hold_from[h] && tap_shut_edges[e] <= response_hold_to[h])
+          held = 1;
+      if (!held)
+        fail($sformatf("rq_tready was low %0d cycles after the Only of QP %0d, with no hold and no request in flight",
+                       tap_shut_edges[e] - mark_accepted, qp));
+    end
+
+    // Timed request
+    // A write still on offer 16 cycles after the Only delays the timed request, which is then due from its own
+    // offer on.
+    wait_cycles = mark_latency - 8;
+    release_edge = mark_accepted + timed_after + (wait_cycles >= 8 ? wait_cycles - 7 : 0);
+    latest_accept = timed_from > release_edge ? timed_from : release_edge;
+    if (timed_accepted > latest_accept)
+      fail($sformatf("the Only of QP %0d waited %0d cycles, so its request offered at +%0d was due at +%0d, not +%0d",
+                     qp, wait_cycles, timed_from - mark_accepted, latest_accept - mark_accepted,
+                     timed_accepted - mark_accepted));
+  endfunction
 
   // The counters are class members, reset and read in functions of their own, because Verilator 5.046 gives a
   // read right after nested loops that wait the value assigned before the loops
@@ -3758,13 +3824,40 @@ package rac_tb_pkg;
     end
   endtask
 
-  // Five and seven acknowledges ahead of the Only stall it for 10 and 14 cycles in this design, so the request
-  // 16 cycles behind it does not see its completion. Both patterns came from a random search of these idle counts.
+  // Five and seven acknowledges ahead of the Only make it wait 10 and 14 cycles. Both patterns came from a random
+  // search of these idle counts.
   task order_after_long_waits();
     order_counts_reset();
     order_after_wait('{12, 0, 0, 0, 0}, 0, '{0, 2, 1, 0, 2, 2, 1, 2, 1, 1, 1, 1});
     order_after_wait('{4, 0, 0, 0, 0, 0, 1}, 1, '{0, 1, 1, 0, 2, 1, 0, 2, 1, 1, 0, 2});
     order_counts_report("five and seven acknowledges");
+  endtask
+
+  // Five to eight acknowledges ahead of the Only, with random idle cycles ahead of the first acknowledge (0 to 13),
+  // the others (0 or 1), the Only and each of the twelve writes (0 to 2), 64 trials on each bank. The counts come
+  // from a seed of the case's own, so a +case run and every bench seed repeat the same patterns.
+  int pattern_seed;
+
+  task order_after_random_waits();
+    pattern_seed = 1;
+    for (int bank = 0; bank < 4; bank++) begin
+      order_counts_reset(bank);
+      for (int trial = 0; trial < 64; trial++) begin
+        int ack_idle[$];
+        int only_idle;
+        int write_idle[12];
+        int acks;
+        acks = $dist_uniform(pattern_seed, 5, 8);
+        ack_idle.push_back($dist_uniform(pattern_seed, 0, 13));
+        for (int k = 1; k < acks; k++)
+          ack_idle.push_back($dist_uniform(pattern_seed, 0, 1));
+        only_idle = $dist_uniform(pattern_seed, 0, 2);
+        foreach (write_idle[n])
+          write_idle[n] = $dist_uniform(pattern_seed, 0, 2);
+        order_after_wait(ack_idle, only_idle, write_idle);
+      end
+      order_counts_report($sformatf("five to eight acknowledges on bank %0d", bank));
+    end
   endtask
 
   task run_review();
@@ -3807,9 +3900,10 @@ package rac_tb_pkg;
       ack_then_reuse();
     if (case_on("order_after_waits"))
       order_after_waits();
-    // Fails on this RTL (design review 27), so it runs only when named
-    if (case_name == "order_after_long_waits")
+    if (case_on("order_after_long_waits"))
       order_after_long_waits();
+    if (case_on("order_after_random_waits"))
+      order_after_random_waits();
     check_counters("after the review cases");
     check_log("after the review cases", 1);
   endtask
