@@ -444,7 +444,7 @@ Throughput, latency and back-pressure
 
 Each tap accepts one descriptor per cycle while its lane has room and no record bank is contended.
 A request's record write or a response's record read that meets another access to the same bank waits one cycle, and the tap concerned may then drop ``tready`` for a cycle.
-Such waits add up when several accesses queue on one bank, so a tap can stay not ready for several cycles in a row (the plan bounds each wait), and every younger descriptor of that tap is delayed as long.
+Such waits add up when several accesses queue on one bank, so a tap can stay not ready for several cycles in a row (the plan bounds each wait, and the waits of one response add up), and every younger descriptor of that tap is delayed as long.
 The latency, from the edge that accepts a descriptor to the edge at which the aggregator can take its verdict with ``vd_tready`` high, is at most 9 cycles without contention for every class, replays included (6 for a request and 8 for a response in this design).
 A tap is ready only while its lane has room for every descriptor in flight, so ``vd_tready`` low never loses a verdict and never stalls a descriptor inside the pipeline.
 With ``vd_tready`` low the taps fall not ready within a few cycles.
