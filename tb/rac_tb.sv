@@ -3692,6 +3692,7 @@ package rac_tb_pkg;
   task order_after_wait(input int ack_idle[$], input int only_idle, input int write_idle[12]);
     bit [7:0] x;
     bit [7:0] acks[$];
+    bit [63:0] values[$];
     bit [7:0] writers[12];
 
     if (pool_left < 13 + ack_idle.size()) begin
@@ -3724,8 +3725,10 @@ package rac_tb_pkg;
                    generated: 0, ambiguous: 0};
     timed_after = 16;
     timed_pending = 1;
-    foreach (acks[k])
-      response(OP_ATOMIC_ACK, acks[k], 0, RS_OK, 0, {$urandom, $urandom}, 0, ack_idle[k]);
+    foreach (acks[k]) begin
+      values.push_back({$urandom, $urandom});
+      response(OP_ATOMIC_ACK, acks[k], 0, RS_OK, 0, values[k], 0, ack_idle[k]);
+    end
     tap_queue[1].push_back('{data: mark_data, idle: only_idle, want: RS_OK, generated: 0, ambiguous: 0});
     foreach (writers[n])
       request(OP_READ, writers[n], 0, RQ_OK, 0, 10, write_idle[n]);
@@ -3743,6 +3746,16 @@ package rac_tb_pkg;
                    acks.size(), x, mark_latency - 8, timed_accepted - mark_accepted));
 
     check_request_holds(x);
+
+    // Records left in the bank
+    // A record whose acked-value write was lost replays as REPLAY whatever the value, so only the wrong value
+    // shows the loss. The right value and the writers' Onlys show a write that landed on another record.
+    foreach (acks[k]) begin
+      response(OP_ATOMIC_ACK, acks[k], 0, RS_REPLAY_VALUE, 0, ~values[k]);
+      response(OP_ATOMIC_ACK, acks[k], 0, RS_REPLAY, 0, values[k]);
+    end
+    foreach (writers[n])
+      response(OP_ONLY, writers[n], 0, RS_OK, 10);
 
     for (int k = 1; k < 5; k++)
       response(OP_ONLY, x, 24'(k), RS_OK, 10);
