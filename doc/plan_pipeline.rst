@@ -234,4 +234,4 @@ Ordering between the taps
 A response that sees a new issue pointer also sees its record, since the record write is issued with the pointer write and the bank is read two stages after the pointer.
 Without contention the window is 7 cycles, inside the specification's 16.
 The request pipeline can stall for at most 8 cycles while a descriptor is in it (2 for its own write and 2 for each of the three ahead of it), which keeps that direction within 12 cycles.
-The response direction stays within 16 only while its stall cycles add up to 9 or fewer, and the read wait above does not bound that in every case.
+The response direction stays within 16 only while its stall cycles add up to 9 or fewer, which the read waits above do not bound, so the request tap hold (above) keeps every request out until the older responses have written their pointers.
