@@ -169,10 +169,10 @@ Request tap hold
 ~~~~~~~~~~~~~~~~
 
 The waits of one response add up when it stalls more than once, and the bench finds totals of 10 and 14 cycles behind five and seven acknowledges.
-A response that waits 8 or more cycles in all writes its completion pointer after a request accepted 16 cycles behind it has read the pointer, which would break the ordering window between the taps (design review, finding 27).
+A response that waits 10 or more cycles in all writes its completion pointer in or after the cycle in which a request accepted 16 cycles behind it reads the pointer, which would break the ordering window between the taps (design review, finding 27).
 Each stage of the response pipeline and its skid entry therefore keep the age of their descriptor, counted from 0 in the first cycle after acceptance and stopping at 15.
 Any response of age 14 or more takes the request tap's ``tready`` low in the next cycle, so no request is accepted until every response accepted 16 or more cycles before it has written its pointer.
-The flag is an OR of eight registered compares into the ``tready`` register, and it costs the request tap nothing unless a response has waited 8 cycles.
+The flag is an OR of eight compares of registers into the ``tready`` register, so it cannot know whether an old response leaves in the current or the next cycle. It therefore starts the hold behind responses that waited 8 or 9 cycles as well, and costs the request tap nothing unless a response has waited 8 cycles.
 The interface states the hold as seen at the ports.
 
 Latency
