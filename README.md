@@ -11,14 +11,19 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
 
-**Both databases are signed off, and release 1.0 passes the release bars on both.**
+**Release 1.0 (tag `v1.0`) is signed off on both databases. The RTL on this branch has changed since (design review 27), and its frozen design is rebuilt (route-7) but not yet signed off, and its ECO not yet run.**
+
+- The RTL now holds the request tap not ready behind a response that waited 8 or more cycles, so that a request accepted 16 or more cycles after a response always sees its completion (design review 27, `doc/interface.rst`, ordering between the taps). The bench runs `order_after_long_waits` and a random search of 256 long-wait trials (`order_after_random_waits`) in its review run, with a port check of the hold; both pass, and `make function` gives lines and branches 100%, mutants 30 of 30 and 20 of 20 on this RTL.
+- Route-7 rebuilt the frozen design from this RTL with route-6's flow: the flow's own reports give setup +11.6 ps at SS and hold -0.3 ps at FF on one endpoint, 0 routing violations (`runs/route-7.rst`). The sign-off run, the layout checks, the views and the ECO were not run on it, so every figure in the table below is still release 1.0's, of the RTL before the hold (commit b99b736).
+
+Release 1.0:
 
 - The frozen design: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac** on route-6 (signoff-6, and again in signoff-7 as the first step of `make signoff`), and `signoff run --release` gives SIGNOFF PASS rac, 29 passed (signoff-7). Route-6 is route-5's flow rebuilt by `make signoff` from a clean checkout on a machine with an empty build folder; every stage figure equals route-5's (`runs/route-6.rst`).
 - The kit-update ECO on route-6: `signoff run signoff/rac_eco.toml` gives **SIGNOFF PASS rac_eco**, 29 passed, at the raised capacitance with the banned cells out of the Liberty, and `--release` gives SIGNOFF PASS rac_eco, 30 passed (signoff-7, `runs/signoff-7.rst`). `signoff/pending` is empty.
 - `make signoff` ran as one command to its end on this machine's build folder (signoff-7): it found every stage of both databases up to date, ran both sign-off runs and the project's own checks (SIGNOFF PASS on both, 69 of 69 layout checks on each database, scan shift passing on both, no banned instance, the two pin orders equal, the four-state reset check passing; 60 minutes). The build folder itself was made by `make signoff` from a clean checkout (route-6), whose ECO route was stopped there and finished later by `make eco` (signoff-7), so no single command has yet run from a clean checkout to both verdicts.
 - Release 1.0 is the commit named in `runs/release-1.0.rst`, tagged `v1.0`; its figures are those of route-6, its ECO and signoff-7. An earlier release attempt on route-4 failed the release bars on slews and is kept in the same record.
 
-The RTL is frozen at cf8f068, with two changes since, each with its reason in its commit: the banks' write-data selects take copies of the acked-value mask (signoff-1's setup miss), and that select is written so that Icarus reads it (8c74552).
+The RTL is frozen at cf8f068, with three changes since, each with its reason in its commit: the banks' write-data selects take copies of the acked-value mask (signoff-1's setup miss), that select is written so that Icarus reads it (8c74552), and the request tap hold of design review 27 (cbcab77, after release 1.0).
 The outline is the frozen one (`doc/plan.rst`, RTL freeze).
 
 The runs that the table names: signoff-6 is the frozen design of route-6 (built from a clean checkout of 4eb168c with 02dbadd's route change, `runs/route-6.rst`); signoff-7 is the same database and its ECO, finished and signed off with the scripts of 59332cf, which are those of release 1.0 (`v1.0`, `runs/signoff-7.rst`). Figures from older runs name their commit in the cell.
@@ -55,10 +60,10 @@ Open, and not a pending row:
 
 - Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on the frozen design and 152.5 ps on the ECO, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps) against 45.5.
 - The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5 and in the ECO's route on route-5 and route-6. Why was not found. The flow now routes every net in those rounds at once (`runs/route-6.rst`); the ECO still tries the changed nets first and then routes every net, so its route took 74 minutes and its `[frozen]` count of rerouted nets (31,645) is far above what its 248 changed nets need (`runs/signoff-7.rst`).
-- Design review 27 (the 16-cycle ordering window behind long bank waits) fails on the RTL in the bench case `order_after_long_waits`, which runs only when named, and has no fix yet. `doc/interface.rst` says what the ports show.
+- Design review 27 is fixed in the RTL (above), but the fixed RTL has no signed-off layout yet: route-7 needs its sign-off run (about 35 minutes), its layout checks and views, and the ECO on it (about 1.5 hours) with its sign-off.
 - No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
-CI took 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7).
+CI took 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), and 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route.
 
 ## Using the repository
 
