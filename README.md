@@ -11,15 +11,15 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`) is signed off on both databases. The RTL on this branch has changed since (design review 27), and its frozen design is rebuilt (route-7) but not yet signed off, and its ECO not yet run.**
+**Release 1.0 (tag `v1.0`) is signed off on both databases. The RTL on main has changed since (design review 27), and its frozen design is rebuilt (route-7) but not yet signed off, and its ECO not yet run.**
 
 - The RTL now holds the request tap not ready behind a response that waited 8 or more cycles, so that a request accepted 16 or more cycles after a response always sees its completion (design review 27, `doc/interface.rst`, ordering between the taps). The bench runs `order_after_long_waits` and a random search of 256 long-wait trials (`order_after_random_waits`) in its review run, with a port check of the hold; both pass, and `make function` gives lines and branches 100%, mutants 30 of 30 and 20 of 20 on this RTL.
-- Route-7 rebuilt the frozen design from this RTL with route-6's flow: the flow's own reports give setup +11.6 ps at SS and hold -0.3 ps at FF on one endpoint, 0 routing violations (`runs/route-7.rst`). The sign-off run, the layout checks, the views and the ECO were not run on it, so every figure in the table below is still release 1.0's, of the RTL before the hold (commit b99b736).
+- Route-7 rebuilt the frozen design from this RTL (cbcab77) with route-6's flow: the flow's own reports give setup +11.6 ps at SS and hold -0.3 ps at FF on one endpoint, 0 routing violations (`runs/route-7.rst`). The hold miss stands in `signoff/pending` with its figure. The sign-off run, the layout checks, the views and the ECO were not run on it, so every figure in the table below is still release 1.0's, of the RTL before the hold (commit b99b736).
 
 Release 1.0:
 
 - The frozen design: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac** on route-6 (signoff-6, and again in signoff-7 as the first step of `make signoff`), and `signoff run --release` gives SIGNOFF PASS rac, 29 passed (signoff-7). Route-6 is route-5's flow rebuilt by `make signoff` from a clean checkout on a machine with an empty build folder; every stage figure equals route-5's (`runs/route-6.rst`).
-- The kit-update ECO on route-6: `signoff run signoff/rac_eco.toml` gives **SIGNOFF PASS rac_eco**, 29 passed, at the raised capacitance with the banned cells out of the Liberty, and `--release` gives SIGNOFF PASS rac_eco, 30 passed (signoff-7, `runs/signoff-7.rst`). `signoff/pending` is empty.
+- The kit-update ECO on route-6: `signoff run signoff/rac_eco.toml` gives **SIGNOFF PASS rac_eco**, 29 passed, at the raised capacitance with the banned cells out of the Liberty, and `--release` gives SIGNOFF PASS rac_eco, 30 passed (signoff-7, `runs/signoff-7.rst`). `signoff/pending` was empty for release 1.0.
 - `make signoff` ran as one command to its end on this machine's build folder (signoff-7): it found every stage of both databases up to date, ran both sign-off runs and the project's own checks (SIGNOFF PASS on both, 69 of 69 layout checks on each database, scan shift passing on both, no banned instance, the two pin orders equal, the four-state reset check passing; 60 minutes). The build folder itself was made by `make signoff` from a clean checkout (route-6), whose ECO route was stopped there and finished later by `make eco` (signoff-7), so no single command has yet run from a clean checkout to both verdicts.
 - Release 1.0 is the commit named in `runs/release-1.0.rst`, tagged `v1.0`; its figures are those of route-6, its ECO and signoff-7. An earlier release attempt on route-4 failed the release bars on slews and is kept in the same record.
 
@@ -54,7 +54,7 @@ The runs that the table names: signoff-6 is the frozen design of route-6 (built 
 | coverage | 90% of lines and branches | 100% and 100% (1,237 lines, 432 branches) | the same RTL | signoff-7, and in CI |
 | no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | `make xcheck` in CI and in `make signoff` (signoff-7) |
 
-`signoff/pending` is empty: nothing that the command checks is open on either database.
+`signoff/pending` was empty for release 1.0: nothing that the command checks was open on either of its databases. It now holds route-7's hold miss of the flow's extraction (above).
 
 Open, and not a pending row:
 
@@ -63,7 +63,7 @@ Open, and not a pending row:
 - Design review 27 is fixed in the RTL (above), but the fixed RTL has no signed-off layout yet: route-7 needs its sign-off run (about 35 minutes), its layout checks and views, and the ECO on it (about 1.5 hours) with its sign-off.
 - No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
-CI took 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), and 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route.
+CI took 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
 ## Using the repository
 
