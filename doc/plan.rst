@@ -308,13 +308,18 @@ Three steps after it bring the tree to this budget:
 - Each clock gate whose registers come more than 8 ps before the free registers gets buffers ahead of its clock pin, measured on placement estimates after the tree.
 - A chain of buffers at ``ring_clk``'s root brings its mean arrival to ``clk``'s, measured the same way.
 
+The tree builder also leaves a few registers on an upper net of the tree, beside the leaf buffers that the net drives: three in each of route-6 and route-7.
+Most stand beside the net's driver, but in route-7 one (``u_rec_store.rq_hold_data[313]``) stood 24 um from it across a bank channel, with 128.4 ps of clock slew at TT in its sign-off run.
+A stage after the first slow-load round (``flow/clock_sinks.tcl``, below) moves every such register onto the leaf net of the nearest leaf buffer of its net, so that it takes the same stages as its neighbours.
+It runs on the routed design, where the slew is known, ahead of a round that repairs hold and routes every net again.
+
 The placement estimate is the one to balance on: on route-1 the extracted arrivals lay within 6 ps of it for half of the registers, while global-route estimates put the free registers 38 ps later.
 Every routed run reports these figures (``report_clock_tree``) after the tree, after global routing, after the post-route repair and after extraction in the finishing stage.
 
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so eight stages follow the detailed route:
+Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so nine stages follow the detailed route:
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +342,9 @@ Routing adds delay and slew that the estimates before it do not see, and shift m
    * - ``flow/route_changed.tcl``
      - ``5_6_slew_route.odb``
      - every net routed again in detail on its guides: in route-5 the route of the changed nets beside the old wires stopped on a pin without access in both rounds, and the route of every net was its second attempt (the kit-update ECO still routes its changed nets first, with that second attempt behind it)
+   * - ``flow/clock_sinks.tcl``
+     - ``5_6_sinks.odb``
+     - every register that the tree builder hung on a net that drives leaf buffers moved onto the leaf net of the nearest of those buffers; the two nets lose their wires and get new guides
    * - ``flow/repair_slew.tcl``, second round
      - ``5_7_slew.odb``
      - the same split on the routed result of the first round, where a driver whose own output is that slow also takes the next drive of its cell

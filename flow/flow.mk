@@ -69,6 +69,7 @@ REPAIR_PLACED_ODB = $(FLOW_BUILD)/5_3_repair.odb
 REPAIR_ODB    = $(FLOW_BUILD)/5_4_reroute.odb
 SLEW_ODB      = $(FLOW_BUILD)/5_5_slew.odb
 SLEW_ROUTE_ODB = $(FLOW_BUILD)/5_6_slew_route.odb
+SINKS_ODB     = $(FLOW_BUILD)/5_6_sinks.odb
 SLEW2_ODB     = $(FLOW_BUILD)/5_7_slew.odb
 SLEW2_ROUTE_ODB = $(FLOW_BUILD)/5_8_slew_route.odb
 SWAP_ODB      = $(FLOW_BUILD)/5_9_swap.odb
@@ -187,11 +188,18 @@ $(STAMPS)/slew_route.sha: $(SLEW_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTING
 $(SLEW_ROUTE_ODB): $(STAMPS)/slew_route.sha
 	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route,$(ROUTE_THREADS),5_5_slew.odb,5_6_slew_route.odb)
 
-$(STAMPS)/repair_slew_2.sha: $(SLEW_ROUTE_ODB) $(SLEW_INPUTS) FORCE
+# Registers on upper clock nets moved to the nearest leaf net, ahead of the second round (5_6_sinks.odb).
+$(STAMPS)/clock_sinks.sha: $(SLEW_ROUTE_ODB) $(FLOW_SOURCE)/clock_sinks.tcl $(REPAIR_COMMON) FORCE
+	$(update_stamp)
+
+$(SINKS_ODB): $(STAMPS)/clock_sinks.sha
+	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/clock_sinks.log $(FLOW_SOURCE)/clock_sinks.tcl
+
+$(STAMPS)/repair_slew_2.sha: $(SINKS_ODB) $(SLEW_INPUTS) FORCE
 	$(update_stamp)
 
 $(SLEW2_ODB): $(STAMPS)/repair_slew_2.sha
-	SLEW_STAGE=repair_slew_2 SLEW_IN=5_6_slew_route.odb SLEW_OUT=5_7_slew.odb SLEW_SIZE_DRIVERS=1 \
+	SLEW_STAGE=repair_slew_2 SLEW_IN=5_6_sinks.odb SLEW_OUT=5_7_slew.odb SLEW_SIZE_DRIVERS=1 \
 	  $(call SLEW_SESSION,repair_slew_2)
 
 $(STAMPS)/slew_route_2.sha: $(SLEW2_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
