@@ -319,7 +319,7 @@ Every routed run reports these figures (``report_clock_tree``) after the tree, a
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so nine stages follow the detailed route:
+Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so eleven stages follow the detailed route:
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +351,12 @@ Routing adds delay and slew that the estimates before it do not see, and shift m
    * - ``flow/route_changed.tcl``
      - ``5_8_slew_route.odb``
      - as after the first round
+   * - ``flow/repair_slew.tcl``, third round
+     - ``5_8_slew_3.odb``
+     - the second round again, for nets that the route after it made slow: in route-8 one flop's net came out of that route with three pins over the limit at SS, on a net that a buffer of the second round had lengthened
+   * - ``flow/route_changed.tcl``
+     - ``5_8_slew_3_route.odb``
+     - the changed nets routed beside the old wires, and every net only if that route stops on a pin without access
    * - ``flow/swap.tcl``
      - ``5_9_swap.odb``
      - threshold swaps only, timed on the extraction of the routed design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it

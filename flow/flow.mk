@@ -72,6 +72,8 @@ SLEW_ROUTE_ODB = $(FLOW_BUILD)/5_6_slew_route.odb
 SINKS_ODB     = $(FLOW_BUILD)/5_6_sinks.odb
 SLEW2_ODB     = $(FLOW_BUILD)/5_7_slew.odb
 SLEW2_ROUTE_ODB = $(FLOW_BUILD)/5_8_slew_route.odb
+SLEW3_ODB     = $(FLOW_BUILD)/5_8_slew_3.odb
+SLEW3_ROUTE_ODB = $(FLOW_BUILD)/5_8_slew_3_route.odb
 SWAP_ODB      = $(FLOW_BUILD)/5_9_swap.odb
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
@@ -208,12 +210,28 @@ $(STAMPS)/slew_route_2.sha: $(SLEW2_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETT
 $(SLEW2_ROUTE_ODB): $(STAMPS)/slew_route_2.sha
 	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route_2,$(ROUTE_THREADS),5_7_slew.odb,5_8_slew_route.odb)
 
+# A third round as the second, for the slow loads that the second round's route of every net made: in route-8
+# three pins on one flop's net were over the slew limit at SS after it. Its route takes the changed nets first,
+# and every net only after a stop on a pin without access (5_8_slew_3.odb, 5_8_slew_3_route.odb).
+$(STAMPS)/repair_slew_3.sha: $(SLEW2_ROUTE_ODB) $(SLEW_INPUTS) FORCE
+	$(update_stamp)
+
+$(SLEW3_ODB): $(STAMPS)/repair_slew_3.sha
+	SLEW_STAGE=repair_slew_3 SLEW_IN=5_8_slew_route.odb SLEW_OUT=5_8_slew_3.odb SLEW_SIZE_DRIVERS=1 \
+	  $(call SLEW_SESSION,repair_slew_3)
+
+$(STAMPS)/slew_route_3.sha: $(SLEW3_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(SLEW3_ROUTE_ODB): $(STAMPS)/slew_route_3.sha
+	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route_3,$(ROUTE_THREADS),5_8_slew_3.odb,5_8_slew_3_route.odb)
+
 # Threshold swaps timed on the extraction of the routed design, which keep every wire (5_9_swap.odb).
-$(STAMPS)/swap.sha: $(SLEW2_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/swap.sha: $(SLEW3_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(SWAP_ODB): $(STAMPS)/swap.sha
-	SWAP_STAGE=swap SWAP_IN=5_8_slew_route.odb SWAP_OUT=5_9_swap.odb \
+	SWAP_STAGE=swap SWAP_IN=5_8_slew_3_route.odb SWAP_OUT=5_9_swap.odb \
 	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/swap.log $(FLOW_SOURCE)/swap.tcl
 
 $(STAMPS)/finish.sha: $(SWAP_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
