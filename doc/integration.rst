@@ -8,6 +8,7 @@ What is seen at the ports is specified in the interface document (Kenyaite-RAC i
 
 Both databases are signed off: the frozen design of run route-6 (SIGNOFF PASS rac in signoff-6 and signoff-7) and its kit-update ECO (SIGNOFF PASS rac_eco in signoff-7), and both pass the release bars (release 1.0, signoff-7).
 Each figure below names its run: route-6 and signoff-6 for the frozen design, signoff-7 and the ECO's views for the ECO.
+The figures are release 1.0's. The RTL on main adds the request tap hold (``doc/interface.rst``, ordering between the taps), and its frozen design (route-9, signoff-8) is signed off but its ECO is not yet, so no figure of it stands here; ``runs/signoff-8.rst`` gives its timing-model figures.
 The pin spans were read from route-6's pin order file, which equals the ECO's, and the port budgets from the two SDCs.
 
 Pins

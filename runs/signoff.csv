@@ -2,19 +2,19 @@ name,figure,value
 rac,bench_latency_cycles,8
 rac,bench_line_gdps,0.6901
 rac,bench_peak_gdps,1.1001
-rac,cell_area_um2,11553.4
+rac,cell_area_um2,11648.2
 rac,core_area_um2,33351.6
 rac,die_area_um2,33755.4
 rac,excepted_endpoints,294
 rac,exceptions,10
-rac,hold_slack_ns,0.002358
+rac,hold_slack_ns,0.000304
 rac,max_delays_ns,0.909
 rac,period_ns,0.909
-rac,power_mw,89.932
-rac,setup_slack_ns,0.0107
-rac,synth_cells,72182
-rac,timed_endpoints,56612
-rac,wire_length_um,563393
+rac,power_mw,90.2345
+rac,setup_slack_ns,0.010213
+rac,synth_cells,72683
+rac,timed_endpoints,56740
+rac,wire_length_um,574962
 rac_eco,bench_latency_cycles,8
 rac_eco,bench_line_gdps,0.6901
 rac_eco,bench_peak_gdps,1.1001

@@ -11,10 +11,12 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`) is signed off on both databases. The RTL on main has changed since (design review 27), and its frozen design is rebuilt (route-7) but not yet signed off, and its ECO not yet run.**
+**Release 1.0 (tag `v1.0`) is signed off on both databases. The RTL on main has changed since (design review 27). Its frozen design, route-9, is signed off (SIGNOFF PASS rac, signoff-8); its kit-update ECO has not been routed or signed off yet, so main has no release.**
 
 - The RTL now holds the request tap not ready behind a response that waited 8 or more cycles, so that a request accepted 16 or more cycles after a response always sees its completion (design review 27, `doc/interface.rst`, ordering between the taps). The bench runs `order_after_long_waits` and a random search of 256 long-wait trials (`order_after_random_waits`) in its review run, with a port check of the hold; both pass, and `make function` gives lines and branches 100%, mutants 30 of 30 and 20 of 20 on this RTL.
-- Route-7 rebuilt the frozen design from this RTL (cbcab77) with route-6's flow: the flow's own reports give setup +11.6 ps at SS and hold -0.3 ps at FF on one endpoint, 0 routing violations (`runs/route-7.rst`). The hold miss stands in `signoff/pending` with its figure. The sign-off run, the layout checks, the views and the ECO were not run on it, so every figure in the table below is still release 1.0's, of the RTL before the hold (commit b99b736).
+- Route-7 rebuilt the frozen design from this RTL (cbcab77). Its sign-off run failed `clocks` on one register that the tree builder had hung on an upper clock net, 24 um from its driver (128.4 ps of clock slew at TT, 60 allowed). A new stage, `flow/clock_sinks.tcl`, moves such registers onto a leaf net (route-8, abbe77f). Route-8's sign-off run then failed `electrical` on one flop's net over the slew limit at SS after the second slow-load round's route; a third round (route-9, da41c1b) mended it (`runs/route-7.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `runs/signoff-8.rst`).
+- Route-9: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac**, 28 passed (signoff-8): setup +10.2 ps at SS, hold +0.3 ps at FF, no pin over the slew limit, clock pin slew 20.1 ps, port registers at most 26.5 ps from the mean, `clk` skew 127.8 ps, 90.2 mW, 82,359 cells. `make check-layout` (69 of 69) and `make scan-shift` pass on it. The release run of the frozen design is in `runs/signoff-8.rst`.
+- Not yet run on route-9: the ECO's route, swap and finishing stages (its first three stages ran), its sign-off, its views and the pin-order comparison. The table below therefore still gives release 1.0's figures for both databases (RTL b99b736).
 
 Release 1.0:
 
@@ -54,13 +56,16 @@ The runs that the table names: signoff-6 is the frozen design of route-6 (built 
 | coverage | 90% of lines and branches | 100% and 100% (1,237 lines, 432 branches) | the same RTL | signoff-7, and in CI |
 | no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | `make xcheck` in CI and in `make signoff` (signoff-7) |
 
-`signoff/pending` was empty for release 1.0: nothing that the command checks was open on either of its databases. It now holds route-7's hold miss of the flow's extraction (above).
+`signoff/pending` was empty for release 1.0: nothing that the command checks was open on either of its databases. It is empty on main too: route-7's hold miss of the flow's extraction (-0.3 ps) read +0.37 ps in the sign-off command's own slack check and its row was taken out (signoff-8).
 
 Open, and not a pending row:
 
-- Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on the frozen design and 152.5 ps on the ECO, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps) against 45.5.
-- The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5 and in the ECO's route on route-5 and route-6. Why was not found. The flow now routes every net in those rounds at once (`runs/route-6.rst`); the ECO still tries the changed nets first and then routes every net, so its route took 74 minutes and its `[frozen]` count of rerouted nets (31,645) is far above what its 248 changed nets need (`runs/signoff-7.rst`).
-- Design review 27 is fixed in the RTL (above), but the fixed RTL has no signed-off layout yet: route-7 needs its sign-off run (about 35 minutes), its layout checks and views, and the ECO on it (about 1.5 hours) with its sign-off.
+- Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on release 1.0's frozen design, 152.5 ps on its ECO and 127.8 ps on route-9, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps) against 45.5.
+- The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the ECO's route on route-5 and route-6, and in route-9's third round. Why was not found. The flow routes every net at once in the first two rounds (`runs/route-6.rst`); its third round and the ECO still try the changed nets first and then routes every net, so the ECO's route on route-6 took 74 minutes and its `[frozen]` count of rerouted nets (31,645) is far above what its 248 changed nets need (`runs/signoff-7.rst`).
+- Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO is not: the ECO's route (about 75 minutes with its two attempts, alone on the machine for its 30 GB), swap and finishing stages, its sign-off run, `make views-eco` and `make pin-order` remain, and then the release runs of both databases.
+- The hold margin of route-9 at FF is +0.3 ps (port `rs_tdata[130]` into `u_rsp_checker.skid_desc[130]`); it passes, with nothing to spare.
+- The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
+- Route-9's third round routed the changed nets first; that attempt stopped after about 30 minutes on a pin without access (DRT-1231) that the round had not touched, as in the earlier rounds and ECOs, and the route of every net followed.
 - No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
 CI took 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
@@ -75,7 +80,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make ci` | in lanes side by side (about 16 to 19 minutes from a clean checkout): lock, design, bench, coverage and mutants through `signoff`, the bench with assertions, the four-state reset check; synthesis and the flow through placement, the early sign-off runs of the frozen design and of the ECO (updated kit) on the placed database, the layout, banned-cell and scan shift checks; each check with its failing inputs |
 | `make bench`, `bench-assert` | the testbench through `signoff`, and the same runs built with Verilator `--assert` |
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages; `finish` first runs the two slow-load rounds with their routes of the changed nets and the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages; `finish` first runs the three slow-load rounds with their routes, the clock-sink stage after the first, and the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`) |
 | `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; the frozen design alone took 4.6 hours on 12 threads from a clean checkout in route-6 and the ECO about 1.5 hours more in signoff-7, and the ECO's detailed route needs about 30 GB, so nothing heavy may run beside it) |
 | `make views`, `views-eco`, `pin-order` | the hand-off views of each database under `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF, SDC of each mode, pin order), and the comparison of the two pin orders; `scripts/model_figures.py build/views` (or `build/views/eco`) prints the timing-model figures that `doc/integration.rst` quotes |
