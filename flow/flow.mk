@@ -172,9 +172,9 @@ $(STAMPS)/repair_route.sha: $(REPAIR_PLACED_ODB) $(FLOW_SOURCE)/repair_route.tcl
 $(REPAIR_ODB): $(STAMPS)/repair_route.sha
 	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_route.log $(FLOW_SOURCE)/repair_route.tcl
 
-# Two rounds on the routed wires: loads within a margin of the slew limit split off behind buffers, and in the
-# second round slow drivers sized up (5_5_slew.odb, 5_7_slew.odb), each followed by the detailed route of the
-# changed nets (5_6_slew_route.odb, 5_8_slew_route.odb).
+# Three rounds on the routed wires: loads within a margin of the slew limit split off behind buffers, and in the
+# second and third rounds slow drivers sized up (5_5_slew.odb, 5_7_slew.odb, 5_8_slew_3.odb), each followed by
+# the detailed route of the changed nets (5_6_slew_route.odb, 5_8_slew_route.odb, 5_8_slew_3_route.odb).
 SLEW_INPUTS = $(FLOW_SOURCE)/repair_slew.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl $(REPAIR_COMMON)
 SLEW_SESSION = $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(FLOW_SOURCE)/repair_slew.tcl
 

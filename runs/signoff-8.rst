@@ -92,6 +92,19 @@ The project's own checks on route-9's database: ``make check-layout DB=build/flo
 Against route-6's models (release 1.0, ``runs/signoff-7.rst``) the verdict output comes 55.6 ps later at SS and the request tap's hold is 16.8 ps longer; the sign-off run's output setup on the verdict ports still passes with +93.3 ps at SS.
 ``doc/integration.rst`` keeps release 1.0's figures, since main has no release.
 
+Release run of route-9
+----------------------
+
+``signoff run signoff/rac.toml -j 8 --out build/signoff/release_rac --release`` (19:03 to 19:24, beside ``make views`` and CI):
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The frozen design of route-9 passes the release bars, and ``record`` compared the measured figures with the rows that the sign-off run had just renewed.
+This is not a release of main: the ECO on route-9 has not been routed or signed off.
+
 Not run on route-9
 ------------------
 

@@ -15,7 +15,7 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 - The RTL now holds the request tap not ready behind a response that waited 8 or more cycles, so that a request accepted 16 or more cycles after a response always sees its completion (design review 27, `doc/interface.rst`, ordering between the taps). The bench runs `order_after_long_waits` and a random search of 256 long-wait trials (`order_after_random_waits`) in its review run, with a port check of the hold; both pass, and `make function` gives lines and branches 100%, mutants 30 of 30 and 20 of 20 on this RTL.
 - Route-7 rebuilt the frozen design from this RTL (cbcab77). Its sign-off run failed `clocks` on one register that the tree builder had hung on an upper clock net, 24 um from its driver (128.4 ps of clock slew at TT, 60 allowed). A new stage, `flow/clock_sinks.tcl`, moves such registers onto a leaf net (route-8, abbe77f). Route-8's sign-off run then failed `electrical` on one flop's net over the slew limit at SS after the second slow-load round's route; a third round (route-9, da41c1b) mended it (`runs/route-7.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `runs/signoff-8.rst`).
-- Route-9: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac**, 28 passed (signoff-8): setup +10.2 ps at SS, hold +0.3 ps at FF, no pin over the slew limit, clock pin slew 20.1 ps, port registers at most 26.5 ps from the mean, `clk` skew 127.8 ps, 90.2 mW, 82,359 cells. `make check-layout` (69 of 69) and `make scan-shift` pass on it. The release run of the frozen design is in `runs/signoff-8.rst`.
+- Route-9: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac**, 28 passed (signoff-8): setup +10.2 ps at SS, hold +0.3 ps at FF, no pin over the slew limit, clock pin slew 20.1 ps, port registers at most 26.5 ps from the mean, `clk` skew 127.8 ps, 90.2 mW, 82,359 cells. `make check-layout` (69 of 69) and `make scan-shift` pass on it. `signoff run --release` on it gives SIGNOFF PASS rac, 29 passed (signoff-8).
 - Not yet run on route-9: the ECO's route, swap and finishing stages (its first three stages ran), its sign-off, its views and the pin-order comparison. The table below therefore still gives release 1.0's figures for both databases (RTL b99b736).
 
 Release 1.0:
