@@ -53,6 +53,17 @@ Every stage ran with the threads that ``flow/flow.mk`` pins (12), from 15:28 to 
      - setup from -121.9 ps on 35 endpoints to +11.1 ps with 63 threshold swaps, hold +0.1 ps; finished setup +11.1 ps, hold -0.1 ps on 1 endpoint
      - -108.4 ps on 39 endpoints to +10.9 ps with 65 swaps; finished +11.6 ps, hold -0.3 ps on 1 endpoint
 
+The swap and finishing stages printed:
+
+::
+
+    swap before  setup WNS -121.9 ps, TNS -1326.0 ps, 35 violating endpoints
+    swap         SWAP 0 slower flavours for hold, 0 hold paths left
+    swap         SWAP 63 threshold swaps on the routed wires
+    swap after   setup WNS 11.1 ps, TNS 0.0 ps, 0 violating endpoints
+    finish       setup WNS 11.1 ps, TNS 0.0 ps, 0 violating endpoints
+    finish       hold WNS -0.1 ps, 1 violating endpoints (propagated clocks)
+
 The finishing stage's one hold miss is the endpoint of route-7's, from ``u_rec_store.rq_hold_data[155]`` into bank 1, where the macro's Liberty asks 50 ps of hold at FF.
 Routed ``clk`` skew at SS is 128.3 ps (mean 370.3 ps), against 125.2 ps in route-7.
 The swap stage counts 82,325 cells without fillers, 11,645 um2 and 60.24%.

@@ -29,6 +29,22 @@ Stages
      - setup from -133.7 ps on 32 endpoints to +10.2 ps with 64 threshold swaps, hold +0.3 ps; finished setup +10.2 ps, hold +2.0 ps, 0 violating endpoints
      - -121.9 ps on 35 endpoints to +11.1 ps with 63 swaps; finished +11.1 ps, hold -0.1 ps on 1 endpoint
 
+The stages printed (``build/flow/logs`` and ``build/flow/reports/swap`` and ``finish``):
+
+::
+
+    repair_slew_3  SLEW 15 buffers split slow loads off 12 nets, 2 drivers sized
+    repair_slew_3  REPAIR 36 cells new, resized or moved, 72 nets to route again
+    slew_route_3   [ERROR DRT-1231] Pin u_verdict.g_lane\[1\].g_entry\[13\].word\[44\]$_DFF_P_/D does not have access point   (attempt 1)
+    slew_route_3   ROUTE every net: 83097 nets lost their wires and are routed on their guides                                   (attempt 2)
+    slew_route_3   ROUTE 0 violations after detailed routing
+    swap before    setup WNS -133.7 ps, TNS -1235.3 ps, 32 violating endpoints
+    swap           SWAP 0 slower flavours for hold, 0 hold paths left
+    swap           SWAP 64 threshold swaps on the routed wires
+    swap after     setup WNS 10.2 ps, TNS 0.0 ps, 0 violating endpoints
+    finish         setup WNS 10.2 ps, TNS 0.0 ps, 0 violating endpoints
+    finish         hold WNS 2.0 ps, 0 violating endpoints (propagated clocks)
+
 Routed ``clk`` skew at SS is 127.8 ps (mean 370.1 ps).
 The swap stage counts 82,359 cells without fillers, 11,648 um2 and 60.2%, with 4,724 SLVT cells (5.74%).
 

@@ -6,7 +6,7 @@ It is one flat block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C).
 
 ![routed layout](doc/images/route.png)
 
-The picture is run route-5 after routing (`make final-image`): the nine macros with their names, the cells in grey and the clock nets on M4 to M7. The four record banks stand on the south edge with their two channels between the pairs, the two response context macros west of them, the two request context macros on the north edge and the log macro in the north-east corner.
+The picture is run route-9's finished database (`make final-image` at 4663cbe): the nine macros with their names, the cells in grey and the clock nets on M4 to M7. The four record banks stand on the south edge with their two channels between the pairs, the two response context macros west of them, the two request context macros on the north edge and the log macro in the north-east corner.
 The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
@@ -60,15 +60,14 @@ The runs that the table names: signoff-6 is the frozen design of route-6 (built 
 
 Open, and not a pending row:
 
-- Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on release 1.0's frozen design, 152.5 ps on its ECO and 127.8 ps on route-9, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps) against 45.5.
-- The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the ECO's route on route-5 and route-6, and in route-9's third round. Why was not found. The flow routes every net at once in the first two rounds (`runs/route-6.rst`); its third round and the ECO still try the changed nets first and then routes every net, so the ECO's route on route-6 took 74 minutes and its `[frozen]` count of rerouted nets (31,645) is far above what its 248 changed nets need (`runs/signoff-7.rst`).
+- Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on release 1.0's frozen design, 152.5 ps on its ECO and 127.8 ps on route-9, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps, route-9 26.5 ps) against 45.5.
+- The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the ECO's route on route-5 and route-6, and in route-9's third round. Why was not found. The flow routes every net at once in the first two rounds (`runs/route-6.rst`); its third round and the ECO still try the changed nets first and route every net after a stop (route-9's third round lost about 30 minutes so), so the ECO's route on route-6 took 74 minutes and its `[frozen]` count of rerouted nets (31,645) is far above what its 248 changed nets need (`runs/signoff-7.rst`).
 - Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO is not: the ECO's route (about 75 minutes with its two attempts, alone on the machine for its 30 GB), swap and finishing stages, its sign-off run, `make views-eco` and `make pin-order` remain, and then the release runs of both databases.
 - The hold margin of route-9 at FF is +0.3 ps (port `rs_tdata[130]` into `u_rsp_checker.skid_desc[130]`); it passes, with nothing to spare.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
-- Route-9's third round routed the changed nets first; that attempt stopped after about 30 minutes on a pin without access (DRT-1231) that the round had not touched, as in the earlier rounds and ECOs, and the route of every net followed.
 - No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
-CI took 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
+CI took 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
 ## Using the repository
 
