@@ -55,13 +55,13 @@ A stage runs again only when the content of its inputs changes, so a restart aft
      - ``loss/loss.txt``: SS setup and FF hold of the frozen database with the installed kit and with the updated one, and the extraction with the raised capacitance
    * - repair
      - ``repair.tcl``
-     - ``7_1_repair.odb``: fillers removed, banned cells replaced, ``repair_design``, the loads within 20% of the slew limit split off behind buffers (the flow's ``slew_split.tcl``), setup repair at SS and hold repair at FF, changed cells placed, changed nets given new guides
+     - ``7_1_repair.odb``: fillers removed, banned cells replaced, ``repair_design``, the loads within 20% of the slew limit split off behind buffers (the flow's ``slew_split.tcl``) except on the clock network, setup repair at SS and hold repair at FF, changed cells placed, changed nets given new guides
    * - shift hold
      - ``repair_shift.tcl``
      - ``7_1_shift.odb``: hold at SS and FF repaired in shift mode at the raised capacitance (the case on the scan flops' SE pins, as in the flow's shift stage), changed cells placed, changed nets given new guides
    * - route
      - the flow's ``route_changed.tcl``
-     - ``7_2_route.odb``: detailed routing of the nets without wires
+     - ``7_2_route.odb``: detailed routing of every net on its guides
    * - swap
      - the flow's ``swap.tcl``, on the updated kit
      - ``7_3_swap.odb``: threshold swaps timed on the extraction of the routed ECO with the raised capacitance, applied to a fresh copy of the routed database so that every wire stays
@@ -87,8 +87,9 @@ Hazards
 -------
 
 - Extraction drops the router's patches from the wires, so no session that extracts writes a database, and the finishing stage writes its own before extracting.
-- The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The make rule keeps such pins from the log, and the second and last attempt takes the wires off every net and routes them all again on their guides (the flow's for the nets that the ECO left alone). Removing the wires of the named nets alone did not serve: the flow's post-route repair in route-3 stopped again on another pin.
-  On route-5 and on route-6 the first attempt stopped so each time, so the ECO of signoff-7 has new wires on 38% of its signal nets (31,645 of 82,236 rerouted against the frozen database, where the changed cells touch 248), though its cells changed little (103 added, 71 resized, 5 moved). The cause of the stop was not found.
+- The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The make rule keeps such pins from the log, and an attempt after such a stop takes the wires off every net and routes them all again on their guides (the flow's for the nets that the ECO left alone). Removing the wires of the named nets alone did not serve: the flow's post-route repair in route-3 stopped again on another pin.
+  On route-5, route-6 and route-9 the route of the changed nets alone stopped so each time, after 30 to 45 minutes, so the ECO now routes every net from its first attempt (``ECO_ROUTE_ALL`` in ``kit.mk`` puts a line naming no pin into the stage's ``no_access.txt``, which makes ``route_changed.tcl`` route every net). The ECO of signoff-7 had new wires on 38% of its signal nets (31,645 of 82,236 rerouted against the frozen database, where the changed cells touch 248), though its cells changed little (103 added, 71 resized, 5 moved). The cause of the stop was not found.
+- The slow-load split must leave the clock network alone. On route-9 the raised capacitance put the port net of ``clk`` at 261.6 ps at SS (320 allowed, 256 with the split's margin), and the split put a buffer ahead of the register tree's root but not of the gated tree's. The repair reads the frozen extraction, which still held that net before the split, so the shift stage saw hold misses of up to 55.6 ps at FF and inserted 2,746 hold buffers, and the routed database had setup at -377.0 ps at SS; the swap stage then stopped in OpenSTA (a signal 6 in ``PathExpanded``). The repair stage now takes a split buffer on the clock network out again and gives a clock network driver that the split sized its master back (``reports/eco_repair/splits.txt`` says which); the shift stage then inserted 5 hold buffers.
 
 Checks
 ------

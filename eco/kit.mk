@@ -149,11 +149,17 @@ $(ECO_STAMPS)/shift.sha: $(ECO_REPAIR_ODB) eco/repair_shift.tcl $(FLOW_SOURCE)/r
 $(ECO_SHIFT_ODB): $(ECO_STAMPS)/shift.sha
 	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_shift.log eco/repair_shift.tcl
 
+# The route of the changed nets alone stopped on a pin without an access point (DRT-1231) after 30 to 45 minutes
+# on route-5, route-6 and route-9, each time before the route of every net that then served. So the ECO routes
+# every net from its first attempt: route_changed.tcl does so when its report folder holds a no_access.txt, and
+# this line, written in place of a pin, says why.
+ECO_ROUTE_ALL = no pin: the ECO routes every net from its first attempt
+
 $(ECO_STAMPS)/route.sha: $(ECO_SHIFT_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_ROUTE_ODB): $(ECO_STAMPS)/route.sha
-	$(call route_changed,$(ECO_SESSION),$(ECO_BUILD),eco_route,$(ECO_ROUTE_THREADS),7_1_shift.odb,7_2_route.odb)
+	$(call route_changed,$(ECO_SESSION),$(ECO_BUILD),eco_route,$(ECO_ROUTE_THREADS),7_1_shift.odb,7_2_route.odb,$(ECO_ROUTE_ALL))
 
 $(ECO_STAMPS)/swap.sha: $(ECO_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)

@@ -40,11 +40,13 @@ endef
 FORCE:
 
 # Detailed route of the changed nets of a database (flow/route_changed.tcl): session, build folder, stage,
-# threads, database in and out. An attempt that stops on pins without access (DRT-1231) is followed by one that
-# routes every net again.
+# threads, database in and out, and an optional line that goes into the stage's no_access.txt before the first
+# attempt, which then routes every net. An attempt that stops on pins without access (DRT-1231) is followed by
+# one that routes every net again.
 define route_changed
 	@mkdir -p $(2)/logs $(2)/reports/$(3)
 	@rm -f $(2)/reports/$(3)/no_access.txt
+	$(if $(7),@echo "$(7)" > $(2)/reports/$(3)/no_access.txt)
 	@for attempt in 1 2; do \
 	  log=$(2)/logs/$(3)_$$attempt.log; \
 	  echo "detailed route, attempt $$attempt, log $$log"; \
