@@ -6,7 +6,7 @@ source $flow_dir/clock_report.tcl
 use_kit $::env(ECO_KIT)
 stage_start eco_finish 7_eco.odb
 set ::clock_tree_built 1
-load_stage $build_dir/7_3_swap.odb {SS FF}
+load_stage $build_dir/7_6_swap.odb {SS FF}
 set block [ord::get_db_block]
 
 # FILLERS

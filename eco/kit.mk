@@ -106,6 +106,10 @@ ECO_REPAIR_ODB = $(ECO_BUILD)/7_1_repair.odb
 ECO_SHIFT_ODB  = $(ECO_BUILD)/7_1_shift.odb
 ECO_ROUTE_ODB  = $(ECO_BUILD)/7_2_route.odb
 ECO_SWAP_ODB   = $(ECO_BUILD)/7_3_swap.odb
+ECO_ROUTE_SPEF = $(ECO_BUILD)/7_3_swap.spef
+ECO_REPAIR_ROUTE_ODB = $(ECO_BUILD)/7_4_repair.odb
+ECO_ROUTE_2_ODB = $(ECO_BUILD)/7_5_route.odb
+ECO_SWAP_2_ODB = $(ECO_BUILD)/7_6_swap.odb
 ECO_ODB        = $(ECO_BUILD)/7_eco.odb
 ECO_GDS        = $(ECO_BUILD)/7_eco.gds
 ECO_COMMON     = eco/common.tcl $(FLOW_SOURCE)/db_util.tcl $(FLOW_COMMON) $(KIT_LIST) $(KIT_MANIFEST)
@@ -168,7 +172,41 @@ $(ECO_SWAP_ODB): $(ECO_STAMPS)/swap.sha
 	SWAP_STAGE=eco_swap SWAP_IN=7_2_route.odb SWAP_OUT=7_3_swap.odb \
 	  $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_swap.log $(FLOW_SOURCE)/swap.tcl
 
-$(ECO_STAMPS)/finish.sha: $(ECO_SWAP_ODB) eco/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
+# REPAIR ON THE ROUTED ECO
+# The routed and swapped database is extracted at the raised capacitance in a session of its own, which also
+# writes its timing at SS (swap_timing/ss.txt), and repaired on that extraction; every net is then routed again
+# and the threshold swaps run once more on the new wires.
+$(ECO_STAMPS)/route_spef.sha: $(ECO_SWAP_ODB) eco/timing.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_ROUTE_SPEF): $(ECO_STAMPS)/route_spef.sha
+	TIMING_DB=$(ECO_SWAP_ODB) TIMING_KIT=$(KIT_BUILD) TIMING_RULES=$(KIT_BUILD)/rcx_patterns.rules TIMING_CORNER=SS \
+	  TIMING_SPEF=$@ TIMING_OUT=$(ECO_BUILD)/swap_timing FLOW_BUILD=$(ECO_BUILD)/swap_timing $(TIMING_SESSION) \
+	  -log $(ECO_BUILD)/logs/eco_swap_timing_SS.log eco/timing.tcl
+
+$(ECO_STAMPS)/repair_route.sha: $(ECO_SWAP_ODB) $(ECO_ROUTE_SPEF) eco/repair_route.tcl eco/clock_guard.tcl \
+                                $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl \
+                                $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_REPAIR_ROUTE_ODB): $(ECO_STAMPS)/repair_route.sha
+	ECO_ROUTE_SPEF=$(ECO_ROUTE_SPEF) $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_repair_route.log \
+	  eco/repair_route.tcl
+
+$(ECO_STAMPS)/route_2.sha: $(ECO_REPAIR_ROUTE_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_ROUTE_2_ODB): $(ECO_STAMPS)/route_2.sha
+	$(call route_changed,$(ECO_SESSION),$(ECO_BUILD),eco_route_2,$(ECO_ROUTE_THREADS),7_4_repair.odb,7_5_route.odb,$(ECO_ROUTE_ALL))
+
+$(ECO_STAMPS)/swap_2.sha: $(ECO_ROUTE_2_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_SWAP_2_ODB): $(ECO_STAMPS)/swap_2.sha
+	SWAP_STAGE=eco_swap_2 SWAP_IN=7_5_route.odb SWAP_OUT=7_6_swap.odb \
+	  $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_swap_2.log $(FLOW_SOURCE)/swap.tcl
+
+$(ECO_STAMPS)/finish.sha: $(ECO_SWAP_2_ODB) eco/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
                           $(ECO_COMMON) FORCE
 	$(update_stamp)
 
