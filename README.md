@@ -11,12 +11,12 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`) is signed off on both databases. The RTL on main has changed since (design review 27). Its frozen design, route-9, is signed off (SIGNOFF PASS rac, signoff-8); its kit-update ECO has not been routed or signed off yet, so main has no release.**
+**Release 1.0 (tag `v1.0`) is signed off on both databases. The RTL on main has changed since (design review 27). Its frozen design, route-9, is signed off (SIGNOFF PASS rac, signoff-8); its kit-update ECO was routed in three attempts and does not close (signoff-9), so main has no release.**
 
 - The RTL now holds the request tap not ready behind a response that waited 8 or more cycles, so that a request accepted 16 or more cycles after a response always sees its completion (design review 27, `doc/interface.rst`, ordering between the taps). The bench runs `order_after_long_waits` and a random search of 256 long-wait trials (`order_after_random_waits`) in its review run, with a port check of the hold; both pass, and `make function` gives lines and branches 100%, mutants 30 of 30 and 20 of 20 on this RTL.
 - Route-7 rebuilt the frozen design from this RTL (cbcab77). Its sign-off run failed `clocks` on one register that the tree builder had hung on an upper clock net, 24 um from its driver (128.4 ps of clock slew at TT, 60 allowed). A new stage, `flow/clock_sinks.tcl`, moves such registers onto a leaf net (route-8, abbe77f). Route-8's sign-off run then failed `electrical` on one flop's net over the slew limit at SS after the second slow-load round's route; a third round (route-9, da41c1b) mended it (`runs/route-7.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `runs/signoff-8.rst`).
 - Route-9: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac**, 28 passed (signoff-8): setup +10.2 ps at SS, hold +0.3 ps at FF, no pin over the slew limit, clock pin slew 20.1 ps, port registers at most 26.5 ps from the mean, `clk` skew 127.8 ps, 90.2 mW, 82,359 cells. `make check-layout` (69 of 69) and `make scan-shift` pass on it. `signoff run --release` on it gives SIGNOFF PASS rac, 29 passed (signoff-8).
-- Not yet run on route-9: the ECO's route, swap and finishing stages (its first three stages ran), its sign-off, its views and the pin-order comparison. The table below therefore still gives release 1.0's figures for both databases (RTL b99b736).
+- The kit-update ECO on route-9 (signoff-9, `runs/signoff-9.rst`) costs 43.5 ps of setup at SS before repair. Its first attempt split the `clk` root net and then took 2,746 hold buffers in shift mode; the repair now leaves the clock network alone (c789de4). Its second attempt routed at -29.9 ps after the threshold swaps, with 24 pins over the slew limit; a repair on the routed ECO's own extraction and a second route followed (8121910), and the finished ECO reads setup -115.0 ps at SS (6 endpoints), 19 pins over the slew limit and hold +1.4 ps at FF in the ECO's own timing. Each route of every net lengthens a few other nets, so the rounds were not converging and were stopped. The table below therefore still gives release 1.0's figures for both databases (RTL b99b736).
 
 Release 1.0:
 
@@ -61,10 +61,11 @@ The runs that the table names: signoff-6 is the frozen design of route-6 (built 
 Open, and not a pending row:
 
 - Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on release 1.0's frozen design, 152.5 ps on its ECO and 127.8 ps on route-9, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps, route-9 26.5 ps) against 45.5.
-- The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the ECO's route on route-5 and route-6, and in route-9's third round. Why was not found. The flow routes every net at once in the first two rounds (`runs/route-6.rst`); its third round and the ECO still try the changed nets first and route every net after a stop (route-9's third round lost about 30 minutes so), so the ECO's route on route-6 took 74 minutes and its `[frozen]` count of rerouted nets (31,645) is far above what its 248 changed nets need (`runs/signoff-7.rst`).
-- Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO is not: the ECO's route (about 75 minutes with its two attempts, alone on the machine for its 30 GB), swap and finishing stages, its sign-off run, `make views-eco` and `make pin-order` remain, and then the release runs of both databases.
+- The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the ECO's route on route-5, route-6 and route-9, and in route-9's third round. Why was not found. The flow routes every net at once in its first two rounds and the ECO from its first attempt (c789de4); the third round still tries the changed nets first. A route of every net costs about 50 minutes and makes new long nets elsewhere (next item), so this stop is what keeps the ECO from closing: a route of the changed nets alone would keep every other wire.
+- Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO does not close (signoff-9): after three attempts the finished ECO reads setup -115.0 ps at SS and 19 pins over the slew limit. Each ECO route of every net lengthened a few nets by 15 to 40 fF (in the first attempt many nets doubled, between x 88 and 180 um and y 14 and 33 um); the repair on the routed ECO mends what it sees, and the next route makes new ones. The second swap stage's own timing read -16.8 ps where the finishing stage's extraction of the same wires read -115.0 ps; a separate extraction of the swapped database is in `runs/signoff-9.rst`. Not run on the ECO: its views, `make pin-order`, `make check-layout`, `make scan-shift`, `make check-banned` and the release runs.
 - The hold margin of route-9 at FF is +0.3 ps (port `rs_tdata[130]` into `u_rsp_checker.skid_desc[130]`); it passes, with nothing to spare.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
+- Repeated code left in place: `eco/clock_guard.tcl` repeats the clock-network guard that `eco/repair.tcl` carries inline (written first there; moving it would rerun the ECO's first repair and everything after it), and `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl` (a shared procedure in `flow/repair_common.tcl` would rerun the frozen design's post-route stages).
 - No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
 CI took 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
@@ -81,7 +82,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages; `finish` first runs the three slow-load rounds with their routes, the clock-sink stage after the first, and the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`) |
-| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; the frozen design alone took 4.6 hours on 12 threads from a clean checkout in route-6 and the ECO about 1.5 hours more in signoff-7, and the ECO's detailed route needs about 30 GB, so nothing heavy may run beside it) |
+| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; the frozen design alone took 4.6 hours on 12 threads from a clean checkout in route-6 and the ECO about 1.5 hours more in signoff-7 and, with its repair on the routed ECO and second route, about 2.2 hours in signoff-9; the ECO's detailed route needs about 30 GB, so nothing heavy may run beside it) |
 | `make views`, `views-eco`, `pin-order` | the hand-off views of each database under `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF, SDC of each mode, pin order), and the comparison of the two pin orders; `scripts/model_figures.py build/views` (or `build/views/eco`) prints the timing-model figures that `doc/integration.rst` quotes |
 | `make xcheck`, `check-floorplan`, `check-layout DB=...`, `check-banned`, `scan-shift DB=...`, `ir-estimate` | the project's own checks (each has a `-bad` target that must see its failing inputs fail) |
 | `make place-image`, `final-image` | the layout pictures |
