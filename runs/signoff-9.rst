@@ -94,6 +94,39 @@ The finishing stage's own extraction of the result read more:
     hold FF WNS 1.4 ps, TNS 0.0 ps, 0 violating endpoints
     cells added 265, removed 0, resized 527, moved 26; nets rerouted 24323
 
+A separate extraction of the second swap stage's database (``eco/timing.tcl`` at SS on ``7_6_swap.odb``) read the same -115.0 ps and 19 slow pins, so the swap stage's own figure after its swaps does not describe the database that it wrote.
+The stage applies to a fresh copy of the routed database only the masters that changed; ``repair_timing -sequence vt_swap`` also swapped the pins of one instance (RSZ-0043), which the copy does not get, and after a pin swap the session's parasitics no longer match the nets.
+That is the likely cause; it was not shown. The first swap stage swapped pins on 4 instances and its figure (-29.9 ps) equalled the separate extraction's, and the flow's own swap stage on route-9 swapped none.
+
 The worst paths run from ``u_rsp_checker.s4_desc[20]`` into ``s5_view_a[2]`` and ``s5_view_b[2]`` through ``place9865`` and ``place9864`` (BUFx6f), whose nets came out of this route at 50.3 and 38.9 fF against 34.7 and 17.5 fF in the frozen database, with 398 to 495 ps of slew at their far loads.
 Each route of every net made a few nets much longer than before, and each repair mended those it could see and not the next route's: the routed ECO's worst setup at SS went -69.3, then -200.7 ps before the swaps, and its slow pins 24, then 19.
 The attempts were not converging, so no fourth round was started.
+
+The sign-off run of the third attempt
+-------------------------------------
+
+``signoff run signoff/rac_eco.toml -j 8 --out build/signoff/rac_eco`` (00:54 to 01:12, without ``--record``, so ``runs/signoff.csv`` keeps release 1.0's ECO rows):
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 212 s
+            fail slew/func/SS: 19 pins over; worst _102336_/A 0.5064 ns (at most 0.32), place9860/A 0.4658 ns (at most 0.32)
+    FAIL  slack        40 of 42 items passed, 228 s
+            fail setup/func/SS: -0.115 ns (at least 0), u_rsp_checker.s4_desc[20]$_DFFE_PN_/QN to u_rsp_checker.s5_view_a[2]$_DFFE_PN_/D; 6 of 28145 endpoints miss, by 0.4517 ns in all
+            fail hold/shift/FF: -0.001428 ns (at least 0), scan_in[1] to u_rec_store.rd_data[494]$_DFFE_PP_/SI; 1 of 28153 endpoints miss, by 0.001428 ns in all
+    FAIL  record       16 of 18 items passed, 0 s
+            fail setup_slack_ns: -0.115, recorded as 0.010389 (within 0.0182)
+            fail wire_length_um: 5.779e+05, recorded as 5.6466e+05 (within 1.13e+04)
+    SIGNOFF FAIL rac_eco (not signed off): 27 passed; failed: slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, ``frozen``, ``clocks``, ``equiv``, ``lvs``, ``drc`` and ``routing`` among them.
+``record`` compares with release 1.0's ECO rows, which this run did not renew.
+No pending row was written: the ECO on route-9 is not a database that the project hands off, and a row under the ECO's configuration would also stand over its early run on the placed database in CI, where nothing fails under it.
+
+Not run on this ECO: ``make check-layout``, ``make scan-shift``, ``make check-banned``, ``make views-eco``, ``make pin-order`` and the release runs.
+
+Where the route of the changed nets stops
+-----------------------------------------
+
+In the first attempt's route of the changed nets (``eco_route_1.log``), pin access, track assignment and the first two optimization iterations ended, and the two DRT-1231 errors came in the 2nd optimization iteration, on the scan pins ``SI`` and ``SE`` of two flops that the ECO had not touched.
+That fits a net that keeps its wires from the frozen route, is ripped up to clear a violation beside it, and then finds no access point for a pin whose access was computed with the other nets' wires in place; it was not confirmed.

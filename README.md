@@ -16,7 +16,7 @@ The placement density of run place-5 is in `doc/images/place.png`.
 - The RTL now holds the request tap not ready behind a response that waited 8 or more cycles, so that a request accepted 16 or more cycles after a response always sees its completion (design review 27, `doc/interface.rst`, ordering between the taps). The bench runs `order_after_long_waits` and a random search of 256 long-wait trials (`order_after_random_waits`) in its review run, with a port check of the hold; both pass, and `make function` gives lines and branches 100%, mutants 30 of 30 and 20 of 20 on this RTL.
 - Route-7 rebuilt the frozen design from this RTL (cbcab77). Its sign-off run failed `clocks` on one register that the tree builder had hung on an upper clock net, 24 um from its driver (128.4 ps of clock slew at TT, 60 allowed). A new stage, `flow/clock_sinks.tcl`, moves such registers onto a leaf net (route-8, abbe77f). Route-8's sign-off run then failed `electrical` on one flop's net over the slew limit at SS after the second slow-load round's route; a third round (route-9, da41c1b) mended it (`runs/route-7.rst`, `runs/route-8.rst`, `runs/route-9.rst`, `runs/signoff-8.rst`).
 - Route-9: `signoff run signoff/rac.toml` gives **SIGNOFF PASS rac**, 28 passed (signoff-8): setup +10.2 ps at SS, hold +0.3 ps at FF, no pin over the slew limit, clock pin slew 20.1 ps, port registers at most 26.5 ps from the mean, `clk` skew 127.8 ps, 90.2 mW, 82,359 cells. `make check-layout` (69 of 69) and `make scan-shift` pass on it. `signoff run --release` on it gives SIGNOFF PASS rac, 29 passed (signoff-8).
-- The kit-update ECO on route-9 (signoff-9, `runs/signoff-9.rst`) costs 43.5 ps of setup at SS before repair. Its first attempt split the `clk` root net and then took 2,746 hold buffers in shift mode; the repair now leaves the clock network alone (c789de4). Its second attempt routed at -29.9 ps after the threshold swaps, with 24 pins over the slew limit; a repair on the routed ECO's own extraction and a second route followed (8121910), and the finished ECO reads setup -115.0 ps at SS (6 endpoints), 19 pins over the slew limit and hold +1.4 ps at FF in the ECO's own timing. Each route of every net lengthens a few other nets, so the rounds were not converging and were stopped. The table below therefore still gives release 1.0's figures for both databases (RTL b99b736).
+- The kit-update ECO on route-9 (signoff-9, `runs/signoff-9.rst`) costs 43.5 ps of setup at SS before repair. Its first attempt split the `clk` root net and then took 2,746 hold buffers in shift mode; the repair now leaves the clock network alone (c789de4). Its second attempt routed at -29.9 ps after the threshold swaps, with 24 pins over the slew limit; a repair on the routed ECO's own extraction and a second route followed (8121910), and the finished ECO gives **SIGNOFF FAIL rac_eco** (`signoff run signoff/rac_eco.toml`, signoff-9): setup -115.0 ps at SS (6 endpoints, `u_rsp_checker.s4_desc[20]` into `s5_view_a[2]`), hold -1.4 ps in shift at FF (`scan_in[1]` into `u_rec_store.rd_data[494]`), 19 pins over the slew limit (worst 506.4 ps at SS); the other checks pass, `frozen` and `clocks` among them. Each route of every net lengthens a few other nets, so the rounds were not converging and were stopped. The table below therefore still gives release 1.0's figures for both databases (RTL b99b736).
 
 Release 1.0:
 
@@ -56,13 +56,13 @@ The runs that the table names: signoff-6 is the frozen design of route-6 (built 
 | coverage | 90% of lines and branches | 100% and 100% (1,237 lines, 432 branches) | the same RTL | signoff-7, and in CI |
 | no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | `make xcheck` in CI and in `make signoff` (signoff-7) |
 
-`signoff/pending` was empty for release 1.0: nothing that the command checks was open on either of its databases. It is empty on main too: route-7's hold miss of the flow's extraction (-0.3 ps) read +0.37 ps in the sign-off command's own slack check and its row was taken out (signoff-8).
+`signoff/pending` was empty for release 1.0: nothing that the command checks was open on either of its databases. It is empty on main too, and the ECO's misses on route-9 are not pending rows, since that ECO is no database to hand off and a row under its configuration would also stand over its early run in CI, where nothing fails under it: route-7's hold miss of the flow's extraction (-0.3 ps) read +0.37 ps in the sign-off command's own slack check and its row was taken out (signoff-8).
 
 Open, and not a pending row:
 
 - Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on release 1.0's frozen design, 152.5 ps on its ECO and 127.8 ps on route-9, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps, route-9 26.5 ps) against 45.5.
 - The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the ECO's route on route-5, route-6 and route-9, and in route-9's third round. Why was not found. The flow routes every net at once in its first two rounds and the ECO from its first attempt (c789de4); the third round still tries the changed nets first. A route of every net costs about 50 minutes and makes new long nets elsewhere (next item), so this stop is what keeps the ECO from closing: a route of the changed nets alone would keep every other wire.
-- Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO does not close (signoff-9): after three attempts the finished ECO reads setup -115.0 ps at SS and 19 pins over the slew limit. Each ECO route of every net lengthened a few nets by 15 to 40 fF (in the first attempt many nets doubled, between x 88 and 180 um and y 14 and 33 um); the repair on the routed ECO mends what it sees, and the next route makes new ones. The second swap stage's own timing read -16.8 ps where the finishing stage's extraction of the same wires read -115.0 ps; a separate extraction of the swapped database is in `runs/signoff-9.rst`. Not run on the ECO: its views, `make pin-order`, `make check-layout`, `make scan-shift`, `make check-banned` and the release runs.
+- Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO does not close (signoff-9): after three attempts its sign-off run fails slack (setup -115.0 ps at SS, hold -1.4 ps in shift at FF) and electrical (19 pins over the slew limit). Each ECO route of every net lengthened a few nets by 15 to 40 fF (in the first attempt many nets doubled, between x 88 and 180 um and y 14 and 33 um); the repair on the routed ECO mends what it sees, and the next route makes new ones. The second swap stage's own timing read -16.8 ps where a separate extraction of the database that it wrote read -115.0 ps: the stage copies only master changes to the routed database, and its repair also swapped one instance's pins (likely the cause, not shown; `repair_timing -skip_pin_swap` would keep that out, in `flow/swap.tcl`, which the frozen design's swap stage reads too). Not run on the ECO: its views, `make pin-order`, `make check-layout`, `make scan-shift`, `make check-banned` and the release runs.
 - The hold margin of route-9 at FF is +0.3 ps (port `rs_tdata[130]` into `u_rsp_checker.skid_desc[130]`); it passes, with nothing to spare.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
 - Repeated code left in place: `eco/clock_guard.tcl` repeats the clock-network guard that `eco/repair.tcl` carries inline (written first there; moving it would rerun the ECO's first repair and everything after it), and `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl` (a shared procedure in `flow/repair_common.tcl` would rerun the frozen design's post-route stages).
