@@ -35,10 +35,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 # The router's callbacks on a swapped cell crash without its data (GRouteDbCbk::instItermsDirty), so the
-# incremental global route is opened, though no net is routed again.
+# incremental global route is opened, though no net is routed again. Only master changes reach the routed copy
+# below, so the repair may not swap pins: on the ECO of route-9 one pin swap left the session at -16.8 ps of
+# setup at SS where the written database read -115.0 ps. On route-9's own database the stage wrote the same
+# database with and without pin swaps allowed, since it swapped none.
 global_route -start_incremental
 set swap_setup_margin 10                    ;# ps
-repair_timing -setup -sequence vt_swap -setup_margin $swap_setup_margin -repair_tns 100
+repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin $swap_setup_margin -repair_tns 100
 
 # The last pass of the repair may also size a cell up (route-5: one buffer from BUFx3 to BUFx4f), which would
 # need new wires. Such a cell goes back to its own size in the flavour that the repair chose, is held, and the
@@ -70,7 +73,7 @@ for {set round 1} {1} {incr round} {
     replace_cell $cell $back
     set_dont_touch $cell
   }
-  repair_timing -setup -sequence vt_swap -setup_margin $swap_setup_margin -repair_tns 100
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin $swap_setup_margin -repair_tns 100
 }
 step_done swap
 

@@ -97,6 +97,7 @@ The finishing stage's own extraction of the result read more:
 A separate extraction of the second swap stage's database (``eco/timing.tcl`` at SS on ``7_6_swap.odb``) read the same -115.0 ps and 19 slow pins, so the swap stage's own figure after its swaps does not describe the database that it wrote.
 The stage applies to a fresh copy of the routed database only the masters that changed; ``repair_timing -sequence vt_swap`` also swapped the pins of one instance (RSZ-0043), which the copy does not get, and after a pin swap the session's parasitics no longer match the nets.
 That is the likely cause; it was not shown. The first swap stage swapped pins on 4 instances and its figure (-29.9 ps) equalled the separate extraction's, and the flow's own swap stage on route-9 swapped none.
+``flow/swap.tcl`` now passes ``-skip_pin_swap``. The flow's swap stage with it, run on a copy of route-9's third-round database at 12 threads, wrote a database whose sha256 (``748dbe4f5427e891``) equals route-9's ``5_9_swap.odb``, with the same 64 swaps and setup +10.2 ps, so the frozen design does not change; the ECO's swap stages have not run with it.
 
 The worst paths run from ``u_rsp_checker.s4_desc[20]`` into ``s5_view_a[2]`` and ``s5_view_b[2]`` through ``place9865`` and ``place9864`` (BUFx6f), whose nets came out of this route at 50.3 and 38.9 fF against 34.7 and 17.5 fF in the frozen database, with 398 to 495 ps of slew at their far loads.
 Each route of every net made a few nets much longer than before, and each repair mended those it could see and not the next route's: the routed ECO's worst setup at SS went -69.3, then -200.7 ps before the swaps, and its slow pins 24, then 19.
