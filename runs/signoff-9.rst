@@ -2,7 +2,7 @@ signoff-9: the kit-update ECO on route-9
 ========================================
 
 The ECO starts from route-9's finished database (``runs/route-9.rst``, signed off in ``runs/signoff-8.rst``), copied to ``build/eco/6_final.odb`` (sha256 ``3daf9618808e2479``).
-Each attempt below is ``make eco THREADS=8``, alone on the machine but for the Murphi runs named, on the build folder that route-9 left.
+Each attempt below is ``make eco THREADS=8`` on the build folder that route-9 left, alone on the machine but for ``make model`` during the first attempt's route (``murphi/README.rst``) and short timing probes of 2 to 4 threads.
 
 Loss
 ----
