@@ -68,7 +68,7 @@ Open, and not a pending row:
 - Repeated code left in place: `eco/clock_guard.tcl` repeats the clock-network guard that `eco/repair.tcl` carries inline (written first there; moving it would rerun the ECO's first repair and everything after it), and `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl` (a shared procedure in `flow/repair_common.tcl` would rerun the frozen design's post-route stages).
 - No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
-CI took 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
+CI took 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
 ## Using the repository
 
