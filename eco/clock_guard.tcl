@@ -3,8 +3,9 @@
 # lies on the clock network is taken out again, and a clock network driver that the split sized gets its master
 # back (why: eco/README.rst, hazards). cells_before holds the names of the cells from before the split; the lines
 # go to the end of the split's report file. Returns the number of buffers taken out and of drivers restored.
-# eco/repair.tcl carries the same steps inline, written before this file; they become one at the next rerun of
-# the ECO's first repair stage.
+# On route-9 the split took the register tree's root buffer off the port net of clk (261.6 ps at SS on the raised
+# extraction, 320 allowed at sign-off), ahead of the register tree and not of the gated tree; the repair's
+# extraction still held the net before the split, so shift hold read -55.6 ps at FF and took 2,746 buffers.
 proc undo_clock_splits {cells_before file} {
   set unsplit {}
   set lines {}

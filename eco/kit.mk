@@ -137,8 +137,9 @@ $(ECO_SPEF): $(ECO_STAMPS)/loss.sha
 	$(MAKE) --no-print-directory kit-loss LOSS_DB=$(ECO_FROZEN) LOSS_BUILD=$(ECO_BUILD)/loss
 
 # REPAIR, ROUTE, FINISH
-$(ECO_STAMPS)/repair.sha: $(ECO_FROZEN) $(ECO_SPEF) eco/repair.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/cts.tcl \
-                          $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(SETTINGS)/slew.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/repair.sha: $(ECO_FROZEN) $(ECO_SPEF) eco/repair.tcl eco/clock_guard.tcl $(FLOW_SOURCE)/slew_split.tcl \
+                          $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(SETTINGS)/slew.tcl \
+                          $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_REPAIR_ODB): $(ECO_STAMPS)/repair.sha

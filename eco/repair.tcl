@@ -6,6 +6,7 @@ source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/repair.tcl
 source $flow_dir/settings/slew.tcl
 source $flow_dir/slew_split.tcl
+source $eco_dir/clock_guard.tcl
 use_kit $::env(ECO_KIT)
 stage_start eco_repair 7_1_repair.odb
 set ::clock_tree_built 1
@@ -78,49 +79,10 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 lassign [split_slow_loads $slew_limit $slew_split_margin $slew_split_span $slew_split_size $slew_split_cell 1 \
            $report_dir/splits.txt] nets buffers drivers
 puts "ECO $buffers buffers split slow loads off $nets nets, $drivers drivers sized"
-# The ECO leaves the clock tree as the frozen design built it. On route-9 the split took the register tree's root
-# buffer off the port net of clk (261.6 ps at SS on the raised extraction, 320 allowed at sign-off), which put a
-# buffer ahead of the register tree and not of the gated tree. The extraction that the repair reads still held
-# the net before the split, so shift mode then saw hold misses of up to 55.6 ps at FF and took 2,746 hold
-# buffers, and the route that followed lost 377 ps of setup. A split buffer whose input lies on the clock network
-# is therefore taken out again, and a driver on the clock network that the split sized gets its master back.
-set unsplit {}
-set unsplit_lines {}
-foreach cell [get_cells -quiet slew_split_*] {
-  set name [get_full_name $cell]
-  if {![dict exists $cells_before $name] && [llength [get_property [get_pins $name/A] clocks]]} {
-    lappend unsplit $cell
-    lappend unsplit_lines "$name taken out again: its input is on clock net [get_full_name [get_nets -of_objects [get_pins $name/A]]]"
-  }
-}
-# remove_buffers with no argument would take out every buffer, the clock tree's among them.
-if {[llength $unsplit]} {
-  remove_buffers {*}$unsplit
-}
-set restored 0
-set split_report [open $report_dir/splits.txt]
-foreach line [split [read $split_report] \n] {
-  if {![regexp {^(\S+) sized from (\S+) to (\S+)$} $line -> name old new]} {
-    continue
-  }
-  set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
-  if {[llength $outputs] != 1} {
-    error "cannot find the one output of the sized driver $name"
-  }
-  if {[llength [get_property $outputs clocks]]} {
-    replace_cell [get_cells $name] $old
-    lappend unsplit_lines "$name back from $new to $old: its output is on the clock network"
-    incr restored
-  }
-}
-close $split_report
-set split_report [open $report_dir/splits.txt a]
-foreach line $unsplit_lines {
-  puts $split_report $line
-  puts "ECO split undone: $line"
-}
-close $split_report
-puts "ECO [llength $unsplit] split buffers taken off clock nets, $restored clock network drivers restored"
+# The ECO leaves the clock tree as the frozen design built it (eco/clock_guard.tcl; on route-9 a split on the
+# port net of clk cost 2,746 hold buffers in shift mode).
+lassign [undo_clock_splits $cells_before $report_dir/splits.txt] unsplit restored
+puts "ECO $unsplit split buffers taken off clock nets, $restored clock network drivers restored"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

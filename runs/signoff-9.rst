@@ -122,7 +122,10 @@ The sign-off run of the third attempt
 
 Every other check passed, ``frozen``, ``clocks``, ``equiv``, ``lvs``, ``drc`` and ``routing`` among them.
 ``record`` compares with release 1.0's ECO rows, which this run did not renew.
-No pending row was written: the ECO on route-9 is not a database that the project hands off, and a row under the ECO's configuration would also stand over its early run on the placed database in CI, where nothing fails under it.
+``signoff/pending`` holds the three misses, ``rac_eco:slack``, ``rac_eco:electrical`` and ``rac_eco:record``, each with its figure.
+``make eco-early`` with those rows gave SIGNOFF PARTIAL rac_eco, 5 passed, the three checks not run, so the ECO's early run in CI is not changed by them.
+
+The clock-network guard, first written inline in ``eco/repair.tcl``, is now one procedure in ``eco/clock_guard.tcl`` that both repair stages call; the repair stage run with it wrote a ``7_1_repair.odb`` whose sha256 (``0e2190dc33c7f3cf``) equals the second attempt's, with the same summary.
 
 Not run on this ECO: ``make check-layout``, ``make scan-shift``, ``make check-banned``, ``make views-eco``, ``make pin-order`` and the release runs.
 

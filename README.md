@@ -56,7 +56,7 @@ The runs that the table names: signoff-6 is the frozen design of route-6 (built 
 | coverage | 90% of lines and branches | 100% and 100% (1,237 lines, 432 branches) | the same RTL | signoff-7, and in CI |
 | no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | `make xcheck` in CI and in `make signoff` (signoff-7) |
 
-`signoff/pending` was empty for release 1.0: nothing that the command checks was open on either of its databases. It is empty on main too, and the ECO's misses on route-9 are not pending rows, since that ECO is no database to hand off and a row under its configuration would also stand over its early run in CI, where nothing fails under it: route-7's hold miss of the flow's extraction (-0.3 ps) read +0.37 ps in the sign-off command's own slack check and its row was taken out (signoff-8).
+`signoff/pending` was empty for release 1.0: nothing that the command checks was open on either of its databases. On main it holds the three misses of the ECO on route-9 (`rac_eco:slack`, `rac_eco:electrical`, `rac_eco:record`, each with its figure, signoff-9); the ECO's early run in CI still passes with them (SIGNOFF PARTIAL, those checks not run). Route-7's hold miss of the flow's extraction (-0.3 ps) read +0.37 ps in the sign-off command's own slack check and its row was taken out (signoff-8).
 
 Open, and not a pending row:
 
@@ -65,7 +65,7 @@ Open, and not a pending row:
 - Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO does not close (signoff-9): after three attempts its sign-off run fails slack (setup -115.0 ps at SS, hold -1.4 ps in shift at FF) and electrical (19 pins over the slew limit). Each ECO route of every net lengthened a few nets by 15 to 40 fF (in the first attempt many nets doubled, between x 88 and 180 um and y 14 and 33 um); the repair on the routed ECO mends what it sees, and the next route makes new ones. The second swap stage's own timing read -16.8 ps where a separate extraction of the database that it wrote read -115.0 ps: the stage copies only master changes to the routed database, and its repair also swapped one instance's pins (likely the cause, not shown). `flow/swap.tcl` now keeps pin swaps out (`-skip_pin_swap`); on route-9's own database its swap stage wrote a bit-identical database with that flag, and the ECO's swap stages have not run with it. Not run on the ECO: its views, `make pin-order`, `make check-layout`, `make scan-shift`, `make check-banned` and the release runs.
 - The hold margin of route-9 at FF is +0.3 ps (port `rs_tdata[130]` into `u_rsp_checker.skid_desc[130]`); it passes, with nothing to spare.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
-- Repeated code left in place: `eco/clock_guard.tcl` repeats the clock-network guard that `eco/repair.tcl` carries inline (written first there; moving it would rerun the ECO's first repair and everything after it), and `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl` (a shared procedure in `flow/repair_common.tcl` would rerun the frozen design's post-route stages).
+- Repeated code left in place: `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl` (a shared procedure in `flow/repair_common.tcl` would rerun the frozen design's post-route stages).
 - No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours) and the ECO's route and both sign-offs (signoff-7, on the build folder that route-6 left) were separate runs, some hours apart.
 
 CI took 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
