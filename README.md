@@ -62,7 +62,7 @@ Open, and not a pending row:
 
 - Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 140.7 ps at SS on release 1.0's frozen design, 152.5 ps on its ECO and 127.8 ps on route-9, against the plan's 60 ps). The specification's port-register limit passes with 28.1 ps (ECO 26.7 ps, route-9 26.5 ps) against 45.5.
 - The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the ECO's route on route-5, route-6 and route-9, and in route-9's third round. Why was not found. The flow routes every net at once in its first two rounds and the ECO from its first attempt (c789de4); the third round still tries the changed nets first. A route of every net costs about 50 minutes and makes new long nets elsewhere (next item), so this stop is what keeps the ECO from closing: a route of the changed nets alone would keep every other wire.
-- Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO does not close (signoff-9): after three attempts its sign-off run fails slack (setup -115.0 ps at SS, hold -1.4 ps in shift at FF) and electrical (19 pins over the slew limit). Each ECO route of every net lengthened a few nets by 15 to 40 fF (in the first attempt many nets doubled, between x 88 and 180 um and y 14 and 33 um); the repair on the routed ECO mends what it sees, and the next route makes new ones. The second swap stage's own timing read -16.8 ps where a separate extraction of the database that it wrote read -115.0 ps: the stage copies only master changes to the routed database, and its repair also swapped one instance's pins (likely the cause, not shown). `flow/swap.tcl` now keeps pin swaps out (`-skip_pin_swap`); on route-9's own database its swap stage wrote a bit-identical database with that flag, and the ECO's swap stages have not run with it. Not run on the ECO: its views, `make pin-order`, `make check-layout`, `make scan-shift`, `make check-banned` and the release runs.
+- Design review 27 is fixed in the RTL and its frozen design (route-9) is signed off, but its kit-update ECO does not close (signoff-9; its three misses are the pending rows above): after three attempts its sign-off run fails slack (setup -115.0 ps at SS, hold -1.4 ps in shift at FF) and electrical (19 pins over the slew limit). Each ECO route of every net lengthened a few nets by 15 to 40 fF (in the first attempt many nets doubled, between x 88 and 180 um and y 14 and 33 um); the repair on the routed ECO mends what it sees, and the next route makes new ones. The second swap stage's own timing read -16.8 ps where a separate extraction of the database that it wrote read -115.0 ps: the stage copies only master changes to the routed database, and its repair also swapped one instance's pins (likely the cause, not shown). `flow/swap.tcl` now keeps pin swaps out (`-skip_pin_swap`); on route-9's own database its swap stage wrote a bit-identical database with that flag, and the ECO's swap stages have not run with it. Not run on the ECO: its views, `make pin-order`, `make check-layout`, `make scan-shift`, `make check-banned` and the release runs.
 - The hold margin of route-9 at FF is +0.3 ps (port `rs_tdata[130]` into `u_rsp_checker.skid_desc[130]`); it passes, with nothing to spare.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
 - Repeated code left in place: `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl` (a shared procedure in `flow/repair_common.tcl` would rerun the frozen design's post-route stages).
