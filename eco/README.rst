@@ -44,6 +44,43 @@ The ECO
 A stage runs again only when the content of its inputs changes, so a restart after a failure repeats only the stage that failed.
 ``ECO_START`` and ``ECO_BUILD`` move a trial onto another database and folder, and ``HEAVY`` puts a lock command in front of the sessions that load routed parasitics.
 
+Two chains of stages lead to the finishing stage, chosen by ``ECO_CHAIN``:
+
+- ``swap`` (the default) changes masters only, each within its footprint, so every cell keeps its place and every net its wires, and no stage routes.
+  On route-9 the update leaves no banned instance and no pin over a slew or capacitance limit, and misses only setup at SS (-33.3 ps, 43 endpoints) and hold at FF (-0.6 ps, 5 endpoints), which threshold swaps can take.
+- ``reroute`` repairs with new cells and routes every net again, twice. It is kept for an update that needs new cells (a banned cell whose replacement has another footprint); on route-9 it did not close (signoff-9: setup -115.0 ps at SS, 19 slow pins), since each route of every net lengthened other nets.
+
+The swap chain
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - result
+   * - loss
+     - ``timing.tcl``, four sessions
+     - as below
+   * - threshold swaps
+     - the flow's ``swap.tcl`` on the updated kit, with ``SWAP_HOLD=0``
+     - ``7_1_vt.odb``: banned cells replaced by their replacements (a replacement of another footprint stops the stage), then setup repair at SS by threshold swaps alone, on the extraction with the raised capacitance, applied to a fresh copy of the frozen database
+   * - functional hold
+     - ``swap_hold.tcl`` with ``HOLD_MODE=func``
+     - ``7_2_hold.odb``: clock buffers of the paths still short of setup take another flavour where that helps setup and costs no hold (the capturing cell's clock driver slower, the launching register's faster); then each path under 1 ps of hold slack at FF takes a slower flavour on its data path, on a combinational cell whose output keeps 25 ps of setup slack or more, or, where none may, on its launching flip-flop when each of its signal pins keeps that slack; the setup slack under 75 ps of those pins goes to ``reports/eco_hold/setup_guard.txt``
+   * - shift hold
+     - ``swap_hold.tcl`` with ``HOLD_MODE=shift``
+     - ``7_3_hold_shift.odb``: hold at FF in shift mode by slower flavours in the same way, where the functional setup slack in the guard allows as well (the scan flops' SE pins held at 1, as in the flow's shift stage)
+   * - finish, GDS
+     - as in the reroute chain
+     - ``7_eco.odb``, ``7_eco.gds``
+
+The hold stages read the frozen database's extraction at the raised capacitance, which describes their wires too, and write their swaps to a fresh copy of their input.
+Hold paths are found from their endpoints by walking back through the input of least slack, not by expanding the path: OpenSTA stopped (signal 6 in ``PathExpanded``) on the first hold path it expanded on route-9's ECO, in the swap stage after its setup repair and in a fresh session alike.
+
+The reroute chain
+~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
@@ -78,8 +115,8 @@ A stage runs again only when the content of its inputs changes, so a restart aft
      - the flow's ``swap.tcl``, on the updated kit
      - ``7_6_swap.odb``: threshold swaps on the new wires
    * - finish
-     - ``finish.tcl``, then ``timing.tcl`` at SS and FF
-     - ``7_eco.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, the counts in ``reports/eco_finish/counts.txt`` and the timing in ``timing/``
+     - ``finish.tcl`` on the chain's last database, then ``timing.tcl`` at SS and FF
+     - fillers placed again (a swap may have changed their neighbours' flavour), ``7_eco.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, the counts in ``reports/eco_finish/counts.txt`` and the timing in ``timing/``
    * - GDS
      - the flow's KLayout stream-out
      - ``7_eco.gds``

@@ -6,11 +6,13 @@ source $flow_dir/clock_report.tcl
 use_kit $::env(ECO_KIT)
 stage_start eco_finish 7_eco.odb
 set ::clock_tree_built 1
-load_stage $build_dir/7_6_swap.odb {SS FF}
+load_stage $build_dir/$::env(ECO_FINISH_IN) {SS FF}
 set block [ord::get_db_block]
 
 # FILLERS
-# As in the flow's finishing stage, decaps first and each gap in the flavour of the cell beside it.
+# As in the flow's finishing stage, decaps first and each gap in the flavour of the cell beside it. Fillers that
+# the frozen database still holds go first, since a threshold swap may have changed their neighbours' flavour.
+remove_fillers
 set fillers {}
 foreach vt {L R SL} {
   foreach master $filler_masters {
@@ -95,12 +97,10 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-set replaced [open $build_dir/reports/eco_repair/banned_replaced.txt]
 set counts [open $report_dir/counts.txt w]
 puts $counts "cells added $added, removed $removed, resized $resized, moved $moved"
 puts $counts "nets rerouted $rerouted"
-puts $counts [string trim [read $replaced]]
-close $replaced
+puts $counts "banned instances replaced: [format_kinds [banned_instances $frozen [read_banned $::env(ECO_KIT)/banned.txt]]]"
 close $counts
 puts [string trim [read [open $report_dir/counts.txt]]]
 step_done counts

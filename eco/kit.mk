@@ -93,9 +93,14 @@ kit-loss: $(KIT_LIST)
 	  grep 'no banned instance' $(LOSS_BUILD)/banned.txt | sed 's/^\(ok  \|FAIL\) */updated: /'; } | tee $(LOSS_BUILD)/loss.txt
 
 # ECO
-# The frozen routed database takes the update: banned cells replaced, timing, slew and capacitance repaired at the
-# raised capacitance, changed cells placed with the rest locked, changed nets routed again. Each stage saves a
-# database and reruns when the content of its inputs changes.
+# The frozen routed database takes the update. Two chains of stages lead to the finishing stage, each saving a
+# database and rerunning when the content of its inputs changes (eco/README.rst):
+# - swap (the default): banned cells replaced by their twins of the same footprint, then threshold swaps for setup
+#   and hold in functional mode and for hold in shift mode. Every cell keeps its place and every net its wires.
+# - reroute: banned cells replaced, timing, slew and capacitance repaired at the raised capacitance with new
+#   cells, changed cells placed with the rest locked, every net routed again, repaired and routed once more. It
+#   serves an update that needs new cells; on route-9 it did not close (signoff-9).
+ECO_CHAIN ?= swap
 ECO_START         ?= $(FINAL_ODB)
 ECO_BUILD         ?= build/eco
 ECO_ROUTE_THREADS ?= $(FLOW_THREADS)
@@ -110,6 +115,9 @@ ECO_ROUTE_SPEF = $(ECO_BUILD)/7_3_swap.spef
 ECO_REPAIR_ROUTE_ODB = $(ECO_BUILD)/7_4_repair.odb
 ECO_ROUTE_2_ODB = $(ECO_BUILD)/7_5_route.odb
 ECO_SWAP_2_ODB = $(ECO_BUILD)/7_6_swap.odb
+ECO_VT_ODB     = $(ECO_BUILD)/7_1_vt.odb
+ECO_HOLD_ODB   = $(ECO_BUILD)/7_2_hold.odb
+ECO_HOLD_SHIFT_ODB = $(ECO_BUILD)/7_3_hold_shift.odb
 ECO_ODB        = $(ECO_BUILD)/7_eco.odb
 ECO_GDS        = $(ECO_BUILD)/7_eco.gds
 ECO_COMMON     = eco/common.tcl $(FLOW_SOURCE)/db_util.tcl $(FLOW_COMMON) $(KIT_LIST) $(KIT_MANIFEST)
@@ -146,7 +154,7 @@ $(ECO_REPAIR_ODB): $(ECO_STAMPS)/repair.sha
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_repair.log eco/repair.tcl
 
-$(ECO_STAMPS)/shift.sha: $(ECO_REPAIR_ODB) eco/repair_shift.tcl $(FLOW_SOURCE)/repair_common.tcl \
+$(ECO_STAMPS)/shift.sha: $(ECO_REPAIR_ODB) eco/repair_shift.tcl $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/swap_common.tcl \
                          constraints/rac_shift.sdc $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl \
                          $(ECO_COMMON) FORCE
 	$(update_stamp)
@@ -166,7 +174,7 @@ $(ECO_STAMPS)/route.sha: $(ECO_SHIFT_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SET
 $(ECO_ROUTE_ODB): $(ECO_STAMPS)/route.sha
 	$(call route_changed,$(ECO_SESSION),$(ECO_BUILD),eco_route,$(ECO_ROUTE_THREADS),7_1_shift.odb,7_2_route.odb,$(ECO_ROUTE_ALL))
 
-$(ECO_STAMPS)/swap.sha: $(ECO_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/swap.sha: $(ECO_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_SWAP_ODB): $(ECO_STAMPS)/swap.sha
@@ -200,20 +208,53 @@ $(ECO_STAMPS)/route_2.sha: $(ECO_REPAIR_ROUTE_ODB) $(FLOW_SOURCE)/route_changed.
 $(ECO_ROUTE_2_ODB): $(ECO_STAMPS)/route_2.sha
 	$(call route_changed,$(ECO_SESSION),$(ECO_BUILD),eco_route_2,$(ECO_ROUTE_THREADS),7_4_repair.odb,7_5_route.odb,$(ECO_ROUTE_ALL))
 
-$(ECO_STAMPS)/swap_2.sha: $(ECO_ROUTE_2_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/swap_2.sha: $(ECO_ROUTE_2_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_SWAP_2_ODB): $(ECO_STAMPS)/swap_2.sha
 	SWAP_STAGE=eco_swap_2 SWAP_IN=7_5_route.odb SWAP_OUT=7_6_swap.odb \
 	  $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_swap_2.log $(FLOW_SOURCE)/swap.tcl
 
-$(ECO_STAMPS)/finish.sha: $(ECO_SWAP_2_ODB) eco/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
+# THRESHOLD SWAPS
+# The swap chain: the flow's swap stage on the frozen database with the updated kit, which also replaces banned
+# cells of the same footprint; then hold by slower flavours in functional mode and in shift mode, each in a
+# session of its own (eco/swap_hold.tcl), the first writing its setup slack as the second's guard.
+$(ECO_STAMPS)/vt.sha: $(ECO_FROZEN) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_VT_ODB): $(ECO_STAMPS)/vt.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	SWAP_HOLD=0 SWAP_STAGE=eco_vt SWAP_IN=6_final.odb SWAP_OUT=7_1_vt.odb \
+	  $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_vt.log $(FLOW_SOURCE)/swap.tcl
+
+$(ECO_STAMPS)/hold.sha: $(ECO_VT_ODB) $(ECO_SPEF) eco/swap_hold.tcl $(FLOW_SOURCE)/swap_common.tcl $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_HOLD_ODB): $(ECO_STAMPS)/hold.sha
+	HOLD_MODE=func $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_hold.log eco/swap_hold.tcl
+
+$(ECO_STAMPS)/hold_shift.sha: $(ECO_HOLD_ODB) $(ECO_SPEF) eco/swap_hold.tcl $(FLOW_SOURCE)/swap_common.tcl \
+                              constraints/rac_shift.sdc $(ECO_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_HOLD_SHIFT_ODB): $(ECO_STAMPS)/hold_shift.sha
+	HOLD_MODE=shift $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_hold_shift.log eco/swap_hold.tcl
+
+ECO_LAST = $(if $(filter reroute,$(ECO_CHAIN)),$(ECO_SWAP_2_ODB),$(if $(filter swap,$(ECO_CHAIN)),$(ECO_HOLD_SHIFT_ODB),$(error ECO_CHAIN is swap or reroute, not $(ECO_CHAIN))))
+
+$(ECO_STAMPS)/chain.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(notdir $(ECO_LAST))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/finish.sha: $(ECO_LAST) $(ECO_STAMPS)/chain.txt eco/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
                           $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 # The final timing is read one corner a session from the ECO's own extraction.
 $(ECO_ODB): $(ECO_STAMPS)/finish.sha
-	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_finish.log eco/finish.tcl
+	ECO_FINISH_IN=$(notdir $(ECO_LAST)) $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_finish.log \
+	  eco/finish.tcl
 	for corner in SS FF; do \
 	  TIMING_DB=$@ TIMING_KIT=$(KIT_BUILD) TIMING_CORNER=$$corner TIMING_SPEF=$(ECO_BUILD)/7_eco.spef \
 	    TIMING_OUT=$(ECO_BUILD)/timing FLOW_BUILD=$(ECO_BUILD)/timing $(TIMING_SESSION) \

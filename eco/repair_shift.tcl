@@ -5,6 +5,7 @@ source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/repair.tcl
 source $flow_dir/repair_common.tcl
+source $flow_dir/swap_common.tcl
 use_kit $::env(ECO_KIT)
 stage_start eco_shift 7_1_shift.odb
 set ::clock_tree_built 1
@@ -25,15 +26,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 read_constraints $project_dir/constraints/rac_shift.sdc
-unset_case_analysis [get_ports scan_en]
-set scan_enables {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *]] {
-  if {[get_property $pin lib_pin_name] eq "SE"} {
-    lappend scan_enables $pin
-  }
-}
-set_case_analysis 1 $scan_enables
-puts "ECO scan enable held at 1 on [llength $scan_enables] scan flops"
+puts "ECO scan enable held at 1 on [hold_scan_enables] scan flops"
 
 proc shift_hold {name} {
   set violators [llength [sta::find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0]]

@@ -229,7 +229,8 @@ $(SLEW3_ROUTE_ODB): $(STAMPS)/slew_route_3.sha
 	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route_3,$(ROUTE_THREADS),5_8_slew_3.odb,5_8_slew_3_route.odb)
 
 # Threshold swaps timed on the extraction of the routed design, which keep every wire (5_9_swap.odb).
-$(STAMPS)/swap.sha: $(SLEW3_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/db_util.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/swap.sha: $(SLEW3_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(FLOW_SOURCE)/db_util.tcl \
+                    $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(SWAP_ODB): $(STAMPS)/swap.sha

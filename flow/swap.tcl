@@ -2,6 +2,7 @@
 # updated kit (ECO_KIT). SWAP_STAGE names the stage, SWAP_IN and SWAP_OUT the databases in the build folder.
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/db_util.tcl
+source $flow_dir/swap_common.tcl
 if {[info exists ::env(ECO_KIT)]} {
   source $project_dir/eco/common.tcl
   use_kit $::env(ECO_KIT)
@@ -30,10 +31,17 @@ report_stage_timing $report_dir
 file rename -force $report_dir/summary.txt $report_dir/summary_before.txt
 file rename -force $report_dir/setup_paths.txt $report_dir/setup_paths_before.txt
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+set masters [instance_masters]
+
+# BANNED CELLS
+# On the updated kit a banned cell takes its replacement first. Only a replacement of the same footprint reaches
+# the routed copy; any other stops the stage there, since it would need new wires.
+if {[info exists ::env(ECO_KIT)]} {
+  set found [replace_banned $block [read_banned $::env(ECO_KIT)/banned.txt]]
+  puts "SWAP banned instances replaced: [format_kinds $found]"
+  step_done banned
 }
+
 # The router's callbacks on a swapped cell crash without its data (GRouteDbCbk::instItermsDirty), so the
 # incremental global route is opened, though no net is routed again. Only master changes reach the routed copy
 # below, so the repair may not swap pins: on the ECO of route-9 one pin swap left the session at -16.8 ps of
@@ -79,83 +87,19 @@ step_done swap
 
 # HOLD BY SLOWER FLAVOURS
 # A short path that the slow-load rounds made faster can miss hold at FF by a few ps (route-5: -1.2 ps on two
-# paths through a sized driver and two split buffers into the bank-channel registers). A cell on such a path takes
-# the next slower flavour of its footprint, SLVT to LVT or LVT to RVT, while the setup slack through it stays
-# above the margin by the step's allowance; the wires stay as they are.
+# paths through a sized driver and two split buffers into the bank-channel registers). Such a path takes slower
+# flavours (flow/swap_common.tcl); the wires stay as they are. SWAP_HOLD=0 leaves this to a later session: on the
+# kit-update ECO of route-9, OpenSTA stopped on the first hold path that it expanded after the setup swaps (signal
+# 6 in PathExpanded), so the ECO repairs hold in sessions of its own (eco/swap_hold.tcl).
 set hold_swap_allowance 15                  ;# ps of setup slack beyond the margin that a slower cell may take
-set slower {SL L L R}
-set held_paths 0
-for {set round 1} {$round <= 20} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    break
-  }
-  set changed 0
-  foreach path $paths {
-    foreach point [lrange [get_property $path points] 1 end] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || ![dict exists $slower $flavour]} {
-        continue
-      }
-      set target $stem[dict get $slower $flavour]
-      set inst [$block findInst [get_full_name $cell]]
-      if {[$database findMaster $target] eq "NULL" || [$inst isDoNotTouch] ||
-          ![same_footprint [$inst getMaster] [$database findMaster $target]]} {
-        continue
-      }
-      if {[get_property $pin slack_max] < $swap_setup_margin + $hold_swap_allowance} {
-        continue
-      }
-      replace_cell $cell $target
-      puts "SWAP [get_full_name $cell] from $master to $target for hold"
-      incr changed
-      break
-    }
-  }
-  if {!$changed} {
-    break
-  }
-  incr held_paths $changed
+if {![info exists ::env(SWAP_HOLD)] || $::env(SWAP_HOLD)} {
+  hold_by_flavours $swap_setup_margin $hold_swap_allowance
+  step_done hold
 }
-puts "SWAP $held_paths slower flavours for hold, [llength [find_timing_paths -path_delay min -slack_max 0 \
-  -group_path_count 1000 -endpoint_path_count 1]] hold paths left"
-step_done hold
 report_stage_timing $report_dir
 
 # APPLY TO THE ROUTED COPY
-set routed [load_block $routed_db]
-set routed_database [$routed getDataBase]
-set swaps [open $report_dir/swaps.txt w]
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [[$inst getMaster] getName]
-  if {![dict exists $masters $name]} {
-    error "the swap step added $name, which it must not"
-  }
-  set was [dict get $masters $name]
-  if {$now eq $was} {
-    continue
-  }
-  set target [$routed findInst $name]
-  set master [$routed_database findMaster $now]
-  if {$target eq "NULL" || $master eq "NULL" || ![same_footprint [$target getMaster] $master]} {
-    error "cannot swap $name from $was to $now on the routed database"
-  }
-  if {![$target swapMaster $master]} {
-    error "swapMaster refused $name to $now"
-  }
-  puts $swaps "$name $was $now"
-  incr count
-}
-close $swaps
-puts "SWAP $count threshold swaps on the routed wires"
-odb::write_db $routed_database $build_dir/$stage_database
+apply_masters $masters $routed_db $build_dir/$stage_database
 set out [open $build_dir/logs/$stage_name.time w]
 puts $out [format "%s %.1f s" $stage_name [expr {([clock milliseconds] - $stage_clock) / 1000.0}]]
 close $out
