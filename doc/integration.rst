@@ -6,10 +6,13 @@ Each copy is one flat hard block of 224.856 x 150.120 um (33,755.4 um2, 270,043 
 The eight copies share one register ring, which passes through each of them in turn.
 What is seen at the ports is specified in the interface document (Kenyaite-RAC interface), and the block's structure and budgets in the plan (Kenyaite-RAC plan).
 
-Both databases are signed off: the frozen design of run route-6 (SIGNOFF PASS rac in signoff-6 and signoff-7) and its kit-update ECO (SIGNOFF PASS rac_eco in signoff-7), and both pass the release bars (release 1.0, signoff-7).
-Each figure below names its run: route-6 and signoff-6 for the frozen design, signoff-7 and the ECO's views for the ECO.
-The figures are release 1.0's. The RTL on main adds the request tap hold (``doc/interface.rst``, ordering between the taps), and its frozen design (route-9, signoff-8) is signed off but its ECO is not yet, so no figure of it stands here; ``runs/signoff-8.rst`` gives its timing-model figures.
-The pin spans were read from route-6's pin order file, which equals the ECO's, and the port budgets from the two SDCs.
+Both databases are signed off.
+The frozen design is that of run route-9 (SIGNOFF PASS rac in signoff-8), and its kit-update ECO was signed off on the updated kit (SIGNOFF PASS rac_eco in signoff-10).
+Both databases pass the release bars as release 1.1 (signoff-10).
+
+Release 1.1 adds the request tap hold to the RTL of release 1.0, so ``rq_tready`` can also be low while an old response is still being checked (Kenyaite-RAC interface, Ordering between the taps).
+Each figure below names the run that made it, route-9 or signoff-8 for the frozen design and signoff-10 for the ECO.
+The pin spans were read from route-9's pin order file, which equals the ECO's, and the port budgets from the two SDCs.
 
 Pins
 ----
@@ -50,6 +53,7 @@ The exact position of every pin is in the pin order file, ``build/views/rac_pins
 Each line gives the edge, the position in order along it, the pin, its direction and layer, and the centre and size of its shape in um from the die's lower-left corner.
 The supply stripes follow as area pins.
 The file of the ECO database is written the same way (``make views-eco-pins``), and ``make pin-order`` fails unless the two files are equal, so the ECO's views drop into the same floorplan.
+In signoff-10 it found the 815 pins of the two databases equal.
 
 Descriptor bits 255:192 of both taps are not read by the block, so those 128 pins have no load behind them.
 The abstract view blocks every routing layer from M1 to M9 over the whole block, so no chip wiring crosses a copy.
@@ -86,7 +90,7 @@ The chip may therefore take the two clocks from unrelated sources.
 In ``shift`` the tester drives both clocks at 100 MHz, and they must reach the block's pins in phase.
 
 Both modes take 27 ps of setup and 10 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the macros.
-Each clock has its own tree inside the block, so the chip sees its insertion delay (signoff-6, extracted).
+Each clock has its own tree inside the block, so the chip sees its insertion delay (signoff-8, extracted).
 
 .. list-table::
    :header-rows: 1
@@ -96,13 +100,13 @@ Each clock has its own tree inside the block, so the chip sees its insertion del
      - TT
      - FF
    * - mean arrival of ``clk`` at the registers
-     - 356.4 ps
-     - 269.0 ps
-     - 220.8 ps
+     - 370.1 ps
+     - 280.8 ps
+     - 231.9 ps
    * - mean arrival of ``ring_clk`` at the registers
-     - 364.5 ps
-     - 268.5 ps
-     - 213.5 ps
+     - 363.6 ps
+     - 267.8 ps
+     - 212.9 ps
 
 Resets
 ------
@@ -224,11 +228,12 @@ The scan flops (``SDFH``) have only an inverting output, so a chain with an odd 
      - inversions, port to port
      - lockup latches
    * - 0 to 7
-     - 1,690 in chains 0 to 5, 1,689 in chains 6 and 7 (route-6)
+     - 1,694 in chains 0 to 5, 1,693 in chains 6 and 7 (route-9, and the same in the ECO of signoff-10)
      - one for each flop, so each chain returns its input inverted when the count is odd
      - one, in chain 7, where it passes to the ``ring_clk`` flops
 
 ``make check-layout DB=<database>`` prints these figures for each chain and holds the chains to 5% of each other, and ``make scan-shift DB=<database>`` shifts random data through every chain of the database's netlist in simulation.
+Both passed on route-9's database (signoff-8) and on the ECO's (signoff-10), the scan shift with 8 chains over 1,758 cycles.
 The block was timed in ``func`` and ``shift`` only, and capture at the tester's clock has no mode of its own.
 
 Supplies and IR drop
@@ -251,11 +256,11 @@ The chip's own drop down to the M9 stripes adds to it, so the chip's grid must k
      - frozen design
      - ECO
    * - static IR drop, worst rail
-     - 1.71% (VDD, signoff-6)
-     - 1.71% (VDD, signoff-7)
+     - 1.71% (VDD, signoff-8)
+     - 1.71% (VDD, signoff-10)
    * - power at TT, sustained workload
-     - 89.9 mW (signoff-6)
-     - 90.4 mW (signoff-7)
+     - 90.2 mW (signoff-8)
+     - 90.7 mW (signoff-10)
 
 Macros
 ------
@@ -273,7 +278,7 @@ Hand-off views
 
 Every view is written from one database, in an OpenROAD session of its own, into ``build/views`` for the frozen design (``build/flow/6_final.odb``) and ``build/views/eco`` for the ECO (``build/eco/7_eco.odb``).
 ``make views`` writes the whole set for the frozen design and ``make views-eco`` for the ECO.
-The frozen set took about 4 minutes (route-6) and the ECO's about 5 minutes (signoff-7, beside a sign-off run).
+Each set took about 5 minutes, route-9's beside its release run (signoff-8) and the ECO's beside its sign-off run (signoff-10).
 
 .. list-table::
    :header-rows: 1
@@ -323,23 +328,23 @@ Every arc of a model is referred to the clock pin, so the block's clock insertio
      - TT
      - FF
    * - ``clk`` to ``vd_tvalid``, at 5.76 fF
-     - 539.8 ps
-     - 403.3 ps
-     - 325.9 ps
+     - 595.4 ps
+     - 447.2 ps
+     - 364.5 ps
    * - setup of ``rq_tdata`` to ``clk``, worst bit
-     - -39.1 ps
-     - -58.9 ps
-     - -65.7 ps
+     - -66.6 ps
+     - -86.0 ps
+     - -90.7 ps
    * - hold of ``rq_tdata`` to ``clk``, worst bit
-     - 222.5 ps
-     - 183.7 ps
-     - 163.2 ps
+     - 239.3 ps
+     - 200.1 ps
+     - 178.5 ps
    * - ``ring_clk`` to ``ring_out_valid``, at 5.76 fF
-     - 455.5 ps
-     - 334.9 ps
-     - 264.7 ps
+     - 461.0 ps
+     - 338.6 ps
+     - 267.3 ps
 
-These figures are read from the models of route-6 (``make views`` on the frozen database) by ``scripts/model_figures.py build/views``, the larger of rise and fall.
+These figures are read from the models of route-9 (``make views`` on the frozen database, signoff-8) by ``scripts/model_figures.py build/views``, the larger of rise and fall.
 The hold figures are large because the tap registers see the whole clock insertion, so the chip must deliver the taps' data that long after its own clock edge at the block's pin, or balance its clock to the block's.
 
 Kit update
@@ -348,6 +353,11 @@ Kit update
 After sign-off the kit owners changed the kit: every SLVT flip-flop, latch and clock gate and the sub-x1 drives of the XOR, XNOR and majority cells are banned, and wire capacitance rises by 12% on M1 to M5 and by 8% on M6 and M7.
 The block takes the update by ECO, with its scripts in ``eco/``.
 ``make kit`` applies the update to a copy of the installed kit under ``build/kit``, and the ECO works on the frozen routed database and writes ``build/eco/7_eco.odb`` with its GDS, netlist, SPEF and SDC.
+On route-9 the update leaves no banned instance, so the ECO changes cells by threshold swaps alone, each within its footprint (Kit update ECO, The swap chain).
+It adds, removes and moves no cell and reroutes no net, so every cell keeps its place and every net its wires.
+Of the 129 cells that took another flavour in signoff-10, 125 are data-path cells and registers, made faster for setup at SS or slower for hold at FF.
+The other four are clock buffers.
+The clock drivers of the bank 0 and bank 1 macros took RVT, which moves the clock of those two macros about 10 ps later at SS, and the launch leaf buffers of ``rq_held[0]`` and ``rq_held[1]`` took SLVT.
 The ECO keeps the outline, the pins and the macro placement, so the chip swaps the views without a change to its floorplan, and ``make pin-order`` holds the pins to the frozen design's.
 The ECO's timing models are written from the updated kit's Liberty, and its SPEF is extracted with the updated kit's rules.
 
@@ -357,18 +367,18 @@ The ECO's timing models are written from the updated kit's Liberty, and its SPEF
    * - ECO figure
      - value
    * - banned instances in the frozen design
-     - none of any kind (route-6)
-   * - setup loss of the frozen design on the updated kit, before the ECO
-     - 42.6 ps at SS (+10.7 to -31.9 ps, route-6)
-   * - instances added, removed, resized and moved, nets rerouted
-     - 103, 0, 71 and 5; 31,645 nets (signoff-7): the ECO's route took the wires off every net after a stop in its route of the changed nets, so 31,645 of its 82,236 signal nets (38%) have new wires
+     - none of any kind (route-9)
+   * - loss of the frozen design on the updated kit, before the ECO
+     - setup 43.5 ps at SS (+10.2 to -33.3 ps, 43 endpoints) and hold 0.9 ps at FF (+0.3 to -0.6 ps, 5 endpoints) on route-9
+   * - cells added, removed, resized and moved, nets rerouted
+     - 0, 0, 129 and 0, no net (signoff-10)
    * - setup and hold slack on the updated kit
-     - setup SS +10.4 ps, TT +146.0 ps, FF +199.1 ps; hold +16.0, +8.6 and +2.6 ps in both modes (signoff-7)
+     - setup SS +0.1 ps, TT +126.8 ps, FF +185.2 ps; hold +10.6, +6.5 and +1.1 ps in both modes (signoff-10)
    * - slews over the limit on the updated kit
-     - none (worst 273.3 ps at SS, 261.9 ps at TT, 275.9 ps at FF; signoff-7)
+     - none (worst 284.2 ps at SS, 280.1 ps at TT, 282.3 ps at FF; signoff-10)
    * - ``clk`` to ``vd_tvalid`` at 5.76 fF, SS, TT, FF
-     - 554.1, 414.6, 335.2 ps (14.3, 11.3 and 9.3 ps more than the frozen design's; ``scripts/model_figures.py build/views/eco``)
+     - 618.1, 464.6, 379.5 ps (22.7, 17.4 and 15.0 ps more than the frozen design's; ``scripts/model_figures.py build/views/eco``, signoff-10)
    * - hold of ``rq_tdata`` to ``clk``, SS, TT, FF
-     - 232.8, 192.4, 170.9 ps
+     - 248.4, 207.4, 185.8 ps (signoff-10)
    * - mean arrival of ``clk``, SS, TT, FF
-     - 370.1, 279.4, 229.4 ps (signoff-7)
+     - 385.8, 292.8, 242.0 ps (signoff-10)

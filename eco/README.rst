@@ -135,11 +135,13 @@ It counts against the frozen database the cells added, removed, resized and move
 Hazards
 -------
 
+- A clock buffer in a slower flavour delays every sink behind it. The clock step accepts a swap only on the timing of the whole design at SS and FF in functional mode; shift mode sees it first in the shift-hold stage. On route-9 the macro clocks of banks 0 and 1 came 10.5 ps later at SS, and their input hold at FF fell to 4.6 and 3.8 ps.
+- OpenSTA's names of instances with brackets differ from odb's (``rq_held[0]`` against ``rq_held\[0\]``), so the swap procedures map cells with ``sta::sta_to_db_inst`` and keep cell objects rather than names.
 - Extraction drops the router's patches from the wires, so no session that extracts writes a database, and the finishing stage writes its own before extracting.
 - The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The make rule keeps such pins from the log, and an attempt after such a stop takes the wires off every net and routes them all again on their guides (the flow's for the nets that the ECO left alone). Removing the wires of the named nets alone did not serve: the flow's post-route repair in route-3 stopped again on another pin.
   On route-5, route-6 and route-9 the route of the changed nets alone stopped so each time, after 30 to 45 minutes, so the ECO now routes every net from its first attempt (``ECO_ROUTE_ALL`` in ``kit.mk`` puts a line naming no pin into the stage's ``no_access.txt``, which makes ``route_changed.tcl`` route every net). The ECO of signoff-7 had new wires on 38% of its signal nets (31,645 of 82,236 rerouted against the frozen database, where the changed cells touch 248), though its cells changed little (103 added, 71 resized, 5 moved). The cause of the stop was not found.
 - The first repair estimates the nets that it changes from their placement, and the routed wires differ. On route-9 the routed ECO missed setup at SS by 69.3 ps before its threshold swaps and by 29.9 ps after them (4 endpoints, bank 0's write data), and 24 pins were over the slew limit at SS (worst 576.2 ps, on nets that the first repair's split buffers drive). The repair on the routed ECO and its second route were added for that; they take about 50 minutes more.
-- The swap stage applies only the masters that changed to a fresh copy of the routed database, but ``repair_timing -sequence vt_swap`` can also swap the pins of an instance. On route-9's third attempt the second swap stage swapped one instance's pins and reported -16.8 ps of setup at SS after its swaps, while its written database read -115.0 ps in a separate extraction. The likely cause is the pin swap (not shown). ``flow/swap.tcl`` now passes ``repair_timing -skip_pin_swap``; on route-9's own database the flow's swap stage wrote a bit-identical database with it, and the ECO's swap stages have not run with it.
+- The swap stage applies only the masters that changed to a fresh copy of the routed database, but ``repair_timing -sequence vt_swap`` can also swap the pins of an instance. On route-9's third attempt the second swap stage swapped one instance's pins and reported -16.8 ps of setup at SS after its swaps, while its written database read -115.0 ps in a separate extraction. The likely cause is the pin swap (not shown). ``flow/swap.tcl`` now passes ``repair_timing -skip_pin_swap``; on route-9's own database the flow's swap stage wrote a bit-identical database with it. In the swap chain (signoff-10) the threshold-swap stage's own figure after its swaps (-16.2 ps) equalled that of a fresh session on the database that it wrote; the reroute chain's swap stages have not run with it.
 - The slow-load split must leave the clock network alone. On route-9 the raised capacitance put the port net of ``clk`` at 261.6 ps at SS (320 allowed, 256 with the split's margin), and the split put a buffer ahead of the register tree's root but not of the gated tree's. The repair reads the frozen extraction, which still held that net before the split, so the shift stage saw hold misses of up to 55.6 ps at FF and inserted 2,746 hold buffers, and the routed database had setup at -377.0 ps at SS; the swap stage then stopped in OpenSTA (a signal 6 in ``PathExpanded``). The repair stage now takes a split buffer on the clock network out again and gives a clock network driver that the split sized its master back (``reports/eco_repair/splits.txt`` says which); the shift stage then inserted 5 hold buffers.
 
 Checks
