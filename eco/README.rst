@@ -61,7 +61,7 @@ The swap chain
      - result
    * - loss
      - ``timing.tcl``, four sessions
-     - as below
+     - ``loss/loss.txt`` and the extraction with the raised capacitance, as in the reroute chain
    * - threshold swaps
      - the flow's ``swap.tcl`` on the updated kit, with ``SWAP_HOLD=0``
      - ``7_1_vt.odb``: banned cells replaced by their replacements (a replacement of another footprint stops the stage), then setup repair at SS by threshold swaps alone, on the extraction with the raised capacitance, applied to a fresh copy of the frozen database

@@ -49,7 +49,7 @@ The five shift-mode misses ran from ring FIFO storage registers through RVT cell
 
 Two faults of the first trials were mended before the run: the hold step stopped in OpenSTA (``sta::Path::prevArc`` under ``PathExpanded``, signal 6) on the first hold path that it expanded, in the swap stage and in a fresh session alike, so hold paths are now walked back from their endpoints; and instance names with brackets did not resolve in odb from OpenSTA's names, so the procedures convert with ``sta::sta_to_db_inst``.
 
-The flow's own swap stage ran twice on route-9's database with the shared procedures (``flow/swap_common.tcl``) and wrote ``5_9_swap.odb`` bit for bit as before (sha256 ``748dbe4f5427e891``), so the frozen design did not change.
+The flow's own swap stage ran three times on route-9's database with the shared procedures (``flow/swap_common.tcl``), the last on the landed scripts, and wrote ``5_9_swap.odb`` bit for bit as before each time (sha256 ``748dbe4f5427e891``), so the frozen design did not change; a last ``make eco`` then found every ECO stage up to date.
 
 Sign-off
 --------
