@@ -3,7 +3,7 @@ signoff-10: the kit-update ECO on route-9 by threshold swaps alone
 
 The ECO starts, as in signoff-9, from route-9's finished database copied to ``build/eco/6_final.odb`` (sha256 ``3daf9618808e2479``), with the loss of ``runs/signoff-9.rst``: at the raised capacitance and with the updated Liberty, setup -33.3 ps at SS (43 endpoints) and hold -0.6 ps at FF (5 endpoints), no pin over a slew or capacitance limit, and no banned instance.
 With nothing to insert and nothing to replace, the misses are timing alone, so the ECO now changes masters only, each within its footprint, and routes nothing: the swap chain of ``eco/README.rst`` (00840ac).
-``make eco`` ran it on the build folder that signoff-9 left, with 12 threads a session, beside no other run.
+``make eco`` ran it on the build folder that signoff-9 left, with 12 threads a session, beside no other run. Its first pass ended at -1.3 ps of shift hold, since the hold step then took combinational cells only; the run below followed once flip-flops became the second choice.
 
 Why the earlier chain did not close
 -----------------------------------
