@@ -59,7 +59,7 @@ Open, and not a pending row:
 - The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the reroute chain's ECO route on route-5, route-6 and route-9, and in route-9's third round. Why was not found. The swap chain needs no route for this update; an update that needs new cells would meet it again in the reroute chain, whose every round routes every net and lengthens others.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
 - Repeated code left in place: `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl`, and `flow/repair_shift.tcl` keeps its own copy of the scan-enable case that `flow/swap_common.tcl` now holds as a procedure (either change to the flow would rerun the frozen design's post-route stages).
-- No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours, of release 1.0's RTL), route-9's flow and its ECO were separate runs on this machine's build folder. The swap chain's ECO takes about 12 minutes after the frozen database.
+- No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours, of release 1.0's RTL), route-9's flow and its ECO were separate runs on this machine's build folder. Route-10, `make signoff THREADS=8` on a clean checkout of release 1.1, reproduced route-9's databases bit for bit from synthesis to the first slow-load repair (2.7 hours) and was stopped in that round's route (`runs/route-10.rst`). Route-9's flow takes about 5.9 hours in all, and the swap chain's ECO about 12 minutes more.
 
 CI took 16.5 minutes (15 steps passed) from a clean checkout of 1d0a086, beside no other run, 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
