@@ -41,3 +41,4 @@ The timing-model figures of both sets (``scripts/model_figures.py``, ps, the lar
     FF                      379.5           -93.6          185.8                           272.3
 
 Not run for this release: ``make signoff`` as one command from a clean checkout. The frozen design's flow (route-7 to route-9), its ECO and the four sign-off runs were separate runs on this machine's build folder.
+Route-10 ran it afterwards on a clean checkout of bf4a4f3, the release's commit: it rebuilt both databases bit for bit and both sign-off runs passed with the same figures (``runs/route-10.rst``).

@@ -17,17 +17,18 @@ The placement density of run place-5 is in `doc/images/place.png`.
 - Route-9 is the frozen design of that RTL: route-7 rebuilt it (cbcab77), route-8 moved registers off upper clock nets (`flow/clock_sinks.tcl`), and a third slow-load round mended the last slow net (`runs/route-7.rst` to `runs/route-9.rst`, `runs/signoff-8.rst`).
 - The kit update costs route-9 43.5 ps of setup at SS (to -33.3 ps, 43 endpoints) and 0.9 ps of hold at FF, and leaves no banned instance and no slow pin. Its ECO now changes masters only, each within its footprint, so no cell moves and no net is rerouted (`eco/README.rst`, the swap chain; `runs/signoff-10.rst`): 99 threshold swaps for setup (to -16.2 ps), four clock buffers of bank 0's and bank 1's write-data paths in another flavour (to +0.1 ps), and 26 slower flavours for hold in functional and shift mode. Its sign-off run gives **SIGNOFF PASS rac_eco**, 29 passed, recorded (signoff-10).
 - The earlier ECO chain, which repairs with new cells and routes every net again, did not close on route-9 in three attempts (signoff-9: setup -115.0 ps at SS, 19 slow pins), since each route of every net lengthened other nets. It stays behind `ECO_CHAIN=reroute` for an update that needs new cells.
+- Route-10 is `make signoff THREADS=8` on a clean checkout of release 1.1: from an empty build folder it rebuilt route-9 and its ECO bit for bit (every database from synthesis to the ECO's last, and both GDS files but for their dates), gave **SIGNOFF PASS rac** (29 passed) and **SIGNOFF PASS rac_eco** (30 passed), each with every recorded figure within its bound, and the project's checks on both databases passed (`runs/route-10.rst`). A session's stop split it in two: the same command in the same folder went on from the first slow-load route.
 - Release 1.0 (tag `v1.0`, `runs/release-1.0.rst`) was route-6 and its ECO, before design review 27's RTL change.
 
 The RTL is frozen at cf8f068, with three changes since, each with its reason in its commit: the banks' write-data selects take copies of the acked-value mask (signoff-1's setup miss), that select is written so that Icarus reads it (8c74552), and the request tap hold of design review 27 (cbcab77).
 The outline is the frozen one (`doc/plan.rst`, RTL freeze).
 
-The runs that the table names: signoff-8 is route-9's frozen design, built with the flow of da41c1b (`runs/route-9.rst`, `runs/signoff-8.rst`); signoff-10 is its ECO by the swap chain of 00840ac (`runs/signoff-10.rst`). The release runs of both are in signoff-10. Figures from other runs name them in the cell.
+The runs that the table names: signoff-8 is route-9's frozen design, built with the flow of da41c1b (`runs/route-9.rst`, `runs/signoff-8.rst`); signoff-10 is its ECO by the swap chain of 00840ac (`runs/signoff-10.rst`). The release runs of both are in signoff-10. Route-10 rebuilt both from a clean checkout of bf4a4f3 with the same databases and the same sign-off figures, so each figure of the table stands for it too. Figures from other runs name them in the cell.
 
 | target | specification | frozen design | ECO, updated kit | from |
 |---|---|---|---|---|
 | core clock, setup at SS with OCV | 0.909 ns, slack >= 0 after routing | +10.2 ps | +0.1 ps | signoff-8; ECO signoff-10 |
-| setup at TT and FF, shift setup | slack >= 0 | TT +135.7 ps, FF +192.7 ps; shift at SS: worst item +4,588.7 ps | TT +126.8 ps, FF +185.2 ps; shift at SS: worst item +4,573.0 ps | signoff-8; ECO signoff-10 |
+| setup at TT and FF, shift setup | slack >= 0 | TT +135.7 ps, FF +192.7 ps; shift at SS +730.7 ps (`ring_rst_n` into the ring FIFO's reset synchroniser; scan paths from +4,588.7 ps) | TT +126.8 ps, FF +185.2 ps; shift at SS +720.0 ps (the same path; scan paths from +4,573.0 ps) | signoff-8; ECO signoff-10 |
 | hold | slack >= 0 in func and shift | SS +8.7 ps, TT +4.7 ps, FF +0.3 ps in both modes | SS +10.6 ps, TT +6.5 ps, FF +1.1 ps in both modes | signoff-8; ECO signoff-10 |
 | slew and capacitance | 320 ps, the Liberty's capacitance | 0 pins over at SS, TT and FF (worst 277.4 ps at FF); pass | 0 pins over at SS, TT and FF (worst 284.2 ps at SS); pass | signoff-8; ECO signoff-10 |
 | clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period of the mean | slew 20.1 ps; port registers at most 26.5 ps from the mean at SS; `clk` mean 370.1 ps, skew 127.8 ps | slew 21.1 ps; port registers at most 30.5 ps from the mean; `clk` mean 385.8 ps, skew 138.7 ps (bank 0's and bank 1's macro clocks later on purpose) | signoff-8 and route-9's finishing stage; ECO signoff-10 and its finishing stage |
@@ -59,7 +60,6 @@ Open, and not a pending row:
 - The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the reroute chain's ECO route on route-5, route-6 and route-9, and in route-9's third round. Why was not found. The swap chain needs no route for this update; an update that needs new cells would meet it again in the reroute chain, whose every round routes every net and lengthens others.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
 - Repeated code left in place: `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl`, and `flow/repair_shift.tcl` keeps its own copy of the scan-enable case that `flow/swap_common.tcl` now holds as a procedure (either change to the flow would rerun the frozen design's post-route stages).
-- No single command has run from a clean checkout to both verdicts: the rebuild from a clean checkout (route-6, 4.6 hours, of release 1.0's RTL), route-9's flow and its ECO were separate runs on this machine's build folder. Route-10, `make signoff THREADS=8` on a clean checkout of release 1.1, reproduced route-9's databases bit for bit from synthesis to the first slow-load repair (2.7 hours) and was stopped in that round's route (`runs/route-10.rst`). Route-9's flow takes about 5.9 hours in all, and the swap chain's ECO about 12 minutes more.
 
 CI took 16.5 minutes (15 steps passed) from a clean checkout of 1d0a086, beside no other run, 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
@@ -75,7 +75,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages; `finish` first runs the three slow-load rounds with their routes, the clock-sink stage after the first, and the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`; `ECO_CHAIN=reroute` takes the chain that adds cells and routes again) |
-| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; the frozen design alone took 4.6 hours on 12 threads from a clean checkout in route-6, and the swap chain's ECO about 12 minutes more in signoff-10; the reroute chain took about 2.2 hours in signoff-9, and its detailed route needs about 30 GB) |
+| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; route-10 took about 7.3 hours of wall time from a clean checkout at `THREADS=8`: 2.7 hours to the first slow-load repair, then 4.6 to both verdicts and the checks, of which the two sign-off runs took about 23 and 19 minutes and the checks about 7; the reroute chain took about 2.2 hours in signoff-9, and its detailed route needs about 30 GB) |
 | `make views`, `views-eco`, `pin-order` | the hand-off views of each database under `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF, SDC of each mode, pin order), and the comparison of the two pin orders; `scripts/model_figures.py build/views` (or `build/views/eco`) prints the timing-model figures that `doc/integration.rst` quotes |
 | `make xcheck`, `check-floorplan`, `check-layout DB=...`, `check-banned`, `scan-shift DB=...`, `ir-estimate` | the project's own checks (each has a `-bad` target that must see its failing inputs fail) |
 | `make place-image`, `final-image` | the layout pictures |
