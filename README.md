@@ -61,7 +61,7 @@ Open, and not a pending row:
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
 - Repeated code left in place: `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl`, and `flow/repair_shift.tcl` keeps its own copy of the scan-enable case that `flow/swap_common.tcl` now holds as a procedure (either change to the flow would rerun the frozen design's post-route stages).
 
-CI took 16.5 minutes (15 steps passed) from a clean checkout of 1d0a086, beside no other run, 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
+CI took 14.6 minutes (15 steps passed) from a clean checkout of 7bfb626, beside no other run, 16.5 minutes (15 steps passed) from a clean checkout of 1d0a086, beside no other run, 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
 ## Using the repository
 
