@@ -118,7 +118,7 @@ The times are each stage's own, from its ``.time`` file.
 As in route-9, the third slow-load round's route stopped in its first attempt on a pin without an access point (DRT-1231, ``u_verdict.g_lane[1].g_entry[13].word[44]$_DFF_P_/D``) and its second attempt routed every net; the database is still route-9's.
 The two GDS files differ from route-9's and its ECO's only in the dates of their library and structure headers: with the dates of their 213 and 215 ``BGNLIB`` and ``BGNSTR`` records zeroed, the streams are equal (sha256 ``1065d5b230e36b1c`` and ``cd99d1797ecb51c4``).
 The finishing stage's reports (``reports/finish/``) equal route-9's: setup WNS +10.2 ps at SS, TNS 0.0, hold +2.0 ps at FF; ``clk`` at SS from 319.8 to 447.6 ps (mean 370.1, skew 127.8), at FF from 197.2 to 290.3 ps (mean 226.6, skew 93.1); ``ring_clk`` at SS from 360.5 to 366.8 ps.
-The flow, synthesis to GDS, took 5.6 hours of stage time, and the swap chain's ECO 11.7 minutes.
+The flow's stages, synthesis to the finishing stage, took 5.6 hours of stage time, and the swap chain's ECO 11.7 minutes.
 
 Sign-off
 --------
@@ -127,9 +127,11 @@ Sign-off
 
 ::
 
-    PASS  goals        4 of 4 items passed       (die_area_um2 33755, at most 33755)
-    PASS  record       18 of 18 items passed
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The die-area goal is one of the four ``goals`` items in ``report.json``: ``33755 (at most 33755)``.
 
 Every figure of its ``report.json`` equals signoff-8's but the RTL simulation's time (5.2 s against 3.3 s).
 
@@ -137,13 +139,17 @@ Every figure of its ``report.json`` equals signoff-8's but the RTL simulation's 
 
 ::
 
-    PASS  frozen       4 of 4 items passed       (0 changes to placement, outline, pins and routing bounds)
-    PASS  goals        4 of 4 items passed
-            note: cells_added = 0, cells_removed = 0, cells_resized = 129, cells_moved = 0, nets_rerouted = 0
-    PASS  record       18 of 18 items passed
+    PASS  frozen       4 of 4 items passed, 315 s
+    PASS  goals        4 of 4 items passed, 0 s
+            note: cells_added = 0, with no bound
+            note: cells_removed = 0, with no bound
+            note: cells_resized = 129, with no bound
+            note: cells_moved = 0, with no bound
+            note: nets_rerouted = 0, with no bound
+    PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rac_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Every figure equals signoff-10's but the RTL simulation's time; it counts 30 passed where signoff-10 counted 29, since that run wrote the record (``--record``) and this one compared it.
+The four ``frozen`` items (logic, pins, pin_order, outline) each read ``0 changes``. Every figure equals signoff-10's but the RTL simulation's time; it counts 30 passed where signoff-10 counted 29, since that run wrote the record (``--record``) and this one compared it.
 The sign-off runs took about 23 and 19 minutes.
 
 .. list-table:: the two verdicts' timing (sign-off figures, ps; every slack is positive, so TNS is 0 in each mode and corner)
@@ -207,4 +213,4 @@ The target then ran the project's checks, about 6.5 minutes in all; each passed:
 The layout check covers the starting utilization (56.27%), the pin sides, each macro's orientation and place, the halos, the SLVT share and the chains (8 of 1,693 to 1,694 flops, one lockup latch).
 The target's exit status was 0. The first part took 2.7 hours of wall time (05:18 to 07:58, then stopped), the second 4.6 hours (08:23 to 13:02); the stage times above leave out the extractions between rounds, the kit's build, the loss stage and the GDS writes.
 
-Not run here: ``make views`` and ``views-eco`` beyond the pin order, and the ``-bad`` targets, which CI runs on the placed database.
+Not run here: ``make views`` and ``views-eco`` beyond the pin order, and the ``-bad`` targets. CI runs those of the layout, banned-cell and scan shift checks on the placed database and ``xcheck-bad`` on the RTL; ``pin-order-bad`` needs the finished database and is not in CI.
