@@ -37,6 +37,12 @@ A banned cell is replaced by an allowed cell with the same pins and function.
 Another flavour of the same footprint is taken where one exists, the nearest in speed first (SLVT sequential cells become LVT), and otherwise the nearest allowed drive of the same flavour (XOR2xp5 becomes XOR2x1).
 No allowed cell has the function of MAJIxp5, so it becomes MAJx2 with an INVx1 of the same flavour on its output.
 
+The frozen design keeps the banned cells out from synthesis on.
+The flow's don't-use list (``flow/flow.mk``) holds every SLVT flip-flop, latch and clock gate, and every cell whose drive is below x1 (``*xp*``), which covers XOR2xp5, XNOR2xp5 and MAJIxp5.
+Route-9 therefore holds no banned instance, and the ECO replaced none (``0 of each kind``).
+``replace_banned`` (``eco/common.tcl``) has run in every ECO stage that calls it, but only on databases with nothing to replace: neither a swap of flavour nor the MAJIxp5 case, with its new inverter and net, has run on a database that holds a banned cell.
+``make check-banned-bad`` shows that the final check sees banned cells, but it puts them into a copy in memory and runs no replacement.
+
 The ECO
 -------
 
