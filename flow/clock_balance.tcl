@@ -1,7 +1,7 @@
 # CLOCK BALANCE
-# The tree builder balances each clock alone and gated branches only by their number of levels. These procedures
-# measure the registers' clock arrival at the slow corner on whatever parasitics are loaded and add delay where a
-# group of registers comes early: buffers ahead of a clock gate's clock pin, and a chain at ring_clk's root.
+# The tree builder balances each clock alone. These procedures measure the registers' clock arrival at the slow
+# corner on whatever parasitics are loaded and delay ring_clk's registers by a chain at its root until their mean
+# meets clk's.
 
 # Mean of a list.
 proc mean_of {values} {
@@ -23,80 +23,12 @@ proc register_arrivals {} {
   return $found
 }
 
-# The clock gate above a register's clock pin, or "" for a free-running register.
-proc gate_above {iterm} {
-  set net [$iterm getNet]
-  for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net "NULL"
-    foreach input [$driver getITerms] {
-      if {[$input getIoType] eq "INPUT" && [$input isInputSignal]} {
-        set net [$input getNet]
-      }
-    }
-  }
-  return ""
-}
-
-# Registers of clk grouped by the clock gate above them, with "" for the free-running ones: {gate {ps ...}}.
-proc gate_groups {arrivals} {
-  set groups {}
-  dict for {pin ps} [dict get $arrivals clk] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL"} {
-      continue
-    }
-    set gate [gate_above $iterm]
-    dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] $ps
-  }
-  return $groups
-}
-
 # A buffer of the balance master ahead of the given load pins, placed at the first load.
 proc insert_balance_buffer {loads name} {
   set iterm [sta::sta_to_db_pin [lindex $loads 0]]
   lassign [[$iterm getInst] getLocation] x y
   insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $loads -location [list [um $x] [um $y]] \
     -buffer_name $name -net_name ${name}_net
-}
-
-# CLOCK GATES
-# Each gated group whose mean arrival lies more than the tolerance before the free registers' mean gets one more
-# buffer ahead of its gate's clock pin in each round, until none is early or the rounds run out.
-proc balance_clock_gates {parasitics tag} {
-  set added 0
-  for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
-    estimate_parasitics $parasitics
-    set groups [gate_groups [register_arrivals]]
-    set free [mean_of [dict get $groups ""]]
-    set early {}
-    dict for {gate values} $groups {
-      if {$gate ne "" && $free - [mean_of $values] > $::clock_balance_tolerance} {
-        lappend early $gate
-      }
-    }
-    puts [format "BALANCE %s round %d: free registers at %.1f ps, %d of %d clock gates early" $tag $round $free \
-      [llength $early] [expr {[dict size $groups] - 1}]]
-    if {![llength $early]} {
-      break
-    }
-    foreach gate $early {
-      insert_balance_buffer [get_pins $gate/CLK] "clock_balance_${tag}_[incr added]"
-    }
-  }
-  puts "BALANCE $tag: $added buffers ahead of clock gates"
-  return $added
 }
 
 # RING CLOCK ROOT
@@ -131,5 +63,35 @@ proc balance_ring_clock {parasitics tag} {
     }
   }
   puts "BALANCE $tag: $added buffers at ring_clk's root"
+  return $added
+}
+
+# MACRO CLOCK PINS
+# A macro clock pin that comes more than the tolerance before clk's registers gets one more buffer ahead of its
+# leaf driver in each round: the log macro's leaf took an early branch of the tree in the first trial (38 ps).
+proc balance_macro_clocks {parasitics tag} {
+  set added 0
+  for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
+    estimate_parasitics $parasitics
+    set mean [mean_of [dict values [dict get [register_arrivals] clk]]]
+    set early {}
+    foreach pin [macro_clock_pins] {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set ps [expr {[dict get $arrival clk ss] * 1e12}]
+      if {$mean - $ps > $::clock_balance_tolerance} {
+        lappend early $pin
+      }
+    }
+    puts [format "BALANCE %s round %d: clk at %.1f ps, %d macro clock pins early" $tag $round $mean [llength $early]]
+    if {![llength $early]} {
+      break
+    }
+    foreach pin $early {
+      set leaf [[clock_net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+      set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+      insert_balance_buffer [get_pins [$leaf getName]/$input] "clock_macro_delay_${tag}_[incr added]"
+    }
+  }
+  puts "BALANCE $tag: $added buffers ahead of macro leaf drivers"
   return $added
 }

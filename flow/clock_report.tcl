@@ -50,6 +50,8 @@ proc macro_clock_pins {} {
 # Latency of every register and macro clock pin at each corner, midway between its early and late arrival, from
 # the same arrival walk that the SDC's port budgets use.
 proc report_clock_tree {file} {
+  # A full update, since an incremental one after repair left the macro clock pins without arrivals
+  sta::find_timing -full_update
   set out [open $file w]
   puts $out [format "%-10s %-6s %8s %8s %8s %8s %8s" clock corner sinks min_ps mean_ps max_ps skew_ps]
   set registers [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -92,6 +94,56 @@ proc report_clock_tree {file} {
         }
       }
     }
+  }
+
+  # GATED GROUPS
+  # Each clock gate with its leaf copies against the free registers of clk, by the leaf driver of each register.
+  set groups {}
+  dict for {pin corners} [dict get $registers clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      continue
+    }
+    set group ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      set inst [$candidate getInst]
+      if {[$candidate getIoType] eq "OUTPUT" && [string match ICG* [[$inst getMaster] getName]]} {
+        regsub {_leaf_[0-9]+$} [$inst getName] {} group
+      }
+    }
+    dict for {corner seconds} $corners {
+      dict lappend groups $corner $group [expr {$seconds * 1e12}]
+    }
+  }
+  puts $out ""
+  puts $out [format "%-6s %6s %10s %10s %-44s %10s %-44s" corner gates free_ps early_ps "earliest gate" late_ps \
+    "latest gate"]
+  dict for {corner pairs} $groups {
+    set sums {}
+    foreach {group ps} $pairs {
+      dict lappend sums $group $ps
+    }
+    set free [expr {[tcl::mathop::+ {*}[dict get $sums ""]] / [llength [dict get $sums ""]]}]
+    set early 0.0
+    set late 0.0
+    set earliest -
+    set latest -
+    dict for {group values} $sums {
+      if {$group eq ""} {
+        continue
+      }
+      set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $free}]
+      if {$offset < $early} {
+        set early $offset
+        set earliest $group
+      }
+      if {$offset > $late} {
+        set late $offset
+        set latest $group
+      }
+    }
+    puts $out [format "%-6s %6d %10.1f %10.1f %-44s %10.1f %-44s" $corner [expr {[dict size $sums] - 1}] $free $early \
+      $earliest $late $latest]
   }
   close $out
   puts [read [open $file]]

@@ -29,3 +29,7 @@ export SYNTH_ARGS     = -noabc
 export SYNTH_HIERARCHICAL = 0
 export NUM_CORES      = 4
 export SKIP_REPORT_METRICS = 1
+# Clock gates inferred from the registers' enables, ahead of the flip-flop mapping (flow/synth.tcl)
+export SYNTH_SCRIPT  = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8

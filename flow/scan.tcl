@@ -115,6 +115,28 @@ proc scan_stitch {} {
 
   set scan_en [[$block findBTerm scan_en] getNet]
   set clock_net [[$block findBTerm clk] getNet]
+
+  # Synthesis ties the test enable of the clock gates that it infers low (flow/synth.tcl). Every clock gate's
+  # test enable is joined to scan_en here, as the RTL's own gates are, so that shift clocks every flop.
+  set gates_joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm SE]
+    set tie_net [$enable getNet]
+    if {$tie_net eq $scan_en} {
+      continue
+    }
+    $enable disconnect
+    $enable connect $scan_en
+    incr gates_joined
+    if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts "SCAN test enable of $gates_joined clock gates joined to scan_en"
   set lockup_master [[ord::get_db] findMaster $::scan_lockup_master]
   set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
   set lockups 0

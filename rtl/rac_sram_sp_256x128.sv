@@ -8,10 +8,22 @@ module rac_sram_sp_256x128 (
   output logic [127:0] rd_data
 );
 
+  logic macro_clk;
+
+  // The macro takes its clock-pin energy on every edge, enabled or not, so
+  // its clock is gated by its own enable. Scan stitching joins the test
+  // enable to scan_en.
+  rac_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   // Read data follows a read (en high, we low) by one cycle. A write
   // replaces the whole word.
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (en),
     .we_in  (we),
     .addr_in(addr),
