@@ -100,8 +100,8 @@ The reroute chain
      - ``repair.tcl``
      - ``7_1_repair.odb``: fillers removed, banned cells replaced, ``repair_design``, the loads within 20% of the slew limit split off behind buffers (the flow's ``slew_split.tcl``) except on the clock network, setup repair at SS and hold repair at FF, changed cells placed, changed nets given new guides
    * - shift hold
-     - ``repair_shift.tcl``
-     - ``7_1_shift.odb``: hold at SS and FF repaired in shift mode at the raised capacitance (the case on the scan flops' SE pins, as in the flow's shift stage), changed cells placed, changed nets given new guides
+     - the flow's ``repair_shift.tcl``, on the updated kit
+     - ``7_1_shift.odb``: hold at SS and FF repaired in shift mode at the raised capacitance, with the case on the scan flops' SE pins and without the flow's trim of ``ring_clk``'s root, changed cells placed, changed nets given new guides
    * - route
      - the flow's ``route_changed.tcl``
      - ``7_2_route.odb``: detailed routing of every net on its guides
@@ -112,8 +112,8 @@ The reroute chain
      - ``timing.tcl`` at SS
      - ``7_3_swap.spef``: the routed and swapped database extracted with the raised capacitance, and its timing at SS in ``swap_timing/``
    * - repair on the routed ECO
-     - ``repair_route.tcl``
-     - ``7_4_repair.odb``: as the flow's post-route repair, on that extraction: ``repair_design``, the slow loads split off again (except on the clock network, ``clock_guard.tcl``), setup repair at SS with the flow's post-route margin and hold repair at FF, changed cells placed, changed nets given new guides
+     - the flow's ``repair.tcl``, on the updated kit
+     - ``7_4_repair.odb``: the flow's post-route repair on that extraction: ``repair_design``, the slow loads split off again (the split leaves the clock network alone), setup repair at SS with the flow's post-route margin and hold repair at FF, changed cells placed, changed nets given new guides
    * - second route
      - the flow's ``route_changed.tcl``
      - ``7_5_route.odb``: detailed routing of every net on its guides
@@ -148,7 +148,7 @@ Hazards
   On route-5, route-6 and route-9 the route of the changed nets alone stopped so each time, after 30 to 45 minutes, so the ECO now routes every net from its first attempt (``ECO_ROUTE_ALL`` in ``kit.mk`` puts a line naming no pin into the stage's ``no_access.txt``, which makes ``route_changed.tcl`` route every net). The ECO of signoff-7 had new wires on 38% of its signal nets (31,645 of 82,236 rerouted against the frozen database, where the changed cells touch 248), though its cells changed little (103 added, 71 resized, 5 moved). The cause of the stop was not found.
 - The first repair estimates the nets that it changes from their placement, and the routed wires differ. On route-9 the routed ECO missed setup at SS by 69.3 ps before its threshold swaps and by 29.9 ps after them (4 endpoints, bank 0's write data), and 24 pins were over the slew limit at SS (worst 576.2 ps, on nets that the first repair's split buffers drive). The repair on the routed ECO and its second route were added for that; they take about 50 minutes more.
 - The swap stage applies only the masters that changed to a fresh copy of the routed database, but ``repair_timing -sequence vt_swap`` can also swap the pins of an instance. On route-9's third attempt the second swap stage swapped one instance's pins and reported -16.8 ps of setup at SS after its swaps, while its written database read -115.0 ps in a separate extraction. The likely cause is the pin swap (not shown). ``flow/swap.tcl`` now passes ``repair_timing -skip_pin_swap``; on route-9's own database the flow's swap stage wrote a bit-identical database with it. In the swap chain (signoff-10) the threshold-swap stage's own figure after its swaps (-16.2 ps) equalled that of a fresh session on the database that it wrote; the reroute chain's swap stages have not run with it.
-- The slow-load split must leave the clock network alone. On route-9 the raised capacitance put the port net of ``clk`` at 261.6 ps at SS (320 allowed, 256 with the split's margin), and the split put a buffer ahead of the register tree's root but not of the gated tree's. The repair reads the frozen extraction, which still held that net before the split, so the shift stage saw hold misses of up to 55.6 ps at FF and inserted 2,746 hold buffers, and the routed database had setup at -377.0 ps at SS; the swap stage then stopped in OpenSTA (a signal 6 in ``PathExpanded``). The repair stage now takes a split buffer on the clock network out again and gives a clock network driver that the split sized its master back (``reports/eco_repair/splits.txt`` says which); the shift stage then inserted 5 hold buffers.
+- The slow-load split must leave the clock network alone. On route-9 the raised capacitance put the port net of ``clk`` at 261.6 ps at SS (320 allowed, 256 with the split's margin), and the split put a buffer ahead of the register tree's root but not of the gated tree's. The repair reads the frozen extraction, which still held that net before the split, so the shift stage saw hold misses of up to 55.6 ps at FF and inserted 2,746 hold buffers, and the routed database had setup at -377.0 ps at SS; the swap stage then stopped in OpenSTA (a signal 6 in ``PathExpanded``). The repair stage then took a split buffer on the clock network out again and gave a clock network driver that the split sized its master back, and the shift stage inserted 5 hold buffers; the split itself now leaves every pin on the clock network alone and lists it in ``splits.txt``.
 
 Checks
 ------

@@ -145,7 +145,7 @@ $(ECO_SPEF): $(ECO_STAMPS)/loss.sha
 	$(MAKE) --no-print-directory kit-loss LOSS_DB=$(ECO_FROZEN) LOSS_BUILD=$(ECO_BUILD)/loss
 
 # REPAIR, ROUTE, FINISH
-$(ECO_STAMPS)/repair.sha: $(ECO_FROZEN) $(ECO_SPEF) eco/repair.tcl eco/clock_guard.tcl $(FLOW_SOURCE)/slew_split.tcl \
+$(ECO_STAMPS)/repair.sha: $(ECO_FROZEN) $(ECO_SPEF) eco/repair.tcl $(FLOW_SOURCE)/slew_split.tcl \
                           $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(SETTINGS)/slew.tcl \
                           $(ECO_COMMON) FORCE
 	$(update_stamp)
@@ -154,13 +154,13 @@ $(ECO_REPAIR_ODB): $(ECO_STAMPS)/repair.sha
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_repair.log eco/repair.tcl
 
-$(ECO_STAMPS)/shift.sha: $(ECO_REPAIR_ODB) eco/repair_shift.tcl $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/swap_common.tcl \
-                         constraints/rac_shift.sdc $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl \
-                         $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/shift.sha: $(ECO_REPAIR_ODB) $(FLOW_SOURCE)/repair_shift.tcl $(FLOW_SOURCE)/clock_balance.tcl \
+                         $(FLOW_SOURCE)/swap_common.tcl constraints/rac_shift.sdc $(REPAIR_COMMON) $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_SHIFT_ODB): $(ECO_STAMPS)/shift.sha
-	$(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_shift.log eco/repair_shift.tcl
+	REPAIR_STAGE=eco_shift REPAIR_IN=7_1_repair.odb REPAIR_OUT=7_1_shift.odb REPAIR_SPEF=$(ECO_SPEF) \
+	  $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_shift.log $(FLOW_SOURCE)/repair_shift.tcl
 
 # The route of the changed nets alone stopped on a pin without an access point (DRT-1231) after 30 to 45 minutes
 # on route-5, route-6 and route-9, each time before the route of every net that then served. So the ECO routes
@@ -193,14 +193,13 @@ $(ECO_ROUTE_SPEF): $(ECO_STAMPS)/route_spef.sha
 	  TIMING_SPEF=$@ TIMING_OUT=$(ECO_BUILD)/swap_timing FLOW_BUILD=$(ECO_BUILD)/swap_timing $(TIMING_SESSION) \
 	  -log $(ECO_BUILD)/logs/eco_swap_timing_SS.log eco/timing.tcl
 
-$(ECO_STAMPS)/repair_route.sha: $(ECO_SWAP_ODB) $(ECO_ROUTE_SPEF) eco/repair_route.tcl eco/clock_guard.tcl \
-                                $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl \
-                                $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/repair_route.sha: $(ECO_SWAP_ODB) $(ECO_ROUTE_SPEF) $(FLOW_SOURCE)/repair.tcl $(FLOW_SOURCE)/slew_split.tcl \
+                                $(SETTINGS)/slew.tcl $(REPAIR_COMMON) $(ECO_COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_REPAIR_ROUTE_ODB): $(ECO_STAMPS)/repair_route.sha
-	ECO_ROUTE_SPEF=$(ECO_ROUTE_SPEF) $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_repair_route.log \
-	  eco/repair_route.tcl
+	REPAIR_STAGE=eco_repair_route REPAIR_IN=7_3_swap.odb REPAIR_OUT=7_4_repair.odb REPAIR_SPEF=$(ECO_ROUTE_SPEF) \
+	  $(ECO_SESSION) -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/eco_repair_route.log $(FLOW_SOURCE)/repair.tcl
 
 $(ECO_STAMPS)/route_2.sha: $(ECO_REPAIR_ROUTE_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(ECO_COMMON) FORCE
 	$(update_stamp)

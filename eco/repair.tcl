@@ -6,7 +6,6 @@ source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/repair.tcl
 source $flow_dir/settings/slew.tcl
 source $flow_dir/slew_split.tcl
-source $eco_dir/clock_guard.tcl
 use_kit $::env(ECO_KIT)
 stage_start eco_repair 7_1_repair.odb
 set ::clock_tree_built 1
@@ -79,14 +78,8 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 lassign [split_slow_loads $slew_limit $slew_split_margin $slew_split_span $slew_split_size $slew_split_cell 1 \
            $report_dir/splits.txt] nets buffers drivers
 puts "ECO $buffers buffers split slow loads off $nets nets, $drivers drivers sized"
-# The ECO leaves the clock tree as the frozen design built it (eco/clock_guard.tcl; on route-9 a split on the
-# port net of clk cost 2,746 hold buffers in shift mode).
-lassign [undo_clock_splits $cells_before $report_dir/splits.txt] unsplit restored
-puts "ECO $unsplit split buffers taken off clock nets, $restored clock network drivers restored"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_with_scan 5
 step_done repair
 
 # PLACEMENT OF CHANGED CELLS

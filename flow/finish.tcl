@@ -3,7 +3,7 @@ source $flow_dir/settings/finish.tcl
 source $flow_dir/clock_report.tcl
 stage_start finish 6_final.odb
 set ::clock_tree_built 1
-load_stage $build_dir/5_9_swap.odb {SS FF}
+load_stage $build_dir/5_5_swap.odb {SS FF}
 
 # FILLERS
 # Decaps go first, so that the space beside the cells carries capacitance between the rails. Each threshold
@@ -39,3 +39,5 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 report_stage_timing $report_dir
 report_clock_tree $report_dir/clock_tree.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical.txt
+puts "FINISH [regexp -all -line {VIOLATED} [read [open $report_dir/electrical.txt]]] pins over a slew or capacitance limit"

@@ -68,18 +68,10 @@ GRT_ODB       = $(FLOW_BUILD)/5_1_grt.odb
 ROUTE_ODB     = $(FLOW_BUILD)/5_route.odb
 SHIFT_ODB     = $(FLOW_BUILD)/5_2_shift.odb
 REPAIR_PLACED_ODB = $(FLOW_BUILD)/5_3_repair.odb
-REPAIR_ODB    = $(FLOW_BUILD)/5_4_reroute.odb
-SLEW_ODB      = $(FLOW_BUILD)/5_5_slew.odb
-SLEW_ROUTE_ODB = $(FLOW_BUILD)/5_6_slew_route.odb
-SINKS_ODB     = $(FLOW_BUILD)/5_6_sinks.odb
-SLEW2_ODB     = $(FLOW_BUILD)/5_7_slew.odb
-SLEW2_ROUTE_ODB = $(FLOW_BUILD)/5_8_slew_route.odb
-SLEW3_ODB     = $(FLOW_BUILD)/5_8_slew_3.odb
-SLEW3_ROUTE_ODB = $(FLOW_BUILD)/5_8_slew_3_route.odb
-SWAP_ODB      = $(FLOW_BUILD)/5_9_swap.odb
+REPAIR_ODB    = $(FLOW_BUILD)/5_4_route.odb
+SWAP_ODB      = $(FLOW_BUILD)/5_5_swap.odb
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
-
 
 .PHONY: synth floorplan pdn place cts grt route repair finish gds place-image final-image ir-estimate
 
@@ -95,14 +87,15 @@ finish: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
 # SYNTHESIS
-$(STAMPS)/synth.sha: $(wildcard $(RTL_DIR)/*.sv) $(FLOW_SOURCE)/config.mk constraints/rac_func.sdc FORCE
+$(STAMPS)/synth.sha: $(wildcard $(RTL_DIR)/*.sv) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/synth.tcl constraints/rac_func.sdc FORCE
 	$(update_stamp)
 
 $(SYNTH_ODB): $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW_BUILD)/reports/synth $(FLOW_BUILD)/logs
 	/usr/bin/time -f 'synth %e s' -o $(FLOW_BUILD)/logs/synth.time $(ORFS_MAKE) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
-	cp $(ORFS_WORK)/reports/asap7/rac/base/synth_stat.txt $(FLOW_BUILD)/reports/synth/
+	cp $(ORFS_WORK)/reports/asap7/rac/base/synth_stat.txt $(ORFS_WORK)/reports/asap7/rac/base/synth_clock_gates.txt \
+	   $(FLOW_BUILD)/reports/synth/
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	@cat $(FLOW_BUILD)/logs/synth.time
 
@@ -126,7 +119,7 @@ $(PLACED_ODB): $(STAMPS)/place.sha
 	$(OPENROAD_STAGE) -threads $(PLACE_THREADS) -log $(FLOW_BUILD)/logs/place.log $(FLOW_SOURCE)/place.tcl
 
 # CLOCK TREE
-$(STAMPS)/cts.sha: $(PLACED_ODB) $(FLOW_SOURCE)/cts.tcl $(FLOW_SOURCE)/clock_report.tcl $(FLOW_SOURCE)/clock_balance.tcl \
+$(STAMPS)/cts.sha: $(PLACED_ODB) $(FLOW_SOURCE)/cts.tcl $(FLOW_SOURCE)/clock_leaves.tcl $(FLOW_SOURCE)/clock_report.tcl $(FLOW_SOURCE)/clock_balance.tcl \
                    $(SETTINGS)/cts.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
@@ -148,93 +141,41 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/route.log $(FLOW_SOURCE)/route.tcl
 
 # POST-ROUTE REPAIR
-# Three stages on the routed design: hold in shift mode, with ring_clk's root trimmed (5_2_shift.odb); slew,
-# capacitance, setup and hold in functional mode (5_3_repair.odb); and the detailed route of every net again on its
-# guides (5_4_reroute.odb), which the finishing stage takes.
+# Two repair stages on the routed design: hold in shift mode, with ring_clk's root trimmed (5_2_shift.odb); slew,
+# capacitance, setup and hold in functional mode (5_3_repair.odb). The nets that they changed are then routed in
+# detail beside the wires of the rest (5_4_route.odb), and threshold swaps timed on the extraction of the routed
+# design, which keep every wire, take the last misses (5_5_swap.odb).
 REPAIR_COMMON = $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/extract.tcl $(FLOW_SOURCE)/clock_report.tcl \
                 $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(FLOW_COMMON)
 
 $(STAMPS)/repair_shift.sha: $(ROUTE_ODB) $(FLOW_SOURCE)/repair_shift.tcl $(FLOW_SOURCE)/clock_balance.tcl \
-                            constraints/rac_shift.sdc $(REPAIR_COMMON) FORCE
+                            $(FLOW_SOURCE)/swap_common.tcl constraints/rac_shift.sdc $(REPAIR_COMMON) FORCE
 	$(update_stamp)
 
 $(SHIFT_ODB): $(STAMPS)/repair_shift.sha
-	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_shift.log $(FLOW_SOURCE)/repair_shift.tcl
+	REPAIR_STAGE=repair_shift REPAIR_IN=5_route.odb REPAIR_OUT=5_2_shift.odb \
+	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_shift.log $(FLOW_SOURCE)/repair_shift.tcl
 
-$(STAMPS)/repair.sha: $(SHIFT_ODB) $(FLOW_SOURCE)/repair.tcl $(SETTINGS)/route.tcl $(REPAIR_COMMON) FORCE
+$(STAMPS)/repair.sha: $(SHIFT_ODB) $(FLOW_SOURCE)/repair.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl \
+                      $(REPAIR_COMMON) FORCE
 	$(update_stamp)
 
 $(REPAIR_PLACED_ODB): $(STAMPS)/repair.sha
-	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair.log $(FLOW_SOURCE)/repair.tcl
+	REPAIR_STAGE=repair REPAIR_IN=5_2_shift.odb REPAIR_OUT=5_3_repair.odb \
+	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair.log $(FLOW_SOURCE)/repair.tcl
 
-$(STAMPS)/repair_route.sha: $(REPAIR_PLACED_ODB) $(FLOW_SOURCE)/repair_route.tcl $(FLOW_SOURCE)/extract.tcl \
-                            $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/repair_route.sha: $(REPAIR_PLACED_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(REPAIR_ODB): $(STAMPS)/repair_route.sha
-	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_route.log $(FLOW_SOURCE)/repair_route.tcl
+	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),repair_route,$(ROUTE_THREADS),5_3_repair.odb,5_4_route.odb)
 
-# Three rounds on the routed wires: loads within a margin of the slew limit split off behind buffers, and in the
-# second and third rounds slow drivers sized up (5_5_slew.odb, 5_7_slew.odb, 5_8_slew_3.odb), each followed by
-# the detailed route of the changed nets (5_6_slew_route.odb, 5_8_slew_route.odb, 5_8_slew_3_route.odb).
-SLEW_INPUTS = $(FLOW_SOURCE)/repair_slew.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl $(REPAIR_COMMON)
-SLEW_SESSION = $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(FLOW_SOURCE)/repair_slew.tcl
-
-$(STAMPS)/repair_slew.sha: $(REPAIR_ODB) $(SLEW_INPUTS) FORCE
-	$(update_stamp)
-
-$(SLEW_ODB): $(STAMPS)/repair_slew.sha
-	SLEW_STAGE=repair_slew SLEW_IN=5_4_reroute.odb SLEW_OUT=5_5_slew.odb SLEW_SIZE_DRIVERS=0 $(call SLEW_SESSION,repair_slew)
-
-$(STAMPS)/slew_route.sha: $(SLEW_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
-	$(update_stamp)
-
-$(SLEW_ROUTE_ODB): $(STAMPS)/slew_route.sha
-	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route,$(ROUTE_THREADS),5_5_slew.odb,5_6_slew_route.odb)
-
-# Registers on upper clock nets moved to the nearest leaf net, ahead of the second round (5_6_sinks.odb).
-$(STAMPS)/clock_sinks.sha: $(SLEW_ROUTE_ODB) $(FLOW_SOURCE)/clock_sinks.tcl $(REPAIR_COMMON) FORCE
-	$(update_stamp)
-
-$(SINKS_ODB): $(STAMPS)/clock_sinks.sha
-	$(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/clock_sinks.log $(FLOW_SOURCE)/clock_sinks.tcl
-
-$(STAMPS)/repair_slew_2.sha: $(SINKS_ODB) $(SLEW_INPUTS) FORCE
-	$(update_stamp)
-
-$(SLEW2_ODB): $(STAMPS)/repair_slew_2.sha
-	SLEW_STAGE=repair_slew_2 SLEW_IN=5_6_sinks.odb SLEW_OUT=5_7_slew.odb SLEW_SIZE_DRIVERS=1 \
-	  $(call SLEW_SESSION,repair_slew_2)
-
-$(STAMPS)/slew_route_2.sha: $(SLEW2_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
-	$(update_stamp)
-
-$(SLEW2_ROUTE_ODB): $(STAMPS)/slew_route_2.sha
-	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route_2,$(ROUTE_THREADS),5_7_slew.odb,5_8_slew_route.odb)
-
-# A third round as the second, for the slow loads that the second round's route of every net made: in route-8
-# three pins on one flop's net were over the slew limit at SS after it. Its route takes the changed nets first,
-# and every net only after a stop on a pin without access (5_8_slew_3.odb, 5_8_slew_3_route.odb).
-$(STAMPS)/repair_slew_3.sha: $(SLEW2_ROUTE_ODB) $(SLEW_INPUTS) FORCE
-	$(update_stamp)
-
-$(SLEW3_ODB): $(STAMPS)/repair_slew_3.sha
-	SLEW_STAGE=repair_slew_3 SLEW_IN=5_8_slew_route.odb SLEW_OUT=5_8_slew_3.odb SLEW_SIZE_DRIVERS=1 \
-	  $(call SLEW_SESSION,repair_slew_3)
-
-$(STAMPS)/slew_route_3.sha: $(SLEW3_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
-	$(update_stamp)
-
-$(SLEW3_ROUTE_ODB): $(STAMPS)/slew_route_3.sha
-	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),slew_route_3,$(ROUTE_THREADS),5_8_slew_3.odb,5_8_slew_3_route.odb)
-
-# Threshold swaps timed on the extraction of the routed design, which keep every wire (5_9_swap.odb).
-$(STAMPS)/swap.sha: $(SLEW3_ROUTE_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(FLOW_SOURCE)/db_util.tcl \
+$(STAMPS)/swap.sha: $(REPAIR_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(FLOW_SOURCE)/db_util.tcl \
                     $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(SWAP_ODB): $(STAMPS)/swap.sha
-	SWAP_STAGE=swap SWAP_IN=5_8_slew_3_route.odb SWAP_OUT=5_9_swap.odb \
+	SWAP_STAGE=swap SWAP_IN=5_4_route.odb SWAP_OUT=5_5_swap.odb \
 	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/swap.log $(FLOW_SOURCE)/swap.tcl
 
 $(STAMPS)/finish.sha: $(SWAP_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \

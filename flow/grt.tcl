@@ -32,9 +32,7 @@ repair_design
 reroute_changed_nets $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_with_scan 15
 reroute_changed_nets $report_dir/congestion_repair_timing.rpt
 step_done repair
 

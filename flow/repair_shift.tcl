@@ -1,3 +1,6 @@
+# Hold repair in shift mode on a routed database: the flow's stage after the detailed route, and the kit-update
+# ECO's after its functional repair (ECO_KIT). REPAIR_STAGE names the stage, REPAIR_IN and REPAIR_OUT the databases
+# in the build folder; REPAIR_SPEF, when set, is an extraction of REPAIR_IN to read in place of a new one.
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/grt.tcl
@@ -5,33 +8,38 @@ source $flow_dir/settings/repair.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/clock_balance.tcl
 source $flow_dir/repair_common.tcl
-stage_start repair_shift 5_2_shift.odb
+source $flow_dir/swap_common.tcl
+if {[info exists ::env(ECO_KIT)]} {
+  source $project_dir/eco/common.tcl
+  use_kit $::env(ECO_KIT)
+}
+stage_start $::env(REPAIR_STAGE) $::env(REPAIR_OUT)
 set ::clock_tree_built 1
 
 # SHIFT MODE
 # Shift mode times clk and ring_clk as one group, in phase, with scan_en held high (rac_shift.sdc). Its hold paths
 # (the scan inputs into the first flop of each chain, and clk's registers into the first stage of ring_clk's
-# synchronizers, which are no scan flops) are timed in no other mode, so this stage repairs them on the shift
-# constraints, after ring_clk's root is trimmed to clk's mean arrival. The functional repair follows in its own
-# session (repair.tcl), because a session holds the constraints of one mode.
-load_repair_stage $build_dir/5_route.odb {SS FF} $project_dir/constraints/rac_shift.sdc
+# synchronizers, which are no scan flops) are timed in no other mode. A session holds the constraints of one
+# mode, so the functional repair has a stage of its own (repair.tcl).
+load_repair_stage $build_dir/$::env(REPAIR_IN) {SS FF} $project_dir/constraints/rac_shift.sdc
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with the SDC's case on the
-# scan_en port the registers behind the clock gates would go untimed here (sign-off times them). The case holds
-# the scan flops' SE pins instead, which selects their scan inputs as shift does and leaves the gates passing.
-unset_case_analysis [get_ports scan_en]
-set scan_enables {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *]] {
-  if {[get_property $pin lib_pin_name] eq "SE"} {
-    lappend scan_enables $pin
+# PARASITICS
+if {[info exists ::env(REPAIR_SPEF)]} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(REPAIR_SPEF)
   }
+} else {
+  extract [file rootname $::env(REPAIR_OUT)]_input
 }
-set_case_analysis 1 $scan_enables
-puts "REPAIR scan enable held at 1 on [llength $scan_enables] scan flops"
+# The port budgets count from the mean clock arrival, which the SDC takes when it is read.
+read_constraints $project_dir/constraints/rac_shift.sdc
+puts "REPAIR scan enable held at 1 on [hold_scan_enables] scan flops"
 
 # RING CLOCK TRIM
 # ring_clk's root chain came out faster on routed wires than on the placement estimate that set its length
-# (route-2: 23 ps before clk's mean), so buffers are added to it on the extracted arrivals.
+# (route-2: 23 ps before clk's mean), so buffers are added to it on the extracted arrivals. The ECO leaves the
+# clock tree as the frozen design built it.
 proc trim_ring_clock {} {
   set arrivals [register_arrivals]
   set core [mean_of [dict values [dict get $arrivals clk]]]
@@ -51,7 +59,7 @@ proc trim_ring_clock {} {
   }
 }
 
-# REPAIR
+# REPORT
 # The stage's report is its own: the stages' common report stops on unconstrained endpoints, and shift mode
 # leaves the clock gates' test enables so, since the scan_en port has no budget in it.
 proc report_shift_hold {name} {
@@ -68,11 +76,13 @@ proc report_shift_hold {name} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $violators [regexp -all -line {^  } $said]]
 }
 
-extract 5_2_shift_input
+# REPAIR
 report_shift_hold before
 set before [snapshot]
 global_route -start_incremental
-trim_ring_clock
+if {![info exists ::env(ECO_KIT)]} {
+  trim_ring_clock
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 step_done repair
 report_shift_hold after

@@ -1,4 +1,4 @@
-# Detailed route of a database whose changed nets have guides and no wires: the flow's slow-load repair and the
+# Detailed route of a database whose changed nets have guides and no wires: the flow's post-route repair and the
 # kit-update ECO. ROUTE_STAGE names the stage, ROUTE_IN and ROUTE_OUT the databases in the build folder.
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/route.tcl
@@ -8,13 +8,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 set block [ord::get_db_block]
 
 # PINS WITHOUT ACCESS
-# The router can stop on a pin without an access point on a net that the change did not touch (DRT-1231). In
-# route-3 the flow's post-route repair stopped so twice, the second time after the first pin's net had lost its
-# wires, so an attempt after such a stop routes every net again on its guides: the flow's global route for the
-# nets that were left alone and the incremental one for the rest. The make rule keeps the pins of the stop.
-# The flow's two slow-load rounds go to that full route at once: in route-5 each of their first attempts stopped
-# so, after about 25 minutes, and the second attempt reads the same database.
-set route_all [expr {[file exists $report_dir/no_access.txt] || $::env(ROUTE_STAGE) in {slew_route slew_route_2}}]
+# The router can stop on a pin without an access point on a net that the change did not touch (DRT-1231). An
+# attempt after such a stop routes every net again on its guides: the flow's global route for the nets that were
+# left alone and the incremental one for the rest. The make rule keeps the pins of the stop in no_access.txt.
+set route_all [file exists $report_dir/no_access.txt]
 if {$route_all} {
   set cleared 0
   foreach net [$block getNets] {

@@ -147,6 +147,14 @@ proc report_stage_timing {report_dir} {
   }
 }
 
+# Hold repair with scan_en free, so that the shift paths into every scan input are mended as well, and the
+# functional case on scan_en restored after it.
+proc repair_hold_with_scan {buffer_percent} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $buffer_percent
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Instances of the given masters whose names match the pattern, in dictionary order of their names.
 proc macro_instances {masters {pattern *}} {
   set found {}

@@ -8,7 +8,7 @@
 # centre, or halfway from the driver to it when the group lies further than span from the driver. With
 # size_drivers, a driver whose own pin is that slow takes the next stronger drive of its cell. Returns the numbers
 # of nets split, buffers inserted and drivers sized, and writes each buffer, its net, loads and place, and each
-# sized driver to file.
+# sized driver to file. Pins on the clock network are left alone and listed.
 
 # A master that the flow keeps out (FLOW_DONT_USE).
 proc dont_use_master {name} {
@@ -35,6 +35,7 @@ proc split_slow_loads {limit margin span size cell size_drivers file} {
   close $in
   set slow {}
   set weak {}
+  set clock_pins {}
   foreach line $lines {
     if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
       continue
@@ -49,6 +50,12 @@ proc split_slow_loads {limit margin span size cell size_drivers file} {
     if {$iterm eq "NULL"} {
       error "split_slow_loads: $name is not a pin of an instance"
     }
+    # The clock network keeps the tree's own buffers: a split there would unbalance the tree, and a slow clock
+    # pin is the tree's to mend.
+    if {[llength [get_property [get_pins $name] clocks]]} {
+      lappend clock_pins $name
+      continue
+    }
     # A slow driver's own pin takes a stronger drive of its cell; only loads are taken off a net.
     if {[$iterm getIoType] eq "INPUT"} {
       dict lappend slow [[$iterm getNet] getName] [list $iterm $name]
@@ -60,6 +67,9 @@ proc split_slow_loads {limit margin span size cell size_drivers file} {
   set_max_transition $limit [current_design]
 
   set out [open $file w]
+  foreach name $clock_pins {
+    puts $out "$name left: on the clock network"
+  }
   set inserted 0
   set sized 0
   set present [llength [get_cells -quiet slew_split_*]]
