@@ -38,7 +38,7 @@ early: $(PLACED_ODB)
 
 # One script checks any database from placement on against the floorplan, the flow's settings and the layout
 # targets: the placed database in CI (check-floorplan) and the routed one at sign-off (check-layout DB=...). The
-# starting utilization is read from the floorplan database.
+# outline and the starting utilization are read from the floorplan database.
 DB ?= $(PLACED_ODB)
 CHECK_BUILD = build/checks
 LAYOUT_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_FLOORPLAN=$(FLOORPLAN_ODB) CHECK_SETTINGS=$(FLOW_SOURCE)/settings.tcl \
@@ -105,6 +105,7 @@ signoff: $(FINAL_GDS) $(ECO_GDS)
 	$(MAKE) --no-print-directory check-banned BANNED_DB=$(ECO_ODB) || status=1; \
 	$(MAKE) --no-print-directory pin-order || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

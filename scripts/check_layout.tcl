@@ -82,7 +82,9 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 # OUTLINE
-# Standard cells and macros over the core at floorplan, taps left out, as the outline was sized.
+# The outline was sized at RTL freeze to the starting utilization and has been held to that size since
+# (frozen_core). The clock gates of release 1.2 took the hold multiplexers out of the netlist, so the
+# utilization of the netlist in hand is printed beside the target and the outline is held to the frozen one.
 set area 0.0
 foreach inst [$floorplan_block getInsts] {
   set master [$inst getMaster]
@@ -95,9 +97,11 @@ lassign [box_um $floorplan_block [$floorplan_block getCoreArea]] core_left core_
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set utilization [expr {$area / ($core_width * $core_height)}]
-expect {abs($utilization - $target_utilization) <= $utilization_tolerance} \
-  [format "starting utilization %.2f%% against %.0f%% +- %.0f%%" [expr {100 * $utilization}] \
-    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+lassign $frozen_core frozen_width frozen_height
+expect {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001} \
+  [format "core %.3f x %.3f um against the outline frozen at %.0f%% starting utilization, %.3f x %.3f um" \
+    $core_width $core_height [expr {100 * $target_utilization}] $frozen_width $frozen_height]
+puts [format "note starting utilization of this netlist %.2f%%" [expr {100 * $utilization}]]
 set ratio [expr {$core_width / $core_height}]
 expect {abs($ratio - $aspect_ratio) <= 0.02 * $aspect_ratio} [format "core aspect ratio %.3f against %.3f" $ratio $aspect_ratio]
 

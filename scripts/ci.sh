@@ -63,6 +63,7 @@ checks_lane() {
 
 scan_lane() {
   step scan-shift make scan-shift DB=build/flow/3_place.odb
+  step xcheck-netlist make xcheck-netlist
 }
 
 scan_catches_lane() {

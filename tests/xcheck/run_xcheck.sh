@@ -21,7 +21,12 @@ for tool in iverilog vvp timeout; do
   command -v "$tool" > /dev/null || cannot_run "$tool not found"
 done
 iverilog -V 2>&1 | head -n 1 | sed 's/^/XCHECK /'
-compgen -G "$rtl_dir/*.sv" > /dev/null || cannot_run "no RTL in $rtl_dir"
+netlist=${XCHECK_NETLIST:-}
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || cannot_run "no netlist $netlist"
+else
+  compgen -G "$rtl_dir/*.sv" > /dev/null || cannot_run "no RTL in $rtl_dir"
+fi
 
 # BAD INPUT
 if [ -n "$patch_file" ]; then
@@ -37,9 +42,17 @@ fi
 # Concurrent assertions are dropped because Icarus cannot evaluate them, and
 # the sensitivity notices for constant selects in always_comb are filtered.
 # The testbench goes first so that its timescale covers the design.
+# A netlist takes the kit's cell models, its clock gates among them, in place of the RTL and the bench's model
+# of the RTL's gate.
+if [ -n "$netlist" ]; then
+  bash scripts/cell_models.sh "$out/models" || cannot_run "no cell models"
+  design=("$netlist" "$out"/models/*.v tb/models/fake*.v)
+else
+  design=("$rtl_dir"/*.sv tb/models/*.v)
+fi
 iverilog -g2012 -gsupported-assertions -Wall -Wno-timescale -Wno-sensitivity-entire-array \
   -s rac_xcheck_tb -o "$out/rac_xcheck.vvp" \
-  tests/xcheck/rac_xcheck_tb.sv "$rtl_dir"/*.sv tb/models/*.v > "$out/compile.log" 2>&1
+  tests/xcheck/rac_xcheck_tb.sv "${design[@]}" > "$out/compile.log" 2>&1
 compile_status=$?
 grep -v "constant selects in always_\* processes" "$out/compile.log"
 [ $compile_status -eq 0 ] || cannot_run "iverilog exit $compile_status on $rtl_dir (see $out/compile.log)"
