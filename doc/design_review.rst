@@ -6,6 +6,7 @@ Each finding below was worked through as a concrete failing case, and the plan n
 Findings 13 to 16 were found later in this project, while the specification and the RTL were written, and were handled the same way.
 Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst``), found after the RTL had been written. The specification, the reference model and the RTL now follow the rules that the models proposed for 17 to 20, and each counterexample is a case of the ``review`` run.
 Findings 28 to 33 are cases from a second reading of the plan, each written as a directed case and run on the RTL before any change. Cases 28, 31, 32 and 33 passed on that RTL and the design was left alone. Cases 29 and 30 failed and were fixed.
+Findings 34 to 43 come from a review of the release-1.2 change to clock gates and the clock tree (``doc/plan.rst``, clock gates and clock tree), and 44 to 48 from a second review of the SRAM clock gates in the RTL; each was made from the requirements and the changed plan and code by someone who had no part in the change, on placement-level trials, before any routed run of the change.
 Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
 
 .. list-table::
@@ -182,3 +183,78 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - serious
      - Already handled: the acked-value history, the stage 6 bypass and the holding entries reach the replay check, and a record read waits for a held write of its bank (finding 23). Passed on the RTL before any change, also with request writes held on the same bank.
      - ``review`` (``replay_gaps``)
+   * - 34
+     - With the shift constraints' case on the ``scan_en`` port, OpenSTA passes no clock through a clock gate, so in a plain OpenSTA session the 11,394 gated flops are untimed in shift mode, against 3,975 before the change; a scan link between two copies of one gate missed hold at FF by 3.4 ps on placement estimates.
+     - serious
+     - The flow's shift stage holds the scan flops' SE pins instead of the port, so the gated flops are timed and repaired there. The sign-off command times the registers behind gates whose test enable is held (its documentation, ``signoff help closing``); its shift-mode checks decide it.
+     - the flow's ``repair_shift`` report (unconstrained endpoint lines, hold before and after); sign-off ``constrained`` and ``slack`` in mode ``shift``, both passed in route-11 (``runs/route-11.rst``)
+   * - 35
+     - A gate's enable sets up against the gate's own clock pin, one leaf stage before its registers, with a 42 to 59 ps setup time against 14 ps for a flop, so enables lose 65 to 95 ps; 90 of the 142 endpoints under 40 ps of slack after the tree were enables. With every leaf gate LVT the kit-update ECO would have lost its one remedy for a late gate, its LVT twin.
+     - serious
+     - Leaf gates are RVT (``ICGx5_ASAP7_75t_R``), so the ECO keeps the twin. Enables are held to the repair stages' 40 ps setup margin like every endpoint. The plan's known risks name the enables and the ``vd_tready`` gate.
+     - setup endpoints of the ``repair`` stage and of sign-off on ``rac`` and ``rac_eco``; the ECO's ``ECO clock gate`` lines
+   * - 36
+     - The leaf split halved scattered groups down to clusters of one to three registers, whose leaves come about 15 ps early; 13 of 124 gates lay 10 to 12.4 ps off the free registers after the tree, and nothing reported it.
+     - moderate
+     - A group of under twelve registers stays whole up to 90 um. ``report_clock_tree`` gives the earliest and latest gate against the free registers at each corner.
+     - ``report_clock_tree`` after the tree, after global routing and in the finishing stage
+   * - 37
+     - Three inferred gates (3,225 flops of the two checkers' descriptor pipelines) take the absence of a stall as their enable and are open in almost every cycle, so they save nothing, and the plan's change rates measured data, not enables.
+     - moderate
+     - Not mended: the gates stay and the power run measures each gate's enable duty. A gate that saves nothing can be left out of ``clockgate`` or qualified by the stage's valid bit in the RTL.
+     - not yet measured gate by gate; route-11's power run gives the register clock pins 4.9 mW against 7.7 mW
+   * - 38
+     - A gate leaf for one to three flops costs more than it saves (a 2.2 fF clock pin against 0.49 fF for a flop).
+     - minor
+     - As 36.
+     - the leaf count of the ``LEAVES`` line and the power run
+   * - 39
+     - The macro clock pins came 10 to 26 ps after the register mean, and the log macro 38 ps before it, with no budget line for them.
+     - moderate
+     - A budget line of 15 ps; macro leaves sized for their 25 fF pin, and a macro pin that comes early gets delay ahead of its leaf.
+     - the macro lines of ``report_clock_tree`` in every routed run
+   * - 40
+     - The tree's last level took clusters of 50 um, whose nets of ten gate clock pins gave 46 ps of slew at the gates at TT before routing.
+     - moderate
+     - Eight leaf drivers within 30 um.
+     - clock-pin slew at TT from sign-off (``clocks``): route-11 has 11 of 13,559 register clock pins over 60 ps, on small gated leaves kept whole over a long span, so the split rule is still open
+   * - 41
+     - The 66 tie cells that held the inferred gates' test enables low drove nothing once the enables were joined to ``scan_en``.
+     - minor
+     - Scan stitching removes each tie cell whose net loses its last load.
+     - sign-off ``structure`` on the routed design, passed in route-11
+   * - 42
+     - No four-state simulation sees the inferred gates: ``make xcheck`` runs the RTL, and an enable unknown during reset would give its flops an unknown clock in the netlist while the RTL's ``if`` holds.
+     - minor
+     - The four-state reset check also runs on the synthesized netlist, with the kit's cell models.
+     - ``make xcheck-netlist`` (in CI): passes on the synthesized netlist of 15858e4
+   * - 43
+     - The plan's gate counts included the RTL's gates, the pointer tables' reason was wrong, and the post-route table still named a stage that the leaf level removes.
+     - minor
+     - Plan text corrected.
+     - read of ``doc/plan.rst``
+   * - 44
+     - An ``ICGx5`` leaf driving a macro's 25 fF clock pin takes 63 ps at SS against 47 ps for the ``BUFx12`` that it replaced, so the macro clocks came 15 to 28 ps late, and 27 paths from the context macros' read data fell under 40 ps of slack.
+     - serious
+     - The macro gates become ``ICGx6p67DC_ASAP7_75t_R`` leaves (49 ps at 25 fF), which bring the macros a little before the registers.
+     - the macro lines of ``report_clock_tree``: in route-11's finishing stage the macros lie from -1.0 to +12.4 ps of the mean at SS; setup at SS in sign-off
+   * - 45
+     - A bank's enable includes the late read grant and the request stall and now sets up at the gate's clock pin, one leaf stage before the macro's, with a longer setup time; banks 2 and 3 come to about 37 to 50 ps of slack.
+     - moderate
+     - Held to the 40 ps repair margin like every enable; an enable built from registers alone for the gate would be an RTL change if the routed design misses it.
+     - setup endpoints of the repair stage and of sign-off
+   * - 46
+     - A mutant that holds a macro gate's enable at 1 passes every bench run, because the macro still obeys its own enable.
+     - minor
+     - Not mended: the gate cannot change a result, so no run can see it. The sign-off mutant draws of this release did not take such a mutant.
+     - not covered by a test
+   * - 47
+     - Hold at FF on the bank write-data pins gets 2 to 4 ps worse with a later macro clock.
+     - minor
+     - As 44, and repaired by the post-route hold repair.
+     - hold at FF in sign-off
+   * - 48
+     - The macro gates tie their test enable low in the RTL while the verdict unit's gates take ``scan_en``, and the gate module's opening line no longer fits its use.
+     - minor
+     - Scan stitching joins every gate's test enable to ``scan_en``, so the netlists agree. The gate module's comment is left as it is until the RTL next changes, because any RTL edit reruns synthesis and every stage after it.
+     - ``SCAN test enable of ... clock gates joined`` in the placement log

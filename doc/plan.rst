@@ -57,6 +57,31 @@ In mode ``shift`` both clocks come from the tester at 100 MHz and are timed as o
 ``scan_en`` also drives the test enable of every clock gate.
 A lockup latch is placed where a chain passes from ``clk`` flops to ``ring_clk`` flops, and no chain ends on the first stage of a synchronizer.
 
+Clock gates
+~~~~~~~~~~~
+
+Most registers hold most of the time.
+In the sustained workload of release 1.1 (the sign-off run's activity on route-9's netlist), the descriptor pipelines change on 7 to 15% of cycles, the holding entries and read-data registers of the record store on about 2%, and the verdict entries, segment tracker and ring FIFO words on well under 1%.
+Every clock edge that such a register takes while it holds costs its clock pin's power and its share of the tree.
+
+Synthesis therefore puts an integrated clock gate (``ICGx1_ASAP7_75t_R``) on every group of eight or more flops that share a clock and an enable, in place of the hold multiplexer on each bit, ahead of the flip-flop mapping (``flow/synth.tcl``).
+It infers 66 gates for 7,419 flops, and with the RTL's own 62 gates in the verdict unit (3,975 flops) 11,394 of the 13,558 flops are gated.
+The netlist has 58,506 cells against 72,683 without inferred gates.
+The rest run free: registers without an enable, registers whose synchronous reset overrides their enable, and groups of under eight flops, such as the entries of the two pointer tables (three flops each, 1,536 in all).
+Three inferred gates (3,225 flops) take the descriptor pipelines of the two checkers, whose enable is the absence of a stall, so they are open in almost every cycle and save little; the power run measures each gate's enable duty in the workload.
+
+Each SRAM macro's clock is gated by the macro's own enable in the RTL (the wrappers ``rac_sram_sp_256x128``, ``rac_sram_1r1w_128x64`` with a gate for each port, and ``rac_sram_sp_64x256``).
+The macros' Liberty views charge their clock-pin energy on every edge whether the macro is enabled or not (1.345 pJ a transition for each clock pin), and at TT in release 1.1's workload run that was 39.7 of its 90.1 mW: 3.0 mW a bank, 6.0 mW a context macro with its two clocks and 3.0 mW for the log.
+In that workload a bank is enabled on 46% of cycles, a context macro's read and write ports on 27 to 37%, and the log on none.
+A macro does nothing on an edge without its enable, so a gated clock changes no result.
+These 13 gates are new clock gates in the RTL; their test enables are tied low there and joined to ``scan_en`` by scan stitching like the inferred gates'.
+
+A gate's enable is timed against the gate's own clock pin, which the clock reaches one leaf stage (about 40 ps at SS) before the registers behind it, and a gate's enable setup time is 42 to 59 ps against about 14 ps for a flop's data pin.
+An enable therefore has 65 to 95 ps less of the cycle than the data path into a flop, less the hold multiplexer that it replaces.
+The repair stages hold the gates' enables to the same setup margin as every other endpoint, and the leaf gates are RVT, so that the kit-update ECO can give a late gate its LVT twin.
+Synthesis ties each inferred gate's test enable low, and scan stitching joins it to ``scan_en`` as the RTL's gates are, so that shift clocks every flop, and removes the tie cells.
+The sign-off checks prove a gate as the enable it replaces.
+
 Units
 -----
 
@@ -216,6 +241,8 @@ Its synthesis gives 10,428.2 um2 of cells, and with the macros the outline is fi
      - 33,755.4
 
 The starting utilization is 56.15% and the aspect ratio 1.50.
+The outline has stayed since, and the checks hold the core to it.
+Release 1.2's clock gates took the hold multiplexers out of the netlist, which fills the same outline to 52.2%; the freed room is the placer's and the kit-update ECO's.
 
 Data flows from west to east.
 Both taps enter on the west edge, requests on the north half and responses on the south half, and only decoded fields travel east from the tap registers.
@@ -260,6 +287,52 @@ Static IR drop must stay within 2% on each rail.
 The analysis assumes 2.5 mW for each 256x128 and 64x256 macro and 1.0 mW for each 128x64 macro at full rate, 16.5 mW in all, on top of the cells' own power from the sustained workload.
 The drop of this block adds to that of the level above it, so the 2% is the block's share and leaves the chip's grid its own.
 
+Power budget
+~~~~~~~~~~~~
+
+The analyzer carries eight copies of the block, so the block's power is budgeted by group.
+The figures are at TT from the sign-off command's sustained workload run; ``scripts/power_split.py`` splits its per-instance report.
+The clock network holds every buffer, inverter and clock gate reached from ``clk`` and ``ring_clk``, with the switching of the nets that they drive, the registers' clock pins included.
+A register's clock-pin share is its clock pin's internal energy from the TT Liberty (at 30 ps of slew, the states of its other pins taken alike) at that pin's toggle rate, and the rest of the register's power is counted as other sequential.
+Release 1.1's split was measured on route-9's flow rebuilt to its first detailed route (90.1 mW against the finished database's 90.2 mW, ``runs/power-1.rst``).
+Leakage is 1.26 mW at TT, of which the macros take 1.16 mW and the cells 0.10 mW (LVT 0.052, SLVT 0.045, RVT 0.006 mW), too little to budget by flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (mW)
+     - release 1.2 budget (mW)
+     - what takes it there
+   * - macros, Liberty (clock-pin energy on every edge)
+     - 39.7
+     - 16.0
+     - each macro clock gated by the macro's enable (on 0 to 46% of cycles)
+   * - macros, the configuration's fixed share
+     - 16.5
+     - 16.5
+     - fixed
+   * - clock network
+     - 13.7
+     - 10.0
+     - one leaf stage of ``BUFx5``-sized drivers for 20 registers in place of a ``BUFx12`` for 10, and gated leaves that stop while their group holds
+   * - register clock pins
+     - 7.7
+     - 4.0
+     - 84% of the flops behind clock gates
+   * - other sequential
+     - 6.5
+     - 6.5
+     - 
+   * - combinational
+     - 6.0
+     - 5.5
+     - 14,000 fewer cells without the hold multiplexers
+   * - total
+     - 90.1
+     - 58.5
+     - release 1.2 must stay at or under 81.2 mW, 10% below release 1.1
+
 Timing budgets
 --------------
 
@@ -296,22 +369,30 @@ The specification holds every port register within 5% of the period (45.5 ps) of
      - 15 ps
      - 15 ps
      - shift mode times the two clocks in phase, and the ring FIFO and ring ports see the difference as skew
+   * - macro clock pins against the ``clk`` mean
+     - 15 ps
+     - 15 ps
+     - a macro's read data leaves 218 ps after its clock, and its read paths start later by as much as the pin is late
    * - clock pin slew
      - 
      - 
      - the specification's 60 ps at TT, with the flow aiming at 50
 
-The tree builder balances each clock alone and a clock gate's branch only by its number of levels.
-Three steps after it bring the tree to this budget:
+The tree is built in two parts.
+The flow builds its leaf level itself (``flow/clock_leaves.tcl``): the registers behind each clock gate, and the free registers of each clock, are cut into clusters of at most 20 within 30 um of half-perimeter, halving along the longer side of their spread.
+A group of under twelve registers stays whole up to 90 um, since a leaf of one or two registers comes about 15 ps early and its gate costs more than it saves.
+Each cluster gets a leaf driver at its centre: a copy of its clock gate (``ICGx5_ASAP7_75t_R``) or, for free registers, a buffer (``BUFx5_ASAP7_75t_R``).
+Each macro clock pin is the only load of its clock gate, which becomes the macro's leaf driver as ``ICGx6p67DC_ASAP7_75t_R``: with the pin's 25 fF it takes 49 ps at SS against 56 ps for a register leaf, so the macro comes a little before the registers, which its read paths want, since the context macros' read data passes through logic before a register.
+A macro clock pin without a gate would get a ``BUFx12_ASAP7_75t_R`` leaf.
+The tree builder then works on ``clk`` and ``ring_clk`` alone, with the leaf drivers as its sinks, and builds the levels above them from ``BUFx12_ASAP7_75t_L`` in clusters of eight within 30 um.
 
-- Each macro clock pin gets a leaf buffer of its own, beside the pin, driven from the net above the nearest register leaf. The macro sees the same number of stages as the registers, and its pin stays off the registers' leaf nets.
-- Each clock gate whose registers come more than 8 ps before the free registers gets buffers ahead of its clock pin, measured on placement estimates after the tree.
-- A chain of buffers at ``ring_clk``'s root brings its mean arrival to ``clk``'s, measured the same way.
+The gate and the buffer have the same delay and slew within 1 ps from 8 to 24 fF (42 and 38 ps at 18 fF and TT), so every register sits one leaf stage below the same tree, gated or not, and the tree builder's own balance covers gated and free registers alike.
+A leaf of 20 registers loads its driver with about 16 fF (0.49 fF a clock pin and its wire), which keeps the clock-pin slew near 35 ps at TT, under the 50 ps that the flow aims at.
+Release 1.1's tree drove ten registers from each ``BUFx12`` leaf.
+A register can no longer hang on an upper net of the tree, and the macros leave the tree builder's separate macro tree, which clocked them well before the registers around them.
+``report_clock_tree`` gives, for each corner, the free registers' mean and the earliest and latest gate, with its copies, against it.
 
-The tree builder also leaves a few registers on an upper net of the tree, beside the leaf buffers that the net drives: three in each of route-6 and route-7.
-Most stand beside the net's driver, but in route-7 one (``u_rec_store.rq_hold_data[313]``) stood 24 um from it across a bank channel, with 128.4 ps of clock slew at TT in its sign-off run.
-A stage after the first slow-load round (``flow/clock_sinks.tcl``, below) moves every such register onto the leaf net of the nearest leaf buffer of its net, so that it takes the same stages as its neighbours.
-It runs on the routed design, where the slew is known, ahead of a round that repairs hold and routes every net again.
+A chain of buffers at ``ring_clk``'s root then brings its mean arrival to ``clk``'s, measured on placement estimates after the tree.
 
 The placement estimate is the one to balance on: on route-1 the extracted arrivals lay within 6 ps of it for half of the registers, while global-route estimates put the free registers 38 ps later.
 Every routed run reports these figures (``report_clock_tree``) after the tree, after global routing, after the post-route repair and after extraction in the finishing stage.
@@ -319,7 +400,8 @@ Every routed run reports these figures (``report_clock_tree``) after the tree, a
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-Routing adds delay and slew that the estimates before it do not see, and shift mode is timed in no stage before it, so eleven stages follow the detailed route:
+Every net is routed in detail once, after the repair on global-route estimates.
+Routing then adds delay and slew that the estimates do not see, and shift mode is timed in no stage before it, so four stages follow the detailed route:
 
 .. list-table::
    :header-rows: 1
@@ -332,47 +414,33 @@ Routing adds delay and slew that the estimates before it do not see, and shift m
      - on the extracted routed design and the shift constraints: ``ring_clk``'s root trimmed to ``clk``'s mean arrival, then hold at SS and FF repaired in shift mode, where the scan inputs, the scan links and ``clk``'s registers into the first stage of ``ring_clk``'s synchronizers are timed in phase
    * - ``flow/repair.tcl``
      - ``5_3_repair.odb``
-     - on a new extraction and the functional constraints: slew and capacitance 10% inside their limits, setup at SS with 40 ps of margin (the kit update's measured loss, ``runs/kit-update.rst``), hold at FF with 5 ps beyond the uncertainty
-   * - ``flow/repair_route.tcl``
-     - ``5_4_reroute.odb``
-     - every net routed again in detail on its guides
-   * - ``flow/repair_slew.tcl``
-     - ``5_5_slew.odb``
-     - on the extraction of the rerouted design: every load whose slew at SS lies within 20% of the 320 ps limit, or over it, split off its net behind a buffer (``flow/slew_split.tcl``), then hold at FF repaired again
+     - on a new extraction and the functional constraints: slew and capacitance 10% inside their limits, every load whose extracted slew at SS lies within 20% of the 320 ps limit split off its net behind a buffer (``flow/slew_split.tcl``), setup at SS with 40 ps of margin (the kit update's measured loss, ``runs/kit-update.rst``), hold at FF with 5 ps beyond the uncertainty
    * - ``flow/route_changed.tcl``
-     - ``5_6_slew_route.odb``
-     - every net routed again in detail on its guides: in route-5 the route of the changed nets beside the old wires stopped on a pin without access in both rounds, and the route of every net was its second attempt (the kit-update ECO still routes its changed nets first, with that second attempt behind it)
-   * - ``flow/clock_sinks.tcl``
-     - ``5_6_sinks.odb``
-     - every register that the tree builder hung on a net that drives leaf buffers moved onto the leaf net of the nearest of those buffers; the two nets lose their wires and get new guides
-   * - ``flow/repair_slew.tcl``, second round
-     - ``5_7_slew.odb``
-     - the same split on the routed result of the first round, where a driver whose own output is that slow also takes the next drive of its cell
-   * - ``flow/route_changed.tcl``
-     - ``5_8_slew_route.odb``
-     - as after the first round
-   * - ``flow/repair_slew.tcl``, third round
-     - ``5_8_slew_3.odb``
-     - the second round again, for nets that the route after it made slow: in route-8 one flop's net came out of that route with three pins over the limit at SS, on a net that a buffer of the second round had lengthened
-   * - ``flow/route_changed.tcl``
-     - ``5_8_slew_3_route.odb``
-     - the changed nets routed beside the old wires, and every net only if that route stops on a pin without access
+     - ``5_4_route.odb``
+     - the nets that the two repairs changed routed in detail beside the wires of the rest, and every net only after a stop on a pin without an access point (DRT-1231)
    * - ``flow/swap.tcl``
-     - ``5_9_swap.odb``
-     - threshold swaps only, timed on the extraction of the routed design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it
+     - ``5_5_swap.odb``
+     - threshold swaps only, timed on the extraction of the routed design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it and reports every pin over a slew or capacitance limit
 
 Each repair stage places only the cells that it added or changed, with the rest locked, takes the wires off every net that reaches them and gives those nets new guides by incremental global routing.
 A session holds the constraints of one mode, so the two modes have a stage each.
 In the shift stage the case analysis holds the scan flops' SE pins rather than the ``scan_en`` port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 and would leave the gated registers untimed.
-The third stage routes every net again rather than only the changed ones, because the detailed route of the changed nets beside the old wires stopped twice in route-3 on pins without access points (DRT-1231), on nets that the repair had not touched.
-That reroute took some nets round the macros on the lower metals, and route-4 ended with 53 pins over the slew limit at SS.
-``repair_design`` finds such a net on the extraction but rebuffers it on its Steiner estimate, which lies under the limit, and so leaves it as it was (36 nets found, 4 buffers, none on those pins).
-The slow-load stage therefore works on the extracted slews themselves: it sorts a net's slow loads along the longer side of their spread, cuts them into groups no wider than 20 um and of at most 12 loads, and puts a buffer at each group's centre, or halfway from the driver to it when the group lies further than 20 um from the driver.
+``repair_design`` finds a net that the router took round the macros on the extraction but rebuffers it on its Steiner estimate, which lies under the limit, and so leaves it as it was (route-4: 36 nets found, 4 buffers, none on the 53 slow pins).
+The slow-load split therefore works on the extracted slews themselves: it sorts a net's slow loads along the longer side of their spread, cuts them into groups no wider than 20 um and of at most 12 loads, and puts a buffer at each group's centre, or halfway from the driver to it when the group lies further than 20 um from the driver.
 Its 20% margin covers the kit update's added wire capacitance (up to 12%) and the change that routing the new nets brings.
+It leaves the clock network alone.
+
+Release 1.1 routed every net again after this repair, because the route of the changed nets beside the old wires had stopped on pins without access points, and that route lengthened other nets, so three more rounds of slow-load splits, each with a route of every net, followed it, and a stage moved registers that the tree builder had left on upper clock nets.
+The leaf level now leaves no register on an upper net, and the route of the changed nets is the flow's only second route.
+
+That route still stops on a pin without an access point (DRT-1231, route-11) and falls back to a route of every net.
+The first route can end a net's wire on a pin's M2 strap short of the pin's access point, and a later route keeps, for each pin that an old wire touches inside a route worker's box, only the access points inside the same box; a worker whose edge falls between the contact and the access point holds the pin without one and stops the router (``runs/route-11.rst``).
+The nets that meet a pin so must lose their wires with the changed nets' before the route of the changed nets.
 
 Known risks
 -----------
 
 - The tracker loop: entry select, two 24-bit equalities, the update of the entry, in one cycle of 909 ps.
 - The convergence of 512 bits of record data from four banks on the response checker, with the 256-bit taps fanning out from the west edge at 56% utilization.
+- The clock gates' enables, timed at the leaf gates' clock pins with 65 to 95 ps less of the cycle than a flop's data, and the ``vd_tready`` gate of verdict lane 1, which the kit-update ECO of release 1.1 mended only with the gate's LVT twin.
 - The kit update after sign-off (12% and 8% more wire capacitance, no SLVT flip-flops, latches or clock gates, no sub-x1 XOR, XNOR and majority cells), taken by ECO with the outline, pins and macro placement kept. The frozen design must leave setup margin and free placement room for it.

@@ -11,6 +11,21 @@ The placement density of run place-5 is in `doc/images/place.png`.
 
 ## Status
 
+Main is on its way to release 1.2, which takes power out of the block at the same outline, RTL function and pins; nothing of it is signed off yet.
+Release 1.1 (tag `v1.1`) stays the signed-off design, and its figures below come from its tag's flow, which main no longer runs.
+
+### Release 1.2, in progress
+
+- Release 1.1's power at TT is 90.2 mW, and 62% of it is the macros: 39.7 mW of their Liberty clock-pin energy, charged on every edge whether a macro is enabled or not, and the configuration's fixed 16.5 mW. The clock network takes 13.7 mW and the registers' clock pins 7.7 mW (`runs/power-1.rst`, `scripts/power_split.py`; the budget by group is in `doc/plan.rst`, power budget).
+- Each SRAM macro's clock is now gated by its own enable in the RTL (13 gates), and synthesis infers a clock gate for every group of eight or more flops with one enable (66 gates), so 84% of the flops are gated and 14,000 hold multiplexers are gone. The RTL change passes the locked bench with 100% line and branch coverage and 30 of 30 and 20 of 20 mutants (`make function`), and the four-state reset check passes on the RTL and on the synthesized netlist.
+- The flow builds the clock tree's leaf level itself, with a gate copy or a buffer of matched delay for each cluster of at most 20 registers, and the tree builder builds the levels above it.
+- After the single full detailed route the flow runs one shift-mode repair, one functional repair that also splits slow loads on the first route's extraction, and a route of the changed nets only. The three slow-load rounds, the full reroute and the clock-sink stage are gone, and the ECO's reroute chain runs the flow's repair scripts instead of copies.
+- Two reviews of the changed plan gave findings 34 to 48 (`doc/design_review.rst`).
+- The changed design fills the frozen outline to 52.2% instead of 56.27%; the layout check now holds the core to the frozen outline and prints the utilization.
+- Run route-11 is the first full trial of this flow (`runs/route-11.rst`): power at TT 52.8 mW against release 1.1's 90.2 (macros 30.6 mW, clock network 7.3, register clock pins 4.9), with 66,598 cells against 82,359 and hold passing everywhere. Its route of the changed nets stopped on DRT-1231, whose cause it found (a wire that meets a pin's M2 strap across a gcell line from the pin's access point); the fallback route of every net then left setup at -90.9 ps on one endpoint and 179 slow pins, and 11 clock pins of small gated leaves are over 60 ps at TT, so SIGNOFF FAIL rac with 25 checks passed. The kit-update ECO was not run on it.
+
+### Release 1.1
+
 **Release 1.1 (tag `v1.1`) is signed off on both databases: the frozen design of route-9 (SIGNOFF PASS rac, signoff-8) and its kit-update ECO by threshold swaps alone (SIGNOFF PASS rac_eco, signoff-10), each also passing the release bars (`runs/release-1.1.rst`).**
 
 - The RTL holds the request tap not ready behind a response that waited 8 or more cycles, so that a request accepted 16 or more cycles after a response always sees its completion (design review 27, `doc/interface.rst`, ordering between the taps). The bench runs `order_after_long_waits` and a random search of 256 long-wait trials (`order_after_random_waits`) in its review run, with a port check of the hold; both pass.
@@ -53,13 +68,14 @@ The runs that the table names: signoff-8 is route-9's frozen design, built with 
 
 `signoff/pending` is empty: nothing that the command checks is open on either database. The three rows of the ECO's misses on route-9 (signoff-9) were taken out when the swap chain's ECO passed (signoff-10).
 
-Open, and not a pending row:
+Open on release 1.1, and not a pending row (the last three no longer apply to main's flow):
 
 - Setup at SS on the ECO is +0.1 ps (bank 0's write data from `u_rec_store.rq_held[0]`), and hold at FF on the frozen design is +0.3 ps (`rs_tdata[130]` into `u_rsp_checker.skid_desc[130]`); both pass with nothing to spare. On the ECO the path's every cell is already SLVT, its launching flip-flop is LVT (the update bans the SLVT twin) and its clock buffers are at the end of their flavours; more margin would need up-sizes with new wires on the bank write-data tree.
 - Under the bank channels the upper clock nets detour, and those registers arrive up to about 95 ps after the mean (`clk` skew 127.8 ps at SS on route-9 and 138.7 ps on its ECO, against the plan's 60 ps). The specification's port-register limit passes with 26.5 ps (ECO 30.5 ps) against 45.5.
 - The detailed route of only the changed nets stops on a pin without an access point (DRT-1231) beside which nothing had changed: in both slow-load rounds of route-5, in the reroute chain's ECO route on route-5, route-6 and route-9, and in route-9's third round. Why was not found. The swap chain needs no route for this update; an update that needs new cells would meet it again in the reroute chain, whose every round routes every net and lengthens others.
 - The slow-load rounds find slow nets on the routed wires, but each round's route can make new ones: route-8's sign-off found one after the second round's route, and route-9 added a third. Nothing after the third round's route reads the slews but the sign-off run (the finishing stage prints none).
-- Repeated code left in place: `eco/repair_route.tcl` repeats the repair steps of `flow/repair.tcl`, and `flow/repair_shift.tcl` keeps its own copy of the scan-enable case that `flow/swap_common.tcl` now holds as a procedure (either change to the flow would rerun the frozen design's post-route stages).
+- Repeated code left in place: `eco/repair_route.tcl` repeated the repair steps of `flow/repair.tcl`, and `flow/repair_shift.tcl` kept its own copy of the scan-enable case; main's flow removed both.
+- The frozen design keeps the kit update's banned cells out from synthesis on (the flow's don't-use list holds the SLVT sequential cells and every cell below x1 drive), so the ECO replaced none; the replacement code has run only on databases without a banned cell (`eco/README.rst`).
 
 CI took 14.6 minutes (15 steps passed) from a clean checkout of 7bfb626, beside no other run, 16.5 minutes (15 steps passed) from a clean checkout of 1d0a086, beside no other run, 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
@@ -70,14 +86,15 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | in lanes side by side (about 16 to 19 minutes from a clean checkout): lock, design, bench, coverage and mutants through `signoff`, the bench with assertions, the four-state reset check; synthesis and the flow through placement, the early sign-off runs of the frozen design and of the ECO (updated kit) on the placed database, the layout, banned-cell and scan shift checks; each check with its failing inputs |
+| `make ci` | in lanes side by side (about 16 to 19 minutes from a clean checkout): lock, design, bench, coverage and mutants through `signoff`, the bench with assertions, the four-state reset check on the RTL and on the synthesized netlist; synthesis and the flow through placement, the early sign-off runs of the frozen design and of the ECO (updated kit) on the placed database, the layout, banned-cell and scan shift checks; each check with its failing inputs |
 | `make bench`, `bench-assert` | the testbench through `signoff`, and the same runs built with Verilator `--assert` |
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the three post-route repair stages; `finish` first runs the three slow-load rounds with their routes, the clock-sink stage after the first, and the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the shift-mode and functional repairs and the route of the nets that they changed; `finish` first runs the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`; `ECO_CHAIN=reroute` takes the chain that adds cells and routes again) |
-| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; route-10 took about 7.3 hours of wall time from a clean checkout at `THREADS=8`: 2.7 hours to the first slow-load repair, then 4.6 to both verdicts and the checks, of which the two sign-off runs took about 23 and 19 minutes and the checks about 7; the reroute chain took about 2.2 hours in signoff-9, and its detailed route needs about 30 GB) |
+| `make signoff` | rebuilds both databases to GDS, runs the whole sign-off on `rac` and `rac_eco` and the project's own checks on both (outside CI; not yet run on main's flow; on release 1.1's flow route-10 took about 7.3 hours of wall time from a clean checkout at `THREADS=8`: 2.7 hours to the first slow-load repair, then 4.6 to both verdicts and the checks, of which the two sign-off runs took about 23 and 19 minutes and the checks about 7; the reroute chain took about 2.2 hours in signoff-9, and its detailed route needs about 30 GB) |
 | `make views`, `views-eco`, `pin-order` | the hand-off views of each database under `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF, SDC of each mode, pin order), and the comparison of the two pin orders; `scripts/model_figures.py build/views` (or `build/views/eco`) prints the timing-model figures that `doc/integration.rst` quotes |
-| `make xcheck`, `check-floorplan`, `check-layout DB=...`, `check-banned`, `scan-shift DB=...`, `ir-estimate` | the project's own checks (each has a `-bad` target that must see its failing inputs fail) |
+| `make xcheck`, `xcheck-netlist`, `check-floorplan`, `check-layout DB=...`, `check-banned`, `scan-shift DB=...`, `ir-estimate` | the project's own checks (each has a `-bad` target that must see its failing inputs fail; `xcheck-netlist` runs `xcheck`'s script on the synthesized netlist) |
+| `python3 scripts/power_split.py build/signoff/NAME MASTER=mW,...` | the power of a sign-off run by group (clock network, register clock pins, other sequential, combinational, macros, leakage by flavour) |
 | `make place-image`, `final-image` | the layout pictures |
 
 `build/` is made by the build and never committed.
