@@ -417,7 +417,7 @@ Routing then adds delay and slew that the estimates do not see, and shift mode i
      - on a new extraction and the functional constraints: slew and capacitance 10% inside their limits, every load whose extracted slew at SS lies within 20% of the 320 ps limit split off its net behind a buffer (``flow/slew_split.tcl``), setup at SS with 40 ps of margin (the kit update's measured loss, ``runs/kit-update.rst``), hold at FF with 5 ps beyond the uncertainty
    * - ``flow/route_changed.tcl``
      - ``5_4_route.odb``
-     - the nets that the two repairs changed routed in detail beside the wires of the rest, and every net only after a stop on a pin without an access point (DRT-1231)
+     - the nets that the two repairs changed, and those whose wire meets a pin away from its access point, routed in detail beside the wires of the rest, and every net only after a stop on a pin without an access point (DRT-1231)
    * - ``flow/swap.tcl``
      - ``5_5_swap.odb``
      - threshold swaps only, timed on the extraction of the routed design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it and reports every pin over a slew or capacitance limit
@@ -433,9 +433,9 @@ It leaves the clock network alone.
 Release 1.1 routed every net again after this repair, because the route of the changed nets beside the old wires had stopped on pins without access points, and that route lengthened other nets, so three more rounds of slow-load splits, each with a route of every net, followed it, and a stage moved registers that the tree builder had left on upper clock nets.
 The leaf level now leaves no register on an upper net, and the route of the changed nets is the flow's only second route.
 
-That route still stops on a pin without an access point (DRT-1231, route-11) and falls back to a route of every net.
+That route used to stop on a pin without an access point (DRT-1231) and fall back to a route of every net.
 The first route can end a net's wire on a pin's M2 strap short of the pin's access point, and a later route keeps, for each pin that an old wire touches inside a route worker's box, only the access points inside the same box; a worker whose edge falls between the contact and the access point holds the pin without one and stops the router (``runs/route-11.rst``).
-The nets that meet a pin so must lose their wires with the changed nets' before the route of the changed nets.
+The stage therefore takes the wires off every net that meets a pin so, as well as the changed nets', and route-12 routed them in its first attempt with 0 violations (2,537 such nets).
 
 Known risks
 -----------

@@ -128,7 +128,7 @@ The block has 58,888 cells at synthesis against 72,683, and a cell area of 10,10
 What follows
 ------------
 
-- The route of the changed nets, with the nets that meet a pin away from its access point taken off as well (``flow/route_changed.tcl``), in place of the route of every net.
+- The route of the changed nets, with the nets that meet a pin away from its access point taken off as well (``flow/route_changed.tcl``), in place of the route of every net: route-12.
 - Small gated leaves must not span so far that their clock pins exceed the slew limit.
 - Channel 1's registers still trail the mean on the routed tree (latest gate +38.6 ps); a trial that fed each bank channel's leaf drivers from the channel's north end, hung on the tree by arrival, did not lower the skew on global-route estimates (135.4 ps against 120.8 ps), and was left out.
 - Not run on route-11: the kit-update ECO and ``rac_eco``, the views, ``make check-layout`` and ``make scan-shift`` on the routed database.
