@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/route.tcl
 
+# NETS AWAY FROM THEIR ACCESS POINTS
+# Nets whose wire meets a pin with shapes on a routing layer at a point that a gcell line separates from the
+# pin's preferred access point, on the contact's side inclusive.
 proc gcell_between {lines contact access} {
   foreach line $lines {
     if {($contact <= $access && $contact <= $line && $line < $access) ||

@@ -1,7 +1,7 @@
 Route-12: the route of the changed nets without DRT-1231
 =========================================================
 
-Run route-12 repeats route-11's route of the changed nets on route-11's repaired database (``5_3_repair.odb``) in a folder of its own, with ``flow/route_changed.tcl`` of the commit that carries this record, and then runs the threshold swaps and the finishing stage, at 8 and 12 threads.
+Run route-12 repeats route-11's route of the changed nets on route-11's repaired database (``5_3_repair.odb``) in a folder of its own, with ``flow/route_changed.tcl`` of 68f26b0, and then runs the threshold swaps and the finishing stage, at 8 and 12 threads.
 Before the detailed route the stage takes the wires off every net whose wire meets a pin away from the pin's access point across a gcell line (``runs/route-11.rst``, DRT-1231) and lists those pins in ``reports/repair_route/off_access_pins.txt``:
 
 .. code-block:: text
