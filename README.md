@@ -8,6 +8,7 @@ It is one flat block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C).
 
 The picture is run route-9's finished database (`make final-image` at 4663cbe): the nine macros with their names, the cells in grey and the clock nets on M4 to M7. The four record banks stand on the south edge with their two channels between the pairs, the two response context macros west of them, the two request context macros on the north edge and the log macro in the north-east corner.
 The placement density of run place-5 is in `doc/images/place.png`.
+Main's trial database of release 1.2, run route-12's finishing stage, is drawn the same way in `doc/images/route-12.png` (`flow/image.tcl` on that run's folder, reduced as `make final-image` does): the clock gates took the hold multiplexers out, so the same outline holds fewer cells and shows open areas.
 
 ## Status
 
