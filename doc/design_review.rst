@@ -6,7 +6,7 @@ Each finding below was worked through as a concrete failing case, and the plan n
 Findings 13 to 16 were found later in this project, while the specification and the RTL were written, and were handled the same way.
 Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst``), found after the RTL had been written. The specification, the reference model and the RTL now follow the rules that the models proposed for 17 to 20, and each counterexample is a case of the ``review`` run.
 Findings 28 to 33 are cases from a second reading of the plan, each written as a directed case and run on the RTL before any change. Cases 28, 31, 32 and 33 passed on that RTL and the design was left alone. Cases 29 and 30 failed and were fixed.
-Findings 34 to 43 come from a review of the release-1.2 change to clock gates and the clock tree (``doc/plan.rst``, clock gates and clock tree), and 44 to 48 from a second review of the SRAM clock gates in the RTL; each was made from the requirements and the changed plan and code by someone who had no part in the change, on placement-level trials, before any routed run of the change.
+Findings 34 to 43 come from a review of the release-1.2 change to clock gates and the clock tree (``doc/plan.rst``, clock gates and clock tree), and 44 to 48 from a second review of the SRAM clock gates in the RTL; each review was made apart from the change, from the requirements and the changed plan and code, on placement-level trials, before any routed run of the change.
 Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
 
 .. list-table::
