@@ -431,7 +431,7 @@ A record (``.rst``) beside this table tells what each decisive run showed and wh
      - 52.20% starting; 179 pins over the slew limit at SS, 11 clock pins over 60 ps at TT
    * - route-12 (route-11's repaired database, the route of the changed nets with the DRT-1231 fix)
      - 68f26b0
-     - the route of the changed nets and of 2,537 nets that met a pin away from its access point, 0 violations in the first attempt; threshold swaps and the finishing stage; no sign-off run
+     - the route of the changed nets and of 2,537 nets that met a pin away from its access point, 0 violations in the first attempt; threshold swaps, the finishing stage and sign-off: SIGNOFF FAIL (25 passed; slack, clocks, electrical failed), power 52.77 mW; the ECO's swap chain stopped in its first stage
      - -114.7
      - -114.7
      - 1

@@ -44,4 +44,28 @@ The worst path in both runs passes a net of the functional repair (``place6229``
 The repair judged its new nets on placement estimates, which give such nets half of their routed capacitance (``runs/route-11.rst`` and the estimate study there), so the repair itself leaves slow nets that only the extraction after the route shows.
 The next step is to judge a repair's changed nets on global-route estimates after its incremental global route, with the layer capacitances fitted to the routed design, and to run a second repair of the same kind after the route of the changed nets, which DRT-1231 no longer stops.
 
-Not run on route-12: the sign-off command (its figures would repeat route-11's classes of failure), the ECO and the project's checks of the routed database.
+Sign-off ran with a copy of ``signoff/rac.toml`` whose ``odb`` and ``gds`` name route-12's files (GDS streamed by the flow's KLayout step), so its configuration is named ``rac_route12``:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 139 s
+           fail slew/func/SS: 186 pins over; worst _96111_/A 0.6511 ns (at most 0.32), _95526_/A 0.651 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 144 s
+           fail setup/func/SS: -0.11473 ns (at least 0), u_rsp_checker.s4_same_s6$_DFFE_PN_/QN to u_rsp_checker.s5_value_equal[0]$_DFFE_PN_/D; 1 of 29016 endpoints miss, by 0.1147 ns in all
+   FAIL  clocks       14 of 16 items passed, 597 s
+           fail slew/func/TT: 108.69 ps (at most 60), u_rec_store.rq_hold_data[384]$_DFFE_PP_/CLK; 11 of 13559 pins over
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rac_route12: run once with --record, and commit it
+   SIGNOFF FAIL rac_route12 (not signed off): 25 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Power at TT is 52.77 mW, hold +2.3 ps at worst, static IR drop 0.81%; the same 25 checks pass as on route-11.
+
+The swap chain of the kit-update ECO (``make eco`` with ``ECO_START`` on a copy of route-12's database, 6 threads) stopped in its first stage: on the updated kit the database has setup at -162.1 ps at SS on 33 endpoints, and
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   Error: swap.tcl, 85 threshold swaps still resize 1 cells after three rounds
+
+so the update needs more than threshold swaps on this database, which already misses setup on the installed kit.
+Not run on route-12: ``rac_eco``, the reroute chain, the views and the project's checks of the routed database.

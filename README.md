@@ -24,7 +24,7 @@ Release 1.1 (tag `v1.1`) stays the signed-off design, and its figures below come
 - Two reviews of the changed plan gave findings 34 to 48 (`doc/design_review.rst`).
 - The changed design fills the frozen outline to 52.2% instead of 56.27%; the layout check now holds the core to the frozen outline and prints the utilization.
 - Run route-11 is the first full trial of this flow (`runs/route-11.rst`): power at TT 52.8 mW against release 1.1's 90.2 (macros 30.6 mW, clock network 7.3, register clock pins 4.9), with 66,598 cells against 82,359 and hold passing everywhere. Its route of the changed nets stopped on DRT-1231, whose cause it found (a wire that meets a pin's M2 strap across a gcell line from the pin's access point); the fallback route of every net then left setup at -90.9 ps on one endpoint and 179 slow pins, and 11 clock pins of small gated leaves are over 60 ps at TT, so SIGNOFF FAIL rac with 25 checks passed. The kit-update ECO was not run on it.
-- Run route-12 repeats that route of the changed nets with the fix at DRT-1231's cause: the nets that meet a pin away from its access point lose their wires too (2,537 nets), and the route ran to 0 violations in its first attempt with every other net's wire kept (`runs/route-12.rst`). Its finishing stage still has setup at -114.7 ps on one endpoint and 186 slow pins, which come from the functional repair's own new nets, judged on placement estimates.
+- Run route-12 repeats that route of the changed nets with the fix at DRT-1231's cause: the nets that meet a pin away from its access point lose their wires too (2,537 nets), and the route ran to 0 violations in its first attempt with every other net's wire kept (`runs/route-12.rst`). Its finishing stage and its sign-off run (SIGNOFF FAIL, the same 25 checks passed, power 52.77 mW) still have setup at -114.7 ps on one endpoint and 186 slow pins, which come from the functional repair's own new nets, judged on placement estimates. The ECO's swap chain stopped on it: on the updated kit setup is at -162.1 ps, beyond threshold swaps.
 - Open for release 1.2: the repair's new nets judged on global-route estimates with layer capacitances fitted to the routed design, and a second repair after the route of the changed nets; small gated leaves within the clock-pin slew limit; `clk` skew of 124.5 ps at SS and 85.6 ps at FF on the routed design against the plan's 60 and 45 (the bank-channel feeders still cross bank 3); the kit-update ECO on the new database; `make signoff` at the pinned thread counts; the views; the release.
 
 ### Release 1.1
