@@ -18,17 +18,7 @@ set ::clock_tree_built 1
 load_repair_stage $build_dir/$::env(REPAIR_IN) {SS FF} $project_dir/constraints/rac_func.sdc
 
 # PARASITICS
-# Nets that the shift-mode repair changed have guides and no wires yet, and take a placement estimate.
-if {[info exists ::env(REPAIR_SPEF)]} {
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(REPAIR_SPEF)
-  }
-} else {
-  extract [file rootname $::env(REPAIR_OUT)]_input
-}
-# The port budgets count from the mean clock arrival, which the SDC takes when it is read.
-read_constraints $project_dir/constraints/rac_func.sdc
+read_repair_parasitics $project_dir/constraints/rac_func.sdc
 report_stage_timing $report_dir
 foreach report {summary setup_paths hold_paths setup_endpoints} {
   file rename -force $report_dir/$report.txt $report_dir/${report}_before.txt

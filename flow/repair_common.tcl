@@ -31,6 +31,21 @@ proc extract {name} {
   file delete $::build_dir/$name.odb
 }
 
+# A repair stage's parasitics: REPAIR_SPEF when it is set (the ECO hands its own extraction on), else a new
+# extraction of the database in hand, with placement estimates for the nets that have no wires yet. The SDC is
+# read again after them, because its port budgets count from the mean clock arrival.
+proc read_repair_parasitics {sdc} {
+  if {[info exists ::env(REPAIR_SPEF)]} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $::env(REPAIR_SPEF)
+    }
+  } else {
+    extract [file rootname $::env(REPAIR_OUT)]_input
+  }
+  read_constraints $sdc
+}
+
 # Master and origin of every instance, and the pins of every net, to find what a repair changed.
 proc snapshot {} {
   set insts {}

@@ -24,16 +24,7 @@ set ::clock_tree_built 1
 load_repair_stage $build_dir/$::env(REPAIR_IN) {SS FF} $project_dir/constraints/rac_shift.sdc
 
 # PARASITICS
-if {[info exists ::env(REPAIR_SPEF)]} {
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(REPAIR_SPEF)
-  }
-} else {
-  extract [file rootname $::env(REPAIR_OUT)]_input
-}
-# The port budgets count from the mean clock arrival, which the SDC takes when it is read.
-read_constraints $project_dir/constraints/rac_shift.sdc
+read_repair_parasitics $project_dir/constraints/rac_shift.sdc
 puts "REPAIR scan enable held at 1 on [hold_scan_enables] scan flops"
 
 # RING CLOCK TRIM
