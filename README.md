@@ -69,7 +69,7 @@ The runs that the table names: signoff-8 is route-9's frozen design, built with 
 | coverage | 90% of lines and branches | 100% and 100% (1,266 lines, 443 branches) | the same RTL | signoff-8 and signoff-10, and in CI |
 | no control output unknown after reset | four-state simulation | passes (`make xcheck`) | the same RTL | `make xcheck` in CI |
 
-`signoff/pending` is empty: nothing that the command checks is open on either database. The three rows of the ECO's misses on route-9 (signoff-9) were taken out when the swap chain's ECO passed (signoff-10).
+Release 1.1 was signed off with `signoff/pending` empty: nothing that the command checks was open on either database (the three rows of the ECO's misses on route-9, signoff-9, were taken out when the swap chain's ECO passed, signoff-10). `signoff/pending` now lists main's misses on the release-1.2 trial (route-12): setup, slew and clock-pin slew, the record, the starting utilization of the frozen outline, `clk` skew and the ECO, each with its figure.
 
 Open on release 1.1, and not a pending row (the last three no longer apply to main's flow):
 
