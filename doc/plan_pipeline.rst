@@ -193,7 +193,7 @@ Latency
 
 The verdict lane writes its output register directly when its FIFO is empty.
 A replay reads its four banks in the same stage as a head read, so no class takes a longer path.
-Each stall cycle adds one cycle to the descriptor that waits and to every younger one.
+Each stall cycle adds one cycle to the descriptor that waits and to every younger one, and so does each cycle that a descriptor waits in stage 0 for the other tap (ordering between the taps, below).
 
 QP setup
 ~~~~~~~~
@@ -218,20 +218,28 @@ The pointer tables and the tracker are cleared by the reset itself.
 Ordering between the taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The two pipelines share the pointers and the records of a QP.
+A request reads ``c`` in the cycle in which it leaves stage 0, and writes ``i`` and issues its record write as it leaves stage 3.
+A response reads ``i`` as it leaves stage 0, reads its banks in stage 2 or 3, and writes ``c`` and the acked value as it leaves stage 6.
+Descriptors of one QP on the two taps are ordered by the cycle in which each leaves stage 0, and two waits make each of them see exactly the descriptors ordered ahead of it:
 
-   * - writer
-     - shared state
-     - seen by a descriptor of the other tap accepted this many cycles later
-   * - request
-     - issue pointer (stage 3) and record (issued in stage 3, performed by stage 3 + 2)
-     - 4, plus one for each stall cycle of the request pipeline
-   * - response
-     - completion pointer (stage 6) and acked value (issued in stage 6)
-     - 7, plus one for each stall cycle of the response pipeline
+- A read or atomic request stays in stage 0 while a response of its QP that can move ``c`` (First, Only, Atomic Acknowledge, Last or fatal NAK) is in response stages 1 to 6.
+- A response that reads ``i`` or moves ``c`` (every operation but an ignored one and a sequence-error NAK) stays in stage 0 while a read or atomic request of its QP is in request stages 0 to 3.
 
-A response that sees a new issue pointer also sees its record, since the record write is issued with the pointer write and the bank is read two stages after the pointer.
-Without contention the window is 7 cycles, inside the specification's 16.
-The request pipeline can stall for at most 8 cycles while a descriptor is in it (2 for its own write and 2 for each of the three ahead of it), which keeps that direction within 12 cycles.
-The response direction stays within 16 only while its stall cycles add up to 9 or fewer, which the read waits above do not bound, so the request tap hold (above) keeps every request out until the older responses have written their pointers.
+Stage 1 of the waiting pipeline takes a bubble, so the descriptors ahead go on.
+Both bypass schemes compare the QPs of the stages they merge from, so a bubble needs nothing more.
+
+When the request leaves stage 0 first, the response leaves only after the request has left stage 3, so it reads the new ``i``.
+Its bank read comes two or more cycles after the record write was issued, and that write has then either been performed or is held, which makes the read wait.
+When the response leaves first, the request leaves only after the response has left stage 6, so it reads the new ``c``, and its record write is issued after the response's bank read and acked-value write.
+The two never leave stage 0 in one cycle, because the response then sees the request in stage 0.
+Any number of descriptors of one QP thereby take the order in which they leave stage 0, which keeps each tap's own order.
+
+Neither wait can close a loop.
+A response in stages 1 to 6 waits only for bank accesses, and a request in stages 1 to 3 only for its bank's write entry, and the banks serve held writes first.
+A request waits for at most the responses of its QP in stages 1 to 6, and a response for the requests of its QP in stages 0 to 3, none of which waits for it.
+
+Without contention a request is seen by a response of its QP accepted 4 or more cycles later and a response by a request accepted 7 or more cycles later, inside the specification's 16.
+A request can wait in its pipeline for longer than that, but a response that finds it in stages 0 to 3 waits for it.
+A response can wait for longer as well (below), so the request tap hold keeps every request out until the older responses have written their pointers.
+The waits cost the bench's all-atomic window, whose fillers are requests and acknowledges of QPs with descriptors in flight, 2% of its response rate (0.6747 against 0.6901 descriptors per ns).

@@ -44,9 +44,9 @@ proc clock_net_driver {net} {
 }
 
 # Halves along the longer side of the spread until a cluster holds at most the given number of sinks within the
-# given half-perimeter. A group too small for two halves of the minimum stays whole up to three times that span,
+# given half-perimeter. A group too small for two halves of the minimum stays whole up to the wider span whole,
 # because a leaf of one or two registers comes about 15 ps early and costs a gate more than it saves.
-proc split_sinks {entries size span minimum} {
+proc split_sinks {entries size span minimum whole} {
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -55,13 +55,13 @@ proc split_sinks {entries size span minimum} {
   if {$count <= $size && $width + $height <= $span} {
     return [list $entries]
   }
-  if {$count == 1 || ($count < 2 * $minimum && $width + $height <= 3 * $span)} {
+  if {$count == 1 || ($count < 2 * $minimum && $width + $height <= $whole)} {
     return [list $entries]
   }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
   set half [expr {$count / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span $minimum] \
-                 [split_sinks [lrange $sorted $half end] $size $span $minimum]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span $minimum $whole] \
+                 [split_sinks [lrange $sorted $half end] $size $span $minimum $whole]]
 }
 
 proc cluster_centre {entries} {
@@ -136,10 +136,11 @@ proc buffer_leaves {root clusters buffer_master macro_master} {
 }
 
 proc build_clock_leaves {root_ports gate_master buffer_master macro_gate_master macro_master size span minimum \
-                          macro_pins} {
+                          whole macro_pins} {
   set block [ord::get_db_block]
   set ::clock_leaf_count 0
   set span [dbu $span]
+  set whole [dbu $whole]
   set roots {}
   foreach port $root_ports {
     lappend roots [[$block findBTerm $port] getNet]
@@ -173,7 +174,7 @@ proc build_clock_leaves {root_ports gate_master buffer_master macro_gate_master 
     incr macro_count [llength $macros]
     set clusters $macros
     if {[llength $registers]} {
-      set clusters [concat [split_sinks $registers $size $span $minimum] $macros]
+      set clusters [concat [split_sinks $registers $size $span $minimum $whole] $macros]
     }
     if {$name in $root_names} {
       incr buffers [buffer_leaves $net $clusters $buffer_db $macro_db]

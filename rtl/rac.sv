@@ -191,6 +191,10 @@ module rac #(
 
   // REQUEST CHECKER
   logic         rq_room;
+  logic [3:0]      issue_pending;
+  logic [3:0][7:0] issue_pending_qp;
+  logic [5:0]      cpl_pending;
+  logic [5:0][7:0] cpl_pending_qp;
   logic         rq_accept;
   logic         rq_vd_valid;
   logic [63:0]  rq_vd_data;
@@ -227,7 +231,11 @@ module rac #(
     .rec_wr_mask       (rec_rq_mask),
     .rec_wr_qp         (rec_rq_qp),
     .rec_wr_data       (rec_rq_data),
-    .rec_wr_held       (rec_rq_held)
+    .rec_wr_held       (rec_rq_held),
+    .issue_pending     (issue_pending),
+    .issue_pending_qp  (issue_pending_qp),
+    .cpl_pending       (cpl_pending),
+    .cpl_pending_qp    (cpl_pending_qp)
   );
 
   // RESPONSE CHECKER
@@ -297,7 +305,11 @@ module rac #(
     .trk_upd_qp             (trk_upd_qp),
     .trk_upd_next           (trk_upd_next),
     .trk_upd_last           (trk_upd_last),
-    .trk_upd_lastpay        (trk_upd_lastpay)
+    .trk_upd_lastpay        (trk_upd_lastpay),
+    .cpl_pending            (cpl_pending),
+    .cpl_pending_qp         (cpl_pending_qp),
+    .issue_pending          (issue_pending),
+    .issue_pending_qp       (issue_pending_qp)
   );
 
   // VERDICT UNIT

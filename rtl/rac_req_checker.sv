@@ -42,7 +42,13 @@ module rac_req_checker (
   output logic [3:0]   rec_wr_mask,
   output logic [7:0]   rec_wr_qp,
   output logic [127:0] rec_wr_data,
-  input  logic [3:0]   rec_wr_held
+  input  logic [3:0]   rec_wr_held,
+
+  // order between the taps
+  output logic [3:0]      issue_pending,      // stages 0 to 3 hold a request that can record
+  output logic [3:0][7:0] issue_pending_qp,
+  input  logic [5:0]      cpl_pending,        // response stages 1 to 6 hold a descriptor that can move c
+  input  logic [5:0][7:0] cpl_pending_qp
 );
 
   // RECORD AND CONTEXT LAYOUT
@@ -74,6 +80,7 @@ module rac_req_checker (
 
   logic stall;
   logic s3_go;
+  logic s0_order_hold;
 
   // TAP REGISTER AND SKID
   logic         tready_q;
@@ -104,7 +111,7 @@ module rac_req_checker (
   assign rq_accept = accept;
   assign rq_tready = tready_q;
 
-  assign s0_free   = !s0_valid || !stall;
+  assign s0_free   = !s0_valid || (!stall && !s0_order_hold);
   assign s0_insert = s0_free && !skid_valid && !tready_q && setup_pending;
 
   always_comb begin
@@ -211,6 +218,18 @@ module rac_req_checker (
 
   assign issue_rd_qp = s0_qp;
   assign cpl_rd_qp   = s0_qp;
+
+  // ORDER BETWEEN THE TAPS
+  // A request reads c as it leaves stage 0, and a response of its QP in stages 1 to 6 has not written c yet.
+  // The request waits there until such responses have gone, and a response waits in its stage 0 for every
+  // request of its QP in stages 0 to 3, so of two racing descriptors exactly one sees the other.
+  always_comb begin
+    s0_order_hold = 1'b0;
+    for (int stage = 0; stage < 6; stage++) begin
+      s0_order_hold = s0_order_hold || (cpl_pending[stage] && (cpl_pending_qp[stage] == s0_qp));
+    end
+    s0_order_hold = s0_order_hold && s0_valid && !s0_setup && (s0_is_read || s0_is_atomic);
+  end
 
   // STAGE 1: CONTEXT DATA AND HISTORY MERGE
   logic         s1_valid;
@@ -338,7 +357,7 @@ module rac_req_checker (
       s2_valid <= 1'b0;
       s2_setup <= 1'b0;
     end else if (!stall) begin
-      s1_valid <= s0_valid;
+      s1_valid <= s0_valid && !s0_order_hold;
       s1_setup <= s0_setup;
       s2_valid <= s1_valid;
       s2_setup <= s1_setup;
@@ -529,6 +548,15 @@ module rac_req_checker (
   assign s3_go = s3_valid && !stall;
 
   assign setup_release = s3_go && s3_setup;
+
+  assign issue_pending[0]    = s0_valid && !s0_setup && (s0_is_read || s0_is_atomic);
+  assign issue_pending[1]    = s1_valid && !s1_setup && s1_op_valid;
+  assign issue_pending[2]    = s2_valid && !s2_setup && s2_op_valid;
+  assign issue_pending[3]    = s3_valid && s3_record;
+  assign issue_pending_qp[0] = s0_qp;
+  assign issue_pending_qp[1] = s1_qp;
+  assign issue_pending_qp[2] = s2_desc[15:8];
+  assign issue_pending_qp[3] = s3_qp;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -60,13 +60,21 @@ module rac_ring_node (
   );
 
   // Core ready
-  // Not reset with the ring, so that the first request after a ring reset
-  // sees the true state of the core.
+  // Cleared from the fall of rst_n, because core_ready itself falls only at the
+  // next clk edge, which can come after the FIFOs' ring sides leave reset. A
+  // ring reset alone leaves it, so the first request after it sees the core.
+  logic ready_rst;
   logic core_ready_ring;
+
+  rac_reset_sync u_ready_reset (
+    .clk      (ring_clk),
+    .rst_n_in (rst_n),
+    .rst_out  (ready_rst)
+  );
 
   rac_sync u_ready_sync (
     .clk (ring_clk),
-    .rst (1'b0),
+    .rst (ready_rst),
     .d   (core_ready),
     .q   (core_ready_ring)
   );

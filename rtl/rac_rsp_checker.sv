@@ -73,7 +73,13 @@ module rac_rsp_checker #(
   output logic [7:0]                 trk_upd_qp,
   output logic [23:0]                trk_upd_next,
   output logic [23:0]                trk_upd_last,
-  output logic [12:0]                trk_upd_lastpay
+  output logic [12:0]                trk_upd_lastpay,
+
+  // order between the taps
+  output logic [5:0]                 cpl_pending,       // stages 1 to 6 hold a descriptor that can move c
+  output logic [5:0][7:0]            cpl_pending_qp,
+  input  logic [3:0]                 issue_pending,     // request stages 0 to 3 hold a request that can record
+  input  logic [3:0][7:0]            issue_pending_qp
 );
 
   // RECORD AND CONTEXT LAYOUT
@@ -177,6 +183,7 @@ module rac_rsp_checker #(
   logic back_stall_next;
   logic front_stall;       // stages 0 to 2 hold this cycle
   logic read_lose;
+  logic s0_order_hold;     // stage 0 waits for a request of its QP
 
   // TAP REGISTER AND SKID
   logic         tready_q;
@@ -207,7 +214,7 @@ module rac_rsp_checker #(
   assign rs_accept = accept;
   assign rs_tready = tready_q;
 
-  assign s0_free   = !s0_valid || !front_stall;
+  assign s0_free   = !s0_valid || (!front_stall && !s0_order_hold);
   assign s0_insert = s0_free && !skid_valid && !tready_q && setup_pending;
 
   always_comb begin
@@ -297,10 +304,12 @@ module rac_rsp_checker #(
     logic atomic_ack;
     logic nak_sequence;
     logic nak_fatal;
+    logic unknown;    // opcode outside 0x0D to 0x12
     logic ignored;    // unknown opcode, positive ACK, RNR NAK, other NAK codes
   } operation_t;
 
   operation_t s0_operation;
+  logic       s0_ordered;    // reads i or moves c
 
   always_comb begin
     s0_operation              = '0;
@@ -311,9 +320,24 @@ module rac_rsp_checker #(
     s0_operation.atomic_ack   = (s0_opcode == 8'h12);
     s0_operation.nak_sequence = s0_nak && (s0_syndrome[4:0] == 5'd0);
     s0_operation.nak_fatal    = s0_nak && (s0_syndrome[4:0] >= 5'd1) && (s0_syndrome[4:0] <= 5'd3);
+    s0_operation.unknown      = (s0_opcode < 8'h0D) || (s0_opcode > 8'h12);
     s0_operation.ignored      = !(s0_operation.first || s0_operation.middle || s0_operation.last
                                   || s0_operation.only || s0_operation.atomic_ack
                                   || s0_operation.nak_sequence || s0_operation.nak_fatal);
+  end
+
+  // ORDER BETWEEN THE TAPS
+  // The request pipeline writes i and the record of a request in its stage 3. A response that reads i or
+  // moves c leaves stage 0, where it reads i, only once no request of its QP is in request stages 0 to 3.
+  // Stage 1 takes a bubble meanwhile, so the stages ahead drain and the requests waiting for them go on.
+  assign s0_ordered = !s0_setup && !s0_operation.ignored && !s0_operation.nak_sequence;
+
+  always_comb begin
+    s0_order_hold = 1'b0;
+    for (int stage = 0; stage < 4; stage++) begin
+      s0_order_hold = s0_order_hold || (issue_pending[stage] && (issue_pending_qp[stage] == s0_qp));
+    end
+    s0_order_hold = s0_order_hold && s0_valid && s0_ordered;
   end
 
   // STAGE REGISTERS
@@ -604,7 +628,7 @@ module rac_rsp_checker #(
       s2_valid <= 1'b0;
       s2_setup <= 1'b0;
     end else if (!front_stall) begin
-      s1_valid <= s0_valid;
+      s1_valid <= s0_valid && !s0_order_hold;
       s1_setup <= s0_setup;
       s2_valid <= s1_valid;
       s2_setup <= s1_setup;
@@ -1128,10 +1152,12 @@ module rac_rsp_checker #(
       if (loop_has_entry) begin
         out_track_op = TrackFree;
       end
-    end else if (s5_operation.ignored) begin
+    end else if (s5_operation.unknown) begin
       out_class = ClassIgnored;
     end else if (!s5_monitored) begin
       out_class = ClassUnmonitored;
+    end else if (s5_operation.ignored) begin
+      out_class = ClassIgnored;
     end else if (s5_operation.nak_sequence || s5_operation.nak_fatal) begin
       out_class        = s5_operation.nak_fatal ? ClassNakFatal : ClassNakSequence;
       end_read         = 1'b1;
@@ -1356,6 +1382,31 @@ module rac_rsp_checker #(
   assign rs_vd_desc  = s6_desc;
 
   assign rsp_setup_written = s6_go && s6_setup;
+
+  // descriptors that can still move c, in stages 1 to 5 by their operation and in stage 6 by its write
+  logic [4:0] moves_cpl;
+
+  always_comb begin
+    logic       [4:0] valid;
+    logic       [4:0] setup;
+    operation_t [4:0] operation;
+    valid     = {s5_valid, s4_valid, s3_valid, s2_valid, s1_valid};
+    setup     = {s5_setup, s4_setup, s3_setup, s2_setup, s1_setup};
+    operation = {s5_operation, s4_operation, s3_operation, s2_operation, s1_operation};
+    for (int stage = 0; stage < 5; stage++) begin
+      moves_cpl[stage] = valid[stage] && !setup[stage]
+                      && (operation[stage].first || operation[stage].only || operation[stage].atomic_ack
+                          || operation[stage].last || operation[stage].nak_fatal);
+    end
+  end
+
+  assign cpl_pending       = {s6_valid && !s6_setup && s6_cpl_write, moves_cpl};
+  assign cpl_pending_qp[0] = s1_desc[15:8];
+  assign cpl_pending_qp[1] = s2_desc[15:8];
+  assign cpl_pending_qp[2] = s3_desc[15:8];
+  assign cpl_pending_qp[3] = s4_desc[15:8];
+  assign cpl_pending_qp[4] = s5_desc[15:8];
+  assign cpl_pending_qp[5] = s6_qp;
   assign cpl_wr_en         = s6_go && s6_cpl_write;
   assign cpl_wr_qp         = s6_qp;
   assign cpl_wr_data       = s6_cpl;

@@ -62,10 +62,10 @@ scheme = "synchroniser"
 from = ["u_regs.core_ready", "u_ring_node.u_request_fifo.rd_gray", "u_ring_node.u_request_fifo.wr_gray",
         "u_ring_node.u_response_fifo.rd_gray", "u_ring_node.u_response_fifo.wr_gray",
         "u_ring_node.u_request_fifo.wr_binary[2]", "u_ring_node.u_response_fifo.wr_binary[2]"]
-gated_by = ["u_ring_node.u_fifo_core_reset.rst_out", "u_ring_node.u_fifo_ring_reset.rst_out",
+gated_by = ["u_ring_node.u_fifo_core_reset.rst_out", "u_ring_node.u_fifo_ring_reset.rst_out", "u_ring_node.u_ready_reset.rst_out",
             "u_ring_node.u_request_fifo.g_*.seen", "u_ring_node.u_response_fifo.g_*.seen",
             "u_ring_node.u_request_fifo.g_*.up", "u_ring_node.u_response_fifo.g_*.up"]
-reason = "core ready level and the FIFOs' Gray pointers, each into a two-flop synchronizer; the following side of each FIFO holds its synchronizers in reset until it has seen the leading side leave reset. Synthesis merges the top bit of each write pointer's binary and Gray counts, so that register goes by its binary name"
+reason = "core ready level and the FIFOs' Gray pointers, each into a two-flop synchronizer; the following side of each FIFO holds its synchronizers in reset until it has seen the leading side leave reset, and the core ready synchronizer is held clear from the fall of rst_n until the ring domain releases it. Synthesis merges the top bit of each write pointer's binary and Gray counts, so that register goes by its binary name"
 
 [[crossing]]
 scheme = "reset"

@@ -17,6 +17,9 @@ set clock_macro_buffer BUFx12_ASAP7_75t_R    ;# for a macro clock pin without a 
 set clock_leaf_size 20                      ;# sinks, about 16 fF with their wire
 set clock_leaf_span 30                      ;# um, half-perimeter of a cluster
 set clock_leaf_minimum 6                    ;# sinks, below which a group is not split
+# Route-11's seven-register gated leaves, kept whole over up to 90 um, reached their far clock pins at up to
+# 108 ps at TT against the limit of 60.
+set clock_leaf_whole_span 45                ;# um, half-perimeter up to which a group under twice the minimum stays whole
 
 # REPAIR
 set hold_margin 5                           ;# ps, beyond the SDC's 10 ps of hold uncertainty
