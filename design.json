@@ -68,7 +68,10 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=review"
+      "+test=review",
+      "+test=unmonitored",
+      "+test=races",
+      "+test=short_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -149,6 +149,7 @@ package rac_tb_pkg;
   realtime    taps_ready_time;
   bit         awaiting_ready;
   bit         check_first_accept;
+  realtime    core_edge_time;
 
   int         vd_ready_percent = 100;
   bit         vd_beat_pending;
@@ -189,6 +190,12 @@ package rac_tb_pkg;
   longint     tap_shut_edges[$];       // rq_tready low with no request in flight
   longint     response_hold_from[$];   // hold behind each response that waited 8 or more cycles
   longint     response_hold_to[$];
+
+  // Verdicts of one QP kept for the case to judge, since a race may end in more than one order
+  bit         judge_on;
+  bit [7:0]   judge_qp;
+  bit [63:0]  judged[2][$];
+  longint     judged_at[2][$];         // edge that accepted the descriptor
 
   function void accept_descriptor(int tap, tap_item_t item);
     expect_t entry;
@@ -232,6 +239,13 @@ package rac_tb_pkg;
     entry = expect_queue[lane].pop_front();
     expected = entry.verdict;
     match = got == expected;
+    if (judge_on && entry.descriptor[15:8] == judge_qp) begin
+      judged[lane].push_back(got);
+      judged_at[lane].push_back(entry.accepted);
+      match = got[63:8] == expected[63:8] && got[5] == expected[5] && got[4] == got[3];
+      if (match)
+        recount(lane, expected[3:0], got[3:0]);
+    end
     if (!match && entry.ambiguous && lane == 1 && expected[3:0] inside {RS_PSN, RS_UNEXPECTED} &&
         got[3:0] inside {RS_PSN, RS_UNEXPECTED} && got[63:4] == expected[63:4]) begin
       match = 1;
@@ -383,6 +397,7 @@ package rac_tb_pkg;
     vd_tdata = vd_tdata_now;
     vd_tkeep = vd_tkeep_now;
     vd_tready = vd_tready_now;
+    core_edge_time = $realtime;
     cycle++;
     ready[0] = rq_tready;
     ready[1] = rs_tready;
@@ -468,6 +483,7 @@ package rac_tb_pkg;
   longint       ring_forwarded;
   longint       ring_answers;
   int           ring_max_wait;
+  realtime      ring_edge_time;
 
   function int ring_outstanding();
     int count;
@@ -558,6 +574,7 @@ package rac_tb_pkg;
     ring_rst_n = ring_rst_n_now;
     ring_out_valid = ring_out_valid_now;
     ring_out_data = ring_out_data_now;
+    ring_edge_time = $realtime;
     ring_cycle++;
 
     // The node stays in reset for the first two edges after ring_rst_n rises
@@ -3921,6 +3938,372 @@ package rac_tb_pkg;
     check_log("after the review cases", 1);
   endtask
 
+  // JUDGED VERDICTS
+  // The model counted the class that it chose, and a judged verdict may carry another. Only the counters are
+  // corrected, so runs that judge verdicts do not check the log.
+  function void recount(int lane, bit [3:0] from_code, bit [3:0] to_code);
+    if (lane == 0) begin
+      model.request_count[from_code]--;
+      model.request_count[to_code]++;
+    end else begin
+      model.response_count[from_code]--;
+      model.response_count[to_code]++;
+    end
+  endfunction
+
+  function void judge(bit [7:0] qp);
+    judge_on = 1;
+    judge_qp = qp;
+    for (int lane = 0; lane < 2; lane++) begin
+      judged[lane].delete();
+      judged_at[lane].delete();
+    end
+  endfunction
+
+  function bit judged_is(int lane, int k, bit [3:0] code, bit [1:0] slot);
+    return k < judged[lane].size() && judged[lane][k][3:0] == code && judged[lane][k][7:6] == slot;
+  endfunction
+
+  function string judged_text(int lane, int k);
+    if (k >= judged[lane].size())
+      return "missing";
+    return $sformatf("%s slot %0d", lane == 0 ? request_class_name(judged[lane][k][3:0]) :
+                     response_class_name(judged[lane][k][3:0]), judged[lane][k][7:6]);
+  endfunction
+
+  // UNMONITORED ACKNOWLEDGES
+  // A QP that is not monitored gives UNMONITORED ahead of the syndrome decode
+  task acks_every_syndrome(input bit [7:0] qp, input string what);
+    bit [31:0] ignored[2];
+    bit [31:0] unmonitored[2];
+    string     wrong;
+    int        wrong_count;
+    int        first;
+
+    reg_read(16'(REG_RSP_COUNT + 4 * RS_IGNORED), ignored[0]);
+    reg_read(16'(REG_RSP_COUNT + 4 * RS_UNMONITORED), unmonitored[0]);
+    judge(qp);
+    for (int syndrome = 0; syndrome < 256; syndrome++)
+      response(OP_ACK, qp, 24'($urandom), -1, 0, 0, 8'(syndrome));
+    settle();
+    judge_on = 0;
+    reg_read(16'(REG_RSP_COUNT + 4 * RS_IGNORED), ignored[1]);
+    reg_read(16'(REG_RSP_COUNT + 4 * RS_UNMONITORED), unmonitored[1]);
+
+    // Runs of syndromes with the same wrong class
+    wrong = "";
+    wrong_count = 0;
+    first = -1;
+    for (int syndrome = 0; syndrome <= 256; syndrome++) begin
+      if (first >= 0 && (syndrome == 256 || judged[1][syndrome][3:0] != judged[1][first][3:0])) begin
+        wrong = {wrong, wrong == "" ? " " : ", ", $sformatf("0x%02h-0x%02h %s", first, syndrome - 1,
+                                                           response_class_name(judged[1][first][3:0]))};
+        first = -1;
+      end
+      if (syndrome < 256 && !judged_is(1, syndrome, RS_UNMONITORED, 0)) begin
+        wrong_count++;
+        if (first < 0)
+          first = syndrome;
+      end
+    end
+    note($sformatf("%s: %0d of 256 acknowledges UNMONITORED, RSP_COUNT[6] +%0d, RSP_COUNT[7] +%0d", what,
+                   256 - wrong_count, ignored[1] - ignored[0], unmonitored[1] - unmonitored[0]));
+    if (judged[1].size() != 256)
+      fail($sformatf("%s: %0d verdicts for 256 acknowledges", what, judged[1].size()));
+    else if (wrong_count > 0)
+      fail($sformatf("%s: %0d of 256 syndromes not UNMONITORED:%s", what, wrong_count, wrong));
+    if (ignored[1] != ignored[0] || unmonitored[1] - unmonitored[0] != 256)
+      fail($sformatf("%s: RSP_COUNT[6] rose by %0d and RSP_COUNT[7] by %0d, expected 0 and 256", what,
+                     ignored[1] - ignored[0], unmonitored[1] - unmonitored[0]));
+  endtask
+
+  task run_unmonitored();
+    acks_every_syndrome(200, "QP 200 never set up");
+    setup_many(201, 1, 1);
+    request(OP_READ, 201, 0, RQ_OK, 0, 10);
+    settle();
+    setup_many(201, 1, 1, 0);
+    acks_every_syndrome(201, "QP 201 set up with monitor 0");
+    request(OP_READ, 201, 1, RQ_UNMONITORED, 0, 10);
+    settle();
+    check_counters("after the unmonitored acknowledges");
+  endtask
+
+  // RACES OF ONE QP
+  // Each trial sets its QP up afresh and offers the racing descriptors at offsets from the request, which is
+  // accepted at t. The design may hold a tap, so a spacing that was missed is offered again with the offsets
+  // moved by the miss.
+  int reached[int];
+
+  task race(input bit [255:0] request_data, input bit [255:0] response_data, input int offset);
+    push(0, request_data, -1, offset < 0 ? -offset : 0);
+    push(1, response_data, -1, offset > 0 ? offset : 0);
+  endtask
+
+  // Accept edge of judged response k, counted from the judged request
+  function int judged_spacing(int k, int missing);
+    if (judged[0].size() == 0 || k >= judged[1].size())
+      return missing;
+    return int'(judged_at[1][k] - judged_at[0][0]);
+  endfunction
+
+  function string at_text(int spacing);
+    return $sformatf("t%s%0d", spacing < 0 ? "-" : "+", spacing < 0 ? -spacing : spacing);
+  endfunction
+
+  function void check_reached(string name, int low, int high);
+    for (int spacing = low; spacing <= high; spacing++)
+      if (!reached.exists(spacing))
+        fail($sformatf("%s: no trial reached spacing %0d", name, spacing));
+    reached.delete();
+  endfunction
+
+  // An atomic acknowledge at the PSN of a request in flight. Before the request no record holds the PSN, and
+  // after it the record is outstanding, so in either order the acknowledge is behind E and matches no record.
+  task replay_trial(input int offset, output int spacing);
+    string line;
+    setup_many(48, 1, 1);
+    request(OP_CMP_SWAP, 48, 24'h900000, RQ_OK);
+    settle();
+    judge(48);
+    race(request_descriptor(OP_FETCH_ADD, 48, 24'h900001, 0, 0),
+         response_descriptor(OP_ATOMIC_ACK, 48, 24'h900001, 0, 0, 64'h5), offset);
+    settle();
+    judge_on = 0;
+    spacing = judged_spacing(0, offset);
+    line = $sformatf("replay race, acknowledge at %s: fetch and add %s, acknowledge %s", at_text(spacing),
+                     judged_text(0, 0), judged_text(1, 0));
+    note(line);
+    if (!(judged_is(0, 0, RQ_OK, 1) && judged_is(1, 0, RS_REPLAY, 0)))
+      fail({line, ", expected OK slot 1 and REPLAY slot 0"});
+  endtask
+
+  task replay_race();
+    for (int spacing = -8; spacing <= 8; spacing++)
+      for (int attempt = 0, offset = spacing; attempt < 4 && !reached.exists(spacing); attempt++) begin
+        int got;
+        replay_trial(offset, got);
+        reached[got] = 1;
+        offset += spacing - got;
+      end
+    check_reached("replay race", -8, 8);
+  endtask
+
+  // A fatal NAK racing a fenced atomic. Request first: FENCE, the NAK completes both records and the later
+  // acknowledge replays. NAK first: the atomic is OK and the later acknowledge matches the head.
+  task fatal_nak_trial(input int offset, output int spacing);
+    string line;
+    setup_many(70, 1, 1);
+    request(OP_CMP_SWAP, 70, 24'h100, RQ_OK);
+    settle();
+    judge(70);
+    race(request_descriptor(OP_FETCH_ADD, 70, 24'h101, 1, 0), response_descriptor(OP_ACK, 70, 24'h105, 0, 8'h61),
+         offset);
+    settle();
+    response(OP_ATOMIC_ACK, 70, 24'h101, -1, 0, 64'h5);
+    settle();
+    judge_on = 0;
+    spacing = judged_spacing(0, offset);
+    line = $sformatf("fatal NAK race, NAK at %s: fetch and add %s, NAK %s, later acknowledge %s", at_text(spacing),
+                     judged_text(0, 0), judged_text(1, 0), judged_text(1, 1));
+    note(line);
+    if (!(judged_is(1, 0, RS_NAK_FATAL, 0) &&
+          (judged_is(0, 0, RQ_FENCE, 1) && judged_is(1, 1, RS_REPLAY, 1) ||
+           judged_is(0, 0, RQ_OK, 1) && judged_is(1, 1, RS_OK, 1))))
+      fail({line, ", which fits neither order"});
+  endtask
+
+  task fatal_nak_race();
+    for (int spacing = -10; spacing <= 10; spacing++)
+      for (int attempt = 0, offset = spacing; attempt < 4 && !reached.exists(spacing); attempt++) begin
+        int got;
+        fatal_nak_trial(offset, got);
+        reached[got] = 1;
+        offset += spacing - got;
+      end
+    check_reached("fatal NAK race", -10, 10);
+  endtask
+
+  // A fenced atomic R and two Onlys of its QP, S1 for the outstanding read and S2 at a later PSN. The orders
+  // that keep S1 ahead of S2 give R FENCE with S2 PSN, R OK with S2 PSN, or R OK with S2 UNEXPECTED.
+  task three_way_trial(input int first, input int second, output int got_first, output int got_second);
+    string line;
+    setup_many(90, 1, 1);
+    request(OP_READ, 90, 24'h200, RQ_OK, 0, 100);
+    settle();
+    judge(90);
+    push(0, request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0), -1, first < 0 ? -first : 0);
+    push(1, response_descriptor(OP_ONLY, 90, 24'h200, 100), -1, first > 0 ? first : 0);
+    push(1, response_descriptor(OP_ONLY, 90, 24'h207, 100), -1, second > first ? second - first - 1 : 0);
+    settle();
+    judge_on = 0;
+    got_first = judged_spacing(0, first);
+    got_second = judged_spacing(1, second);
+    line = $sformatf("three-way race, S1 at %s and S2 at %s: R %s, S1 %s, S2 %s", at_text(got_first),
+                     at_text(got_second), judged_text(0, 0), judged_text(1, 0), judged_text(1, 1));
+    note(line);
+    if (!(judged_is(1, 0, RS_OK, 0) &&
+          (judged_is(0, 0, RQ_FENCE, 1) && judged_is(1, 1, RS_PSN, 0) ||
+           judged_is(0, 0, RQ_OK, 1) && (judged_is(1, 1, RS_PSN, 0) || judged_is(1, 1, RS_UNEXPECTED, 0)))))
+      fail({line, ", which fits no order"});
+  endtask
+
+  task three_way_race();
+    for (int first = -8; first <= 3; first++)
+      for (int second = first + 1; second <= 6; second++) begin
+        for (int attempt = 0, offer_first = first, offer_second = second;
+             attempt < 4 && !reached.exists(16 * first + second); attempt++) begin
+          int got_first;
+          int got_second;
+          three_way_trial(offer_first, offer_second, got_first, got_second);
+          reached[16 * got_first + got_second] = 1;
+          offer_first += first - got_first;
+          offer_second += second - got_second;
+        end
+        if (!reached.exists(16 * first + second))
+          fail($sformatf("three-way race: no trial reached S1 at %s and S2 at %s", at_text(first), at_text(second)));
+      end
+    reached.delete();
+  endtask
+
+  task run_races();
+    if (case_on("replay_race"))
+      replay_race();
+    if (case_on("fatal_nak_race"))
+      fatal_nak_race();
+    if (case_on("three_way_race"))
+      three_way_race();
+    check_counters("after the races");
+  endtask
+
+  // SHORT RESETS
+  // Times go through a realtime argument, because Verilator 5.046 rounds $realtime to the time unit when it is
+  // scaled in place
+  function longint picoseconds(realtime time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  // The first ring edge r1 two or more ring cycles ahead whose last clk edge came more than clear_ps before it
+  function void quiet_ring_edge(longint clear_ps, output longint r1, output longint clk_before);
+    longint clk_ps;
+    longint period_ps;
+    clk_ps = picoseconds(core_edge_time);
+    period_ps = picoseconds(clk_period_ns);
+    r1 = picoseconds(ring_edge_time) + 5000;
+    do begin
+      r1 += 5000;
+      clk_before = clk_ps + (r1 - clk_ps) / period_ps * period_ps;
+    end while (r1 - clk_before <= clear_ps);
+  endfunction
+
+  // A reset pulse that rises 50 ps before ring edge r1. The held ring request is let go just after r1, so it
+  // goes out at the next edge and reaches the node at the third edge after the rise.
+  task pulse_before_edge(input bit core, input longint width_ps, input longint r1);
+    #((r1 - 50 - width_ps - picoseconds($realtime)) / 1000.0);
+    if (core) begin
+      set_core_reset(0);
+      core_reset_seen();
+    end else begin
+      set_ring_reset(0);
+    end
+    #(width_ps / 1000.0);
+    if (core)
+      set_core_reset(1);
+    else
+      set_ring_reset(1);
+    #0.060;
+    ring_send_hold = 0;
+  endtask
+
+  function string edge_text(longint width_ps, longint r1, longint clk_before);
+    return $sformatf("low from %0.3f to %0.3f ns, R1 at %0.3f ns, clk edges at %0.3f and %0.3f ns, R3 at %0.3f ns",
+                     (r1 - 50 - width_ps) / 1000.0, (r1 - 50) / 1000.0, r1 / 1000.0, clk_before / 1000.0,
+                     clk_before / 1000.0 + clk_period_ns, (r1 + 10000) / 1000.0);
+  endfunction
+
+  // A register write at the third ring edge after a reset pulse that no clk edge sees before R1
+  task write_after_pulse(input bit core, input longint width_ps, input bit [7:0] qp, output int status);
+    bit [7:0]  tag;
+    longint    r1;
+    longint    clk_before;
+    bit [31:0] value;
+    string     what;
+
+    ring_wait_all();
+    settle();
+    what = $sformatf("QP_SETUP of QP %0d at R3 after a %s reset of %0d ps", qp, core ? "core" : "ring", width_ps);
+    ring_send_hold = 1;
+    ring_issue(1, REG_QP_SETUP, setup_word(qp, 3, 1), tag);
+    quiet_ring_edge(width_ps + 100, r1, clk_before);
+    pulse_before_edge(core, width_ps, r1);
+    note($sformatf("%s reset of %0d ps, %s", core ? "core" : "ring", width_ps, edge_text(width_ps, r1, clk_before)));
+    ring_wait(tag, status, value);
+    if (picoseconds(ring_access[tag].arrival_time) != r1 + 10000)
+      fail($sformatf("%s reached the node at %0.3f ns, not at R3", what, ring_access[tag].arrival_time));
+    if (status != (core ? RING_NOT_READY : RING_OK))
+      fail($sformatf("%s: status %0d, expected %s", what, status, core ? "NOT_READY (2)" : "OK (0)"));
+  endtask
+
+  // The core sees the pulse only at the clk edge after R1
+  task short_core_reset(input longint width_ps, input bit [7:0] qp);
+    longint    pulse_cycle;
+    int        status;
+    bit [31:0] value;
+    int        tries;
+
+    write_after_pulse(1, width_ps, qp, status);
+    pulse_cycle = cycle;
+    awaiting_ready = 1;
+    while (awaiting_ready && cycle < pulse_cycle + 5000)
+      @(tick);
+    if (awaiting_ready || taps_ready_cycle < pulse_cycle + 100)
+      fail($sformatf("the taps were ready %0d cycles after a core reset of %0d ps, with no sweep between",
+                     taps_ready_cycle - pulse_cycle, width_ps));
+    else
+      note($sformatf("taps ready %0d cycles after the core reset of %0d ps", taps_ready_cycle - pulse_cycle,
+                     width_ps));
+
+    // The node may refuse for a few ring cycles after the taps are ready
+    tries = 0;
+    do begin
+      ring_access_now(0, REG_STATUS, 0, status, value);
+      tries++;
+    end while (status == RING_NOT_READY && tries < 40);
+    if (status != RING_OK || value[0] != 1)
+      fail($sformatf("STATUS after the core reset of %0d ps: status %0d value 0x%08h", width_ps, status, value));
+    reg_read(REG_QP_SETUP, value);
+    if (value == setup_word(qp, 3, 1))
+      fail($sformatf("QP_SETUP reads 0x%08h after the core reset of %0d ps, the write refused during the sweep",
+                     value, width_ps));
+    request(OP_READ, qp, 0, RQ_UNMONITORED, 0, 2048);
+    settle();
+  endtask
+
+  // A ring reset alone, placed the same way, leaves the request at R3 to be executed
+  task short_ring_reset(input longint width_ps, input bit [7:0] qp);
+    int status;
+
+    write_after_pulse(0, width_ps, qp, status);
+    model.setup(qp, 3, 1);
+    cycles(SETTLE_CYCLES);
+    reg_expect(REG_QP_SETUP, setup_word(qp, 3, 1), $sformatf("QP_SETUP after the ring reset of %0d ps", width_ps));
+    ring_wait_all();
+    request(OP_READ, qp, 0, RQ_OK, 0, 2048);
+    settle();
+    response(OP_FIRST, qp, 0, RS_OK, 1024);
+    response(OP_LAST, qp, 1, RS_OK, 1024);
+    settle();
+  endtask
+
+  task run_short_reset();
+    longint width[3] = '{50, 150, 300};
+    foreach (width[n]) begin
+      short_core_reset(width[n], 8'(5 + n));
+      short_ring_reset(width[n], 8'(8 + n));
+    end
+    check_counters("after the short resets");
+  endtask
+
   task main();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "latency";
@@ -3947,6 +4330,9 @@ package rac_tb_pkg;
       "ring_reset":   run_ring_reset();
       "backpressure": run_backpressure();
       "review":       run_review();
+      "unmonitored":  run_unmonitored();
+      "races":        run_races();
+      "short_reset":  run_short_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
