@@ -369,9 +369,11 @@ The response is then matched by the first case that applies.
    An Only completes the read. Its payload must be at most the MTU and equal the read's length, else LENGTH. ``c`` is incremented and ``E`` becomes the read's last PSN + 1.
    A First of a read that spans a single PSN gives LENGTH and completes the read as an Only would.
    Any other First starts the read. Its payload must equal the MTU, else LENGTH, and the read starts all the same. It takes a free tracker entry (segment state tracked), or reports TRACKER_FULL when none is free (segment state untracked), and ``E`` becomes ``psn + 1``.
+   A First that finds no free entry and has a wrong payload reports LENGTH, and the read goes on untracked.
 #. **Resume.** At least one request is outstanding, the head record is a read, the opcode is First or Only, and ``psn`` lies after the head's PSN and at or before its last PSN.
    The read resumes from that PSN with the remaining length ``L - (psn - PSN) * MTU``, as after a partial retry, and is then handled as a First or an Only of a read with that length and PSN range.
 #. **Replay.** ``psn`` is behind ``E``, and a valid record that is not outstanding has this PSN and a type that fits the opcode.
+   When more than one record fits, the one in the lowest slot is matched.
    A First or Only of a read gives REPLAY, and a First sets the segment state to replayed.
    An Atomic Acknowledge gives REPLAY when the record is not acked or ``original`` equals the cached value, and REPLAY_VALUE otherwise.
    Nothing else changes.
@@ -420,7 +422,7 @@ Ordering between the taps
 
 The two sides share the records and the pointers.
 A response sees a request of the same QP when the request was accepted 16 or more cycles before it, and a request sees the completions of a response accepted 16 or more cycles before it.
-Within 16 cycles the order is free: the outcome is that of either order.
+Within 16 cycles the order is free: the outcome is that of one order of all the descriptors concerned, each tap keeping its own order.
 On a real link a response follows its request by far more than 16 cycles.
 
 A response's record read can wait behind writes to its bank for many cycles (five or more acknowledges that complete records in that bank just ahead of it, with request writes between them, make it wait 10 cycles or more).
@@ -445,9 +447,18 @@ Throughput, latency and back-pressure
 Each tap accepts one descriptor per cycle while its lane has room and no record bank is contended.
 A request's record write or a response's record read that meets another access to the same bank waits one cycle, and the tap concerned may then drop ``tready`` for a cycle.
 Such waits add up when several accesses queue on one bank, so a tap can stay not ready for several cycles in a row (the plan bounds each wait, and the waits of one response add up), and every younger descriptor of that tap is delayed as long.
+Traffic whose accesses all fall on one bank (QPs of one offset moving in step) runs at about 0.45 G/s on the response tap when it is all atomics, and at about 1.0 G/s when it is all single-segment reads.
+
 The latency, from the edge that accepts a descriptor to the edge at which the aggregator can take its verdict with ``vd_tready`` high, is at most 9 cycles without contention for every class, replays included (6 for a request and 8 for a response in this design).
+Under bank contention, with ``vd_tready`` high, the verdict of a response can be taken at most 69 cycles after the edge that accepted it.
+This is a coarse bound, derived in the plan (Kenyaite-RAC plan, latency under bank contention) from the bank arbitration and the request tap hold.
+
 A tap is ready only while its lane has room for every descriptor in flight, so ``vd_tready`` low never loses a verdict and never stalls a descriptor inside the pipeline.
-With ``vd_tready`` low the taps fall not ready within a few cycles.
+Each lane holds 16 verdicts.
+A descriptor is outstanding from its acceptance until the aggregator takes its verdict, and a tap never has more than 16 outstanding.
+Its ``tready`` falls at the edge after the one that brings its outstanding count to 15, and a descriptor offered at that edge is still accepted.
+With ``vd_tready`` low, each tap therefore takes at most 16 more descriptors, less those it already has outstanding.
+A tap offered a descriptor every cycle from an empty lane accepts one at each of the first 16 edges at which ``vd_tready`` is low, and is not ready from the 17th.
 
 Register ring
 -------------
@@ -521,7 +532,7 @@ Registers
    * - 0x0004
      - CONTROL
      - W
-     - bit 0 clears every counter, bit 1 clears the log (LOG_COUNT to 0); reads 0
+     - bit 0 clears every REQ_COUNT and RSP_COUNT and both drop counters, bit 1 clears the log (LOG_COUNT to 0); reads 0
    * - 0x0008
      - STATUS
      - R
@@ -569,7 +580,8 @@ A counter read returns the value at the cycle in which the core performs the rea
 A clear wins over an increment in the same cycle.
 Unaligned addresses and addresses that the table does not list answer BAD_ADDRESS.
 A write answer, and every BUSY, NOT_READY and BAD_ADDRESS answer, carries data 0.
-QP_SETUP reads return all 32 bits of the last write that was executed.
+Bits that the table does not name read 0, except in QP_SETUP, whose reads return all 32 bits of the last write that was executed.
+QP_SETUP and LOG_INDEX read 0 after a core reset.
 
 Violation log
 ~~~~~~~~~~~~~
@@ -587,24 +599,26 @@ A LOG_DATA read waits at most one cycle for the log memory, so register access i
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset, apart from the first edge of its clock after the reset pin falls (below).
 
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low, and after its release until the memories have been swept (about 300 cycles of ``clk``), ``rq_tready``, ``rs_tready`` and ``vd_tvalid`` are 0.
+From the first rising edge of ``clk`` after ``rst_n`` falls, and after its release until the memories have been swept (260 cycles of ``clk`` after the release, 261 if the release meets a ``clk`` edge), ``rq_tready``, ``rs_tready`` and ``vd_tvalid`` are 0.
+These ports come from registers with synchronous resets, and the pin may take up to 909 ps to reach its synchronizer, so a transfer can still take place at that first edge.
 The reset empties the verdict lanes and the tracker, clears every counter, LOG_COUNT and the sequence numbers, and the sweep clears every context and record, so every QP is unmonitored afterwards.
-Descriptors and verdicts in flight are lost.
+Descriptors and verdicts in flight are lost, and a descriptor accepted at that first edge is lost with them.
 A register access that has reached the core is lost without an answer.
-The ring goes on forwarding beats, and the node answers requests for itself with NOT_READY until the sweep has ended.
-In the first cycle in which ``tready`` is high again a descriptor is accepted and checked as usual (UNMONITORED until its QP is set up), and the first ring request after the sweep is executed.
+The ring goes on forwarding beats, and the node answers requests for itself with NOT_READY until the end of the sweep has reached the ring domain.
+In the first cycle in which ``tready`` is high again a descriptor is accepted and checked as usual (UNMONITORED until its QP is set up), and a ring request taken from the third rising edge of ``ring_clk`` after ``tready`` rises (the fourth if the synchronizer resolves late) is executed.
 
 Ring reset
 ~~~~~~~~~~
 
-While ``ring_rst_n`` is low the node forwards nothing and drives ``ring_out_valid`` low, and beats that arrive are lost.
+From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, the node forwards nothing and drives ``ring_out_valid`` low, and beats that arrive are lost.
 The reset is released through a two-flop synchronizer, so the node is still in reset at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises, and beats that arrive at those edges are lost too.
 The first beat that the node takes is the one at the third rising edge, and a request there is handled as usual.
 The core goes on checking traffic.
 A register access in flight is dropped without an answer; a write in flight may or may not have taken effect.
-The two FIFOs between the ring node and the register block are reset on either reset, so a ring reset also holds off register accesses for a few core cycles after its release, and the node answers NOT_READY until they are ready again.
+The two FIFOs between the ring node and the register block are reset on either reset, so a ring reset also holds off register accesses for a few core cycles after its release.
+Both FIFOs' ring sides leave reset at the same edge as the node (unless the release meets a ``ring_clk`` edge), so a request taken before the register block can be reached waits in the FIFO, and none is refused with NOT_READY.

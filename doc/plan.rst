@@ -29,7 +29,7 @@ Targets
    * - ring input and output delay
      - 2.25 ns (45%)
    * - throughput
-     - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under a sustained mixed workload
+     - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under the sustained mixed workload (below)
    * - latency
      - at most 9 cycles from acceptance to verdict without contention
    * - starting utilization
@@ -40,6 +40,13 @@ Targets
      - at most 2% on each rail
    * - routing layers
      - signals on M1 to M7, M8 and M9 for power only
+
+The sustained mixed workload is the bench's ``workload`` run, which offers both taps a descriptor every cycle.
+All 256 QPs are set up with random MTUs, and each QP runs rounds of one to four requests.
+A request is a read of at most one MTU (35%), a read of two to four segments (25%), a compare and swap (20%) or a fetch and add (20%).
+The round's responses come in request order, the first of them 20 or more cycles after the round's last request, and the next round starts 20 or more cycles after the last response.
+A tap with no QP due is offered a descriptor that changes no state (a retried or unknown request, or a positive acknowledge or RNR NAK).
+The same run also measures rounds of single-segment reads only and of atomics only, and eight rounds of atomics and of reads of all 256 QPs in step, and the target holds for the lowest rate of either tap in any of them.
 
 Clocks and resets
 -----------------
@@ -200,6 +207,23 @@ Pipelines
 ---------
 
 .. include:: plan_pipeline.rst
+
+Latency under bank contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst waits above are for one access each, and the waits of one response and of the responses ahead of it add up, so they give no latency bound by themselves.
+The request tap hold gives one, because it cuts off the request writes that keep a record read waiting.
+We count with ``vd_tready`` high, so that no verdict waits in its lane.
+
+- A response's verdict can be taken 8 cycles after its acceptance edge, one more if it was accepted into the skid entry, and one more for each cycle in which it does not advance.
+- It stands still only in a back stall, or while the front stages wait for the record read in stage 2, which finds a held write in one of its banks or meets a predicted back stall.
+  A held write drains in that same cycle, or the acked-value write presented in it is performed while the read is held back, and a back stall always follows a cycle in which a bank performed a write.
+  Each cycle in which a bank performs a write therefore accounts for at most two cycles of standing still.
+- A response still in the pipeline at age 14 holds the request tap from the next cycle until it leaves.
+  From the cycle before, at most 23 record writes are left: 8 in the holding entries, 7 of requests (the skid entry and the four request stages up to the record write, and two accepted at the next two edges), and 8 acked-value writes (its own and those of the responses ahead of it).
+- Such a response has spent 14 cycles, needs at most 9 more to pass its stages and the lane's output register, and stands still for at most 46 more (two for each of the 23 writes), so its verdict can be taken at most 69 cycles after its acceptance edge.
+
+The bound is coarse. The longest Only latency behind acknowledges on one bank in the bench's ``review`` run on the RTL of 76e22b5 is 23 cycles.
 
 Model checking
 --------------

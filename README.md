@@ -54,7 +54,7 @@ The runs that the table names: signoff-8 is route-9's frozen design, built with 
 | scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,693 to 1,694 flops, one lockup latch; shift simulation passes (1,758 cycles) | the same chains; shift simulation passes (1,758 cycles) | `make check-layout` and `make scan-shift` on route-9 (signoff-8) and on its ECO (signoff-10) |
 | latency | at most 9 cycles | 8 cycles (requests 6) | the same RTL | bench run `latency`, signoff-8 and signoff-10 |
 | peak throughput | at least 1.1 G descriptors/s per tap | 1.1001 | the same RTL | bench run `burst`, signoff-8 and signoff-10 |
-| sustained throughput | at least 0.6 G/s per tap | 0.6901 | the same RTL | bench run `workload`, signoff-8 and signoff-10 |
+| sustained throughput | at least 0.6 G/s per tap under the sustained mixed workload (the plan, targets): all 256 QPs in rounds of one to four reads and atomics, responses in request order 20 or more cycles behind their round, both taps offered every cycle, the lowest rate of its mixes | 0.6901 (response tap, atomics only); traffic on one bank (64 QPs of one offset in step) 0.4543 on the response tap for atomics and 1.0253 for single-segment reads | the same RTL | bench run `workload`, signoff-8 and signoff-10; one bank: the bench's in-step stream on those 64 QPs, on the RTL of 76e22b5 |
 | starting utilization | 56% at 3:2 | 56.27%; core 223.776 x 149.040 um, die 224.856 x 150.120 um | the same outline (`frozen` passes) | `make check-layout` on route-9 (signoff-8); ECO signoff-10 |
 | die area (goal) | at most 33,755.4 um2 | 33,755.4 um2 | 33,755.4 um2 | signoff-8 (`goals`); ECO signoff-10 |
 | SLVT share | at most 25% of instances | 5.74% (4,724 of 82,359 cells) | 5.85% (4,818 of 82,359 cells) | `make check-layout` on route-9 (signoff-8) and on its ECO (signoff-10) |
