@@ -68,10 +68,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=review",
-      "+test=unmonitored",
-      "+test=races",
-      "+test=short_reset"
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },
@@ -96,7 +93,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "Horváth, Modelling and Synthesis of Digital Systems: Practical RTL Design",
+      "Horv\u00e1th, Modelling and Synthesis of Digital Systems: Practical RTL Design",
       "Raska, Parameterisable Memory Controller Subsystem on FPGA"
     ]
   }

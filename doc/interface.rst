@@ -447,11 +447,11 @@ Throughput, latency and back-pressure
 Each tap accepts one descriptor per cycle while its lane has room and no record bank is contended.
 A request's record write or a response's record read that meets another access to the same bank waits one cycle, and the tap concerned may then drop ``tready`` for a cycle.
 Such waits add up when several accesses queue on one bank, so a tap can stay not ready for several cycles in a row (the plan bounds each wait, and the waits of one response add up), and every younger descriptor of that tap is delayed as long.
-Traffic whose accesses all fall on one bank (QPs of one offset moving in step) runs at about 0.45 G/s on the response tap when it is all atomics, and at about 1.0 G/s when it is all single-segment reads.
+Traffic whose accesses all fall on one bank (QPs of one offset moving in step) runs at about 0.45 G/s on the response tap when it is all atomics, and at about 0.96 G/s when it is all single-segment reads.
 
 The latency, from the edge that accepts a descriptor to the edge at which the aggregator can take its verdict with ``vd_tready`` high, is at most 9 cycles without contention for every class, replays included (6 for a request and 8 for a response in this design).
-Under bank contention, with ``vd_tready`` high, the verdict of a response can be taken at most 69 cycles after the edge that accepted it.
-This is a coarse bound, derived in the plan (Kenyaite-RAC plan, latency under bank contention) from the bank arbitration and the request tap hold.
+Under bank contention, with ``vd_tready`` high, the verdict of a response can be taken at most 99 cycles after the edge that accepted it.
+This is a coarse bound, derived in the plan (Kenyaite-RAC plan, latency under bank contention) from the bank arbitration, the request tap hold and the waits that order the taps.
 
 A tap is ready only while its lane has room for every descriptor in flight, so ``vd_tready`` low never loses a verdict and never stalls a descriptor inside the pipeline.
 Each lane holds 16 verdicts.

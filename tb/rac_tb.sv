@@ -4322,17 +4322,23 @@ package rac_tb_pkg;
       "burst":        run_burst();
       "latency":      run_latency();
       "requests":     run_requests();
-      "responses":    run_responses();
+      "responses": begin
+        run_responses();
+        run_unmonitored();
+      end
       "tracker":      run_tracker();
       "ring":         run_ring();
       "storm":        run_storm();
-      "core_reset":   run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_short_reset();
+      end
       "ring_reset":   run_ring_reset();
       "backpressure": run_backpressure();
-      "review":       run_review();
-      "unmonitored":  run_unmonitored();
-      "races":        run_races();
-      "short_reset":  run_short_reset();
+      "review": begin
+        run_review();
+        run_races();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
