@@ -3,7 +3,7 @@ source $flow_dir/settings/finish.tcl
 source $flow_dir/clock_report.tcl
 stage_start finish 6_final.odb
 set ::clock_tree_built 1
-load_stage $build_dir/5_5_swap.odb {SS FF}
+load_stage $build_dir/5_7_swap.odb {SS FF}
 
 # FILLERS
 # Decaps go first, so that the space beside the cells carries capacitance between the rails. Each threshold

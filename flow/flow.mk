@@ -69,7 +69,9 @@ ROUTE_ODB     = $(FLOW_BUILD)/5_route.odb
 SHIFT_ODB     = $(FLOW_BUILD)/5_2_shift.odb
 REPAIR_PLACED_ODB = $(FLOW_BUILD)/5_3_repair.odb
 REPAIR_ODB    = $(FLOW_BUILD)/5_4_route.odb
-SWAP_ODB      = $(FLOW_BUILD)/5_5_swap.odb
+REPAIR_2_PLACED_ODB = $(FLOW_BUILD)/5_5_repair.odb
+REPAIR_2_ODB  = $(FLOW_BUILD)/5_6_route.odb
+SWAP_ODB      = $(FLOW_BUILD)/5_7_swap.odb
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
 
@@ -143,8 +145,9 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 # POST-ROUTE REPAIR
 # Two repair stages on the routed design: hold in shift mode, with ring_clk's root trimmed (5_2_shift.odb); slew,
 # capacitance, setup and hold in functional mode (5_3_repair.odb). The nets that they changed are then routed in
-# detail beside the wires of the rest (5_4_route.odb), and threshold swaps timed on the extraction of the routed
-# design, which keep every wire, take the last misses (5_5_swap.odb).
+# detail beside the wires of the rest (5_4_route.odb). A second functional repair on the extraction of that route
+# mends what the first one's new nets miss once they are routed (5_5_repair.odb, 5_6_route.odb), and threshold
+# swaps timed on the extraction of the routed design, which keep every wire, take the last misses (5_7_swap.odb).
 REPAIR_COMMON = $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/extract.tcl $(FLOW_SOURCE)/clock_report.tcl \
                 $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(FLOW_COMMON)
 
@@ -170,12 +173,26 @@ $(STAMPS)/repair_route.sha: $(REPAIR_PLACED_ODB) $(FLOW_SOURCE)/route_changed.tc
 $(REPAIR_ODB): $(STAMPS)/repair_route.sha
 	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),repair_route,$(ROUTE_THREADS),5_3_repair.odb,5_4_route.odb)
 
-$(STAMPS)/swap.sha: $(REPAIR_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(FLOW_SOURCE)/db_util.tcl \
+$(STAMPS)/repair_2.sha: $(REPAIR_ODB) $(FLOW_SOURCE)/repair.tcl $(FLOW_SOURCE)/slew_split.tcl $(SETTINGS)/slew.tcl \
+                        $(REPAIR_COMMON) FORCE
+	$(update_stamp)
+
+$(REPAIR_2_PLACED_ODB): $(STAMPS)/repair_2.sha
+	REPAIR_STAGE=repair_2 REPAIR_IN=5_4_route.odb REPAIR_OUT=5_5_repair.odb \
+	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/repair_2.log $(FLOW_SOURCE)/repair.tcl
+
+$(STAMPS)/repair_route_2.sha: $(REPAIR_2_PLACED_ODB) $(FLOW_SOURCE)/route_changed.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(REPAIR_2_ODB): $(STAMPS)/repair_route_2.sha
+	$(call route_changed,$(OPENROAD_STAGE),$(FLOW_BUILD),repair_route_2,$(ROUTE_THREADS),5_5_repair.odb,5_6_route.odb)
+
+$(STAMPS)/swap.sha: $(REPAIR_2_ODB) $(FLOW_SOURCE)/swap.tcl $(FLOW_SOURCE)/swap_common.tcl $(FLOW_SOURCE)/db_util.tcl \
                     $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(SWAP_ODB): $(STAMPS)/swap.sha
-	SWAP_STAGE=swap SWAP_IN=5_4_route.odb SWAP_OUT=5_5_swap.odb \
+	SWAP_STAGE=swap SWAP_IN=5_6_route.odb SWAP_OUT=5_7_swap.odb \
 	  $(OPENROAD_STAGE) -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/swap.log $(FLOW_SOURCE)/swap.tcl
 
 $(STAMPS)/finish.sha: $(SWAP_ODB) $(FLOW_SOURCE)/finish.tcl $(FLOW_SOURCE)/clock_report.tcl $(SETTINGS)/finish.tcl \
