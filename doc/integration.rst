@@ -121,7 +121,7 @@ The taps need only ``clk``, but the QPs can only be set up through the ring, so 
 
 A reset of one domain alone has these effects at the chip (the full rules are in Kenyaite-RAC interface, Resets):
 
-- Core reset: the taps are not ready and ``vd_tvalid`` is low until the memories have been swept, about 300 cycles of ``clk`` after the release. Descriptors and verdicts in flight are lost, every counter and context is cleared, and every QP must be set up again. The ring keeps forwarding beats, and the node answers requests for its own copy with NOT_READY.
+- Core reset: the taps are not ready and ``vd_tvalid`` is low until the memories have been swept, 260 cycles of ``clk`` after the release. Descriptors and verdicts in flight are lost, every counter and context is cleared, and every QP must be set up again. The ring keeps forwarding beats, and the node answers requests for its own copy with NOT_READY from the fall of ``rst_n`` until the end of the sweep has reached the ring domain, however short the pulse.
 - Ring reset: the node forwards nothing and holds ``ring_out_valid`` low, so every beat that reaches it is lost, including beats for the copies beyond it. A ring reset of one copy therefore interrupts register access to every copy downstream until the node takes beats again at the third rising edge of ``ring_clk`` after release. The core keeps checking traffic, and a register access in flight is dropped without an answer, so the ring master must time out and repeat it.
 
 In ``shift`` the tester holds both resets released.
