@@ -12,7 +12,7 @@ proc load_repair_stage {db corners sdc} {
   set_dont_use $::env(FLOW_DONT_USE)
   set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock M4-$::max_signal_layer
-  foreach {layer adjustment} $::routing_adjustments {
+  foreach {layer adjustment} $::repair_routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
