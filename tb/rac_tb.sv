@@ -3964,6 +3964,10 @@ package rac_tb_pkg;
     return k < judged[lane].size() && judged[lane][k][3:0] == code && judged[lane][k][7:6] == slot;
   endfunction
 
+  function bit judged_class_is(int lane, int k, bit [3:0] code);
+    return k < judged[lane].size() && judged[lane][k][3:0] == code;
+  endfunction
+
   function string judged_text(int lane, int k);
     if (k >= judged[lane].size())
       return "missing";
@@ -3973,6 +3977,9 @@ package rac_tb_pkg;
 
   // UNMONITORED ACKNOWLEDGES
   // A QP that is not monitored gives UNMONITORED ahead of the syndrome decode
+  // An unknown opcode is IGNORED before the QP's monitor flag is looked at
+  bit [7:0] unknown_opcodes[6] = '{8'h00, 8'h0C, 8'h13, 8'h14, 8'h80, 8'hFF};
+
   task acks_every_syndrome(input bit [7:0] qp, input string what);
     bit [31:0] ignored[2];
     bit [31:0] unmonitored[2];
@@ -4019,6 +4026,9 @@ package rac_tb_pkg;
 
   task run_unmonitored();
     acks_every_syndrome(200, "QP 200 never set up");
+    foreach (unknown_opcodes[index])
+      response(unknown_opcodes[index], 200, 24'($urandom), RS_IGNORED);
+    settle();
     setup_many(201, 1, 1);
     request(OP_READ, 201, 0, RQ_OK, 0, 10);
     settle();
@@ -4124,31 +4134,74 @@ package rac_tb_pkg;
     check_reached("fatal NAK race", -10, 10);
   endtask
 
-  // A fenced atomic R and two Onlys of its QP, S1 for the outstanding read and S2 at a later PSN. The orders
-  // that keep S1 ahead of S2 give R FENCE with S2 PSN, R OK with S2 PSN, or R OK with S2 UNEXPECTED.
+  // A fenced request R and two responses of its QP: S1 completes the outstanding record, and S2 lies inside R's
+  // PSNs. S1 and S2 are Onlys, Atomic Acknowledges or Lasts. The orders that keep S1 ahead of S2 give R FENCE with
+  // S2 judged against R, R OK with S2 judged against R, or R OK with S2 finding nothing outstanding.
+  string three_way_kind = "Only";
+
   task three_way_trial(input int first, input int second, output int got_first, output int got_second);
     string line;
+    bit [3:0] against_r;
+    bit [3:0] alone;
     setup_many(90, 1, 1);
-    request(OP_READ, 90, 24'h200, RQ_OK, 0, 100);
+    case (three_way_kind)
+      "Atomic Acknowledge": request(OP_CMP_SWAP, 90, 24'h200, RQ_OK);
+      "Last": begin
+        request(OP_READ, 90, 24'h200, RQ_OK, 0, 512);
+        settle();
+        response(OP_FIRST, 90, 24'h200, RS_OK, 256);
+      end
+      default: request(OP_READ, 90, 24'h200, RQ_OK, 0, 100);
+    endcase
     settle();
     judge(90);
-    push(0, request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0), -1, first < 0 ? -first : 0);
-    push(1, response_descriptor(OP_ONLY, 90, 24'h200, 100), -1, first > 0 ? first : 0);
-    push(1, response_descriptor(OP_ONLY, 90, 24'h207, 100), -1, second > first ? second - first - 1 : 0);
+    case (three_way_kind)
+      "Atomic Acknowledge": begin
+        push(0, request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0), -1, first < 0 ? -first : 0);
+        push(1, response_descriptor(OP_ATOMIC_ACK, 90, 24'h200, 0, 0, 64'h77), -1, first > 0 ? first : 0);
+        push(1, response_descriptor(OP_ATOMIC_ACK, 90, 24'h205, 0, 0, 64'h78), -1,
+             second > first ? second - first - 1 : 0);
+        against_r = RS_PSN;
+        alone = RS_UNEXPECTED;
+      end
+      "Last": begin
+        push(0, request_descriptor(OP_READ, 90, 24'h202, 1, 512), -1, first < 0 ? -first : 0);
+        push(1, response_descriptor(OP_LAST, 90, 24'h201, 256), -1, first > 0 ? first : 0);
+        push(1, response_descriptor(OP_LAST, 90, 24'h203, 256), -1, second > first ? second - first - 1 : 0);
+        against_r = RS_INCOMPLETE;
+        alone = RS_OPCODE;
+      end
+      default: begin
+        push(0, request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0), -1, first < 0 ? -first : 0);
+        push(1, response_descriptor(OP_ONLY, 90, 24'h200, 100), -1, first > 0 ? first : 0);
+        push(1, response_descriptor(OP_ONLY, 90, 24'h207, 100), -1, second > first ? second - first - 1 : 0);
+        against_r = RS_PSN;
+        alone = RS_UNEXPECTED;
+      end
+    endcase
     settle();
     judge_on = 0;
     got_first = judged_spacing(0, first);
     got_second = judged_spacing(1, second);
-    line = $sformatf("three-way race, S1 at %s and S2 at %s: R %s, S1 %s, S2 %s", at_text(got_first),
-                     at_text(got_second), judged_text(0, 0), judged_text(1, 0), judged_text(1, 1));
+    line = $sformatf("three-way race, %ss, S1 at %s and S2 at %s: R %s, S1 %s, S2 %s", three_way_kind,
+                     at_text(got_first), at_text(got_second), judged_text(0, 0), judged_text(1, 0), judged_text(1, 1));
     note(line);
     if (!(judged_is(1, 0, RS_OK, 0) &&
-          (judged_is(0, 0, RQ_FENCE, 1) && judged_is(1, 1, RS_PSN, 0) ||
-           judged_is(0, 0, RQ_OK, 1) && (judged_is(1, 1, RS_PSN, 0) || judged_is(1, 1, RS_UNEXPECTED, 0)))))
+          (judged_is(0, 0, RQ_FENCE, 1) && judged_class_is(1, 1, against_r) ||
+           judged_is(0, 0, RQ_OK, 1) && (judged_class_is(1, 1, against_r) || judged_is(1, 1, alone, 0)))))
       fail({line, ", which fits no order"});
   endtask
 
   task three_way_race();
+    foreach (three_way_kinds[kind]) begin
+      three_way_kind = three_way_kinds[kind];
+      three_way_sweep();
+    end
+  endtask
+
+  string three_way_kinds[3] = '{"Only", "Atomic Acknowledge", "Last"};
+
+  task three_way_sweep();
     for (int first = -8; first <= 3; first++)
       for (int second = first + 1; second <= 6; second++) begin
         for (int attempt = 0, offer_first = first, offer_second = second;
@@ -4161,7 +4214,8 @@ package rac_tb_pkg;
           offer_second += second - got_second;
         end
         if (!reached.exists(16 * first + second))
-          fail($sformatf("three-way race: no trial reached S1 at %s and S2 at %s", at_text(first), at_text(second)));
+          fail($sformatf("three-way race, %ss: no trial reached S1 at %s and S2 at %s", three_way_kind,
+                         at_text(first), at_text(second)));
       end
     reached.delete();
   endtask
