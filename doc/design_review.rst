@@ -7,6 +7,7 @@ Findings 13 to 16 were found later in this project, while the specification and 
 Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst``), found after the RTL had been written. The specification, the reference model and the RTL now follow the rules that the models proposed for 17 to 20, and each counterexample is a case of the ``review`` run.
 Findings 28 to 33 are cases from a second reading of the plan, each written as a directed case and run on the RTL before any change. Cases 28, 31, 32 and 33 passed on that RTL and the design was left alone. Cases 29 and 30 failed and were fixed.
 Findings 34 to 43 come from a review of the release-1.2 change to clock gates and the clock tree (``doc/plan.rst``, clock gates and clock tree), and 44 to 48 from a second review of the SRAM clock gates in the RTL; each review was made apart from the change, from the requirements and the changed plan and code, on placement-level trials, before any routed run of the change.
+Findings 49 to 53 are five faults of the checker and the ring node found on the RTL of 76e22b5, each with an input and its wrong verdict, and each now a bench case (``runs/faults-1.rst``). Findings 54 to 61 come from a review of their mends (ef845cf) made apart from the change, from the requirements, the specification, the plan and the code, with directed cases and RTL mutants in a scratch copy.
 Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
 
 .. list-table::
@@ -258,3 +259,68 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - minor
      - Scan stitching joins every gate's test enable to ``scan_en``, so the netlists agree. The gate module's comment is left as it is until the RTL next changes, because any RTL edit reruns synthesis and every stage after it.
      - ``SCAN test enable of ... clock gates joined`` in the placement log
+   * - 49
+     - An Acknowledge that is not a NAK, on an unmonitored QP, was IGNORED for 252 of the 256 syndromes, because stage 5 tested the ignored flag before monitored.
+     - moderate
+     - Stage 5 tests an unknown opcode, then monitored, then the ignored acknowledges.
+     - ``responses`` (``run_unmonitored``: every syndrome on a QP never set up and on one set up with monitor 0, and unknown opcodes)
+   * - 50
+     - An Atomic Acknowledge two or three cycles behind a request of its own PSN named that request's slot, since the response saw the request's record before its issue pointer.
+     - serious
+     - Descriptors of one QP on the two taps are ordered by the cycle in which each leaves stage 0 (plan, ordering between the taps).
+     - ``review`` (``replay_race``, -8 to +8 cycles)
+   * - 51
+     - A fatal NAK racing a fenced request of its QP left the request's record outstanding for good, since neither side saw the other.
+     - serious
+     - As 50.
+     - ``review`` (``fatal_nak_race``, -10 to +10 cycles)
+   * - 52
+     - Three racing descriptors of one QP gave outcomes of no order (R FENCE with S2 UNEXPECTED).
+     - serious
+     - As 50.
+     - ``review`` (``three_way_race``, 102 pairs of spacings each with Onlys, Atomic Acknowledges and Lasts)
+   * - 53
+     - A core reset pulse shorter than a ``clk`` period let a ring request through to the register block during the sweep, since the ring copy of core ready had no reset.
+     - serious
+     - The copy is cleared from the fall of ``rst_n`` by a reset synchronizer of its own; a ring reset alone leaves it.
+     - ``core_reset`` (``run_short_reset``: pulses of 50, 150 and 300 ps, and a ring reset alone)
+   * - 54
+     - A QP setup can hold the taps for 18 cycles against the interface's 16: a request waits in stage 0 for a response of its QP, a later response of the QP waits for that request, and only then can the setup operation enter stage 0. A directed case gave 18 cycles and random same-QP traffic 17.
+     - serious
+     - Open. Either the interface states the longer bound, with the waits counted like stalls, or the setup operation stops waiting behind the order waits; either must come with a bench case.
+     - not yet in the bench, which finds no such hold in its own traffic
+   * - 55
+     - A request in the request skid entry is not seen by the response wait, so a response accepted after it can leave stage 0 first. The outcome is still that of one order, but the request's wait behind a response of another QP is bounded only by that response's bank stalls, so the 16-cycle window between the taps is not proven for it (the widest reorder in 10,000 random trials was 10 cycles).
+     - moderate
+     - Open: the skid entry joins the requests that a response waits for, which closes no loop since the responses that such a request waits for are ahead of the response.
+     - not yet in the bench
+   * - 56
+     - With the order waits a request one edge behind a completing Only of its QP takes 12 cycles to its verdict, and an Only one edge behind a request 11, with no bank contended; the interface gives 9 without contention.
+     - moderate
+     - Open: the interface must count a race of one QP across the taps as contention, or the bound fails.
+     - not yet in the bench; ``latency`` gives each class alone (8 cycles)
+   * - 57
+     - The order wait puts a new path into the request tap register's clock-gate enable: the stage 0 QP compared with six response stage QPs from across the die. It has +40.6 ps at SS on route-13, which the kit update's loss can take.
+     - moderate
+     - Watched in the ECO's setup at SS.
+     - setup at SS on both databases in sign-off
+   * - 58
+     - Requests that do not wait for Atomic Acknowledges or for Lasts in response stages 1 to 6 passed the bench, since the three-way race used Onlys alone.
+     - moderate
+     - Bench case added.
+     - ``review`` (``three_way_race`` with Atomic Acknowledges and with Lasts): both copies now fail
+   * - 59
+     - A response stage 5 that tests monitored before the unknown opcode passed the bench.
+     - minor
+     - Bench case added.
+     - ``responses`` (unknown opcodes on QP 200): the copy now fails
+   * - 60
+     - A Middle need not wait for a racing request: no verdict was found that depends on it, so a copy without that wait passes the bench and the wait costs throughput only.
+     - minor
+     - Not mended; the wait stays, and the copy without it is taken as equivalent in outcome, which is reasoned, not proven.
+     - not covered by a test
+   * - 61
+     - The Murphi pipeline model does not hold the order between the taps, so the argument for one order rests on the plan's reasoning and the bench's sweeps.
+     - minor
+     - Not mended.
+     - ``review`` (the three race cases), ``make function``

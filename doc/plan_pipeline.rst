@@ -239,7 +239,7 @@ Neither wait can close a loop.
 A response in stages 1 to 6 waits only for bank accesses, and a request in stages 1 to 3 only for its bank's write entry, and the banks serve held writes first.
 A request waits for at most the responses of its QP in stages 1 to 6, and a response for the requests of its QP in stages 0 to 3, none of which waits for it.
 
-Without contention a request is seen by a response of its QP accepted 4 or more cycles later and a response by a request accepted 7 or more cycles later, inside the specification's 16.
-A request can wait in its pipeline for longer than that, but a response that finds it in stages 0 to 3 waits for it.
-A response can wait for longer as well (below), so the request tap hold keeps every request out until the older responses have written their pointers.
+A response therefore sees every request of its QP that reached request stage 0 before it left its own stage 0, and a request every response of its QP that left stage 0 before it did.
+A request still in the skid entry is not waited for, so a response accepted after it can come first (design review 55); its wait in the skid entry is bounded by the stalls of the responses ahead of it, and the 16-cycle window is not proven for that case.
+A response can wait for long (below), so the request tap hold keeps every request out until the older responses have written their pointers.
 The waits cost the bench's all-atomic window, whose fillers are requests and acknowledges of QPs with descriptors in flight, 2% of its response rate (0.6747 against 0.6901 descriptors per ns).
