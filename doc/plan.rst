@@ -427,7 +427,7 @@ Post-route repair
 ~~~~~~~~~~~~~~~~~
 
 Every net is routed in detail once, after the repair on global-route estimates.
-Routing then adds delay and slew that the estimates do not see, and shift mode is timed in no stage before it, so four stages follow the detailed route:
+Routing then adds delay and slew that the estimates do not see, and shift mode is timed in no stage before it, so these stages follow the detailed route:
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +444,15 @@ Routing then adds delay and slew that the estimates do not see, and shift mode i
    * - ``flow/route_changed.tcl``
      - ``5_4_route.odb``
      - the nets that the two repairs changed, and those whose wire meets a pin away from its access point, routed in detail beside the wires of the rest, and every net only after a stop on a pin without an access point (DRT-1231)
+   * - ``flow/repair.tcl`` and ``flow/route_changed.tcl`` again
+     - ``5_5_repair.odb``, ``5_6_route.odb``
+     - the same functional repair on the extraction of that route, for the nets that the first repair judged on placement estimates, and the route of the nets that it changed
    * - ``flow/swap.tcl``
-     - ``5_5_swap.odb``
+     - ``5_7_swap.odb``
      - threshold swaps only, timed on the extraction of the routed design with 10 ps of setup margin, applied to a fresh copy of the routed database so that every wire stays; the finishing stage takes it and reports every pin over a slew or capacitance limit
 
 Each repair stage places only the cells that it added or changed, with the rest locked, takes the wires off every net that reaches them and gives those nets new guides by incremental global routing.
+That global route holds back no resources on any layer, because it sees every other net's route as used already, and with the full route's adjustments it took changed nets round detours of up to three times their length (route-13).
 A session holds the constraints of one mode, so the two modes have a stage each.
 In the shift stage the case analysis holds the scan flops' SE pins rather than the ``scan_en`` port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 and would leave the gated registers untimed.
 ``repair_design`` finds a net that the router took round the macros on the extraction but rebuffers it on its Steiner estimate, which lies under the limit, and so leaves it as it was (route-4: 36 nets found, 4 buffers, none on the 53 slow pins).
@@ -457,7 +461,7 @@ Its 20% margin covers the kit update's added wire capacitance (up to 12%) and th
 It leaves the clock network alone.
 
 Release 1.1 routed every net again after this repair, because the route of the changed nets beside the old wires had stopped on pins without access points, and that route lengthened other nets, so three more rounds of slow-load splits, each with a route of every net, followed it, and a stage moved registers that the tree builder had left on upper clock nets.
-The leaf level now leaves no register on an upper net, and the route of the changed nets is the flow's only second route.
+The leaf level now leaves no register on an upper net, and the routes of the changed nets are the flow's only later routes.
 
 That route used to stop on a pin without an access point (DRT-1231) and fall back to a route of every net.
 The first route can end a net's wire on a pin's M2 strap short of the pin's access point, and a later route keeps, for each pin that an old wire touches inside a route worker's box, only the access points inside the same box; a worker whose edge falls between the contact and the access point holds the pin without one and stops the router (``runs/route-11.rst``).

@@ -1,0 +1,102 @@
+Route-14: the mended RTL with the repairs' changed nets routed on open global routes
+====================================================================================
+
+Run route-14 is ``make gds`` on route-13's build folder with the flow of 19cbc00, where the repair stages route their changed nets globally with no resources held back (``repair_routing_adjustments``, ``runs/route-13.rst``), and then ``make eco``.
+The RTL is ef845cf's, as in route-13, so every stage up to the first detailed route is route-13's; the stages after it ran again at 12 threads.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - repair_shift, repair
+     - 142, 199
+     - as route-13: shift hold to +5.0 ps, 194 split buffers on 93 nets, setup +38.6 ps on placement estimates
+   * - repair_route
+     - 1,416
+     - 879 changed nets and 2,567 off their access points, 0 violations
+   * - repair_2
+     - 204
+     - on the extraction of that route: setup -86.7 ps (8 endpoints) and 17 slow pins, against -251.8 ps and 129 in route-13; 42 split buffers on 28 nets
+   * - repair_route_2
+     - 1,288
+     - 378 changed nets and 2,635 off their access points, 0 violations
+   * - swap, finish
+     - 107, 90
+     - setup +14.3 ps at SS with no threshold swap needed, hold +1.7 ps at FF, 24 pins over a slew limit
+   * - eco (swap chain, updated kit)
+     - 690
+     - 8 cells resized within their footprints, none added, removed or moved, no net rerouted; setup +10.9 ps at SS, hold +1.4 ps at FF
+
+The routed layout is ``doc/images/route-14.png`` (``flow/image.tcl`` on this build folder, reduced as ``make final-image`` does).
+
+Sign-off
+--------
+
+``signoff run signoff/rac.toml -j 8`` (18 minutes beside the ECO) passed every check but these:
+
+.. code-block:: text
+
+   OPEN  electrical  fail slew/func/SS: 24 pins over; worst _99217__leaf_14/SE 0.413 ns (at most 0.32)
+   FAIL  slack       fail pending/*: nothing fails under the pending row rac:slack: remove the row
+   OPEN  clocks      fail slew/func/TT: 115.8 ps (at most 60), u_rsp_checker.s6_class[0]$_SDFFCE_PP0N_/CLK; 20 of 13566 pins over
+   OPEN  record      power_mw: 52.799, recorded as 90.234 (release 1.1's figures)
+   SIGNOFF FAIL rac (not signed off): 25 passed; failed: slack; open: clocks, electrical, record
+
+Setup passes in every mode and corner, so the pending row of route-12's setup miss was taken out of ``signoff/pending`` and the other rows were given route-14's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-13
+     - route-14
+     - route-14 ECO (updated kit)
+   * - setup at SS (func)
+     - -61.0 ps, 5 endpoints
+     - +14.3 ps
+     - +10.9 ps (the ECO's own timing)
+   * - setup at TT and FF
+     - +135.3, +203.4 ps
+     - +149.2, +203.1 ps
+     -
+   * - hold at FF, SS (func and shift)
+     - +1.8, +11.8 ps
+     - +1.9, +11.8 ps
+     - +1.4 ps at FF
+   * - pins over the slew limit at SS
+     - 63
+     - 24
+     - 24
+   * - clock pins over 60 ps at TT
+     - 13 (worst 112.7 ps)
+     - 20 (worst 115.8 ps)
+     - as the frozen design
+   * - ``clk`` skew at SS
+     - 139.4 ps
+     - 140.4 ps
+     -
+   * - power at TT
+     - 52.87 mW
+     - 52.80 mW
+     -
+   * - static IR drop
+     - 0.93%
+     - 0.96%
+     -
+   * - cells placed (no fillers)
+     - 66,733
+     - 66,665
+     - 66,665
+
+Open
+----
+
+- 23 of the 24 slow pins are the scan-enable pins of clock-gate copies on one distribution net of 76 loads, which the repairs split and whose route of the changed nets lengthened (203 um of wire after the first route, 262 um after a changed-net route in route-13). The net needs its own buffer tree before the first detailed route, so that no repair has to split it.
+- The slow clock pins lie on leaves that the first detailed route already took round long detours (``u_rsp_checker.s6_class[0]``: six registers within 24 by 7 um on 97.6 um of wire, whose global route spans 25 by 36 um). The clock nets are routed on M4 to M7 only, so each leaf climbs to M4 at every pin; the layers that a leaf may use, or the tree's global-route adjustments, are the next change.
+- ``clk`` skew stays over the plan's 60 ps (``signoff/pending``, clk_skew).
+- ``rac_eco`` ran after this record's first part; its result is in the README.
