@@ -456,7 +456,7 @@ A record (``.rst``) beside this table tells what each decisive run showed and wh
      - 63 pins over the slew limit at SS, 13 clock pins over 60 ps at TT
    * - route-14 (route-13 from its first route, repairs' global routes with nothing held back)
      - 19cbc00, RTL of ef845cf
-     - the post-route stages again, ``make eco`` and ``signoff run`` on both: rac SIGNOFF FAIL only on a pending row that no longer failed (25 passed; clocks, electrical, record open), power 52.80 mW; the ECO resized 8 cells
+     - the post-route stages again, ``make eco`` and ``signoff run`` on both: SIGNOFF OPEN rac (26 passed; clocks, electrical, record open), power 52.80 mW; the ECO resized 8 cells and gave SIGNOFF OPEN rac_eco (27 passed, the same three open)
      - +14.3
      - 0
      - 0

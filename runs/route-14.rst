@@ -47,7 +47,23 @@ Sign-off
    OPEN  record      power_mw: 52.799, recorded as 90.234 (release 1.1's figures)
    SIGNOFF FAIL rac (not signed off): 25 passed; failed: slack; open: clocks, electrical, record
 
-Setup passes in every mode and corner, so the pending row of route-12's setup miss was taken out of ``signoff/pending`` and the other rows were given route-14's figures.
+Setup passes in every mode and corner, so the pending row of route-12's setup miss was taken out of ``signoff/pending`` and the other rows were given route-14's figures, with rows of the same three items for ``rac_eco``.
+Run again with that list, ``signoff run signoff/rac.toml -j 6`` gave SIGNOFF OPEN rac with 26 checks passed (open: clocks, electrical, record), every figure as in the first run.
+
+``signoff run signoff/rac_eco.toml -j 8`` on the ECO (18 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical  fail slew/func/SS: 24 pins over; worst _99217__leaf_14/SE 0.4365 ns (at most 0.32)
+   PASS  slack       42 of 42 items passed
+   PASS  frozen      4 of 4 items passed
+   OPEN  clocks      fail slew/func/TT: 126.93 ps (at most 60), u_rsp_checker.s6_class[0]$_SDFFCE_PP0N_/CLK; 22 of 13566 pins over
+   OPEN  record      power_mw and others against release 1.1's ECO figures
+   SIGNOFF OPEN rac_eco (not signed off): 27 passed; open: clocks, electrical, record
+
+The ECO's power at TT is 53.20 mW, ``clk`` skew 150.9 ps at SS, static IR drop 0.98%.
+
+``python3 scripts/power_split.py build/signoff/rac fakeram_256x128=2.5,fakeram7_64x256=2.5,fakeregfile_128x64=1.0`` on the frozen design's run gives 52.80 mW: macros 14.08 (Liberty) and 16.50 (fixed), clock network 7.48, register clock pins 4.91, other sequential 4.88, combinational 4.95, with 970 clock gates and copies and 423 clock buffers; the mends moved no group by more than 0.1 mW against route-11.
 
 .. list-table::
    :header-rows: 1
@@ -99,4 +115,3 @@ Open
 - 23 of the 24 slow pins are the scan-enable pins of clock-gate copies on one distribution net of 76 loads, which the repairs split and whose route of the changed nets lengthened (203 um of wire after the first route, 262 um after a changed-net route in route-13). The net needs its own buffer tree before the first detailed route, so that no repair has to split it.
 - The slow clock pins lie on leaves that the first detailed route already took round long detours (``u_rsp_checker.s6_class[0]``: six registers within 24 by 7 um on 97.6 um of wire, whose global route spans 25 by 36 um). The clock nets are routed on M4 to M7 only, so each leaf climbs to M4 at every pin; the layers that a leaf may use, or the tree's global-route adjustments, are the next change.
 - ``clk`` skew stays over the plan's 60 ps (``signoff/pending``, clk_skew).
-- ``rac_eco`` ran after this record's first part; its result is in the README.
