@@ -68,4 +68,6 @@ The swap chain of the kit-update ECO (``make eco`` with ``ECO_START`` on a copy 
    Error: swap.tcl, 85 threshold swaps still resize 1 cells after three rounds
 
 so the update needs more than threshold swaps on this database, which already misses setup on the installed kit.
+The finished database is drawn in ``doc/images/route-12.png`` (``flow/image.tcl`` on the run's folder, reduced as ``make final-image`` does).
+
 Not run on route-12: ``rac_eco``, the reroute chain, the views and the project's checks of the routed database.
