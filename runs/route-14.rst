@@ -115,5 +115,5 @@ Open
 - 23 of the 24 slow pins are the scan-enable pins of clock-gate copies on one distribution net of 76 loads, which the repairs split and whose route of the changed nets lengthened (203 um of wire after the first route, 262 um after a changed-net route in route-13). The net needs its own buffer tree before the first detailed route, so that no repair has to split it.
 - The slow clock pins lie on leaves that the first detailed route already took round long detours (``u_rsp_checker.s6_class[0]``: six registers within 24 by 7 um on 97.6 um of wire, whose global route spans 25 by 36 um). On an extraction of the first route (``5_route.odb``) 12 clock pins are over 60 ps at TT (worst 110.9 ps, the same pin), and the routes of the repairs' changed nets, which also take the clock nets that meet a pin away from its access point, bring them to 20.
   The clock nets are routed on M4 to M7 only, so each leaf climbs to M4 at every pin.
-  A trial in a folder of its own allowed every clock net M2 to M7 from the global route on (``set_routing_layers -clock`` in ``flow/grt.tcl`` and ``flow/route.tcl``): on global-route estimates ``clk`` skew rose to 267.1 ps at SS (latest register 629.9 ps) and the stage's repair left hold at -104.8 ps on 52 endpoints, against 120-odd ps and +3.9 ps, because the upper nets took the lower metals too. It was stopped before its detailed route. Only the leaf nets may take the lower layers, and they need a rule of their own.
+  A trial in a folder of its own allowed every clock net M2 to M7 from the global route on (``set_routing_layers -clock`` in ``flow/grt.tcl`` and ``flow/route.tcl``): on global-route estimates ``clk`` skew rose to 267.1 ps at SS (latest register 629.9 ps) and the stage's repair left hold at -104.8 ps on 52 endpoints, against 137.2 ps (latest 469.9 ps) and +3.9 ps in route-13's global route, because the upper nets took the lower metals too. It was stopped before its detailed route. Only the leaf nets may take the lower layers, and they need a rule of their own.
 - ``clk`` skew stays over the plan's 60 ps (``signoff/pending``, clk_skew).
