@@ -149,7 +149,7 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 # mends what the first one's new nets miss once they are routed (5_5_repair.odb, 5_6_route.odb), and threshold
 # swaps timed on the extraction of the routed design, which keep every wire, take the last misses (5_7_swap.odb).
 REPAIR_COMMON = $(FLOW_SOURCE)/repair_common.tcl $(FLOW_SOURCE)/extract.tcl $(FLOW_SOURCE)/clock_report.tcl \
-                $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/repair.tcl $(FLOW_COMMON)
+                $(SETTINGS)/cts.tcl $(SETTINGS)/repair.tcl $(FLOW_COMMON)
 
 $(STAMPS)/repair_shift.sha: $(ROUTE_ODB) $(FLOW_SOURCE)/repair_shift.tcl $(FLOW_SOURCE)/clock_balance.tcl \
                             $(FLOW_SOURCE)/swap_common.tcl constraints/rac_shift.sdc $(REPAIR_COMMON) FORCE

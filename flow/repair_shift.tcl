@@ -3,7 +3,6 @@
 # in the build folder; REPAIR_SPEF, when set, is an extraction of REPAIR_IN to read in place of a new one.
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/repair.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/clock_balance.tcl

@@ -32,6 +32,8 @@ Stages
      - 690
      - 8 cells resized within their footprints, none added, removed or moved, no net rerouted; setup +10.9 ps at SS, hold +1.4 ps at FF
 
+After route-14 the repair stages stopped reading the global route's settings, which they no longer use; the shift repair repeated with that flow on route-14's ``5_route.odb`` at 8 threads gave the same figures (651 cells new, resized or moved, 1,299 nets, shift hold +5.0 ps).
+
 The routed layout is ``doc/images/route-14.png`` (``flow/image.tcl`` on this build folder, reduced as ``make final-image`` does).
 
 Sign-off
