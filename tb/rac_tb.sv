@@ -4143,6 +4143,9 @@ package rac_tb_pkg;
     string line;
     bit [3:0] against_r;
     bit [3:0] alone;
+    bit [255:0] request_r;
+    bit [255:0] response_s1;
+    bit [255:0] response_s2;
     setup_many(90, 1, 1);
     case (three_way_kind)
       "Atomic Acknowledge": request(OP_CMP_SWAP, 90, 24'h200, RQ_OK);
@@ -4157,28 +4160,30 @@ package rac_tb_pkg;
     judge(90);
     case (three_way_kind)
       "Atomic Acknowledge": begin
-        push(0, request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0), -1, first < 0 ? -first : 0);
-        push(1, response_descriptor(OP_ATOMIC_ACK, 90, 24'h200, 0, 0, 64'h77), -1, first > 0 ? first : 0);
-        push(1, response_descriptor(OP_ATOMIC_ACK, 90, 24'h205, 0, 0, 64'h78), -1,
-             second > first ? second - first - 1 : 0);
+        request_r = request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0);
+        response_s1 = response_descriptor(OP_ATOMIC_ACK, 90, 24'h200, 0, 0, 64'h77);
+        response_s2 = response_descriptor(OP_ATOMIC_ACK, 90, 24'h205, 0, 0, 64'h78);
         against_r = RS_PSN;
         alone = RS_UNEXPECTED;
       end
       "Last": begin
-        push(0, request_descriptor(OP_READ, 90, 24'h202, 1, 512), -1, first < 0 ? -first : 0);
-        push(1, response_descriptor(OP_LAST, 90, 24'h201, 256), -1, first > 0 ? first : 0);
-        push(1, response_descriptor(OP_LAST, 90, 24'h203, 256), -1, second > first ? second - first - 1 : 0);
+        request_r = request_descriptor(OP_READ, 90, 24'h202, 1, 512);
+        response_s1 = response_descriptor(OP_LAST, 90, 24'h201, 256);
+        response_s2 = response_descriptor(OP_LAST, 90, 24'h203, 256);
         against_r = RS_INCOMPLETE;
         alone = RS_OPCODE;
       end
       default: begin
-        push(0, request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0), -1, first < 0 ? -first : 0);
-        push(1, response_descriptor(OP_ONLY, 90, 24'h200, 100), -1, first > 0 ? first : 0);
-        push(1, response_descriptor(OP_ONLY, 90, 24'h207, 100), -1, second > first ? second - first - 1 : 0);
+        request_r = request_descriptor(OP_FETCH_ADD, 90, 24'h201, 1, 0);
+        response_s1 = response_descriptor(OP_ONLY, 90, 24'h200, 100);
+        response_s2 = response_descriptor(OP_ONLY, 90, 24'h207, 100);
         against_r = RS_PSN;
         alone = RS_UNEXPECTED;
       end
     endcase
+    push(0, request_r, -1, first < 0 ? -first : 0);
+    push(1, response_s1, -1, first > 0 ? first : 0);
+    push(1, response_s2, -1, second > first ? second - first - 1 : 0);
     settle();
     judge_on = 0;
     got_first = judged_spacing(0, first);
