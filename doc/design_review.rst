@@ -297,7 +297,7 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
    * - 56
      - With the order waits a request one edge behind a completing Only of its QP takes 12 cycles to its verdict, and an Only one edge behind a request 11, with no bank contended; the interface gives 9 without contention.
      - moderate
-     - The interface counts a race of one QP across the taps as contention and bounds the latency under order waits alone (12 cycles for a request, 28 for a response).
+     - Not mended: the waits stay, and the plan's targets and the README list the latency of such races as missed against 9 cycles (12 for a request, 28 for a response without bank contention). The interface states those figures as the latency of racing descriptors and counts only record bank accesses as contention.
      - ``review`` (``race_latency``)
    * - 57
      - The order wait puts a new path into the request tap register's clock-gate enable: the stage 0 QP compared with six response stage QPs from across the die. It has +40.6 ps at SS on route-13, which the kit update's loss can take.

@@ -423,7 +423,8 @@ Ordering between the taps
 The two sides share the records and the pointers.
 A response sees every request of its QP accepted at the same edge as the response or at an earlier one, and a request sees the completions of every response of its QP accepted 16 or more cycles before it.
 A request accepted less than 16 cycles after a response of its QP may come before or after it: the outcome is that of one order of all the descriptors concerned, each tap keeping its own order.
-On a real link a response follows its request by far more than 16 cycles.
+A response follows its own request by far more than 16 cycles on a real link, but a new request of a QP with reads or atomics outstanding can come within 16 cycles of the response to an older one.
+Such racing descriptors wait for each other, which lengthens their latency (below).
 
 A response's record read can wait behind writes to its bank for many cycles (five or more acknowledges that complete records in that bank just ahead of it, with request writes between them, make it wait 10 cycles or more).
 So that the request direction holds through such waits, the request tap is held not ready while an old response is still being checked.
@@ -450,13 +451,17 @@ A request's record write or a response's record read that meets another access t
 Such waits add up when several accesses queue on one bank, so a tap can stay not ready for several cycles in a row (the plan bounds each wait, and the waits of one response add up), and every younger descriptor of that tap is delayed as long.
 Traffic whose accesses all fall on one bank (QPs of one offset moving in step) runs at about 0.45 G/s on the response tap when it is all atomics, and at about 0.96 G/s when it is all single-segment reads.
 
-The latency, from the edge that accepts a descriptor to the edge at which the aggregator can take its verdict with ``vd_tready`` high, is at most 9 cycles without contention for every class, replays included (6 for a request and 8 for a response in this design).
-Contention is a record bank access that meets another, or a descriptor of the same QP on the other tap that comes less than 16 cycles before or after it (ordering between the taps), and either one delays every younger descriptor of the tap as well.
-Without bank contention, the waits that order the taps bound the latency of a request to 12 cycles and that of a response to 28.
+The latency is counted from the edge that accepts a descriptor to the edge at which the aggregator can take its verdict with ``vd_tready`` high.
+It is 6 cycles for every request class and 8 for every response class, replays included, while no record bank is contended and no descriptor of the same QP on the other tap comes less than 16 cycles before or after it.
+Contention is a record bank access that meets another, and it delays every younger descriptor of the tap as well.
+
+Descriptors of one QP on the two taps that come less than 16 cycles apart wait for each other (ordering between the taps), and every younger descriptor of the waiting tap waits with them.
+Without bank contention such a race takes a request up to 12 cycles and a response up to 28, which is more than the 9 cycles that the specification allows without contention.
 A request one edge behind an Only of its QP that completes a record takes 12 cycles.
 A response that requests of its QP keep waiting is let through because the request tap is held once the response is 14 cycles old.
-Under bank contention, with ``vd_tready`` high, the verdict of a response can be taken at most 99 cycles after the edge that accepted it.
-This is a coarse bound, derived in the plan (Kenyaite-RAC plan, latency under bank contention) from the bank arbitration, the request tap hold and the waits that order the taps.
+
+Under bank contention, with ``vd_tready`` high, the verdict of a request can be taken at most 59 cycles after the edge that accepted it, and the verdict of a response at most 99 cycles after.
+These are coarse bounds, derived in the plan (Kenyaite-RAC plan, latency under bank contention) from the bank arbitration, the request tap hold and the waits that order the taps.
 
 A tap is ready only while its lane has room for every descriptor in flight, so ``vd_tready`` low never loses a verdict and never stalls a descriptor inside the pipeline.
 Each lane holds 16 verdicts.

@@ -31,7 +31,7 @@ Targets
    * - throughput
      - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under the sustained mixed workload (below)
    * - latency
-     - at most 9 cycles from acceptance to verdict without contention
+     - at most 9 cycles from acceptance to verdict without contention, a record bank access that meets another being the only contention; missed by descriptors of one QP that race across the taps (below)
    * - starting utilization
      - 56%, outline 3:2 wide to tall, fixed at RTL freeze
    * - SLVT share
@@ -47,6 +47,11 @@ A request is a read of at most one MTU (35%), a read of two to four segments (25
 The round's responses come in request order, the first of them 20 or more cycles after the round's last request, and the next round starts 20 or more cycles after the last response.
 A tap with no QP due is offered a descriptor that changes no state (a retried or unknown request, or a positive acknowledge or RNR NAK).
 The same run also measures rounds of single-segment reads only and of atomics only, and eight rounds of atomics and of reads of all 256 QPs in step, and the target holds for the lowest rate of either tap in any of them.
+
+The latency target is missed where descriptors of one QP on the two taps come less than 16 cycles apart.
+The waits that give such a race the outcome of one order (ordering between the taps) take a request up to 12 cycles and a response up to 28 without bank contention, against 9 (derived under latency below).
+Under bank contention the bounds are 59 cycles for a request and 99 for a response (latency under bank contention).
+The specification names no bound there, but both lie above 9.
 
 Clocks and resets
 -----------------
@@ -226,6 +231,18 @@ We count with ``vd_tready`` high, so that no verdict waits in its lane.
 - Such a response has spent 14 cycles, needs at most 9 more to pass its stages and the lane's output register, and stands still for at most 46 more for the banks (two for each of the 23 writes) and 30 for the requests of its QP, so its verdict can be taken at most 99 cycles after its acceptance edge.
 
 The bound is coarse, since it adds waits that overlap. The longest Only latency behind acknowledges on one bank in the bench's ``review`` run is 23 cycles.
+
+A request stands still only while its pipeline stalls on a record write entry or while the request in stage 0, itself or the one ahead of it when it was accepted into the skid entry, waits for responses of its QP.
+
+- A response of its QP cannot leave response stage 0 while the request is in the skid entry or stage 0, so both requests wait only for responses that are in response stages 1 to 6 in the cycle after the request's acceptance edge ``e``.
+  At most six responses are there, and they have left stage 6 by edge ``e + 6`` plus the cycles in which they stand still.
+- Until the request leaves stage 0, at most 18 writes can be performed from cycle ``e`` on: 8 in the holding entries, the acked-value writes of those six responses (no response behind them writes first), and the record writes of the three requests in request stages 1 to 3 and of the request ahead in stage 0.
+  At two cycles of standing still for each write, the six responses have left stage 6 by edge ``e + 42``.
+- The request then leaves stage 0 within two more edges, one for the request ahead of it, and its verdict can be taken 5 edges after that.
+- The request pipeline stalls for at most 2 cycles for each record write issued while the request is in it, its own and those of the four requests ahead of it, which adds at most 10 cycles.
+
+A request's verdict can therefore be taken at most 59 cycles after its acceptance edge.
+This bound is coarse as well, since the stalls and the waits overlap.
 
 Model checking
 --------------
