@@ -18,3 +18,12 @@ bench-assert-bad:
 	    echo "$$case: the bench passed"; wrong=1; continue; fi; \
 	  bash scripts/expect_lines.sh $$case $$out.txt || wrong=1; \
 	done; [ $$wrong -eq 0 ]
+
+# RATES
+# The rates run measures the random-order and one-bank workloads, and sign-off does not run it.
+RATES_DIR ?= build/rates
+
+.PHONY: rates
+
+rates:
+	BENCH_RUNS=+test=rates THREADS=$(THREADS) bash tb/run_bench.sh $(RATES_DIR)

@@ -242,6 +242,8 @@ package rac_tb_pkg;
     end
     if (item.generated)
       gen_accepted(tap, item.data);
+    if (tap == 0 && echo_on)
+      echo_request(item.data);
   endfunction
 
   function void take_verdict(int lane, bit [63:0] got);
@@ -386,6 +388,14 @@ package rac_tb_pkg;
       end
       offer_item[tap] = tap_queue[tap].pop_front();
       offer[tap] = 1;
+      return;
+    end
+    if (tap == 1 && echo_queue.size() > 0) begin
+      if (cycle + 1 >= echo_due[0]) begin
+        offer_item[1] = echo_queue.pop_front();
+        void'(echo_due.pop_front());
+        offer[1] = 1;
+      end
       return;
     end
     if (step_on) begin
@@ -839,6 +849,8 @@ package rac_tb_pkg;
   int        gen_pointer[2];
   longint    gen_filler_count[2];
   longint    gen_rounds;
+  bit        gen_by_due;                 // offer the QP that fell due first, with random gaps of 20 to 27
+  int unsigned gen_tie[256];             // random order of QPs that fell due in the same cycle
 
   function bit gen_eligible(int tap, int qp);
     if (!gen_enabled[qp] || gen_offered[qp] || gen_ready_at[qp] > cycle)
@@ -846,6 +858,26 @@ package rac_tb_pkg;
     if (tap == 0)
       return gen_phase[qp] == 1 || (gen_phase[qp] == 0 && !gen_stop);
     return gen_phase[qp] == 2;
+  endfunction
+
+  function int gen_earliest(int tap);
+    int chosen;
+    chosen = -1;
+    for (int qp = 0; qp < 256; qp++)
+      if (gen_eligible(tap, qp) && (chosen < 0 || gen_ready_at[qp] < gen_ready_at[chosen] ||
+                                    gen_ready_at[qp] == gen_ready_at[chosen] && gen_tie[qp] < gen_tie[chosen]))
+        chosen = qp;
+    return chosen;
+  endfunction
+
+  // The round or its responses can be accepted from the edge that ends the gap
+  function void gen_due_after(int qp);
+    if (gen_by_due) begin
+      gen_ready_at[qp] = cycle + $urandom_range(27, 20) - 1;
+      gen_tie[qp] = $urandom;
+    end else begin
+      gen_ready_at[qp] = cycle + SETTLE_CYCLES;
+    end
   endfunction
 
   function bit gen_idle();
@@ -939,6 +971,8 @@ package rac_tb_pkg;
     int unsigned distance;
     if (tap == 1)
       return response_descriptor(OP_ACK, 8'($urandom_range(255)), 24'($urandom), 0, $urandom_range(1) ? 8'h00 : 8'h20);
+    if (gen_by_due)
+      return request_descriptor(8'h04, 8'($urandom_range(255)), 24'($urandom), 0, 0);
     qp = $urandom_range(255);
     // near the retained records mostly, anywhere in the window now and then
     distance = $urandom_range(3) == 0 ? $urandom_range(PSN_HALF - 1, 1) : $urandom_range(16, 1);
@@ -951,13 +985,18 @@ package rac_tb_pkg;
   function bit gen_next(int tap, output bit [255:0] data);
     int chosen;
     chosen = -1;
-    for (int n = 0; n < 256; n++)
-      if (chosen < 0 && gen_eligible(tap, (gen_pointer[tap] + n) & 255))
-        chosen = (gen_pointer[tap] + n) & 255;
+    if (gen_by_due)
+      chosen = gen_earliest(tap);
+    else
+      for (int n = 0; n < 256; n++)
+        if (chosen < 0 && gen_eligible(tap, (gen_pointer[tap] + n) & 255))
+          chosen = (gen_pointer[tap] + n) & 255;
     if (chosen >= 0) begin
       // Staying on the QP now and then gives back-to-back segments of one read
-      if ($urandom_range(99) >= gen_repeat_percent[tap])
-        gen_pointer[tap] = (chosen + 1) & 255;
+      if (!gen_by_due) begin
+        if ($urandom_range(99) >= gen_repeat_percent[tap])
+          gen_pointer[tap] = (chosen + 1) & 255;
+      end
       // Separate statements, because the simulator may merge an if-else of two assignments into one
       // conditional expression and then call both impure functions
       if (tap == 0)
@@ -984,12 +1023,12 @@ package rac_tb_pkg;
     if (tap == 0) begin
       if (gen_planned[qp] == 0) begin
         gen_phase[qp] = 2;
-        gen_ready_at[qp] = cycle + SETTLE_CYCLES;
+        gen_due_after(qp);
       end
     end else begin
       if (model.outstanding(8'(qp)) == 0 && !gen_in_read[qp]) begin
         gen_phase[qp] = 0;
-        gen_ready_at[qp] = cycle + SETTLE_CYCLES;
+        gen_due_after(qp);
       end else if (gen_round_responses[qp] > 80) begin
         fail($sformatf("generator stuck on QP %0d", qp));
         gen_enabled[qp] = 0;
@@ -1412,6 +1451,8 @@ package rac_tb_pkg;
     foreach (gen_enabled[qp]) begin
       gen_enabled[qp] = model.qp_state[qp].monitored;
       gen_start_psn[qp] = qp % 5 == 0 ? 24'hFFFFF0 + 24'($urandom_range(15)) : 24'($urandom);
+      if (gen_by_due)
+        gen_tie[qp] = $urandom;
     end
     gen_on = 1;
   endtask
@@ -1619,6 +1660,196 @@ package rac_tb_pkg;
         fail($sformatf("%s: tap %0d was not ready in %0d cycles, where no record bank is contended", name, tap,
                        not_ready_edges[tap] - not_ready[tap]));
   endfunction
+
+  // RATES
+  // Random-order and one-bank workloads for make rates, outside the sign-off runs. A window's counts are summed
+  // over its spans, each from a rate_mark to the next rate_add.
+
+  longint  rate_base_accepted[2];
+  longint  rate_base_not_ready[2];
+  longint  rate_base_idle[2];
+  longint  rate_base_fillers[2];
+  realtime rate_base_time;
+  longint  rate_base_cycle;
+  longint  rate_accepted[2];
+  longint  rate_offered[2];
+  longint  rate_idle[2];
+  longint  rate_fillers[2];
+  realtime rate_span;
+  longint  rate_cycles;
+
+  function void rate_clear();
+    rate_accepted = '{0, 0};
+    rate_offered = '{0, 0};
+    rate_idle = '{0, 0};
+    rate_fillers = '{0, 0};
+    rate_span = 0;
+    rate_cycles = 0;
+  endfunction
+
+  function void rate_mark();
+    rate_base_time = $realtime;
+    rate_base_cycle = cycle;
+    rate_base_accepted = accepted_total;
+    rate_base_not_ready = not_ready_edges;
+    rate_base_idle = no_offer_edges;
+    rate_base_fillers = gen_filler_count;
+  endfunction
+
+  function void rate_add();
+    rate_span += $realtime - rate_base_time;
+    rate_cycles += cycle - rate_base_cycle;
+    for (int tap = 0; tap < 2; tap++) begin
+      rate_accepted[tap] += accepted_total[tap] - rate_base_accepted[tap];
+      rate_offered[tap] += accepted_total[tap] - rate_base_accepted[tap] + not_ready_edges[tap] -
+                           rate_base_not_ready[tap];
+      rate_idle[tap] += no_offer_edges[tap] - rate_base_idle[tap];
+      rate_fillers[tap] += gen_filler_count[tap] - rate_base_fillers[tap];
+    end
+  endfunction
+
+  // Taps in the mask must have been offered a descriptor at every edge of the window
+  function void rate_report(string name, string figure, bit [1:0] taps, bit [1:0] always_offered);
+    real per_ns[2];
+    real per_offer[2];
+    for (int tap = 0; tap < 2; tap++) begin
+      per_ns[tap] = rate_span > 0 ? real'(rate_accepted[tap]) / rate_span : 0.0;
+      per_offer[tap] = rate_offered[tap] > 0 ? real'(rate_accepted[tap]) / real'(rate_offered[tap]) : 0.0;
+      if (always_offered[tap] && rate_idle[tap] != 0)
+        fail($sformatf("%s: tap %0d went %0d cycles without an offer", name, tap, rate_idle[tap]));
+      if (taps[tap] && rate_accepted[tap] == 0)
+        fail($sformatf("%s: tap %0d accepted nothing in the window", name, tap));
+    end
+    $display("window %s: %0d cycles, requests %0.4f/ns, responses %0.4f/ns, accepted per offered cycle %0.4f/%0.4f, fillers %0d/%0d",
+             name, rate_cycles, per_ns[0], per_ns[1], per_offer[0], per_offer[1], rate_fillers[0], rate_fillers[1]);
+    for (int tap = 0; tap < 2; tap++)
+      if (taps[tap]) begin
+        string label;
+        label = tap == 0 ? "request" : "response";
+        $display("RATE %s_%s_gdps %0.4f", figure, label, per_ns[tap]);
+        $display("RATE %s_%s_per_offer %0.4f", figure, label, per_offer[tap]);
+      end
+  endfunction
+
+  // Generator rounds on all 256 QPs, each tap serving the QPs in the order in which they fell due
+  task rates_random(input mix_e mix, input string name, input string figure);
+    setup_many(0, 256);
+    gen_by_due = 1;
+    start_generator(mix);
+    cycles(2000);
+    rate_clear();
+    rate_mark();
+    cycles(8000);
+    rate_add();
+    rate_report(name, figure, 2'b11, 2'b11);
+    stop_generator();
+    gen_by_due = 0;
+  endtask
+
+  // QPs of offset 0 start at slot 0 after their setup, so every access of a round lands on one bank
+  task bank_qps(output bit [7:0] qps[$]);
+    qps.delete();
+    for (int qp = 0; qp < 256; qp++)
+      if (bank_hash(8'(qp)) == 0)
+        qps.push_back(8'(qp));
+    setup_list(qps, 1);
+  endtask
+
+  // Each accepted request gets the response that completes it, due echo_delay edges later, in request order
+  bit        echo_on;
+  int        echo_delay;
+  tap_item_t echo_queue[$];
+  longint    echo_due[$];
+
+  function void echo_request(bit [255:0] data);
+    bit [255:0] answer;
+    if (data[7:0] == OP_READ)
+      answer = response_descriptor(OP_ONLY, data[15:8], data[39:16], 16'(data[95:64]));
+    else
+      answer = response_descriptor(OP_ATOMIC_ACK, data[15:8], data[39:16], 0, 0, {$urandom, $urandom});
+    echo_queue.push_back('{data: answer, idle: 0, want: RS_OK, generated: 0, ambiguous: 0});
+    echo_due.push_back(cycle + echo_delay);
+  endfunction
+
+  task bank_round(input bit [7:0] qps[$], input int round, input bit atomic);
+    bit [7:0] opcode;
+    opcode = !atomic ? OP_READ : round % 2 ? OP_FETCH_ADD : OP_CMP_SWAP;
+    foreach (qps[k])
+      request(opcode, qps[k], 24'(4096 * qps[k] + round), RQ_OK, 0, 100);
+  endtask
+
+  // Six rounds of requests back to back, each answered 24 edges after its acceptance. The window runs from the
+  // start of round 1 to the end of round 4, while both taps are loaded.
+  task rates_in_step(input bit atomic, input string name, input string figure);
+    bit [7:0] qps[$];
+    longint   first;
+    longint   start;
+
+    bank_qps(qps);
+    echo_delay = 24;
+    echo_on = 1;
+    first = accepted_total[0];
+    for (int round = 0; round < 6; round++)
+      bank_round(qps, round, atomic);
+    while (accepted_total[0] < first + qps.size())
+      @(tick);
+    rate_clear();
+    rate_mark();
+    while (accepted_total[0] < first + 5 * qps.size())
+      @(tick);
+    rate_add();
+    rate_report(name, figure, 2'b11, 2'b01);
+    start = cycle;
+    while ((tap_queue[0].size() > 0 || offer[0] || echo_queue.size() > 0) && cycle - start < 20000)
+      @(tick);
+    if (echo_queue.size() > 0)
+      fail($sformatf("%s: %0d responses were never offered", name, echo_queue.size()));
+    echo_queue.delete();
+    echo_due.delete();
+    echo_on = 0;
+    settle();
+  endtask
+
+  // Each round's requests are accepted and judged before its responses run back to back, with the request
+  // tap idle, so that no record write meets the head reads
+  task rates_quiet(input bit atomic, input string name, input string figure);
+    bit [7:0] qps[$];
+
+    bank_qps(qps);
+    rate_clear();
+    for (int round = 0; round < 6; round++) begin
+      longint target;
+      bank_round(qps, round, atomic);
+      settle();
+      foreach (qps[k])
+        if (atomic)
+          response(OP_ATOMIC_ACK, qps[k], 24'(4096 * qps[k] + round), RS_OK, 0, {$urandom, $urandom});
+        else
+          response(OP_ONLY, qps[k], 24'(4096 * qps[k] + round), RS_OK, 100);
+      target = accepted_total[1] + qps.size();
+
+      // The first response is on the tap after the next edge
+      @(tick);
+      rate_mark();
+      while (accepted_total[1] < target)
+        @(tick);
+      rate_add();
+      settle();
+    end
+    rate_report(name, figure, 2'b10, 2'b10);
+  endtask
+
+  task run_rates();
+    rates_random(MIX_MIXED, "random order, mixed", "random_mixed");
+    rates_random(MIX_ONLY, "random order, single-segment reads", "random_single");
+    rates_random(MIX_ATOMIC, "random order, atomics", "random_atomic");
+    rates_in_step(0, "one bank in step, reads", "bank_step_reads");
+    rates_in_step(1, "one bank in step, atomics", "bank_step_atomics");
+    rates_quiet(0, "one bank, requests apart, reads", "bank_quiet_reads");
+    rates_quiet(1, "one bank, requests apart, atomics", "bank_quiet_atomics");
+    check_counters("after the rates");
+    check_log("after the rates", 1);
+  endtask
 
   // REQUEST CHECKS
   task request_classes();
@@ -4862,6 +5093,7 @@ package rac_tb_pkg;
         run_review();
         run_races();
       end
+      "rates":        run_rates();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

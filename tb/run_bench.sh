@@ -24,8 +24,10 @@ done
 verilator --version | sed 's/^/BENCH-ASSERT /'
 
 # FILES AND RUNS FROM design.json
+# BENCH_RUNS, one plusargs line a run, replaces the runs of design.json.
 python3 - "$out" > "$out/design.log" 2>&1 <<'PYTHON' || cannot_run "design.json has no usable bench (see $out/design.log)"
 import json
+import os
 import sys
 
 out = sys.argv[1]
@@ -47,8 +49,9 @@ with open(f"{out}/options.txt", "w") as listing:
         for define in defines or []:
             listing.write(f"-D{define}\n")
 period = design["clocks"][0]["period_ns"]
+runs = [line.strip() for line in os.environ.get("BENCH_RUNS", "").splitlines() if line.strip()]
 with open(f"{out}/runs.txt", "w") as listing:
-    for plusargs in bench["plusargs"]:
+    for plusargs in runs or bench["plusargs"]:
         listing.write(f"{plusargs} +period_ns={period}\n")
 PYTHON
 
