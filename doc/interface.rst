@@ -449,7 +449,10 @@ Throughput, latency and back-pressure
 Each tap accepts one descriptor per cycle while its lane has room and no record bank is contended.
 A request's record write or a response's record read that meets another access to the same bank waits one cycle, and the tap concerned may then drop ``tready`` for a cycle.
 Such waits add up when several accesses queue on one bank, so a tap can stay not ready for several cycles in a row (the plan bounds each wait, and the waits of one response add up), and every younger descriptor of that tap is delayed as long.
-Traffic whose accesses all fall on one bank (QPs of one offset moving in step) runs at about 0.45 G/s on the response tap when it is all atomics, and at about 0.96 G/s when it is all single-segment reads.
+Traffic whose accesses all fall on one bank runs slower.
+With the 64 QPs of one offset moving in step, single-segment reads whose Onlys follow them by 24 cycles run at about 0.69 G/s on the request tap and 0.68 G/s on the response tap, because the head reads of the Onlys meet the record writes of the same round on their bank.
+The same traffic of atomics runs at about 0.44 G/s on the response tap.
+Onlys on one bank that meet no record write run at the full 1.1 G/s, and Atomic Acknowledges at about 0.47 G/s, since each of them both reads its record and writes the acked value on that bank.
 
 The latency is counted from the edge that accepts a descriptor to the edge at which the aggregator can take its verdict with ``vd_tready`` high.
 It is 6 cycles for every request class and 8 for every response class, replays included, while no record bank is contended and no descriptor of the same QP on the other tap comes less than 16 cycles before or after it.

@@ -44,9 +44,15 @@ Targets
 The sustained mixed workload is the bench's ``workload`` run, which offers both taps a descriptor every cycle.
 All 256 QPs are set up with random MTUs, and each QP runs rounds of one to four requests.
 A request is a read of at most one MTU (35%), a read of two to four segments (25%), a compare and swap (20%) or a fetch and add (20%).
-The round's responses come in request order, the first of them 20 or more cycles after the round's last request, and the next round starts 20 or more cycles after the last response.
+A round's responses come in request order and fall due 20 cycles after the round's last request is accepted, and the next round falls due 20 cycles after the last response.
+Each tap takes the QPs that are due in turn by QP number, and stays on the same QP for its next descriptor 30% of the time on the request tap and 75% on the response tap.
 A tap with no QP due is offered a descriptor that changes no state (a retried or unknown request, or a positive acknowledge or RNR NAK).
-The same run also measures rounds of single-segment reads only and of atomics only, and eight rounds of atomics and of reads of all 256 QPs in step, and the target holds for the lowest rate of either tap in any of them.
+The run measures 4,000 cycles of the mix after 300 cycles, and 1,500 cycles each of single-segment reads only and of atomics only after 200 cycles of each.
+It also measures eight rounds of atomics and of reads of all 256 QPs in step, and the target holds for the lowest rate of either tap in any of these windows.
+
+The target holds for the run's own order only.
+The rates depend on the order in which a tap takes the QPs that are due, and the bench's ``rates`` run (run rates-1) takes them in the order in which they fell due, at random among those due in the same cycle, with gaps of 20 to 27 cycles and windows of 8,000 cycles after 2,000.
+Its response tap runs at 0.788 G/s in the mix and 0.823 G/s with single-segment reads only, but at 0.535 G/s with atomics only, below the target, while its request tap runs at 1.03 to 1.09 G/s.
 
 The latency target is missed where descriptors of one QP on the two taps come less than 16 cycles apart.
 The waits that give such a race the outcome of one order (ordering between the taps) take a request up to 12 cycles and a response up to 28 without bank contention, against 9 (derived under latency below).
