@@ -31,7 +31,7 @@ Targets
    * - throughput
      - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under the sustained mixed workload (below)
    * - latency
-     - at most 9 cycles from acceptance to verdict without contention, a record bank access that meets another being the only contention; missed by descriptors of one QP that race across the taps (below)
+     - at most 9 cycles from acceptance to verdict without contention, a record bank access that meets another being the only contention; missed by descriptors of one QP that race across the taps, 12 cycles for a request and 28 for a response without bank contention, and 59 for a request under bank contention (below)
    * - starting utilization
      - 56%, outline 3:2 wide to tall, fixed at RTL freeze
    * - SLVT share
@@ -54,10 +54,8 @@ The target holds for the run's own order only.
 The rates depend on the order in which a tap takes the QPs that are due, and the bench's ``rates`` run (run rates-1) takes them in the order in which they fell due, at random among those due in the same cycle, with gaps of 20 to 27 cycles and windows of 8,000 cycles after 2,000.
 Its response tap runs at 0.788 G/s in the mix and 0.823 G/s with single-segment reads only, but at 0.535 G/s with atomics only, below the target, while its request tap runs at 1.03 to 1.09 G/s.
 
-The latency target is missed where descriptors of one QP on the two taps come less than 16 cycles apart.
-The waits that give such a race the outcome of one order (ordering between the taps) take a request up to 12 cycles and a response up to 28 without bank contention, against 9 (derived under latency below).
-Under bank contention the bounds are 59 cycles for a request and 99 for a response (latency under bank contention).
-The specification names no bound there, but both lie above 9.
+The latency target is missed where descriptors of one QP on the two taps come less than 16 cycles apart, because the waits that give such a race the outcome of one order (ordering between the taps) delay both taps.
+The bounds are derived under latency and latency under bank contention below.
 
 Clocks and resets
 -----------------
