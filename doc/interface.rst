@@ -455,7 +455,7 @@ The same traffic of atomics runs at about 0.44 G/s on the response tap.
 Onlys on one bank that meet no record write run at the full 1.1 G/s, and Atomic Acknowledges at about 0.47 G/s, since each of them both reads its record and writes the acked value on that bank.
 
 The latency is counted from the edge that accepts a descriptor to the edge at which the aggregator can take its verdict with ``vd_tready`` high.
-It is 6 cycles for every request class and 8 for every response class, replays included, while no record bank is contended and no descriptor of the same QP on the other tap comes less than 16 cycles before or after it.
+It is 6 cycles for every request class and 8 for every response class, replays included, while no record bank is contended and no descriptor of the tap waits for the other tap (below).
 Contention is a record bank access that meets another, and it delays every younger descriptor of the tap as well.
 
 Descriptors of one QP on the two taps that come less than 16 cycles apart wait for each other (ordering between the taps), and every younger descriptor of the waiting tap waits with them.
