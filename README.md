@@ -112,6 +112,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `bash .ci/run` | the test command that CI runs: `make ci` |
 | `make ci` | in lanes side by side (about 16 to 19 minutes from a clean checkout): lock, design, bench, coverage and mutants through `signoff`, the bench with assertions, the four-state reset check on the RTL and on the synthesized netlist; synthesis and the flow through placement, the early sign-off runs of the frozen design and of the ECO (updated kit) on the placed database, the layout, banned-cell and scan shift checks; each check with its failing inputs |
 | `make bench`, `bench-assert` | the testbench through `signoff`, and the same runs built with Verilator `--assert` |
+| `make rates` | the testbench's `rates` run alone, outside sign-off and CI: tap rates with the QPs in random order and on one bank (about 15 s, `runs/rates-1.rst`) |
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the shift-mode and functional repairs and the route of the nets that they changed; `finish` first runs a second functional repair with the route of its changed nets, then the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`; `ECO_CHAIN=reroute` takes the chain that adds cells and routes again) |
