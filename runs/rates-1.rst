@@ -100,3 +100,92 @@ Not measured
 - RTL only, with no netlist and no ``vd_tready`` back-pressure.
 - No multi-segment reads and no mix of reads and atomics on one bank, and no one-bank traffic at offsets other than 0.
 - The request tap in the requests-apart workload, which is idle while the responses are measured.
+
+Latency search
+--------------
+
+We then added a random search for long latencies under bank contention to the run, with races of one QP across the taps.
+It was run on commit 69c5573 with the change to the bench not yet committed.
+The search comes after the seven workloads and draws its random numbers only after them, so their window and ``RATE`` lines above did not change.
+``make rates`` took 20 s, of which 17 s was the build, and the run 2 s for 182 us of simulated time.
+
+All 256 QPs are set up afresh with MTU code 1, and 1,024 trials follow with ``vd_tready`` high.
+Each trial takes the record bank on which the most idle QPs write their next record, and offers:
+
+- 3 to 8 atomics and 1 or 2 closing requests (an atomic, a read of one segment, or a read of two or three segments), all recorded on that bank before the trial.
+  Their Atomic Acknowledges, Onlys, or First, Middle and Last are offered one or two edges apart, the atomics in random order and the closing ones last.
+- New requests of the same QPs, one or two for each closing QP and one for one atomic in four.
+  Each is planned up to six edges ahead of its QP's last response, or offered 1 to 5 edges after that response was accepted, ahead of the requests still queued.
+- For one in three of those requests, its Only or Atomic Acknowledge, offered 1 to 5 edges after both the request and the QP's previous response were accepted.
+- For one closing QP in four, 4 to 16 retries of its head PSN, one or two edges apart, which keep its response waiting in stage 0 until the request tap hold.
+- 4 to 14 reads of other QPs that write the same bank, 1 to 3 edges apart, from 13 edges before to 4 edges after the first response.
+
+No QP has more than three records outstanding in either order of a race, and no request is fenced, so each verdict is the same in both orders.
+The reference model therefore judges every verdict as in the other runs, and the run ends with the counters and the log checked.
+The records left open are completed after each trial, so that its QPs are idle again.
+The spacing comes from a seed of the search's own, so the trials do not depend on the bench seed.
+The search accepted about 23,800 requests and 20,700 responses, including those recorded ahead of the trials and the completions after them.
+
+The latency is counted from the edge that accepted a descriptor to the edge at which its verdict was taken.
+Only the descriptors offered in a trial's race are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - longest latency (cycles)
+     - bound (cycles)
+     - descriptor
+   * - request
+     - 19
+     - 59
+     - read of QP 8 at PSN 0x00000f, trial 85, bank 3
+   * - response
+     - 29
+     - 99
+     - Atomic Acknowledge of QP 170 at PSN 0x000068, trial 1001, bank 3
+
+.. code-block:: text
+
+   [199420] latency search: 1024 trials, 252/259/257/256 on banks 0 to 3
+   RATE longest_request_latency 19
+   RATE longest_response_latency 29
+   verdicts: 54172 requests, 43354 responses, largest latency 29 cycles, ring answers 1318, forwarded 0
+   BENCH PASS
+
+The bounds are those of the interface (Kenyaite-RAC interface, Throughput, latency and back-pressure), derived in the plan (Kenyaite-RAC plan, Latency under bank contention).
+The bench holds them as ``REQUEST_CONTENDED_LIMIT`` and ``RESPONSE_CONTENDED_LIMIT`` and calls ``fail()`` for any descriptor of the search above them.
+Both longest latencies lie far below the bounds, which add waits that overlap.
+A request offered right after its QP's response is accepted mostly finds that response still in stage 0, held by the bank waits of the acknowledges ahead of it, and the response then waits for the request instead.
+The request waits long only when it arrives just after the response has left stage 0.
+
+To see each check fail, we lowered one limit at a time below the longest latency found, rebuilt and ran ``make rates``, and then restored the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit lowered
+     - result
+   * - ``REQUEST_CONTENDED_LIMIT`` to 18
+     - FAIL, four requests of 19 cycles
+   * - ``RESPONSE_CONTENDED_LIMIT`` to 28
+     - FAIL, the response of 29 cycles
+
+.. code-block:: text
+
+   BENCH FAIL rates: cycle 69487 (63163.228 ns): latency search, trial 85 on bank 3, request op 0x0c qp 8 psn 0x00000f fence 0 length 162: 19 cycles, more than 18
+   BENCH FAIL rates: 4 errors
+
+   BENCH FAIL rates: cycle 196303 (178438.972 ns): latency search, trial 1001 on bank 3, response op 0x12 qp 170 psn 0x000068 syndrome 0x2c payload 40753 original 0x2db4455946b5d0b5: 29 cycles, more than 28
+   BENCH FAIL rates: 1 errors
+
+We built the bench with the sign-off runs before and after the change.
+All 12 runs pass both times, and the ``workload``, ``burst`` and ``latency`` runs print the same lines (``FIGURE line_gdps 0.6835``, ``FIGURE peak_gdps 1.1001``, ``FIGURE latency_cycles 8`` and their window lines).
+The logs of the 12 runs differ only in the source line of ``$finish`` and in wall time.
+
+Not checked by the search:
+
+- One seed of the search and one bench seed.
+- Races without contention, since every trial contends on its bank on purpose, so the bounds of 12 and 28 cycles for such races are left to the ``race_latency`` case of the ``review`` run.
+- Fences, overflows, NAKs, replays and QP setups, and ``vd_tready`` low.
+- RTL only, with no netlist.

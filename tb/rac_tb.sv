@@ -48,6 +48,17 @@ package rac_tb_pkg;
     int         latency;
   } traced_t;
 
+  typedef struct {
+    int         tap;
+    bit [255:0] data;
+    int         want;
+    int         at;          // planned edge from the start of a trial, or edges after the items it follows
+    int         after;       // item whose acceptance it follows, -1 for none
+    int         also;        // a second such item
+    bit         pushed;
+    longint     accepted;    // edge that accepted it, -1 before
+  } search_item_t;
+
   typedef enum int {MIX_MIXED, MIX_ONLY, MIX_ATOMIC} mix_e;
 
   localparam int SETTLE_CYCLES = 20;         // spacing that orders the two taps
@@ -55,6 +66,8 @@ package rac_tb_pkg;
   localparam int SETUP_HOLD_LIMIT = 19;      // longest setup hold without bank contention
   localparam int REQUEST_RACE_LIMIT = 12;    // latency of a request racing its QP, no bank contended
   localparam int RESPONSE_RACE_LIMIT = 28;   // the same for a response
+  localparam int REQUEST_CONTENDED_LIMIT = 59;   // latency of a request under bank contention, vd_tready high
+  localparam int RESPONSE_CONTENDED_LIMIT = 99;  // the same for a response
   localparam int RING_WINDOW = 3;            // ring requests in flight, below the node's four-entry FIFO
 
   localparam bit [1:0] RING_OK = 2'd0;
@@ -1839,6 +1852,319 @@ package rac_tb_pkg;
     rate_report(name, figure, 2'b10, 2'b10);
   endtask
 
+  // LATENCY SEARCH
+  // A few QPs whose head records share one bank race requests of their own against their responses, while reads
+  // of other QPs write that bank and vd_tready stays high. No QP has more than three records outstanding in either
+  // order of a race, so each verdict is the same in both orders and the model judges it as in the other runs. Each
+  // trial drains its QPs, which leaves them free for later trials. The counts come from a seed of the search's own.
+  int           search_seed;
+  int           search_cursor;
+  bit           search_taken[256];
+  int           search_longest[2];
+  string        search_longest_text[2];
+  search_item_t search_items[$];
+  bit [255:0]   search_drain[$];
+
+  function int search_draw(int low, int high);
+    return $dist_uniform(search_seed, low, high);
+  endfunction
+
+  // Trials move QPs on to the following banks, so each trial takes the bank with the most drained QPs
+  function int search_bank();
+    int count[4];
+    int bank;
+    count = '{0, 0, 0, 0};
+    for (int qp = 0; qp < 256; qp++)
+      if (model.outstanding(8'(qp)) == 0)
+        count[(int'(model.qp_state[qp].issue[1:0]) + bank_hash(8'(qp))) % 4]++;
+    bank = 0;
+    for (int k = 1; k < 4; k++)
+      if (count[k] > count[bank])
+        bank = k;
+    return bank;
+  endfunction
+
+  // A drained QP, not yet used in this trial, whose next record lands on the bank
+  function bit [7:0] search_qp(int bank);
+    for (int k = 0; k < 256; k++) begin
+      bit [7:0] qp;
+      qp = 8'(search_cursor + k);
+      if (!search_taken[qp] && model.outstanding(qp) == 0 &&
+          (int'(model.qp_state[qp].issue[1:0]) + bank_hash(qp)) % 4 == bank) begin
+        search_taken[qp] = 1;
+        search_cursor = int'(qp) + 1;
+        return qp;
+      end
+    end
+    fail($sformatf("latency search: no drained QP is left for bank %0d", bank));
+    return 0;
+  endfunction
+
+  function int search_add(int tap, bit [255:0] data, int at, int after = -1, int also = -1, int want = 0);
+    search_items.push_back('{tap: tap, data: data, want: want, at: at, after: after, also: also, pushed: 0,
+                             accepted: -1});
+    return search_items.size() - 1;
+  endfunction
+
+  function bit [255:0] search_answer(bit [255:0] request_data);
+    if (request_data[7:0] == OP_READ)
+      return response_descriptor(OP_ONLY, request_data[15:8], request_data[39:16], 16'(request_data[95:64]));
+    return response_descriptor(OP_ATOMIC_ACK, request_data[15:8], request_data[39:16], 0, 0, {$urandom, $urandom});
+  endfunction
+
+  task search_trial(input int trial, input int bank);
+    bit [7:0]  racers[$];
+    int        segments[$];   // 0 for an atomic, else the segments of the read
+    bit [31:0] lengths[$];
+    bit [23:0] heads[$];
+    int        order[$];
+    int        acks;
+    int        racer_count;
+    int        at;
+    int        first_at;
+    int        lowest;
+    longint    seen[2];
+    longint    start;
+    bit        waiting;
+
+    foreach (search_taken[qp])
+      search_taken[qp] = 0;
+    search_items.delete();
+    search_drain.delete();
+
+    // HEAD RECORDS
+    // Atomics come first, and the last one or two racers close the run with an Atomic Acknowledge, an Only, or
+    // the segments of a read.
+    acks = search_draw(3, 8);
+    racer_count = acks + search_draw(1, 2);
+    for (int k = 0; k < racer_count; k++) begin
+      bit [7:0] qp;
+      int       kind;
+      qp = search_qp(bank);
+      kind = k < acks ? 0 : search_draw(0, 5);
+      kind = kind < 2 ? 0 : kind < 5 ? 1 : search_draw(2, 3);
+      racers.push_back(qp);
+      segments.push_back(kind);
+      heads.push_back(model.qp_state[qp].next_psn);
+      if (kind == 0) begin
+        lengths.push_back(0);
+        request(search_draw(0, 1) ? OP_FETCH_ADD : OP_CMP_SWAP, qp, heads[k], RQ_OK);
+      end else begin
+        lengths.push_back(32'(256 * (kind - 1) + search_draw(1, 256)));
+        request(OP_READ, qp, heads[k], RQ_OK, 0, lengths[k]);
+      end
+      order.push_back(k);
+    end
+    settle();
+
+    // Atomics in random order
+    for (int k = acks - 1; k > 0; k--) begin
+      int other;
+      int kept;
+      other = search_draw(0, k);
+      kept = order[k];
+      order[k] = order[other];
+      order[other] = kept;
+    end
+
+    // RACE PLAN
+    // Head responses and the reads that write the bank have planned edges. A racing request either has one too,
+    // up to six edges ahead of its QP's head response, or follows that response's acceptance. A response to a
+    // racing request follows both the request and the QP's response before it.
+    at = search_draw(0, 13);
+    first_at = at;
+    lowest = at;
+    foreach (order[n]) begin
+      int        r;
+      int        head;
+      int        previous;
+      int        answered;
+      bit        drained;
+      bit [7:0]  qp;
+      bit [23:0] psn;
+
+      r = order[n];
+      qp = racers[r];
+      if (segments[r] == 0) begin
+        head = search_add(1, response_descriptor(OP_ATOMIC_ACK, qp, heads[r], 0, 0, {$urandom, $urandom}), at);
+      end else if (segments[r] == 1) begin
+        head = search_add(1, response_descriptor(OP_ONLY, qp, heads[r], 16'(lengths[r])), at);
+      end else begin
+        for (int s = 0; s < segments[r]; s++) begin
+          bit [7:0]  opcode;
+          bit [15:0] payload;
+          opcode = s == 0 ? OP_FIRST : s == segments[r] - 1 ? OP_LAST : OP_MIDDLE;
+          payload = s == segments[r] - 1 ? 16'(lengths[r] - 256 * (segments[r] - 1)) : 16'd256;
+          head = search_add(1, response_descriptor(opcode, qp, psn_add(heads[r], s), payload), at);
+          if (s < segments[r] - 1)
+            at += search_draw(1, 2);
+        end
+      end
+
+      // Requests of the same QP, the second one behind the first. Every closing racer has one.
+      psn = model.qp_state[qp].next_psn;
+      previous = -1;
+      answered = head;
+      drained = 0;
+      for (int c = n < acks && search_draw(0, 3) > 0 ? 0 : search_draw(0, 2) == 0 ? 2 : 1; c > 0; c--) begin
+        bit [255:0] data;
+        int         racing;
+        if (search_draw(0, 1))
+          data = request_descriptor(OP_READ, qp, psn, 0, 32'(search_draw(1, 256)), 0, 0);
+        else
+          data = request_descriptor(search_draw(0, 1) ? OP_FETCH_ADD : OP_CMP_SWAP, qp, psn, 0, 0,
+                                    {$urandom, $urandom}, {$urandom, $urandom});
+        if (previous >= 0) begin
+          racing = search_add(0, data, search_draw(0, 6), previous);
+        end else if (search_draw(0, 1)) begin
+          racing = search_add(0, data, at + search_draw(-6, 0));
+          if (search_items[racing].at < lowest)
+            lowest = search_items[racing].at;
+        end else begin
+          racing = search_add(0, data, search_draw(0, 4), head);
+        end
+        if (!drained && search_draw(0, 2) == 0) begin
+          answered = search_add(1, search_answer(data), search_draw(0, 4), racing, answered);
+        end else begin
+          search_drain.push_back(search_answer(data));
+          drained = 1;
+        end
+        previous = racing;
+        psn = psn_add(psn, 1);
+      end
+      // Retries of the head's PSN keep a closing response waiting in stage 0, up to the request tap hold
+      if (n >= acks && search_draw(0, 3) == 0) begin
+        int retry_at;
+        retry_at = at + search_draw(-4, 4);
+        for (int k = search_draw(4, 16); k > 0; k--) begin
+          void'(search_add(0, request_descriptor(OP_READ, qp, heads[r], 0, lengths[r], 0, 0), retry_at, -1, -1,
+                           RQ_RETRY));
+          if (retry_at < lowest)
+            lowest = retry_at;
+          retry_at += search_draw(1, 2);
+        end
+      end
+      at += search_draw(1, 2);
+    end
+
+    // Reads of other QPs that write the bank
+    at = first_at + search_draw(-13, 4);
+    for (int k = search_draw(4, 14); k > 0; k--) begin
+      bit [7:0]   qp;
+      bit [255:0] data;
+      qp = search_qp(bank);
+      data = request_descriptor(OP_READ, qp, model.qp_state[qp].next_psn, 0, 10, 0, 0);
+      void'(search_add(0, data, at));
+      if (at < lowest)
+        lowest = at;
+      search_drain.push_back(search_answer(data));
+      at += search_draw(1, 3);
+    end
+
+    foreach (search_items[k])
+      if (search_items[k].after < 0)
+        search_items[k].at -= lowest;
+
+    // RACE
+    // An item is pushed once it is due, and a tap offers it from the next edge on. Items due together keep the
+    // order of the plan, except that a request due on a response goes ahead of the requests still queued.
+    trace_start();
+    start = cycle;
+    seen = accepted_total;
+    do begin
+      waiting = 0;
+      for (int tap = 0; tap < 2; tap++)
+        if (accepted_total[tap] != seen[tap]) begin
+          seen[tap] = accepted_total[tap];
+          foreach (search_items[k])
+            if (search_items[k].tap == tap && search_items[k].pushed && search_items[k].accepted < 0 &&
+                search_items[k].data == expect_queue[tap][$].descriptor)
+              search_items[k].accepted = cycle;
+        end
+      foreach (search_items[k]) begin
+        bit     due;
+        longint from;
+        if (search_items[k].pushed)
+          continue;
+        due = 1;
+        from = start;
+        for (int d = 0; d < 2; d++) begin
+          int other;
+          other = d == 0 ? search_items[k].after : search_items[k].also;
+          if (other >= 0 && search_items[other].accepted < 0)
+            due = 0;
+          else if (other >= 0 && search_items[other].accepted > from)
+            from = search_items[other].accepted;
+        end
+        if (due && cycle >= from + search_items[k].at) begin
+          tap_item_t item;
+          search_items[k].data = with_noise(search_items[k].tap, search_items[k].data);
+          search_items[k].pushed = 1;
+          item = '{data: search_items[k].data, idle: 0, want: search_items[k].want, generated: 0, ambiguous: 0};
+          if (search_items[k].tap == 0 && search_items[k].after >= 0)
+            tap_queue[0].push_front(item);
+          else
+            tap_queue[search_items[k].tap].push_back(item);
+        end else begin
+          waiting = 1;
+        end
+      end
+      if (waiting && cycle - start > 5000) begin
+        fail($sformatf("latency search, trial %0d: a descriptor was never due", trial));
+        waiting = 0;
+      end
+      if (waiting)
+        @(tick);
+    end while (waiting);
+    settle();
+    trace_on = 0;
+
+    foreach (traced[k]) begin
+      int    limit;
+      int    tap;
+      string text;
+      tap = traced[k].tap;
+      limit = tap == 0 ? REQUEST_CONTENDED_LIMIT : RESPONSE_CONTENDED_LIMIT;
+      text = $sformatf("trial %0d on bank %0d, %s: %0d cycles", trial, bank,
+                       descriptor_text(tap, traced[k].descriptor), traced[k].latency);
+      if (traced[k].latency > limit)
+        fail($sformatf("latency search, %s, more than %0d", text, limit));
+      if (traced[k].latency > search_longest[tap]) begin
+        search_longest[tap] = traced[k].latency;
+        search_longest_text[tap] = text;
+      end
+    end
+
+    // DRAIN
+    foreach (search_drain[k])
+      push(1, search_drain[k], RS_OK);
+    settle();
+  endtask
+
+  task latency_search();
+    int trials;
+    int per_bank[4];
+    trials = 1024;
+    per_bank = '{0, 0, 0, 0};
+    vd_ready_percent = 100;
+    setup_many(0, 256, 1);
+    search_seed = 1;
+    search_cursor = 0;
+    search_longest = '{0, 0};
+    for (int trial = 0; trial < trials; trial++) begin
+      int bank;
+      bank = search_bank();
+      per_bank[bank]++;
+      search_trial(trial, bank);
+    end
+    note($sformatf("latency search: %0d trials, %0d/%0d/%0d/%0d on banks 0 to 3", trials, per_bank[0], per_bank[1],
+                   per_bank[2], per_bank[3]));
+    note($sformatf("latency search: longest request %s", search_longest_text[0]));
+    note($sformatf("latency search: longest response %s", search_longest_text[1]));
+    $display("RATE longest_request_latency %0d", search_longest[0]);
+    $display("RATE longest_response_latency %0d", search_longest[1]);
+  endtask
+
   task run_rates();
     rates_random(MIX_MIXED, "random order, mixed", "random_mixed");
     rates_random(MIX_ONLY, "random order, single-segment reads", "random_single");
@@ -1847,6 +2173,7 @@ package rac_tb_pkg;
     rates_in_step(1, "one bank in step, atomics", "bank_step_atomics");
     rates_quiet(0, "one bank, requests apart, reads", "bank_quiet_reads");
     rates_quiet(1, "one bank, requests apart, atomics", "bank_quiet_atomics");
+    latency_search();
     check_counters("after the rates");
     check_log("after the rates", 1);
   endtask
