@@ -138,7 +138,7 @@ Only the descriptors offered in a trial's race are counted.
      - descriptor
    * - request
      - 19
-     - 59
+     - 63
      - read of QP 8 at PSN 0x00000f, trial 85, bank 3
    * - response
      - 29
@@ -186,6 +186,6 @@ The logs of the 12 runs differ only in the source line of ``$finish`` and in wal
 Not checked by the search:
 
 - One seed of the search and one bench seed.
-- Races without contention, since every trial contends on its bank on purpose, so the bounds of 12 and 28 cycles for such races are left to the ``race_latency`` case of the ``review`` run.
+- Races without contention, since every trial contends on its bank on purpose, so the bounds of 12 and 33 cycles for such races are left to the ``race_latency`` case of the ``review`` run.
 - Fences, overflows, NAKs, replays and QP setups, and ``vd_tready`` low.
 - RTL only, with no netlist.

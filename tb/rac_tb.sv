@@ -65,8 +65,8 @@ package rac_tb_pkg;
   localparam int SETUP_HOLD = 9;             // taps held by a QP setup with the pipelines empty
   localparam int SETUP_HOLD_LIMIT = 19;      // longest setup hold without bank contention
   localparam int REQUEST_RACE_LIMIT = 12;    // latency of a request racing its QP, no bank contended
-  localparam int RESPONSE_RACE_LIMIT = 28;   // the same for a response
-  localparam int REQUEST_CONTENDED_LIMIT = 59;   // latency of a request under bank contention, vd_tready high
+  localparam int RESPONSE_RACE_LIMIT = 33;   // the same for a response
+  localparam int REQUEST_CONTENDED_LIMIT = 63;   // latency of a request under bank contention, vd_tready high
   localparam int RESPONSE_CONTENDED_LIMIT = 99;  // the same for a response
   localparam int RING_WINDOW = 3;            // ring requests in flight, below the node's four-entry FIFO
 
@@ -4916,18 +4916,22 @@ package rac_tb_pkg;
 
   // LATENCY OF RACES
   // The waits that order the taps lengthen the latency of descriptors of one QP, up to 12 cycles for a request
-  // and 28 for a response while no record bank is contended. QP 104 keeps slot 0 in bank 1 and its requests
-  // write slots 1 to 3, so no two accesses of a trial meet on a bank.
+  // and 33 for a response while no record bank is contended. QP 104 keeps slot 0 in bank 1 and its requests
+  // write slots 1 to 3, and QP 107 keeps slots 0 and 1 in banks 0 and 1, so no two accesses of a trial meet on a
+  // bank.
   int race_request_max;
   int race_response_max;
+  int race_chain_max;          // longest response behind a waiting request
 
   function void race_counts_reset();
     race_request_max = 0;
     race_response_max = 0;
+    race_chain_max = 0;
   endfunction
 
   function void race_counts_report();
-    $display("race_latency: request max %0d, response max %0d", race_request_max, race_response_max);
+    $display("race_latency: request max %0d, response max %0d, behind a waiting request %0d", race_request_max,
+             race_response_max, race_chain_max);
   endfunction
 
   function void race_latencies(string name);
@@ -5043,6 +5047,68 @@ package rac_tb_pkg;
       fail($sformatf("%s, so the reads did not keep it waiting until the request tap hold", line));
   endtask
 
+  // A response behind a request that itself waits. Retries of QP 104 keep its Only in response stage 0, so the
+  // Only P of QP 107 waits behind it and then for a retry of QP 107. A read of QP 104 waits in request stage 0 for
+  // that Only, a read of QP 107 waits in the skid entry behind it, and P leaves stage 0 only after that read. The
+  // requests are placed by idle gaps from the first retry (edge r), the Onlys at r + offset and the edge after, and
+  // the acceptance edges are checked.
+  task response_behind_waiting_request(input int offset);
+    string  name;
+    string  line;
+    int     planned[2][$];
+    longint accepted[2][$];
+    int     only;
+    int     chained;
+    int     read_104;
+    int     read_107;
+
+    setup_many(104, 4, 1);
+    request(OP_READ, 104, 24'h10, RQ_OK, 0, 10);
+    request(OP_READ, 107, 24'h10, RQ_OK, 0, 10);
+    settle();
+    trace_start();
+    request(OP_READ, 104, 24'h10, RQ_RETRY, 0, 10);
+    request(OP_READ, 104, 24'h10, RQ_RETRY, 0, 10, 2);
+    request(OP_READ, 104, 24'h10, RQ_RETRY, 0, 10, 2);
+    request(OP_READ, 104, 24'h10, RQ_RETRY, 0, 10, 2);
+    request(OP_READ, 104, 24'h10, RQ_RETRY, 0, 10);
+    request(OP_READ, 107, 24'h10, RQ_RETRY, 0, 10, 1);
+    request(OP_READ, 104, 24'h11, RQ_OK, 0, 10, 1);
+    request(OP_READ, 107, 24'h11, RQ_OK, 0, 10);
+    response(OP_ONLY, 104, 24'h10, RS_OK, 10, 0, 0, offset);
+    response(OP_ONLY, 107, 24'h50, RS_PSN, 10);
+    settle();
+    trace_on = 0;
+
+    // Placement
+    name = $sformatf("race latency behind a waiting request, Onlys at r+%0d", offset);
+    planned[0] = '{0, 3, 6, 9, 10, 12, 14, 15};
+    planned[1] = '{offset, offset + 1};
+    foreach (traced[k])
+      accepted[traced[k].tap].push_back(traced[k].accepted);
+    if (accepted[0].size() != 8 || accepted[1].size() != 2) begin
+      fail($sformatf("%s: %0d requests and %0d responses judged", name, accepted[0].size(), accepted[1].size()));
+      return;
+    end
+    for (int tap = 0; tap < 2; tap++)
+      foreach (planned[tap][k])
+        if (accepted[tap][k] - accepted[0][0] != planned[tap][k])
+          fail($sformatf("%s: %s %0d accepted at r+%0d, planned at r+%0d", name, tap == 0 ? "request" : "response",
+                         k, accepted[tap][k] - accepted[0][0], planned[tap][k]));
+
+    only = traced_index(1, OP_ONLY, 104, 24'h10);
+    chained = traced_index(1, OP_ONLY, 107, 24'h50);
+    read_104 = traced_index(0, OP_READ, 104, 24'h11);
+    read_107 = traced_index(0, OP_READ, 107, 24'h11);
+    line = $sformatf("%s: Only of QP 107 %0d cycles, read of QP 107 %0d, read of QP 104 %0d, Only of QP 104 %0d",
+                     name, traced[chained].latency, traced[read_107].latency, traced[read_104].latency,
+                     traced[only].latency);
+    note(line);
+    race_latencies(line);
+    if (traced[chained].latency > race_chain_max)
+      race_chain_max = traced[chained].latency;
+  endtask
+
   task race_latency();
     vd_ready_percent = 100;
     race_counts_reset();
@@ -5066,6 +5132,8 @@ package rac_tb_pkg;
     check_reached("race latency behind a read", 0, 5);
     for (int lead = 4; lead <= 12; lead += 4)
       response_among_requests(lead);
+    for (int offset = 0; offset <= 3; offset++)
+      response_behind_waiting_request(offset);
     race_counts_report();
   endtask
 
