@@ -8,6 +8,7 @@ Findings 17 to 27 are counterexamples of the Murphi models (``murphi/README.rst`
 Findings 28 to 33 are cases from a second reading of the plan, each written as a directed case and run on the RTL before any change. Cases 28, 31, 32 and 33 passed on that RTL and the design was left alone. Cases 29 and 30 failed and were fixed.
 Findings 34 to 43 come from a review of the release-1.2 change to clock gates and the clock tree (``doc/plan.rst``, clock gates and clock tree), and 44 to 48 from a second review of the SRAM clock gates in the RTL; each review was made apart from the change, from the requirements and the changed plan and code, on placement-level trials, before any routed run of the change.
 Findings 49 to 53 are five faults of the checker and the ring node found on the RTL of 76e22b5, each with an input and its wrong verdict, and each now a bench case (``runs/faults-1.rst``). Findings 54 to 61 come from a review of their mends (ef845cf) made apart from the change, from the requirements, the specification, the plan and the code, with directed cases and RTL mutants in a scratch copy.
+Findings 62 and 63 come from a review of the latency bounds of racing descriptors, made apart from their derivation, with a directed chain in a scratch copy of the bench and a random search of contended races.
 Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
 
 .. list-table::
@@ -297,7 +298,7 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
    * - 56
      - With the order waits a request one edge behind a completing Only of its QP takes 12 cycles to its verdict, and an Only one edge behind a request 11, with no bank contended; the interface gives 9 without contention.
      - moderate
-     - Not mended: the waits stay, and the plan's targets and the README list the latency of such races as missed against 9 cycles (12 for a request, 28 for a response without bank contention). The interface states those figures as the latency of racing descriptors and counts only record bank accesses as contention.
+     - Not mended: the waits stay, and the plan's targets and the README list the latency of such races as missed against 9 cycles (12 for a request, 33 for a response without bank contention). The interface states those figures as the latency of racing descriptors and counts only record bank accesses as contention.
      - ``review`` (``race_latency``)
    * - 57
      - The order wait puts a new path into the request tap register's clock-gate enable: the stage 0 QP compared with six response stage QPs from across the die. It has +40.6 ps at SS on route-13, which the kit update's loss can take.
@@ -324,3 +325,13 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - minor
      - Not mended.
      - ``review`` (the three race cases), ``make function``
+   * - 62
+     - The interface bounded a racing response at 28 cycles without bank contention, but the last request of its QP can wait in the request skid entry behind a read of another QP that waits for its own Only: such a response took 32 cycles with no bank contended.
+     - moderate
+     - The bound is derived again with the last request's own wait (33 cycles), and the bench's limit follows it.
+     - ``review`` (``race_latency``, a response behind a waiting request: 32, 31, 30 and 29 cycles)
+   * - 63
+     - A request's first bound under bank contention (59 cycles) counted its own record write among the stalls and left out the writes of the cycle before its acceptance.
+     - minor
+     - The stalls are counted for each request that reaches stage 3 while the request is in the pipeline, and the writes from the cycle before acceptance, which gives 63 cycles.
+     - ``rates`` (the latency search: 19 cycles at most for a request under bank contention)

@@ -459,11 +459,11 @@ It is 6 cycles for every request class and 8 for every response class, replays i
 Contention is a record bank access that meets another, and it delays every younger descriptor of the tap as well.
 
 Descriptors of one QP on the two taps that come less than 16 cycles apart wait for each other (ordering between the taps), and every younger descriptor of the waiting tap waits with them.
-Without bank contention such a race takes a request up to 12 cycles and a response up to 28, which is more than the 9 cycles that the specification allows without contention.
+Without bank contention such a race takes a request up to 12 cycles and a response up to 33, which is more than the 9 cycles that the specification allows without contention.
 A request one edge behind an Only of its QP that completes a record takes 12 cycles.
 A response that requests of its QP keep waiting is let through because the request tap is held once the response is 14 cycles old.
 
-Under bank contention, with ``vd_tready`` high, the verdict of a request can be taken at most 59 cycles after the edge that accepted it, and the verdict of a response at most 99 cycles after.
+Under bank contention, with ``vd_tready`` high, the verdict of a request can be taken at most 63 cycles after the edge that accepted it, and the verdict of a response at most 99 cycles after.
 These are coarse bounds, derived in the plan (Kenyaite-RAC plan, latency under bank contention) from the bank arbitration, the request tap hold and the waits that order the taps.
 
 A tap is ready only while its lane has room for every descriptor in flight, so ``vd_tready`` low never loses a verdict and never stalls a descriptor inside the pipeline.

@@ -31,7 +31,7 @@ Targets
    * - throughput
      - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under the sustained mixed workload (below)
    * - latency
-     - at most 9 cycles from acceptance to verdict without contention, a record bank access that meets another being the only contention; missed by descriptors of one QP that race across the taps, 12 cycles for a request and 28 for a response without bank contention, and 59 for a request under bank contention (below)
+     - at most 9 cycles from acceptance to verdict without contention, a record bank access that meets another being the only contention; missed by descriptors of one QP that race across the taps, 12 cycles for a request and 33 for a response without bank contention, and 63 for a request under bank contention (below)
    * - starting utilization
      - 56%, outline 3:2 wide to tall, fixed at RTL freeze
    * - SLVT share
@@ -237,15 +237,17 @@ We count with ``vd_tready`` high, so that no verdict waits in its lane.
 The bound is coarse, since it adds waits that overlap. The longest Only latency behind acknowledges on one bank in the bench's ``review`` run is 23 cycles.
 
 A request stands still only while its pipeline stalls on a record write entry or while the request in stage 0, itself or the one ahead of it when it was accepted into the skid entry, waits for responses of its QP.
+Let the request be accepted at edge ``e``.
 
-- A response of its QP cannot leave response stage 0 while the request is in the skid entry or stage 0, so both requests wait only for responses that are in response stages 1 to 6 in the cycle after the request's acceptance edge ``e``.
+- A response of its QP cannot leave response stage 0 while the request is in the skid entry or stage 0, so both requests wait only for responses that are in response stages 1 to 6 in the cycle after edge ``e``.
   At most six responses are there, and they have left stage 6 by edge ``e + 6`` plus the cycles in which they stand still.
-- Until the request leaves stage 0, at most 18 writes can be performed from cycle ``e`` on: 8 in the holding entries, the acked-value writes of those six responses (no response behind them writes first), and the record writes of the three requests in request stages 1 to 3 and of the request ahead in stage 0.
-  At two cycles of standing still for each write, the six responses have left stage 6 by edge ``e + 42``.
+- Each cycle in which they stand still has a write performed in the same cycle or the cycle before (above), from the cycle before edge ``e`` on.
+  From that cycle until they have all left stage 6, and while the request is still in stage 0 or the skid entry, at most 20 writes are performed: 8 held in the entries at its start, the acked-value writes of the six responses and of the one in stage 6 in that cycle (no response behind them writes first), and the record writes of the request in stage 3 in that cycle, of the three in stages 1 to 3 after edge ``e`` and of the request ahead in stage 0.
+  At two cycles of standing still for each write, the six responses have left stage 6 by edge ``e + 46``.
 - The request then leaves stage 0 within two more edges, one for the request ahead of it, and its verdict can be taken 5 edges after that.
-- The request pipeline stalls for at most 2 cycles for each record write issued while the request is in it, its own and those of the four requests ahead of it, which adds at most 10 cycles.
+- The pipeline stalls only while the request in stage 3 finds its bank's request entry full, for at most 2 cycles for each request (the table above), and at most five requests reach stage 3 while the request is in the pipeline (itself and the four ahead of it), which adds at most 10 cycles.
 
-A request's verdict can therefore be taken at most 59 cycles after its acceptance edge.
+A request's verdict can therefore be taken at most 63 cycles after its acceptance edge.
 This bound is coarse as well, since the stalls and the waits overlap.
 
 Model checking

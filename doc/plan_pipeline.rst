@@ -197,11 +197,16 @@ Each stall cycle adds one cycle to the descriptor that waits and to every younge
 
 Without bank stalls the order waits are bounded as follows.
 A request accepted at edge ``e`` waits only for responses of its QP in response stages 1 to 6, and those left response stage 0 by edge ``e``, because a response waits for a request in the skid entry or stage 0.
-They leave stage 6 by edge ``e + 6``, so the request leaves stage 0 by edge ``e + 7``, from the skid entry too, since every request ahead of it leaves by then as well, and its verdict can be taken at edge ``e + 12``.
+They leave stage 6 by edge ``e + 6``, so the request leaves stage 0 by edge ``e + 7`` and its verdict can be taken at edge ``e + 12``.
+This holds from the skid entry too.
+The request ahead of it in stage 0 was already waiting in the cycle before edge ``e``, so the responses that it waits for leave stage 6 by edge ``e + 5``, and it leaves stage 0 by edge ``e + 6``.
+
 A response accepted at edge ``a`` can be kept in stage 0 by requests of its QP that keep arriving.
-At age 14, in cycle ``a + 15``, it holds the request tap, so the last request comes at edge ``a + 15``, leaves stage 0 by edge ``a + 17`` and stage 3 by edge ``a + 20``.
-The response leaves stage 0 by edge ``a + 21`` and its verdict can be taken by edge ``a + 28``.
-The bench's ``race_latency`` measures 12 and 26 cycles at most, since the last read of its stream does not record and so waits in no stage 3, and nothing then holds stage 0 of the request pipeline.
+At age 14, in cycle ``a + 15``, it holds the request tap, so the last request comes at edge ``a + 15``.
+That request can itself wait, behind a request of another QP that waits for a response of its own QP, so it leaves stage 0 by edge ``a + 22`` and stage 3 by edge ``a + 25``.
+The response leaves stage 0 by edge ``a + 26`` and its verdict can be taken by edge ``a + 33``.
+A response accepted into the skid entry has the same bound, because the response ahead of it holds the request tap at least one cycle earlier.
+The bench's ``race_latency`` measures 12 cycles for a request and 32 for a response, in a chain where the last read of the response's QP waits in the request skid entry behind a read of another QP that waits for its own Only.
 
 QP setup
 ~~~~~~~~

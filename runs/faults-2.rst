@@ -13,7 +13,7 @@ Causes and mends
   The skid entry now joins the requests that a response waits for (2a8a61a), and the interface states that a response sees every request of its QP accepted at its own edge or before.
 - **Latency.** The interface gave 9 cycles without contention, while a request one edge behind a completing Only of its QP takes 12.
   The interface then counted a descriptor of the same QP on the other tap within 16 cycles as contention, and bounded the latency under the order waits alone at 12 cycles for a request and 28 for a response (derived in the plan, latency).
-  Since then the plan's targets list that latency as missed against 9 cycles, and only record bank accesses count as contention.
+  Since then the plan's targets list that latency as missed against 9 cycles, only record bank accesses count as contention, and the response bound is 33 cycles (``faults-3.rst``).
 - **QP setup hold.** The interface gave at most 16 cycles, while order waits ahead of the setup hold the taps for up to 18 in the bench.
   The interface now gives 9 cycles, one more for each bank wait of an older descriptor and up to 10 more for the order waits, so at most 19 without bank contention (derived in the plan, QP setup).
 

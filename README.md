@@ -17,7 +17,7 @@ Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from
 ### Main: route-16
 
 - Faults-1: an Acknowledge on an unmonitored QP is UNMONITORED for every syndrome; descriptors of one QP on the two taps are ordered by the cycle in which each leaves stage 0, so every race of one QP has the outcome of one order (`doc/plan_pipeline.rst`, ordering between the taps); a core reset pulse of any length clears the ring node's copy of core ready from the fall of `rst_n`. Each is a bench case that fails on the RTL of 76e22b5 and passes on ef845cf.
-- Faults-2: a response also waits for a request of its QP in the request skid entry, so it sees every request of its QP accepted at its own edge or before (`skid_race` fails 10 of 15 trials on f937c6f and passes on 2a8a61a). The waits that order a race of one QP across the taps take a request up to 12 cycles and a response up to 28 (26 measured) without bank contention, which misses the 9-cycle latency target (listed in `signoff/pending`), and hold a QP setup for up to 19 cycles without bank contention (18 measured), each derived in the plan and checked by a bench case (`race_latency`, `setup_hold`).
+- Faults-2: a response also waits for a request of its QP in the request skid entry, so it sees every request of its QP accepted at its own edge or before (`skid_race` fails 10 of 15 trials on f937c6f and passes on 2a8a61a). The waits that order a race of one QP across the taps take a request up to 12 cycles and a response up to 33 (32 measured) without bank contention, which misses the 9-cycle latency target (listed in `signoff/pending`), and hold a QP setup for up to 19 cycles without bank contention (18 measured), each derived in the plan and checked by a bench case (`race_latency`, `setup_hold`).
 - `make function` passes on main (bench 12 runs, 100% line and branch coverage, mutants). The bench's sustained rate is 0.6835 G/s (0.6901 before the order waits), peak 1.1001 G/s and latency 8 cycles. The bench's `rates` run (`make rates`, outside sign-off, `runs/rates-1.rst`) takes the QPs in the order in which they fell due: all-atomic traffic then runs at 0.5353 G/s on the response tap, below 0.6, and the mix at 0.7878. On one bank (64 QPs of one offset in step) single-segment reads run at 0.6828 G/s on the response tap and atomics at 0.4380, and Onlys that meet no record write at 1.1001.
 - Layout: the tree stage buffers every test enable net that gate copies joined (route-14's 23 slow scan-enable pins), the global route holds nothing back on M4 to M7, where the clock nets run (route-15: 0 slow pins, `clk` skew from 140.4 to 75.3 ps at SS), and no clock leaf is cut across a macro (route-15's six slow clock pins were on leaves across bank 3; route-16 has none over 43.7 ps). Records: `runs/route-15.rst`, `runs/route-16.rst`.
 
@@ -32,7 +32,7 @@ Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from
 | scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,694 to 1,695 flops; shift simulation passes (1,759 cycles) | the same chains; shift simulation passes (1,759 cycles) | `make check-layout` and `make scan-shift` on route-16 and on its ECO |
 | SLVT share | at most 25% of instances | 4.40% (2,991 of 67,990 cells) | 4.40% (2,994 of 67,990 cells); no banned cell (`make check-banned`) | `make check-layout` on route-16 and on its ECO |
 | cells | about 50,000 (estimate) | 58,902 at synthesis, 67,990 placed without fillers | the same, 5 resized | as above; ECO `counts.txt` |
-| latency | at most 9 cycles without contention (a record bank access that meets another) | 8 cycles without races; **missed** by descriptors of one QP racing across the taps: up to 12 cycles for a request (12 measured) and 28 for a response (26 measured) without bank contention; under bank contention at most 59 for a request and 99 for a response (coarse bounds) | the same RTL | bench runs `latency` and `review` (`race_latency`) in the route-16 sign-off; bounds derived in `doc/plan.rst` |
+| latency | at most 9 cycles without contention (a record bank access that meets another) | 8 cycles without races; **missed** by descriptors of one QP racing across the taps: up to 12 cycles for a request (12 measured) and 33 for a response (32 measured) without bank contention; under bank contention at most 63 for a request and 99 for a response (coarse bounds; the longest in the `rates` run's search of 1,024 contended races are 19 and 29) | the same RTL | bench run `latency` in the route-16 sign-off; `review` (`race_latency`) and `rates` on 7f27365; bounds derived in `doc/plan.rst` and `doc/plan_pipeline.rst`, `runs/faults-3.rst` |
 | peak and sustained throughput | 1.1 and 0.6 G/s per tap | 1.1001; 0.6835 in the `workload` run's own order of QPs, for which the target is stated; **below 0.6** with the QPs taken in the order in which they fell due: 0.5353 G/s for atomics on the response tap (mix 0.7878) | the same RTL | bench runs `burst`, `workload` in the route-16 sign-off; run rates-1 (`make rates` on 7cecd34) |
 | verdict | SIGNOFF PASS | SIGNOFF PASS rac, 28 passed (29 on f908c7d, record included) | SIGNOFF PASS rac_eco, 29 passed (30 on f908c7d); `frozen` passes: 5 cells resized within their footprints | `signoff/pending` holds only the project's own rows (utilization, `clk` skew, race latency) |
 
