@@ -105,7 +105,7 @@ Latency search
 --------------
 
 We then added a random search for long latencies under bank contention to the run, with races of one QP across the taps.
-It was run on commit 69c5573 with the change to the bench not yet committed.
+It was first run on commit 69c5573 with the change to the bench not yet committed (committed as b561433), and again on 9ca62de, after the request limit became 63, with the same lines.
 The search comes after the seven workloads and draws its random numbers only after them, so their window and ``RATE`` lines above did not change.
 ``make rates`` took 20 s, of which 17 s was the build, and the run 2 s for 182 us of simulated time.
 
