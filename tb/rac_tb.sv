@@ -1774,13 +1774,15 @@ package rac_tb_pkg;
   tap_item_t echo_queue[$];
   longint    echo_due[$];
 
+  // The Only or Atomic Acknowledge that completes a read or atomic request
+  function bit [255:0] completing_response(bit [255:0] request_data);
+    if (request_data[7:0] == OP_READ)
+      return response_descriptor(OP_ONLY, request_data[15:8], request_data[39:16], 16'(request_data[95:64]));
+    return response_descriptor(OP_ATOMIC_ACK, request_data[15:8], request_data[39:16], 0, 0, {$urandom, $urandom});
+  endfunction
+
   function void echo_request(bit [255:0] data);
-    bit [255:0] answer;
-    if (data[7:0] == OP_READ)
-      answer = response_descriptor(OP_ONLY, data[15:8], data[39:16], 16'(data[95:64]));
-    else
-      answer = response_descriptor(OP_ATOMIC_ACK, data[15:8], data[39:16], 0, 0, {$urandom, $urandom});
-    echo_queue.push_back('{data: answer, idle: 0, want: RS_OK, generated: 0, ambiguous: 0});
+    echo_queue.push_back('{data: completing_response(data), idle: 0, want: RS_OK, generated: 0, ambiguous: 0});
     echo_due.push_back(cycle + echo_delay);
   endfunction
 
@@ -1906,12 +1908,6 @@ package rac_tb_pkg;
     return search_items.size() - 1;
   endfunction
 
-  function bit [255:0] search_answer(bit [255:0] request_data);
-    if (request_data[7:0] == OP_READ)
-      return response_descriptor(OP_ONLY, request_data[15:8], request_data[39:16], 16'(request_data[95:64]));
-    return response_descriptor(OP_ATOMIC_ACK, request_data[15:8], request_data[39:16], 0, 0, {$urandom, $urandom});
-  endfunction
-
   task search_trial(input int trial, input int bank);
     bit [7:0]  racers[$];
     int        segments[$];   // 0 for an atomic, else the segments of the read
@@ -2024,9 +2020,9 @@ package rac_tb_pkg;
           racing = search_add(0, data, search_draw(0, 4), head);
         end
         if (!drained && search_draw(0, 2) == 0) begin
-          answered = search_add(1, search_answer(data), search_draw(0, 4), racing, answered);
+          answered = search_add(1, completing_response(data), search_draw(0, 4), racing, answered);
         end else begin
-          search_drain.push_back(search_answer(data));
+          search_drain.push_back(completing_response(data));
           drained = 1;
         end
         previous = racing;
@@ -2057,7 +2053,7 @@ package rac_tb_pkg;
       void'(search_add(0, data, at));
       if (at < lowest)
         lowest = at;
-      search_drain.push_back(search_answer(data));
+      search_drain.push_back(completing_response(data));
       at += search_draw(1, 3);
     end
 
