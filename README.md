@@ -11,7 +11,7 @@ Release 1.1's database, run route-9, is drawn the same way in `doc/images/route.
 
 ## Status
 
-Main holds release 1.2's RTL and flow with the mends of five faults of the checker and the ring node and of three faults of the order waits between the taps (`runs/faults-1.rst`, `runs/faults-2.rst`), laid out as run route-16 with its kit-update ECO. The frozen design is signed off (**SIGNOFF PASS rac**, 28 passed, recorded in `runs/signoff.csv`), and so is its kit-update ECO (**SIGNOFF PASS rac_eco**, 29 passed, recorded): 5 cells took another flavour within their footprints, none was added or moved and no net was rerouted. After the bench gained its `rates` run and a `race_latency` case, both sign-off runs were repeated on the same databases at b2b474f without `--record`: SIGNOFF PASS rac (29 passed, the record check among them) and SIGNOFF PASS rac_eco (30 passed), with the same figures (f908c7d, before the new case, gave the same).
+Main holds release 1.2's RTL and flow with the mends of five faults of the checker and the ring node and of three faults of the order waits between the taps (`runs/faults-1.rst`, `runs/faults-2.rst`), laid out as run route-16 with its kit-update ECO. The frozen design is signed off (**SIGNOFF PASS rac**, 28 passed, recorded in `runs/signoff.csv`), and so is its kit-update ECO (**SIGNOFF PASS rac_eco**, 29 passed, recorded): 5 cells took another flavour within their footprints, none was added or moved and no net was rerouted. After the bench gained its `rates` run and a `race_latency` case, both sign-off runs were repeated on the same databases at b2b474f without `--record`: SIGNOFF PASS rac (29 passed, the record check among them) and SIGNOFF PASS rac_eco (30 passed), with the same figures (f908c7d, before the new case, gave the same). A later commit folds two copies of one function in the `rates` run, which sign-off does not run; the twelve sign-off runs of the bench pass after it with the same figures (`tb/run_bench.sh`).
 Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from its tag's flow, which main no longer runs.
 
 ### Main: route-16
