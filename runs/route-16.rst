@@ -129,6 +129,23 @@ Its power at TT is 53.60 mW and its static IR drop 0.86% on VDD and 1.00% on VSS
 
 ``make check-banned``, ``make check-layout DB=build/eco/7_eco.odb`` (SLVT share 4.40%, 2,994 of 67,990 cells) and ``make scan-shift`` on the ECO database passed.
 
+Sign-off repeated
+-----------------
+
+The bench gained its ``rates`` run (f908c7d) and a ``race_latency`` case (7f27365), so both sign-off runs were repeated on this run's databases without ``--record``, each ``-j 6``, the two side by side (about 23 minutes each).
+The record check now passes against the recorded figures, which accounts for the one more check passed.
+
+.. code-block:: text
+
+   f908c7d:  SIGNOFF PASS rac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+             SIGNOFF PASS rac_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   b2b474f:  PASS  bench        16 of 16 items passed, 544 s
+             SIGNOFF PASS rac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+             PASS  bench        16 of 16 items passed, 576 s
+             SIGNOFF PASS rac_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures are those above (setup +20.7 and +12.7 ps, hold +2.4 and +2.3 ps, power 53.223 and 53.601 mW).
+
 Open
 ----
 

@@ -34,7 +34,7 @@ Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from
 | cells | about 50,000 (estimate) | 58,902 at synthesis, 67,990 placed without fillers | the same, 5 resized | as above; ECO `counts.txt` |
 | latency | at most 9 cycles without contention (a record bank access that meets another) | 8 cycles without races; **missed** by descriptors of one QP racing across the taps: up to 12 cycles for a request (12 measured) and 33 for a response (32 measured) without bank contention; under bank contention at most 63 for a request and 99 for a response (coarse bounds; the longest in the `rates` run's search of 1,024 contended races are 19 and 29) | the same RTL | bench run `latency` in the route-16 sign-off; `review` (`race_latency`) and `rates` on 7f27365; bounds derived in `doc/plan.rst` and `doc/plan_pipeline.rst`, `runs/faults-3.rst` |
 | peak and sustained throughput | 1.1 and 0.6 G/s per tap | 1.1001; 0.6835 in the `workload` run's own order of QPs, for which the target is stated; **below 0.6** with the QPs taken in the order in which they fell due: 0.5353 G/s for atomics on the response tap (mix 0.7878) | the same RTL | bench runs `burst`, `workload` in the route-16 sign-off; run rates-1 (`make rates` on 7cecd34) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS rac, 28 passed (29 on b2b474f, record included) | SIGNOFF PASS rac_eco, 29 passed (30 on b2b474f); `frozen` passes: 5 cells resized within their footprints | `signoff/pending` holds only the project's own rows (utilization, `clk` skew, race latency) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS rac, 28 passed (29 on b2b474f, record included) | SIGNOFF PASS rac_eco, 29 passed (30 on b2b474f); `frozen` passes: 5 cells resized within their footprints | `signoff/pending` holds only the project's own rows (utilization, `clk` skew, race latency, random-order rate); `runs/route-16.rst`, sign-off repeated |
 
 ### Release 1.2, in progress
 
