@@ -60,6 +60,7 @@ package rac_tb_pkg;
   } search_item_t;
 
   typedef enum int {MIX_MIXED, MIX_ONLY, MIX_ATOMIC} mix_e;
+  typedef enum int {RESPONSE_ONLY, RESPONSE_SEGMENT, RESPONSE_ATOMIC, RESPONSE_FILLER} response_kind_e;
 
   localparam int SETTLE_CYCLES = 20;         // spacing that orders the two taps
   localparam int SETUP_HOLD = 9;             // taps held by a QP setup with the pipelines empty
@@ -160,6 +161,8 @@ package rac_tb_pkg;
   tap_item_t  offer_item[2];
   int         idle_left[2];
   longint     accepted_total[2];
+  longint     responses_by_kind[4];    // indexed by response_kind_e
+  longint     window_responses[4];     // the same for the last measured window
   longint     lost_total[2];
   longint     last_accept[2];
   longint     no_offer_edges[2];
@@ -228,6 +231,17 @@ package rac_tb_pkg;
   bit         request_shut[longint];   // edges at which rq_tready was low
   bit         both_shut[longint];      // edges at which both taps were low
 
+  // Responses that no generator script owns are fillers
+  function response_kind_e response_kind(tap_item_t item);
+    if (!item.generated)
+      return RESPONSE_FILLER;
+    if (item.data[7:0] == OP_ONLY)
+      return RESPONSE_ONLY;
+    if (item.data[7:0] == OP_ATOMIC_ACK)
+      return RESPONSE_ATOMIC;
+    return RESPONSE_SEGMENT;
+  endfunction
+
   function void accept_descriptor(int tap, tap_item_t item);
     expect_t entry;
     entry.descriptor = item.data;
@@ -244,6 +258,7 @@ package rac_tb_pkg;
     accepted_total[tap]++;
     last_accept[tap] = cycle;
     if (tap == 1) begin
+      responses_by_kind[response_kind(item)]++;
       last_response_verdict = entry.verdict;
       last_response_opcode = item.data[7:0];
       if (mark_armed && item.data == mark_data)
@@ -864,6 +879,7 @@ package rac_tb_pkg;
   longint    gen_rounds;
   bit        gen_by_due;                 // offer the QP that fell due first, with random gaps of 20 to 27
   int unsigned gen_tie[256];             // random order of QPs that fell due in the same cycle
+  mix_e      gen_owed[256][$];           // mix of each request drawn and not yet answered, oldest first
 
   function bit gen_eligible(int tap, int qp);
     if (!gen_enabled[qp] || gen_offered[qp] || gen_ready_at[qp] > cycle)
@@ -926,6 +942,7 @@ package rac_tb_pkg;
       gen_rounds++;
     end
     gen_planned[qp]--;
+    gen_owed[qp].push_back(gen_mix);
     mtu = model.qp_state[qp].mtu;
     psn = model.qp_state[qp].retained ? psn_add(model.qp_state[qp].next_psn, $urandom_range(3))
                                       : gen_start_psn[qp];
@@ -1039,6 +1056,9 @@ package rac_tb_pkg;
         gen_due_after(qp);
       end
     end else begin
+      // An offer made before a core reset can still be taken after the generator restarts
+      if (data[7:0] inside {OP_ONLY, OP_LAST, OP_ATOMIC_ACK} && gen_owed[qp].size() > 0)
+        void'(gen_owed[qp].pop_front());
       if (model.outstanding(8'(qp)) == 0 && !gen_in_read[qp]) begin
         gen_phase[qp] = 0;
         gen_due_after(qp);
@@ -1057,8 +1077,19 @@ package rac_tb_pkg;
       gen_in_read[qp] = 0;
       gen_ready_at[qp] = 0;
       gen_enabled[qp] = 0;
+      gen_owed[qp].delete();
     end
     gen_stop = 0;
+  endfunction
+
+  function int gen_older_owed();
+    int count;
+    count = 0;
+    foreach (gen_owed[qp])
+      foreach (gen_owed[qp][k])
+        if (gen_owed[qp][k] != gen_mix)
+          count++;
+    return count;
   endfunction
 
   // SCENARIO TASKS
@@ -1432,6 +1463,7 @@ package rac_tb_pkg;
     longint   start_accepted[2];
     longint   start_idle[2];
     longint   start_not_ready[2];
+    longint   start_responses[4];
     realtime  start_time;
     real      tap_rate[2];
     realtime  span;
@@ -1443,8 +1475,11 @@ package rac_tb_pkg;
       start_idle[tap] = no_offer_edges[tap];
       start_not_ready[tap] = not_ready_edges[tap];
     end
+    start_responses = responses_by_kind;
     cycles(window);
     span = $realtime - start_time;
+    foreach (window_responses[kind])
+      window_responses[kind] = responses_by_kind[kind] - start_responses[kind];
     for (int tap = 0; tap < 2; tap++) begin
       tap_rate[tap] = real'(accepted_total[tap] - start_accepted[tap]) / span;
       if (no_offer_edges[tap] != start_idle[tap])
@@ -1511,6 +1546,38 @@ package rac_tb_pkg;
     step_first_round += 8;
   endtask
 
+  // The response tap runs hundreds of responses behind the request tap, and a round can straddle the change of
+  // mix, so the window waits until every request drawn under the previous mix has been answered. It must then
+  // take scripted responses of its own kind only.
+  task single_kind_window(input mix_e mix, input string name, output real rate);
+    longint         start;
+    response_kind_e own;
+    longint         others;
+
+    gen_mix = mix;
+    start = cycle;
+    while (gen_older_owed() > 0) begin
+      @(tick);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: %0d requests drawn under the previous mix still owe responses after 20000 cycles", name,
+                       gen_older_owed()));
+        break;
+      end
+    end
+    note($sformatf("%s: last response of the previous mix taken after %0d cycles", name, cycle - start));
+    cycles(200);
+    measure_window(name, 4000, rate);
+
+    $display("window %s: responses taken %0d Only, %0d First/Middle/Last, %0d Atomic Acknowledge, %0d fillers", name,
+             window_responses[RESPONSE_ONLY], window_responses[RESPONSE_SEGMENT], window_responses[RESPONSE_ATOMIC],
+             window_responses[RESPONSE_FILLER]);
+    own = mix == MIX_ONLY ? RESPONSE_ONLY : RESPONSE_ATOMIC;
+    others = window_responses[RESPONSE_ONLY] + window_responses[RESPONSE_SEGMENT] + window_responses[RESPONSE_ATOMIC] -
+             window_responses[own];
+    if (others > 0)
+      fail($sformatf("%s: the window took %0d scripted responses of another kind", name, others));
+  endtask
+
   task run_workload();
     real rate;
     real lowest;
@@ -1526,14 +1593,10 @@ package rac_tb_pkg;
     measure_window("mixed", 4000, rate);
     if (rate < lowest)
       lowest = rate;
-    gen_mix = MIX_ONLY;
-    cycles(200);
-    measure_window("all Only", 1500, rate);
+    single_kind_window(MIX_ONLY, "single-segment reads", rate);
     if (rate < lowest)
       lowest = rate;
-    gen_mix = MIX_ATOMIC;
-    cycles(200);
-    measure_window("all atomic", 1500, rate);
+    single_kind_window(MIX_ATOMIC, "atomics", rate);
     if (rate < lowest)
       lowest = rate;
     stop_generator();
