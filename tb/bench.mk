@@ -27,3 +27,10 @@ RATES_DIR ?= build/rates
 
 rates:
 	BENCH_RUNS=+test=rates THREADS=$(THREADS) bash tb/run_bench.sh $(RATES_DIR)
+
+# STALL PROBE
+# Counts the response tap's stall causes under atomics alone on a probed copy of the bench; a diagnostic only.
+.PHONY: stall-probe
+
+stall-probe:
+	THREADS=$(THREADS) bash scripts/stall_probe/run.sh build/stall-probe
