@@ -9,6 +9,7 @@ Findings 28 to 33 are cases from a second reading of the plan, each written as a
 Findings 34 to 43 come from a review of the release-1.2 change to clock gates and the clock tree (``doc/plan.rst``, clock gates and clock tree), and 44 to 48 from a second review of the SRAM clock gates in the RTL; each review was made apart from the change, from the requirements and the changed plan and code, on placement-level trials, before any routed run of the change.
 Findings 49 to 53 are five faults of the checker and the ring node found on the RTL of 76e22b5, each with an input and its wrong verdict, and each now a bench case (``runs/faults-1.rst``). Findings 54 to 61 come from a review of their mends (ef845cf) made apart from the change, from the requirements, the specification, the plan and the code, with directed cases and RTL mutants in a scratch copy.
 Findings 62 and 63 come from a review of the latency bounds of racing descriptors, made apart from their derivation, with a directed chain in a scratch copy of the bench and a random search of contended races.
+Finding 64 is a fault of the plan's sustained workload, found by measuring atomics alone once the previous mix's responses had been taken.
 Bench runs are named by their ``+test`` argument, and the Murphi models are run by ``make model``.
 
 .. list-table::
@@ -335,3 +336,8 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - minor
      - The stalls are counted for each request that reaches stage 3 while the request is in the pipeline, and the writes from the cycle before acceptance, which gives 63 cycles.
      - ``rates`` (the latency search: 19 cycles at most for a request under bank contention)
+   * - 64
+     - The workload run's atomics window began 200 cycles after the change of mix, while about 540 responses of the mix were still due, so 40% of the responses it took were read responses, and the plan gave the throughput target as met (0.6835 G/s). Atomics alone run at 0.5723 G/s on the response tap.
+     - serious
+     - Not mended in the RTL, since it needs another arbitration of the record banks. Each single-kind window now starts after the last response of the previous mix and holds its own kind alone, and the miss is listed.
+     - ``workload`` (window composition check; ``FIGURE line_gdps`` 0.5723), ``make stall-probe``

@@ -29,7 +29,7 @@ Targets
    * - ring input and output delay
      - 2.25 ns (45%)
    * - throughput
-     - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under the sustained mixed workload (below)
+     - one descriptor per cycle on each tap (1.1 G/s) without bank contention; at least 0.6 G/s on each tap under the sustained mixed workload (below), missed on the response tap by atomics alone
    * - latency
      - at most 9 cycles from acceptance to verdict without contention, a record bank access that meets another being the only contention; missed by descriptors of one QP that race across the taps, 12 cycles for a request and 33 for a response without bank contention, and 63 for a request under bank contention (below)
    * - starting utilization
@@ -47,12 +47,19 @@ A request is a read of at most one MTU (35%), a read of two to four segments (25
 A round's responses come in request order and fall due 20 cycles after the round's last request is accepted, and the next round falls due 20 cycles after the last response.
 Each tap takes the QPs that are due in turn by QP number, and stays on the same QP for its next descriptor 30% of the time on the request tap and 75% on the response tap.
 A tap with no QP due is offered a descriptor that changes no state (a retried or unknown request, or a positive acknowledge or RNR NAK).
-The run measures 4,000 cycles of the mix after 300 cycles, and 1,500 cycles each of single-segment reads only and of atomics only after 200 cycles of each.
+The run measures 4,000 cycles of the mix after 300 cycles.
+It then offers single-segment reads only, and after them atomics only, and measures 4,000 cycles of each.
+Each of these windows starts 200 cycles after the last response to a request of the previous mix has been accepted, because the response tap runs several hundred responses behind the request tap, and the run fails if a window takes a response of another kind.
 It also measures eight rounds of atomics and of reads of all 256 QPs in step, and the target holds for the lowest rate of either tap in any of these windows.
 
-The target holds for the run's own order only.
-The rates depend on the order in which a tap takes the QPs that are due, and the bench's ``rates`` run (run rates-1) takes them in the order in which they fell due, at random among those due in the same cycle, with gaps of 20 to 27 cycles and windows of 8,000 cycles after 2,000.
-Its response tap runs at 0.788 G/s in the mix and 0.823 G/s with single-segment reads only, but at 0.535 G/s with atomics only, below the target, while its request tap runs at 1.03 to 1.09 G/s.
+The target is missed by atomics alone, whose window runs at 0.572 G/s on the response tap (0.577 to 0.588 with seeds 2 to 5), while its request tap runs at 0.99 G/s.
+Every other window gives at least 0.82 G/s on each tap.
+Each Atomic Acknowledge reads its record and later writes the acked value, and each atomic request writes a record, so the record banks' reads and the writes held behind them take turns (pipelines, record-bank arbitration).
+Meeting the target for atomics needs another arbitration of the record banks, which has not been designed.
+
+The rates also depend on the order in which a tap takes the QPs that are due.
+The bench's ``rates`` run (run rates-1) takes them in the order in which they fell due, at random among those due in the same cycle, with gaps of 20 to 27 cycles and windows of 8,000 cycles after 2,000 of one mix.
+Its response tap runs at 0.788 G/s in the mix and 0.823 G/s with single-segment reads only, and at 0.535 G/s with atomics only, while its request tap runs at 1.03 to 1.09 G/s.
 
 The latency target is missed where descriptors of one QP on the two taps come less than 16 cycles apart, because the waits that give such a race the outcome of one order (ordering between the taps) delay both taps.
 The bounds are derived under latency and latency under bank contention below.

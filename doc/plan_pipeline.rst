@@ -76,7 +76,7 @@ Stage 1 also looks at the descriptors of the same QP in stages 2 to 5, since the
 
 A Middle never moves ``c``, so the segments of a tracked read read no bank once its First has passed stage 5.
 Only the segments that follow their First within four cycles read two banks, and they wait for a bank where a start response would.
-In the bench's mixed workload, with back-to-back segments of one QP three times in four, the response tap takes 0.83 descriptors per ns, against 0.91 for an RTL that gives segments no bank read and so misses these cases, and the all-atomic figure that sets the line rate does not change.
+In the bench's mixed workload, with back-to-back segments of one QP three times in four, the response tap takes 0.83 descriptors per ns, against 0.91 for an RTL that gives segments no bank read and so misses these cases, and the atomics window holds no segments, so their reads play no part in it.
 
 Stage 5 tests such a segment on the head view that a start uses.
 Its PSN must lie after the head's PSN and at or before its last PSN, which is the resume range without the PSN equality, and both terms come registered from stage 4.
@@ -164,6 +164,13 @@ While a read waits, only the descriptors in stages 3 to 6 can still bring acked-
 
 The 10-cycle case needs four Atomic Acknowledges ahead of the read completing records in the read's bank while every second cycle brings a request write to the same bank.
 Each held write then delays the read by one cycle and makes the next new write lose and be held.
+
+This order limits the response tap under atomics alone to about 0.53 descriptors a cycle (0.57 to 0.59 G/s in the bench's atomics window).
+Each atomic takes a bank three times: its request writes the record, its Atomic Acknowledge reads it (all four banks while a descriptor of its QP is in stages 2 to 5), and four cycles later the acknowledge writes the acked value.
+A write that meets the read waits in its holding entry and is served first in the next cycle, which holds the next read if it needs that bank, so reads and held writes take turns.
+The acked-value writes also lose to reads and stall the back stages when the next acknowledge may write the same bank.
+Counted over 6,000 cycles of atomics alone in the workload order (run atomic-rate-1), the response tap is not ready in 2,838 cycles: 1,334 reads wait for a held write, 839 cycles are back stalls and 630 reads wait for a predicted back stall.
+A trial that read only the banks of slots ``c`` and ``c + 1`` behind one start of the QP reached 0.62 G/s in the same count and 0.57 G/s with the QPs in the order in which they fell due. It drops the four-bank read that a replay behind the start ahead needs, so it was not kept, and narrower reads alone would not reach the target in either order with margin.
 
 Request tap hold
 ~~~~~~~~~~~~~~~~
@@ -261,4 +268,4 @@ A request waits for at most the responses of its QP in stages 1 to 6, and a resp
 A response therefore sees every request of its QP accepted at its own edge or before, and every one that reached request stage 0 before it left its own stage 0.
 A request sees every response of its QP that left stage 0 before it did, which a response accepted 16 or more cycles earlier has done unless it waited.
 A response can wait for long (below), so the request tap hold keeps every request out until the older responses have written their pointers.
-The waits cost the bench's all-atomic window, whose fillers are requests and acknowledges of QPs with descriptors in flight, 1% of its response rate (0.6835 against 0.6901 descriptors per ns).
+The waits cost the bench's atomics window, whose fillers are requests and acknowledges of QPs with descriptors in flight, 1.5% of its response rate (0.5723 against 0.5809 descriptors per ns for the RTL without them, run atomic-rate-1).

@@ -11,30 +11,30 @@ Release 1.1's database, run route-9, is drawn the same way in `doc/images/route.
 
 ## Status
 
-Main holds release 1.2's RTL and flow with the mends of five faults of the checker and the ring node and of three faults of the order waits between the taps (`runs/faults-1.rst`, `runs/faults-2.rst`), laid out as run route-16 with its kit-update ECO. The frozen design is signed off (**SIGNOFF PASS rac**, 28 passed, recorded in `runs/signoff.csv`), and so is its kit-update ECO (**SIGNOFF PASS rac_eco**, 29 passed, recorded): 5 cells took another flavour within their footprints, none was added or moved and no net was rerouted. After the bench gained its `rates` run and a `race_latency` case, both sign-off runs were repeated on the same databases at b2b474f without `--record`: SIGNOFF PASS rac (29 passed, the record check among them) and SIGNOFF PASS rac_eco (30 passed), with the same figures (f908c7d, before the new case, gave the same). A later commit folds two copies of one function in the `rates` run, which sign-off does not run; the twelve sign-off runs of the bench pass after it with the same figures (`tb/run_bench.sh`).
+Main holds release 1.2's RTL and flow with the mends of five faults of the checker and the ring node and of three faults of the order waits between the taps (`runs/faults-1.rst`, `runs/faults-2.rst`), laid out as run route-16 with its kit-update ECO. **Neither database is signed off: SIGNOFF OPEN rac (27 passed) and SIGNOFF OPEN rac_eco (28 passed), both at 4e81f99 and recorded in `runs/signoff.csv`.** The one open check is the sustained line rate. Since d648dfe the bench's `workload` run measures atomics alone once the previous mix's responses have been taken, and the response tap then runs at 0.5723 G/s against 0.6 (`runs/atomic-rate-1.rst`). Every other check passes on both databases, and the ECO's `frozen` check shows 5 cells in another flavour within their footprints, none added or moved and no net rerouted. Route-16 and its ECO were signed off (SIGNOFF PASS rac, 28 passed, and rac_eco, 29 passed, the last at b2b474f) while the bench's atomics window still began 200 cycles after the change of mix and took read responses too (0.6835).
 Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from its tag's flow, which main no longer runs.
 
 ### Main: route-16
 
 - Faults-1: an Acknowledge on an unmonitored QP is UNMONITORED for every syndrome; descriptors of one QP on the two taps are ordered by the cycle in which each leaves stage 0, so every race of one QP has the outcome of one order (`doc/plan_pipeline.rst`, ordering between the taps); a core reset pulse of any length clears the ring node's copy of core ready from the fall of `rst_n`. Each is a bench case that fails on the RTL of 76e22b5 and passes on ef845cf.
 - Faults-2: a response also waits for a request of its QP in the request skid entry, so it sees every request of its QP accepted at its own edge or before (`skid_race` fails 10 of 15 trials on f937c6f and passes on 2a8a61a). The waits that order a race of one QP across the taps take a request up to 12 cycles and a response up to 33 (32 measured) without bank contention, which misses the 9-cycle latency target (listed in `signoff/pending`), and hold a QP setup for up to 19 cycles without bank contention (18 measured), each derived in the plan and checked by a bench case (`race_latency`, `setup_hold`).
-- `make function` passes on main (bench 12 runs, 100% line and branch coverage, mutants). The bench's sustained rate is 0.6835 G/s (0.6901 before the order waits), peak 1.1001 G/s and latency 8 cycles. The bench's `rates` run (`make rates`, outside sign-off, `runs/rates-1.rst`) takes the QPs in the order in which they fell due: all-atomic traffic then runs at 0.5353 G/s on the response tap, below 0.6, and the mix at 0.7878. On one bank (64 QPs of one offset in step) single-segment reads run at 0.6828 G/s on the response tap and atomics at 0.4380, and Onlys that meet no record write at 1.1001.
+- The sign-off runs at 4e81f99 pass the bench (12 runs), 100% line and branch coverage and the mutants. The bench's lowest sustained rate is 0.5723 G/s, on the response tap with atomics alone (0.5809 on the RTL before the order waits); the mix runs at 0.8232 and single-segment reads at 0.8523. Peak is 1.1001 G/s and latency 8 cycles. Under atomics alone, reads of the record banks and the writes held behind them take turns, and `make stall-probe` counts the causes (`runs/atomic-rate-1.rst`, the plan's record-bank arbitration). The bench's `rates` run (`make rates`, outside sign-off, `runs/rates-1.rst`) takes the QPs in the order in which they fell due: atomics alone then run at 0.5353 G/s on the response tap and the mix at 0.7878. On one bank (64 QPs of one offset in step) single-segment reads run at 0.6828 G/s on the response tap and atomics at 0.4380, and Onlys that meet no record write at 1.1001.
 - Layout: the tree stage buffers every test enable net that gate copies joined (route-14's 23 slow scan-enable pins), the global route holds nothing back on M4 to M7, where the clock nets run (route-15: 0 slow pins, `clk` skew from 140.4 to 75.3 ps at SS), and no clock leaf is cut across a macro (route-15's six slow clock pins were on leaves across bank 3; route-16 has none over 43.7 ps). Records: `runs/route-15.rst`, `runs/route-16.rst`.
 
 | target | specification | route-16 | route-16 ECO, updated kit | from |
 |---|---|---|---|---|
-| setup at SS with OCV | slack >= 0 | +20.7 ps (TT +149.4, FF +200.9; shift at SS: setup +4,846.9, recovery +699.2) | +12.7 ps (TT +139.9, FF +193.8; shift at SS: setup +4,842.0, recovery +687.8) | route-16 sign-off (`signoff run signoff/rac.toml --record` on the flow of 2621d0f, and `signoff/rac_eco.toml --record` on the ECO of afb1058) |
+| setup at SS with OCV | slack >= 0 | +20.7 ps (TT +149.4, FF +200.9; shift at SS: setup +4,846.9, recovery +699.2) | +12.7 ps (TT +139.9, FF +193.8; shift at SS: setup +4,842.0, recovery +687.8) | route-16 sign-off (`signoff run signoff/rac.toml --record` on the flow of 2621d0f, and `signoff/rac_eco.toml --record` on the ECO of afb1058); the same figures in the sign-off at 4e81f99 |
 | hold | slack >= 0 in func and shift | FF +2.4 ps, TT +8.9, SS +16.9 | FF +2.3 ps, TT +9.5, SS +16.7 | as above |
 | slew and capacitance | 320 ps | 0 pins over (worst 260.7 ps at SS) | 0 pins over (worst 280.6 ps at SS) | as above |
 | clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period of the mean | 0 of 13,566 clock pins over (worst 43.7 ps); `clk` port registers within 43.6 ps at SS; `clk` skew 83.1 ps at SS | 0 clock pins over (worst 46.4 ps); `clk` port registers within 42.3 ps at SS (one leaf driver in its LVT twin, `runs/route-16.rst`) | as above |
-| power | reported | 53.22 mW at TT (release 1.1: 90.2) | 53.60 mW | as above |
+| power | reported | 55.47 mW at TT from the `workload` run of d648dfe (53.22 from the earlier run, whose atomics window was shorter; release 1.1: 90.2) | 55.87 mW (53.60) | sign-off at 4e81f99 (`runs/atomic-rate-1.rst`) |
 | static IR drop | at most 2% | 0.84% VDD, 0.98% VSS | 0.86% VDD, 1.00% VSS | as above |
 | scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,694 to 1,695 flops; shift simulation passes (1,759 cycles) | the same chains; shift simulation passes (1,759 cycles) | `make check-layout` and `make scan-shift` on route-16 and on its ECO |
 | SLVT share | at most 25% of instances | 4.40% (2,991 of 67,990 cells) | 4.40% (2,994 of 67,990 cells); no banned cell (`make check-banned`) | `make check-layout` on route-16 and on its ECO |
 | cells | about 50,000 (estimate) | 58,902 at synthesis, 67,990 placed without fillers | the same, 5 resized | as above; ECO `counts.txt` |
 | latency | at most 9 cycles without contention (a record bank access that meets another) | 8 cycles without races; **missed** by descriptors of one QP racing across the taps: up to 12 cycles for a request (12 measured) and 33 for a response (32 measured) without bank contention; under bank contention at most 63 for a request and 99 for a response (coarse bounds; the longest in the `rates` run's search of 1,024 contended races are 19 and 29) | the same RTL | bench run `latency` in the route-16 sign-off; `review` (`race_latency`) and `rates` on 7f27365; bounds derived in `doc/plan.rst` and `doc/plan_pipeline.rst`, `runs/faults-3.rst` |
-| peak and sustained throughput | 1.1 and 0.6 G/s per tap | 1.1001; 0.6835 in the `workload` run's own order of QPs, for which the target is stated; **below 0.6** with the QPs taken in the order in which they fell due: 0.5353 G/s for atomics on the response tap (mix 0.7878) | the same RTL | bench runs `burst`, `workload` in the route-16 sign-off; run rates-1 (`make rates` on 7cecd34) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS rac, 28 passed (29 on b2b474f, record included) | SIGNOFF PASS rac_eco, 29 passed (30 on b2b474f); `frozen` passes: 5 cells resized within their footprints | `signoff/pending` holds only the project's own rows (utilization, `clk` skew, race latency, random-order rate); `runs/route-16.rst`, sign-off repeated |
+| peak and sustained throughput | 1.1 and 0.6 G/s per tap | 1.1001; **missed** by atomics alone on the response tap: 0.5723 G/s in the `workload` run's order of QPs (seeds 2 to 5: 0.5773 to 0.5883) and 0.5353 in the order in which they fell due; every other window at least 0.8232 | the same RTL | bench runs `burst`, `workload` in the sign-off at 4e81f99; run rates-1 (`make rates` on 7cecd34); `runs/atomic-rate-1.rst` |
+| verdict | SIGNOFF PASS | **SIGNOFF OPEN rac**, 27 passed, open: goals (`bench_line_gdps` 0.5723) | **SIGNOFF OPEN rac_eco**, 28 passed, open: goals; `frozen` passes: 5 cells resized within their footprints | sign-off at 4e81f99 with `--record`; `signoff/pending` holds the line rate and the project's own rows (utilization, `clk` skew, race latency, random-order rate) |
 
 ### Release 1.2, in progress
 
@@ -46,7 +46,7 @@ Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from
 - The changed design fills the frozen outline to 52.24% instead of 56.27%; the layout check now holds the core to the frozen outline and prints the utilization.
 - Run route-11 is the first full trial of this flow (`runs/route-11.rst`): power at TT 52.8 mW against release 1.1's 90.2 (macros 30.6 mW, clock network 7.3, register clock pins 4.9), with 66,598 cells against 82,359 and hold passing everywhere. Its route of the changed nets stopped on DRT-1231, whose cause it found (a wire that meets a pin's M2 strap across a gcell line from the pin's access point); the fallback route of every net then left setup at -90.9 ps on one endpoint and 179 slow pins, and 11 clock pins of small gated leaves are over 60 ps at TT, so SIGNOFF FAIL rac with 25 checks passed. The kit-update ECO was not run on it.
 - Run route-12 repeats that route of the changed nets with the fix at DRT-1231's cause: the nets that meet a pin away from its access point lose their wires too (2,537 nets), and the route ran to 0 violations in its first attempt with every other net's wire kept (`runs/route-12.rst`). Its finishing stage and its sign-off run (SIGNOFF FAIL, the same 25 checks passed, power 52.77 mW) still have setup at -114.7 ps on one endpoint and 186 slow pins, which come from the functional repair's own new nets, judged on placement estimates. The ECO's swap chain stopped on it: on the updated kit setup is at -162.1 ps, beyond threshold swaps.
-- Open for release 1.2: `clk` skew of 83.1 ps at SS and 63.0 ps at FF on route-16 against the plan's 60 and 45; `make signoff` at the pinned thread counts from a clean checkout; the views; the release. Estimating the changed nets on global routes read back from the routed database stopped the repair with RSZ-0074, so the repairs keep placement estimates and a second repair follows the first (`runs/route-13.rst`). Route-13 and route-14 (`runs/route-13.rst`, `runs/route-14.rst`) took the repairs' changed nets off held-back global routes and left the slow scan-enable and clock pins that route-15 and route-16 mended.
+- Open for release 1.2: the sustained line rate under atomics alone (0.5723 G/s against 0.6 on the response tap), which needs another arbitration of the record banks; `clk` skew of 83.1 ps at SS and 63.0 ps at FF on route-16 against the plan's 60 and 45; `make signoff` at the pinned thread counts from a clean checkout; the views; the release. Estimating the changed nets on global routes read back from the routed database stopped the repair with RSZ-0074, so the repairs keep placement estimates and a second repair follows the first (`runs/route-13.rst`). Route-13 and route-14 (`runs/route-13.rst`, `runs/route-14.rst`) took the repairs' changed nets off held-back global routes and left the slow scan-enable and clock pins that route-15 and route-16 mended.
 
 ### Release 1.1
 
@@ -75,7 +75,7 @@ The runs that the table names: signoff-8 is route-9's frozen design, built with 
 | scan shift | 100 MHz, 8 chains within 5% | 8 chains of 1,693 to 1,694 flops, one lockup latch; shift simulation passes (1,758 cycles) | the same chains; shift simulation passes (1,758 cycles) | `make check-layout` and `make scan-shift` on route-9 (signoff-8) and on its ECO (signoff-10) |
 | latency | at most 9 cycles | 8 cycles (requests 6) | the same RTL | bench run `latency`, signoff-8 and signoff-10 |
 | peak throughput | at least 1.1 G descriptors/s per tap | 1.1001 | the same RTL | bench run `burst`, signoff-8 and signoff-10 |
-| sustained throughput | at least 0.6 G/s per tap under the sustained mixed workload (the plan, targets) | 0.6901 (the response tap in the all-atomic window) | the same RTL | bench run `workload`, signoff-8 and signoff-10 |
+| sustained throughput | at least 0.6 G/s per tap under the sustained mixed workload (the plan, targets) | 0.6901 (the response tap in that bench's atomics window, which began 200 cycles after the change of mix and took read responses too) | the same RTL | bench run `workload`, signoff-8 and signoff-10 |
 | starting utilization | 56% at 3:2 | 56.27%; core 223.776 x 149.040 um, die 224.856 x 150.120 um | the same outline (`frozen` passes) | `make check-layout` on route-9 (signoff-8); ECO signoff-10 |
 | die area (goal) | at most 33,755.4 um2 | 33,755.4 um2 | 33,755.4 um2 | signoff-8 (`goals`); ECO signoff-10 |
 | SLVT share | at most 25% of instances | 5.74% (4,724 of 82,359 cells) | 5.85% (4,818 of 82,359 cells) | `make check-layout` on route-9 (signoff-8) and on its ECO (signoff-10) |
@@ -113,6 +113,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make ci` | in lanes side by side (about 16 to 19 minutes from a clean checkout): lock, design, bench, coverage and mutants through `signoff`, the bench with assertions, the four-state reset check on the RTL and on the synthesized netlist; synthesis and the flow through placement, the early sign-off runs of the frozen design and of the ECO (updated kit) on the placed database, the layout, banned-cell and scan shift checks; each check with its failing inputs |
 | `make bench`, `bench-assert` | the testbench through `signoff`, and the same runs built with Verilator `--assert` |
 | `make rates` | the testbench's `rates` run alone, outside sign-off and CI: tap rates with the QPs in random order and on one bank (about 15 s, `runs/rates-1.rst`) |
+| `make stall-probe` | a probed copy of the testbench under atomics alone: the response tap's not-ready cycles counted by cause, a diagnostic outside sign-off and CI (about 20 s, `runs/atomic-rate-1.rst`) |
 | `make model` | the two Murphi models, five runs (outside CI, about 10 minutes; `make model-mutants` shows each check failing on a rule as first written) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `finish`, `gds` | the flow stages of the frozen design (`repair` is the shift-mode and functional repairs and the route of the nets that they changed; `finish` first runs a second functional repair with the route of its changed nets, then the threshold swaps on the routed wires, `doc/plan.rst`); each saves a database under `build/flow/` and runs again only when the content of its inputs changes (8 threads up to placement, 12 after it, pinned) |
 | `make kit`, `eco` | the updated kit under `build/kit/`, and the kit-update ECO on a copy of the frozen routed database under `build/eco/` (`eco/README.rst`; `ECO_CHAIN=reroute` takes the chain that adds cells and routes again) |
