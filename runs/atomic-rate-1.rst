@@ -57,6 +57,7 @@ Cause of the low atomic rate
 ----------------------------
 
 ``make stall-probe`` (commit 7de381b) copies the bench, adds counters on the response checker's stall signals and runs 6,000 cycles of atomics alone after 3,000, from a fresh setup of all 256 QPs, once in the workload run's order of QPs and once in the order in which they fell due.
+It inserts its task and counters at four anchors of the bench and stops when one is missing (a copy with the watchdog's label changed stopped with ``stall probe: anchor '// WATCHDOG' found 0 times in the bench``).
 Each cycle in which the response tap is offered a descriptor and not ready is counted once, by the first cause that applies:
 
 .. list-table::
