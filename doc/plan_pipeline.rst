@@ -268,4 +268,4 @@ A request waits for at most the responses of its QP in stages 1 to 6, and a resp
 A response therefore sees every request of its QP accepted at its own edge or before, and every one that reached request stage 0 before it left its own stage 0.
 A request sees every response of its QP that left stage 0 before it did, which a response accepted 16 or more cycles earlier has done unless it waited.
 A response can wait for long (below), so the request tap hold keeps every request out until the older responses have written their pointers.
-The waits cost the bench's atomics window, whose fillers are requests and acknowledges of QPs with descriptors in flight, 1.5% of its response rate (0.5723 against 0.5809 descriptors per ns for the RTL without them, run atomic-rate-1).
+The waits cost the bench's atomics window 1.5% of its response rate (0.5723 against 0.5809 descriptors per ns for the RTL without them, run atomic-rate-1).
