@@ -337,7 +337,7 @@ Bench runs are named by their ``+test`` argument, and the Murphi models are run 
      - The stalls are counted for each request that reaches stage 3 while the request is in the pipeline, and the writes from the cycle before acceptance, which gives 63 cycles.
      - ``rates`` (the latency search: 19 cycles at most for a request under bank contention)
    * - 64
-     - The workload run's atomics window began 200 cycles after the change of mix, while about 500 responses of the mix were still due, so 40% of the responses it took were read responses, and the plan gave the throughput target as met (0.6835 G/s). Atomics alone run at 0.5723 G/s on the response tap.
+     - The workload run's atomics window began 200 cycles after the change of mix, while about 500 responses of the mix were still due, so 388 of the 932 responses it took (42%) were read responses, and the plan gave the throughput target as met (0.6835 G/s). Atomics alone run at 0.5723 G/s on the response tap.
      - serious
      - Not mended in the RTL, since it needs another arbitration of the record banks. Each single-kind window now starts after the last response of the previous mix and holds its own kind alone, and the miss is listed.
      - ``workload`` (window composition check; ``FIGURE line_gdps`` 0.5723), ``make stall-probe``

@@ -2,7 +2,7 @@ Atomic-rate-1: the workload run's windows, and atomics alone below the line rate
 ================================================================================
 
 The ``workload`` run took the plan's single-kind windows 200 cycles after each change of mix.
-The response tap runs several hundred responses behind the request tap, so those windows still took the previous mix's responses, and the atomics window that set ``FIGURE line_gdps`` (0.6835) was about 40% read responses.
+The response tap runs several hundred responses behind the request tap, so those windows still took the previous mix's responses, and the atomics window that set ``FIGURE line_gdps`` (0.6835) was 42% read responses.
 Commit d648dfe starts each single-kind window 200 cycles after the last response to a request of the previous mix, makes it 4,000 cycles long, prints the responses it took by kind and fails on a scripted response of another kind.
 The RTL did not change.
 
@@ -44,7 +44,19 @@ The window lines' filler counts are totals since the generator started, not coun
      - 0.5723 (4,000 cycles)
 
 With seeds 2 to 5 (``+seed=N`` on the same build) the atomics window gives 0.5773 to 0.5883 G/s, and every seed passes.
-A scratch copy of the bench that starts the windows 200 cycles after the change of mix, as before, fails the new check:
+A scratch copy of the new bench with the old windows (1,500 cycles, 200 cycles after the change of mix) prints the old rates to the digit and counts what the old windows took.
+The atomics window took 544 Atomic Acknowledges, 378 Onlys and 10 segments, and the single-segment window 696 Onlys, 318 segments and 159 Atomic Acknowledges:
+
+.. code-block:: text
+
+   window single-segment reads: 1500 cycles, requests 1.0436/ns, responses 0.8603/ns, fillers 2014/154
+   window single-segment reads: responses taken 696 Only, 318 First/Middle/Last, 159 Atomic Acknowledge, 0 fillers
+   BENCH FAIL workload: cycle 14560 (13234.585 ns): single-segment reads: the window took 477 scripted responses of another kind
+   window atomics: 1500 cycles, requests 1.0268/ns, responses 0.6835/ns, fillers 2502/154
+   window atomics: responses taken 378 Only, 10 First/Middle/Last, 544 Atomic Acknowledge, 0 fillers
+   BENCH FAIL workload: cycle 16261 (14780.794 ns): atomics: the window took 388 scripted responses of another kind
+
+A second scratch copy that starts 4,000-cycle windows 200 cycles after the change of mix fails the new check as well:
 
 .. code-block:: text
 
