@@ -156,9 +156,16 @@ The pending list carries the line rate (``rac*:goals:bench_line_gdps``), so both
 
 Every other check passed as before, the bench's 16 items, 100% line and branch coverage (1,289 lines, 444 branches) and 30 of 30 and 20 of 20 mutants among them.
 
+Both runs were then repeated at c717ee8 without ``--record`` (the commits between change a run record and the documents), with the same figures, and the record check passes against the new figures:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN rac (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rac_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
 - The stall counts come from one seed of each order, on RTL only.
-- The record check compared nothing in these runs, because ``--record`` writes the figures, and no run without it has been made since.
 - No mend of the arbitration was designed or tried.

@@ -11,7 +11,7 @@ Release 1.1's database, run route-9, is drawn the same way in `doc/images/route.
 
 ## Status
 
-Main holds release 1.2's RTL and flow with the mends of five faults of the checker and the ring node and of three faults of the order waits between the taps (`runs/faults-1.rst`, `runs/faults-2.rst`), laid out as run route-16 with its kit-update ECO. **Neither database is signed off: SIGNOFF OPEN rac (27 passed) and SIGNOFF OPEN rac_eco (28 passed), both at 4e81f99 and recorded in `runs/signoff.csv`.** The one open check is the sustained line rate. Since d648dfe the bench's `workload` run measures atomics alone once the previous mix's responses have been taken, and the response tap then runs at 0.5723 G/s against 0.6 (`runs/atomic-rate-1.rst`). Every other check passes on both databases, and the ECO's `frozen` check shows 5 cells in another flavour within their footprints, none added or moved and no net rerouted. Route-16 and its ECO were signed off (SIGNOFF PASS rac, 28 passed, and rac_eco, 29 passed, the last at b2b474f) while the bench's atomics window still began 200 cycles after the change of mix and took read responses too (0.6835).
+Main holds release 1.2's RTL and flow with the mends of five faults of the checker and the ring node and of three faults of the order waits between the taps (`runs/faults-1.rst`, `runs/faults-2.rst`), laid out as run route-16 with its kit-update ECO. **Neither database is signed off: SIGNOFF OPEN rac (27 passed) and SIGNOFF OPEN rac_eco (28 passed), both at 4e81f99 and recorded in `runs/signoff.csv`, and again at c717ee8 without `--record` (28 and 29 passed, the record check among them).** The one open check is the sustained line rate. Since d648dfe the bench's `workload` run measures atomics alone once the previous mix's responses have been taken, and the response tap then runs at 0.5723 G/s against 0.6 (`runs/atomic-rate-1.rst`). Every other check passes on both databases, and the ECO's `frozen` check shows 5 cells in another flavour within their footprints, none added or moved and no net rerouted. Route-16 and its ECO were signed off (SIGNOFF PASS rac, 28 passed, and rac_eco, 29 passed, the last at b2b474f) while the bench's atomics window still began 200 cycles after the change of mix and took read responses too (0.6835).
 Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from its tag's flow, which main no longer runs.
 
 ### Main: route-16
@@ -34,7 +34,7 @@ Release 1.1 (tag `v1.1`) stays the last release, and its figures below come from
 | cells | about 50,000 (estimate) | 58,902 at synthesis, 67,990 placed without fillers | the same, 5 resized | as above; ECO `counts.txt` |
 | latency | at most 9 cycles without contention (a record bank access that meets another) | 8 cycles without races; **missed** by descriptors of one QP racing across the taps: up to 12 cycles for a request (12 measured) and 33 for a response (32 measured) without bank contention; under bank contention at most 63 for a request and 99 for a response (coarse bounds; the longest in the `rates` run's search of 1,024 contended races are 19 and 29) | the same RTL | bench run `latency` in the route-16 sign-off; `review` (`race_latency`) and `rates` on 7f27365; bounds derived in `doc/plan.rst` and `doc/plan_pipeline.rst`, `runs/faults-3.rst` |
 | peak and sustained throughput | 1.1 and 0.6 G/s per tap | 1.1001; **missed** by atomics alone on the response tap: 0.5723 G/s in the `workload` run's order of QPs (seeds 2 to 5: 0.5773 to 0.5883) and 0.5353 in the order in which they fell due; every other window at least 0.8232 | the same RTL | bench runs `burst`, `workload` in the sign-off at 4e81f99; run rates-1 (`make rates` on 7cecd34); `runs/atomic-rate-1.rst` |
-| verdict | SIGNOFF PASS | **SIGNOFF OPEN rac**, 27 passed, open: goals (`bench_line_gdps` 0.5723) | **SIGNOFF OPEN rac_eco**, 28 passed, open: goals; `frozen` passes: 5 cells resized within their footprints | sign-off at 4e81f99 with `--record`; `signoff/pending` holds the line rate and the project's own rows (utilization, `clk` skew, race latency, random-order rate) |
+| verdict | SIGNOFF PASS | **SIGNOFF OPEN rac**, 27 passed, open: goals (`bench_line_gdps` 0.5723); 28 passed at c717ee8, record included | **SIGNOFF OPEN rac_eco**, 28 passed, open: goals (29 at c717ee8); `frozen` passes: 5 cells resized within their footprints | sign-off at 4e81f99 with `--record`; `signoff/pending` holds the line rate and the project's own rows (utilization, `clk` skew, race latency, random-order rate) |
 
 ### Release 1.2, in progress
 
