@@ -101,7 +101,7 @@ Open on release 1.1, and not a pending row (the last three no longer apply to ma
 - Repeated code left in place: `eco/repair_route.tcl` repeated the repair steps of `flow/repair.tcl`, and `flow/repair_shift.tcl` kept its own copy of the scan-enable case; main's flow removed both.
 - The frozen design keeps the kit update's banned cells out from synthesis on (the flow's don't-use list holds the SLVT sequential cells and every cell below x1 drive), so the ECO replaced none; the replacement code has run only on databases without a banned cell (`eco/README.rst`).
 
-CI took 13.1 minutes (16 steps passed) from a clean checkout of 8fe5e9d with an empty HOME, beside no other run (the later commits change a run record and the README), 14.0 minutes (16 steps passed) from a clean checkout of e6fabf3, 13.7 minutes (16 steps passed) from a clean checkout of dc49957, 14.6 minutes (16 steps passed) from a clean checkout of 0488f82, 12.3 minutes (16 steps passed) from a clean checkout of 3eee17b, beside no other run, and 12.4 minutes (16 steps passed) from a clean checkout of 9756d50, partly beside route-15's global route and first detailed route; 16.3 minutes (16 steps passed) from a clean checkout of 425aa6d; 13.0 minutes (16 steps passed) from a clean checkout of cdbaa8b; 13.0 minutes (16 steps passed) from a clean checkout of 11f3921, beside no other run, 12.9 minutes (16 steps passed) from a clean checkout of 74aea28, beside no other run, 15.4 minutes (16 steps passed) from a clean checkout of feb3b47, beside route-11's route of every net, 14.6 minutes (15 steps passed) from a clean checkout of 7bfb626, beside no other run, 16.5 minutes (15 steps passed) from a clean checkout of 1d0a086, beside no other run, 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
+CI took 14.9 minutes (16 steps passed) from a clean checkout of ae82e3a with an empty HOME, beside no other run, 13.1 minutes (16 steps passed) from a clean checkout of 8fe5e9d, 14.0 minutes (16 steps passed) from a clean checkout of e6fabf3, 13.7 minutes (16 steps passed) from a clean checkout of dc49957, 14.6 minutes (16 steps passed) from a clean checkout of 0488f82, 12.3 minutes (16 steps passed) from a clean checkout of 3eee17b, beside no other run, and 12.4 minutes (16 steps passed) from a clean checkout of 9756d50, partly beside route-15's global route and first detailed route; 16.3 minutes (16 steps passed) from a clean checkout of 425aa6d; 13.0 minutes (16 steps passed) from a clean checkout of cdbaa8b; 13.0 minutes (16 steps passed) from a clean checkout of 11f3921, beside no other run, 12.9 minutes (16 steps passed) from a clean checkout of 74aea28, beside no other run, 15.4 minutes (16 steps passed) from a clean checkout of feb3b47, beside route-11's route of every net, 14.6 minutes (15 steps passed) from a clean checkout of 7bfb626, beside no other run, 16.5 minutes (15 steps passed) from a clean checkout of 1d0a086, beside no other run, 14.2 minutes (15 steps passed) from a clean checkout of a11c2c1, beside no other run, 16.1 minutes (15 steps passed) from a clean checkout of 4663cbe, beside no other run, 17.9 minutes (15 passed) from a clean checkout of 5618a04, beside route-9's release run (signoff-8), 18.4 minutes (15 steps passed) from a clean checkout of ac0234d, beside no other run (signoff-7), 16.1 minutes (15 passed) from a clean checkout of a428ec0, beside route-7's global route, and 12.7 minutes (15 passed) from a clean checkout of 43d243f, beside no other run.
 
 ## Using the repository
 
