@@ -491,6 +491,6 @@ A record (``.rst``) beside this table tells what each decisive run showed and wh
      - 10,289
      - 0 slow pins, worst clock pin 43.7 ps at TT
 
-Records: ``atomic-rate-1.rst`` (the workload run's windows hold one kind each, atomics alone at 0.5723 G/s, the stall causes and the sign-off runs that leave the line rate open), ``faults-3.rst`` (the latency bounds of racing descriptors derived again, the 32-cycle chain), ``rates-1.rst`` (the bench's tap rates with the QPs in random order and on one bank, and a search of contended races), ``route-16.rst`` (clock leaves kept off the macros, both databases signed off), ``route-15.rst`` (test enable buffers and the global route's settings at M4 to M7, the leaves across bank 3), ``faults-2.rst`` (the skid-entry wait and the order-wait bounds, their bench cases), ``route-14.rst`` (the repairs' changed nets routed on open global routes, setup met, the ECO), ``route-13.rst`` (the first layout of the mended RTL and the cause of its detours), ``faults-1.rst`` (five faults of the checker and the ring node, their bench cases before and after the mend), ``route-12.rst`` (the route of the changed nets without DRT-1231), ``route-11.rst`` (the first full run of the release-1.2 flow: clock gates, the leaf-level tree, the single detailed route, DRT-1231's cause, power 52.8 mW), ``power-1.rst`` (release 1.1's power by group), ``route-10.rst`` (release 1.1 rebuilt from a clean checkout by ``make signoff``: every database bit for bit, both verdicts SIGNOFF PASS, the project's checks passed), ``release-1.1.rst`` (release 1.1, the release runs of route-9 and its ECO), ``signoff-10.rst`` (the kit-update ECO on route-9 by threshold swaps alone, signed off), ``signoff-9.rst`` (the kit-update ECO on route-9 by repair and reroute: the split on the clock root, the repair on the routed ECO and its sign-off), ``route-9.rst`` (the third slow-load round; the frozen design signed off again), ``route-8.rst`` (registers moved off upper clock nets, and the slow net that its sign-off found), ``signoff-8.rst`` (the sign-off runs of route-7, route-8 and route-9), ``route-7.rst`` (the frozen design rebuilt with the request tap hold, not signed off), ``signoff-7.rst`` (the ECO on route-6 routed and signed off, both release runs, and ``make signoff`` as one command), ``release-1.0.rst`` (release 1.0 and the earlier release attempt), ``route-6.rst`` and ``signoff-6.rst`` (the frozen design rebuilt from a clean checkout and signed off again; the ECO's route stopped by lack of memory), ``signoff-5.rst`` (the frozen design signed off, and the ECO stopped on it), ``route-5.rst`` (the two slow-load rounds), ``signoff-4.rst`` (the whole sign-off runs of the frozen design and the ECO), ``route-4.rst`` (the post-route repair stages, shift mode among them, and the threshold swaps), ``route-2.rst`` and ``route-3.rst`` (the balanced tree, the post-route repair and the closure run), ``signoff-2.rst`` (the whole sign-off run on route-3), ``clock-tree.rst`` (why route-1's routed tree missed its estimate), ``kit-update.rst`` (the kit update's loss and the ECO), ``synth-sizing.rst`` (the choice of ``TRACKER_ENTRIES``), ``clock-route.rst`` (clock nets detoured at global routing, and the route-1 stages), ``signoff-1.rst`` (the whole sign-off run on route-1), ``place-2.rst`` (the tap and counter paths and the RTL fixes that followed, which place-3 to place-5 measure).
+Records: ``atomic-rate-1.rst`` (the workload run's windows hold one kind each, atomics alone at 0.5723 G/s, the stall causes and the sign-off runs that leave the line rate open), ``faults-3.rst`` (the latency bounds of racing descriptors derived again, the 32-cycle chain), ``rates-1.rst`` (the bench's tap rates with the QPs in random order and on one bank, and a search of contended races), ``route-16.rst`` (clock leaves kept off the macros, both databases signed off until the atomics window held atomics alone), ``route-15.rst`` (test enable buffers and the global route's settings at M4 to M7, the leaves across bank 3), ``faults-2.rst`` (the skid-entry wait and the order-wait bounds, their bench cases), ``route-14.rst`` (the repairs' changed nets routed on open global routes, setup met, the ECO), ``route-13.rst`` (the first layout of the mended RTL and the cause of its detours), ``faults-1.rst`` (five faults of the checker and the ring node, their bench cases before and after the mend), ``route-12.rst`` (the route of the changed nets without DRT-1231), ``route-11.rst`` (the first full run of the release-1.2 flow: clock gates, the leaf-level tree, the single detailed route, DRT-1231's cause, power 52.8 mW), ``power-1.rst`` (release 1.1's power by group), ``route-10.rst`` (release 1.1 rebuilt from a clean checkout by ``make signoff``: every database bit for bit, both verdicts SIGNOFF PASS, the project's checks passed), ``release-1.1.rst`` (release 1.1, the release runs of route-9 and its ECO), ``signoff-10.rst`` (the kit-update ECO on route-9 by threshold swaps alone, signed off), ``signoff-9.rst`` (the kit-update ECO on route-9 by repair and reroute: the split on the clock root, the repair on the routed ECO and its sign-off), ``route-9.rst`` (the third slow-load round; the frozen design signed off again), ``route-8.rst`` (registers moved off upper clock nets, and the slow net that its sign-off found), ``signoff-8.rst`` (the sign-off runs of route-7, route-8 and route-9), ``route-7.rst`` (the frozen design rebuilt with the request tap hold, not signed off), ``signoff-7.rst`` (the ECO on route-6 routed and signed off, both release runs, and ``make signoff`` as one command), ``release-1.0.rst`` (release 1.0 and the earlier release attempt), ``route-6.rst`` and ``signoff-6.rst`` (the frozen design rebuilt from a clean checkout and signed off again; the ECO's route stopped by lack of memory), ``signoff-5.rst`` (the frozen design signed off, and the ECO stopped on it), ``route-5.rst`` (the two slow-load rounds), ``signoff-4.rst`` (the whole sign-off runs of the frozen design and the ECO), ``route-4.rst`` (the post-route repair stages, shift mode among them, and the threshold swaps), ``route-2.rst`` and ``route-3.rst`` (the balanced tree, the post-route repair and the closure run), ``signoff-2.rst`` (the whole sign-off run on route-3), ``clock-tree.rst`` (why route-1's routed tree missed its estimate), ``kit-update.rst`` (the kit update's loss and the ECO), ``synth-sizing.rst`` (the choice of ``TRACKER_ENTRIES``), ``clock-route.rst`` (clock nets detoured at global routing, and the route-1 stages), ``signoff-1.rst`` (the whole sign-off run on route-1), ``place-2.rst`` (the tap and counter paths and the RTL fixes that followed, which place-3 to place-5 measure).
 place-3 ran on the flow of 44e7297 in a separate build folder. place-5 is the flow and RTL of commit b2e4821 from a fresh clone, and a repeat of its placement stage gave a bit-identical database.
 A trial global route of place-5 (not a committed stage) had no overflow (24.6% usage, M7 at 6.5%), and with its parasitics WNS fell to -370 ps on the bank write data and the response checker's compares, where long nets reach 300 to 600 ps of slew. Repair after global routing belongs to the next stages.

@@ -146,6 +146,13 @@ The record check now passes against the recorded figures, which accounts for the
 
 The figures are those above (setup +20.7 and +12.7 ps, hold +2.4 and +2.3 ps, power 53.223 and 53.601 mW).
 
+From d648dfe the bench's atomics window holds atomics alone, and on these same databases both runs end open on the line rate (0.5723 G/s against 0.6), with the layout figures unchanged (``runs/atomic-rate-1.rst``):
+
+.. code-block:: text
+
+   c717ee8:  SIGNOFF OPEN rac (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+             SIGNOFF OPEN rac_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
 Open
 ----
 
